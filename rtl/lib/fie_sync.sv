@@ -1,0 +1,26 @@
+// Two-stage synchronizer for one level signal
+module fie_sync #(
+  parameter logic RESET_VALUE = 1'b0
+) (
+  input  logic clk,
+  input  logic rst_n,
+  input  logic d,
+  output logic q
+);
+
+  logic stage1_q;
+  logic stage2_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage1_q <= RESET_VALUE;
+      stage2_q <= RESET_VALUE;
+    end else begin
+      stage1_q <= d;
+      stage2_q <= stage1_q;
+    end
+  end
+
+  assign q = stage2_q;
+
+endmodule

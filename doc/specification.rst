@@ -1,0 +1,753 @@
+Mocoa-FIE specification
+=======================
+
+Mocoa-FIE builds the in-between frame that takes the headset from 45 rendered
+to 90 displayed frames per second. It reads two rendered frames, A and B,
+moves every source pixel along its motion vector scaled to the output phase,
+keeps the nearest splat per output pixel and source, and blends the two
+sources. The engine is an ASAP7 hard macro. A control top, ``mocoa_fie``,
+holds fourteen SRAMs and sixteen copies of one hardened tile, ``fie_tile``.
+Everything except the APB registers runs on one compute clock of 1.06 GHz
+(0.943 ns).
+
+The output frame is cut into regions of 16 x 16 pixels. For each region the
+top streams the 32 x 32 source pixels of each frame that can land in it to all
+sixteen tiles at once, and each tile computes a 4 x 4 block of the region.
+Without memory stalls a region takes 528 cycles, so the engine makes 256
+pixels every 497.9 ns, or 514 Mpixel/s. The largest frame (4,096 x 4,096
+pixels, 65,536 regions) then takes 32.6 ms.
+
+The ports, registers and protocols are specified in the Mocoa-FIE interface
+document. This document describes how the engine works and how its sizes and
+budgets follow.
+
+Data formats
+------------
+
+A source record is 64 bits and holds two signed 9-bit motion components in
+quarter pixels, a 16-bit depth (smaller is nearer) and 10-bit red, green and
+blue. An output pixel is 32 bits, with the color in bits 29:0 and a hole flag
+in bit 31. Frames are stored in raster order with a programmed line stride.
+The bit fields and addresses are given in the interface document (section
+Data formats).
+
+Algorithm
+---------
+
+The phase *p* (0 to 255) places the new frame between A (*p* = 0) and B.
+Every record of A is scaled by *s* = *p* and every record of B by
+*s* = 256 - *p*. Both frames' vectors point away from their own frame, so B is
+not negated. For each motion component *m* the move in pixels is
+
+    move = clamp((*m* · *s* + 512) >>> 10, -8, +8)
+
+where >>> is an arithmetic shift, that is a floor division by 1,024. Because
+*m* is in quarter pixels and *s* in 1/256, this rounds *m* · *s* / 1024 to the
+nearest pixel with ties toward plus infinity. The product needs 18 bits
+signed (-256 · 256 = -65,536 is the extreme). A few examples:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 30 40
+
+   * - *m*
+     - *s*
+     - *m* · *s* + 512
+     - move
+   * - +6
+     - 128
+     - 1,280
+     - 1 (0.75 pixel rounds up)
+   * - -2
+     - 256
+     - 0
+     - 0 (the tie at -0.5 goes up)
+   * - -6
+     - 256
+     - -1,024
+     - -1 (exactly -1.5 pixels rounds up to -1)
+   * - -255
+     - 256
+     - -64,768
+     - -8 (floor gives -64, clamped)
+
+The splat lands at the source position plus (move x, move y). A source
+position outside the frame holds no record and makes no splat.
+
+For every output pixel and source the splat of least depth is kept. On equal
+depth the earlier splat in raster order of source position stays (rows top to
+bottom, then columns left to right). Two splats of one cycle come from the
+even and the odd column of a pair, and the even one is the earlier. Because
+the broadcast runs in raster order, a new splat replaces the stored one only
+if its depth is strictly less.
+
+When a region is complete, each pixel is resolved from its two kept splats
+(depths *dA*, *dB*, colors *cA*, *cB*):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - splats present
+     - output pixel
+   * - both, \|\ *dA* - *dB*\ \| <= *T*
+     - each channel (*wA* · *cA* + *wB* · *cB* + 128) >> 8, with *wA* = 256 - *p*
+       and *wB* = *p*, bit 31 = 0
+   * - both, \|\ *dA* - *dB*\ \| > *T*
+     - the color of the splat with the smaller depth
+   * - one
+     - its color
+   * - none
+     - ``0x8000_0000`` (hole)
+
+*T* is the 16-bit programmed threshold. Since *wA* + *wB* = 256, a blended
+channel never exceeds 1,023. Bit 30 is always 0. The reference model follows
+this section literally, and the testbench compares the output with it bit for
+bit.
+
+Region schedule
+---------------
+
+The frame is W x H regions (W and H from 1 to 256). Regions go left to right
+along bands of 16 rows, and bands from top to bottom, so region (band *b*,
+column *n*) is number *g* = *b* · W + *n* and has its origin at X0 = 16 *n*,
+Y0 = 16 *b*. A splat moves at most 8 pixels, so the sources that can land in
+a region are the 32 x 32 window of columns X0 - 8 to X0 + 23 and rows Y0 - 8
+to Y0 + 23, 1,024 records per frame.
+
+The top broadcasts the window in raster order, two horizontally adjacent
+records of each frame per cycle, for 512 read cycles. Read cycle *c* carries
+window row *r* = *c* div 16 and pair *q* = *c* mod 16, that is image row
+Y0 - 8 + *r* and columns X0 - 8 + 2 *q* and X0 - 7 + 2 *q*. A splat from
+window position (2 *q* + *e*, *r*) with moves (*mx*, *my*) lands at region
+coordinates (2 *q* + *e* - 8 + *mx*, *r* - 8 + *my*). The presence bit of a
+record is computed by the sequencer from its coordinates (inside when
+0 <= x < 16 W and 0 <= y < 16 H). It is not stored.
+
+Tile (``tile_x``, ``tile_y``) owns region pixels x = 4 ``tile_x`` to
+4 ``tile_x`` + 3 and y = 4 ``tile_y`` to 4 ``tile_y`` + 3. After the splat of
+read cycle 511 has been written, the tile drains its 16 pixels through the
+blender, one a cycle, in raster order within its block (pixel *k* is block
+column *k* mod 4, block row *k* div 4). Each drained entry is cleared at once,
+so the store is empty for the next region.
+
+Region starts are at least 528 cycles apart. With reads in cycles 0 to 511
+the next region's first splat reaches the depth store 528 - 511 = 17 cycles
+after the last one. The drain of pixels 0 to 15 takes store cycles 512 to
+527, just inside that gap.
+
+The depth store is single-buffered, so every pixel must be drained before the
+next region can first hit it. The earliest splat on region pixel (x, y) comes
+from window row *r* = *y* with *my* = +8 and column 2 *q* + *e* = *x* with
+*mx* = +8, so it arrives at read cycle 16 *y* + floor(*x* / 2) of the next
+region. Counting in store cycles from the first splat of a region, pixel *k*
+is cleared in cycle 512 + *k* and the next region can hit it in cycle
+528 + 16 *y* + floor(*x* / 2). The slack is
+
+    slack = 16 + 16 *y* + floor(*x* / 2) - *k*
+
+which is least in tile 0, whose first row has *y* = 0 and *x* = *k*:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - pixel *k* of tile 0
+     - cleared in cycle
+     - first hit in cycle
+     - slack
+   * - 0
+     - 512
+     - 528
+     - 16
+   * - 1
+     - 513
+     - 528
+     - 15
+   * - 2
+     - 514
+     - 529
+     - 15
+   * - 3
+     - 515
+     - 529
+     - 14
+   * - 4
+     - 516
+     - 544
+     - 28
+
+Pixel 3 of tile 0 has the least slack, 14 cycles. Every other tile has more,
+because its pixels lie further right or lower. The tile checks the hazard with
+an assertion that no splat writes an entry that is still waiting to be
+drained.
+
+Window
+------
+
+Each frame has six fakeram_256x64 SRAMs, arranged as three pairs. The even
+columns of a pair go to one SRAM and the odd columns to the other, so that a
+pair delivers two adjacent records per cycle.
+
+A *slot* is a group of 16 source columns by 32 rows held in one pair. Column
+*i* of the group (0 to 15) and window row *r* are at address 8 *r* + *i* div 2
+of the even (*i* even) or odd SRAM, so the left half of the group (columns 0
+to 7) fills addresses 8 *r* to 8 *r* + 3 and the right half 8 *r* + 4 to
+8 *r* + 7. Slots are numbered over the whole frame, not per band:
+slot *s* = *b* · W + *j* for *j* = 0 to W - 1, plus one final slot H · W. Slot
+*s* lives in pair *s* mod 3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - half of slot *s*
+     - source pixels (rows 16 *b* - 8 to 16 *b* + 23 of band *b* unless noted)
+   * - right, *s* < H · W
+     - columns 16 *j* to 16 *j* + 7 of band *b* (*j* = *s* mod W,
+       *b* = *s* div W)
+   * - left, *j* > 0
+     - columns 16 *j* - 8 to 16 *j* - 1 of band *b*
+   * - left, *j* = 0
+     - columns 16 W - 8 to 16 W - 1 of the rows of band *b* - 1 (absent for
+       *b* = 0)
+   * - right, *s* = H · W
+     - absent
+
+Region *g* reads slot *g* for pairs *q* = 0 to 7 and slot *g* + 1 for
+*q* = 8 to 15, at address 8 *r* + (*q* mod 8), from pair
+(*g* + (*q* >= 8)) mod 3, for both frames at once. A half that lies outside
+the frame is always marked absent by its coordinates, whatever the SRAM holds.
+
+The slot at a band change is shared. Take W = 120. Slot 120 *b* + 120 (which
+is slot 120 (*b* + 1), *j* = 0) holds in its left half columns 1,912 to 1,919
+of band *b*, and in its right half columns 0 to 7 of band *b* + 1. The last
+region of band *b*, *g* = 120 *b* + 119 with X0 = 1,904, reads it as its
+columns X0 + 8 to X0 + 23. Columns 1,912 to 1,919 come from the left half,
+and columns 1,920 to 1,927 lie outside the frame and are absent. The first
+region of band *b* + 1, with X0 = 0, reads the same slot as its columns -8 to
+7. Columns -8 to -1 are absent and columns 0 to 7 come from the right half.
+One slot thus serves both regions, and the numbering runs on across the band
+change without a gap.
+
+Slot *s* + 2 is fetched during region *s*, into pair (*s* + 2) mod 3, which
+region *s* - 1 has finished reading. At the frame start slots 0 and 1 are
+fetched before region 0. A fill write therefore never addresses an SRAM that
+is being read, and every band change runs at the steady 528-cycle rate. Only
+the first region of a frame waits for its fill.
+
+We first numbered slots per band, with slot 0 of every band at the left edge.
+The first slot of band *b* + 1 then falls into a pair that the last region of
+band *b* is still reading, so its fill can only start after read cycle 511.
+It then takes about 100 cycles of memory latency and 256 cycles of data
+(128 beats for each frame over one read channel), plus the pipeline of the
+read manager and the sequencer, so the first region of each band started about
+384 cycles late. That cost about 3 cycles per region at W = 120 and made the
+sustained rate miss 528. The continuous numbering removes it.
+
+Region *s* may start only when slot *s* + 1 is completely written, the output
+slot that it will drain into has been read out, and 528 cycles have passed
+since the previous region started.
+
+Fill rate
+~~~~~~~~~
+
+Each half row is one aligned 64-byte burst of 2 beats (8 records). Half rows
+outside the frame (rows below 0 or at 16 H and above, columns outside 0 to
+16 W - 1) are not fetched. A slot is 32 rows x 2 halves = 64 bursts, or 128
+beats, per frame. A beat carries 4 records and takes 2 cycles on its pair (the
+even SRAM takes records 0 and 2, the odd one records 1 and 3), so a frame's
+slot takes 256 cycles to write. The pair is free from read cycle 512 of region
+*s* - 1 until region *s* + 1 starts, at least 2 · 528 - 512 = 544 cycles.
+
+The read channel delivers 256 beats per slot for both frames, in 528 cycles,
+so it is busy 48% of the time. The read manager alternates A and B bursts, and
+each frame's fill path buffers one beat besides the one being written. With 32
+bursts (64 beats) outstanding against a memory that answers in 100 cycles, the
+channel carries about 64 beats per 100 cycles, so a slot arrives in about
+100 + 256 · 100 / 64 = 500 cycles, within the 544 available.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 8 58
+
+   * - memory
+     - macro
+     - count
+     - organisation
+   * - window A, B
+     - fakeram_256x64
+     - 12
+     - per frame 3 pairs of even and odd SRAMs, each pair holding one slot
+       (16 columns x 32 rows, 256 records per SRAM pair)
+   * - output
+     - fakeram7_64x256
+     - 2
+     - SRAM *h* holds tiles 8 *h* to 8 *h* + 7, 4 region slots of 16 words
+
+Both macros are single-port. Read data appears after the edge that samples
+``ce`` with ``we`` = 0 and holds while ``ce`` is low. Their Liberty views are
+typical only (0.7 V, 25 C) with a clock-to-output of 218 ps, so we derate them
+by 10% to 240 ps at the slow corner. Setup and hold are 50 ps on every input.
+Figures that rest on these views are estimates.
+
+Broadcast
+---------
+
+The broadcast is 272 bits: ``bc_valid``, ``bc_first``, ``bc_last``,
+``bc_row[4:0]``, ``bc_pair[3:0]``, ``bc_present[3:0]``, and the four records
+``bc_a0``, ``bc_a1``, ``bc_b0``, ``bc_b1`` of 64 bits. ``cfg_phase``,
+``cfg_threshold`` and the tiles' ``rst_n`` travel with it through the same
+branch registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - cycle
+     - stage
+   * - *t*
+     - the sequencer registers the window read address and read enable
+   * - *t* + 1
+     - the SRAM read edge, data at the SRAM outputs
+   * - *t* + 2
+     - S1, after the group mux, at the memory block
+   * - *t* + 3
+     - S2, one branch register set per quadrant
+   * - *t* + 4
+     - the tile's in_reg
+
+From the SRAM read edge to in_reg there are three register stages. The
+requirement allows at most five, because the sequencer counts this latency.
+The sequencer carries it as the parameter ``BCAST_STAGES`` (the top's stages,
+S1 and S2, so 2 now), and the latency is ``BCAST_STAGES`` + 1. One or two
+stages may be added to meet timing, so ``BCAST_STAGES`` is at most 4. The top
+checks the constant with an assertion and the limit with a static check.
+
+Tile
+----
+
+The tile is a pipeline of six units.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - unit
+     - function
+   * - in_reg
+     - registers the 272 broadcast bits, ``cfg_phase``, ``cfg_threshold`` and
+       ``rst_n``
+   * - scale
+     - eight products *m* · *s*, rounding, clamp, target pixel and hit, with
+       depth and color carried alongside (pipelined as timing needs, two
+       stages planned)
+   * - store_a, store_b
+     - 16 entries each of valid, depth and color in flip-flops, one update
+       cycle from registered splats
+   * - blend
+     - resolve and blend, one pixel a cycle
+   * - out_reg
+     - registers ``px_valid`` and ``px_data`` next to the north pins
+
+The depth update is a single cycle. For every entry, the two splats of the
+cycle that hit it are compared with each other and with the stored splat
+(three 16-bit compares in parallel), the nearest is selected with ties to the
+stored and then the even splat, and the entry is written. Every entry has its
+own clock gate, enabled by a write, a clear or the reset.
+
+Output path
+-----------
+
+The output slot of a region is a free-running region count modulo 4. It
+carries on across bands and frames and is reset only by ``rst_n``. In drain
+cycle *k* (0 to 15) both output SRAMs are written at address
+16 · slot + *k*. Bits [32 *i* + 31 : 32 *i*] of SRAM *h* hold pixel *k* of tile
+8 *h* + *i*.
+
+Tile 8 *h* + *i* has ``tile_x`` = *i* mod 4 and ``tile_y`` = 2 *h* + *i* div 4,
+so its pixel *k* is in region row 8 *h* + 4 (*i* div 4) + *k* div 4. Words
+4 *j* to 4 *j* + 3 of a slot in SRAM *h* therefore hold region row 8 *h* + *j*
+(from tiles 8 *h* to 8 *h* + 3) and row 8 *h* + 4 + *j* (from tiles 8 *h* + 4
+to 8 *h* + 7), both complete. The write manager reads these four words, puts
+the pixels of each row in column order, and sends each row as one 2-beat
+burst. For example, word 4 *j* + 2 of SRAM 0 holds pixel 2 + 4 *j* of tiles 0
+to 7, which is column 2 of tiles 0 to 3 (row *j*, columns 2, 6, 10 and 14) and
+of tiles 4 to 7 (row 4 + *j*).
+
+Output words are written only in the 16 drain cycles, and the write manager
+reads them in the other 512 cycles of the region, 32 reads per region. A
+region's broadcast does not start until its output slot has been read out, so
+with four slots the write-out can fall three regions behind before it stalls
+the engine. Up to 16 write bursts may be outstanding, and ``frame_done``
+follows the last write response. A region writes 16 bursts, 32 beats of
+``axi_wdata``, so the write channel is busy about 6% of the time.
+
+Configuration and frame control
+-------------------------------
+
+The APB registers on ``pclk`` hold the programmed configuration. A commit
+copies it to a commit register and sends it to the ``clk`` side with a
+four-phase handshake of two levels through two-flop synchronizers. The ``clk``
+side keeps it as its next configuration and loads the working configuration
+from it only when a ``frame_start`` is accepted, so a commit never changes a
+running frame. After ``rst_n`` alone the ``clk`` side asks for the last
+committed configuration again with a level that crosses to ``pclk``. The
+handshake, its status bits and the frame protocol are specified in the
+interface document (sections Configuration and commit, Frame protocol and
+Resets).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 74
+
+   * - clock
+     - period
+     - drives
+   * - ``clk``
+     - 0.943 ns
+     - both AXI4 managers, the sideband, the sequencer, all SRAMs and the tiles
+   * - ``pclk``
+     - 10 ns
+     - the APB registers and the ``pclk`` half of the configuration crossing
+
+``clk`` and ``pclk`` are asynchronous. Only the configuration handshake and
+the status synchronizers cross between them, and each crossing is a level
+through a two-flop synchronizer (``fie_sync``) or data held stable by that
+handshake.
+
+Each reset passes a two-stage synchronizer (``fie_reset_sync``) in its own
+domain and then acts synchronously on every control register. Registers that
+hold data only have no reset. The minimum lengths (16 ``clk`` cycles for
+``rst_n`` and 4 ``pclk`` cycles for ``presetn``), their derivation, and what a
+reset of one domain alone does are given in the interface document (section
+Resets).
+
+There are two modes. In func, ``scan_en`` is 0. In shift, ``scan_en`` is 1 and
+``clk`` and ``pclk`` each run at 100 MHz from the tester. All flops are scan
+flops with synchronous resets, and the clock gates are ICGs whose test enable
+is ``scan_en``.
+
+Scan
+~~~~
+
+A tile has 8 balanced chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. A
+tile holds about 2,600 flops, so a chain is about 325 flops long. Every tile
+chain ends in a lockup latch, because tile chain *k* passes all sixteen tiles
+and the clock insertion delay differs from tile to tile. The top threads
+chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in index order to
+``scan_out[6+k]``, about 5,200 flops, which takes 52 us per load at 100 MHz.
+
+The top has 6 chains of its own on ``scan_in[5:0]`` and ``scan_out[5:0]``.
+Chains 0 to 4 hold the ``clk`` flops and chain 5 the ``pclk`` flops, so no
+chain mixes the two clocks. The RTL ties every ``scan_out`` low, and the flow
+swaps the flops for scan flops after the floorplan and stitches the chains by
+location after a first global placement.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+We size the tile from the plan's estimate of 22,000 cells. For the average
+cell area we take 0.13 um2. About 12% of the cells are scan flops (an
+SDFHx1 is 1.350 x 0.270 um, 0.365 um2) and the rest is datapath logic of about
+0.10 um2 (a full adder is 0.204 um2, an XOR2 0.131 um2, a NAND2 0.058 um2),
+which gives 0.12 · 0.365 + 0.88 · 0.10 = 0.13 um2. The first synthesis will
+replace this figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - cell area, 22,000 x 0.13 um2
+     - 2,860 um2
+   * - outline area at 58% utilization, 2,860 / 0.58
+     - 4,931 um2
+   * - width and height at 1.4:1, sqrt(4,931 x 1.4) and 4,931 / 83.1
+     - 83.1 x 59.3 um
+   * - width as 32 slice columns of 48 sites (0.054 um)
+     - 82.944 um
+   * - height as 220 rows of 0.270 um
+     - 59.400 um
+   * - outline, aspect and utilization
+     - 82.944 x 59.400 um = 4,927 um2, 1.40:1, 58.0%
+
+We take the long side at the south and north edges, because those edges carry
+the pins. The south edge has 311 pins (272 broadcast, 24 configuration,
+``rst_n``, ``clk``, ``scan_en``, 8 ``scan_in`` and 4 position bits), about one
+per 0.27 um.
+
+The slices follow from the site and the scan flop width. The SDFH flops
+(SDFHx1 to SDFHx4) are 1.350, 1.404, 1.458 and 1.674 um wide, 25 to 31 sites.
+One record bit per slice would give 82.944 / 64 = 1.296 um per slice, narrower
+than the smallest of them. So each slice column *k* (0 to 31) carries record
+bits 2 *k* and 2 *k* + 1 and is 48 sites (2.592 um) wide. It holds one SDFHx1
+per row with 23 sites (1.242 um) beside it for the bit's compare and mux
+logic. Two flops side by side would need 50 sites.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - slice group
+     - registers per column
+     - height
+   * - in_reg, south end
+     - bits 2 *k* and 2 *k* + 1 of a0, a1, b0, b1, 8 flops
+     - 8 rows, 2.16 um
+   * - store band of bit 2 *k*
+     - bit 2 *k* of the 16 entries of both stores, 32 flops
+     - 32 rows, 8.64 um
+   * - store band of bit 2 *k* + 1, above it
+     - 32 flops
+     - 32 rows, 8.64 um
+   * - out_reg, north end
+     - bits 2 *k* and 2 *k* + 1 of ``px_data``, 2 flops
+     - 2 rows, 0.54 um
+
+Columns 0 to 22 carry the color and depth bits 0 to 45 and have all four
+groups, except that only columns 0 to 15 have an out_reg. Columns 0 to 14
+carry ``px_data[29:0]`` and column 15 carries ``px_data[31:30]``, so every
+output bit sits over the record bit of the same number.
+Columns 23 to 31 carry the motion bits 46 to 63 and hold input registers
+only, with the scaler placed just north of them. The sliced registers fill 74
+of the 220 rows of a color column at 52% of its width, and the logic is placed
+around them. The slice-placement script places these registers first, and in
+the routed tile every one of them must lie inside its slice.
+
+The eight pins of bits 2 *k* and 2 *k* + 1 of ``bc_a0``, ``bc_a1``,
+``bc_b0`` and ``bc_b1`` sit on the south edge under column *k*, one every
+0.324 um. A column is 54 tracks of M5 (pitch 0.048 um) wide, so the control
+and configuration pins fit between the record pins of the end columns. The
+pins that feed the scaler and the hit logic (``bc_valid``, ``bc_first``,
+``bc_last``, ``bc_row``, ``bc_pair``, ``bc_present``, ``cfg_phase``,
+``tile_x``, ``tile_y``) sit at the east end next to the motion columns, and
+``cfg_threshold``, ``rst_n``, ``scan_en`` and ``scan_in`` at the west end.
+``px_data`` pins sit on the north edge over their columns, with ``px_valid``
+and ``scan_out`` at the east end. Pins are on M5.
+
+Signals route on M1 to M6. The power grid has rails along the rows and ends in
+M6 straps, which the top reaches from M7.
+
+Top
+~~~
+
+The top is an L whose northeast quarter is cut out for the display
+compositor's scaler. The tiles stand in rows of 59.40 um with channels of
+11.88 um (44 rows) between them, under the 12 um limit, and tile columns are
+spaced by channels of 11.988 um (222 sites). Every row has a broadcast channel
+below it and a pixel channel above it, and the channel between two rows is
+both.
+
+.. code-block:: text
+
+   297.00 +-----------------------------+
+          | NW: 6 tiles, 3 x 2    corr. |   notch, no pins
+   154.44 +-------------+---------------+-------+----------------------+
+          | SW: 4 tiles | memory block  | corr. | SE: 6 tiles, 3 x 2   |
+          | 2 x 2       | window SRAMs, | out   |                      |
+          |             | AXI read, seq | SRAMs |                      |
+        0 +-------------+---------------+-------+----------------------+
+          0           201.85          342.00  411.19                 684.00
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - quantity
+     - value
+   * - row pitch, 59.40 + 11.88
+     - 71.28 um
+   * - tile rows (lower edge)
+     - y = 11.88, 83.16, 154.44, 225.72
+   * - height, 4 rows and 5 channels
+     - 4 x 59.40 + 5 x 11.88 = 297.00 um
+   * - column pitch, 82.944 + 11.988
+     - 94.932 um
+   * - west leg tile columns (SW uses the first two)
+     - x = 11.988, 106.920, 201.852
+   * - SE tile columns, from the east edge
+     - x = 411.192, 506.124, 601.056
+   * - outline
+     - 684.00 x 297.00 um less the notch x >= 342.00, y >= 154.44
+   * - area
+     - 684.00 x 297.00 - 342.00 x 142.56 = 154,392 um2
+
+The 11.988 um strip along the west edge holds the pin registers of the west
+pins. The NW corridor, from x = 284.796 to 342.00, carries the NW branch of
+the broadcast and the pixel return of the NW tiles down to the output SRAMs.
+
+The memory block lies between x = 201.852 and 342.00 and from y = 0 to
+142.56, below the broadcast channel of the NW leg's lower row. Its twelve
+window SRAMs (16.72 x 42.0 um, pins on the west edge in M4) stand in two rows
+of six against the inner corner, frame A above frame B. In each pair the odd
+SRAM is mirrored so that its pins face those of the even SRAM across a 4 um
+pin channel. A pair is 2 x 16.72 + 4 = 37.44 um wide, a row of three pairs
+with 1 um between them is 114.32 um, and two rows with a 6 um gap are
+2 x 42.0 + 6 = 90.0 um high. The array therefore covers x = 227.68 to 342.00
+and y = 52.56 to 142.56, with S1 at the corner. The SRAM views block only M1
+to M4, so the top's signals cross them on M5 to M7 and the narrow pin
+channel is enough. Below the array are the read manager with its pin
+registers and fill buffers, the sequencer and the APB logic.
+
+The east corridor (x = 342.00 to 411.192, 69.19 um wide) holds the two output
+SRAMs (33.25 x 46.8 um) stacked at its south end against the SE tiles, from
+x = 376.94 to 410.19 and from y = 11.88 to 58.68 and 60.68 to 107.48, with
+pins facing west. The write manager, the output collector and their pin
+registers use the 34.9 um beside them. The corridor also carries the SE branch
+of the broadcast and the S2 registers near the corner.
+
+The AXI pins (608, namely 303 for the read channel and 305 for the write
+channel) run along the south edge from x = 201.85 to 411.19, the read channel
+under the read manager and the write channel under the write manager, with
+``clk`` and ``rst_n`` at the memory block. That is one pin per 0.34 um, every
+seventh M5 track. The APB, sideband and scan pins (115) are on the lower part
+of the west edge. No pin sits on the notch edges.
+
+Each tile branch of the broadcast runs along its channel for the whole row.
+An 11.88 um channel has 247 tracks of M4 and 185 of M6 (432 horizontal tracks
+on the two upper horizontal layers), plus 330 of M2 where the channel holds no
+cells.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - channel
+     - nets
+     - of 432 M4 and M6 tracks
+   * - below the lowest row of a leg
+     - 297 broadcast
+     - 69%
+   * - between two rows of three tiles
+     - 297 + 3 x 33 pixels = 396
+     - 92%
+   * - between two rows of two tiles (SW)
+     - 297 + 2 x 33 = 363
+     - 84%
+   * - above the highest row of a leg
+     - 99 pixels
+     - 23%
+
+The busiest channels need M2 as well, and the SW channels also take the
+west-edge nets. This is the tightest margin of the top floorplan, and the
+top's global route is where it is judged.
+
+Tile indices are given to places so that tiles 0 to 7 (output SRAM 0) lie in
+the SE leg and the lower SW row, tiles 8 to 15 (SRAM 1) in the upper SW row
+and the NW leg, and consecutive indices are neighbours, to keep the hops of
+the threaded scan chains short.
+
+Every SRAM input needs 50 ps of hold in these views. The twelve window SRAMs
+have 74 inputs each and the output SRAMs 264 each, 1,416 inputs in all, and
+at about three delay cells each about 4,000 cells must fit along the pin
+edges, unless the SRAM clocks are skewed early. The top routes signals on M1
+to M7, and over the tiles on M7 only. The power grid uses M8 and M9.
+
+Budgets
+-------
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - path
+     - budget at SS
+   * - register to register
+     - (943 - 28 ps uncertainty - about 40 ps scan flop setup) / 1.05 OCV
+       = 833 ps of logic and wire, about 830 ps
+   * - window read to S1
+     - 240 ps SRAM clock-to-output, then the group mux and the wire to S1
+       within the 830 ps
+   * - AXI pin to pin register
+     - (943 - 470 - 28 - 40) / 1.05 = 386 ps
+   * - sideband pin to pin register
+     - (943 - 330 - 28 - 40) / 1.05 = 519 ps
+   * - APB pin to pin register
+     - (10,000 - 4,000 - 28 - 40) / 1.05, about 5.6 ns
+   * - S2 to the tile pin
+     - 60% of the period, 566 ps, in the top
+   * - tile pin to in_reg
+     - 25%, 236 ps, in the tile
+   * - margin of the S2 to in_reg path
+     - 15%, 141 ps, for uncertainty, setup, OCV and the skew between the
+       top's and the tile's clock trees
+   * - out_reg to the ``px_data`` pin
+     - 25%, 236 ps, in the tile
+   * - ``px_data`` pin to the collector register
+     - 60%, 566 ps, in the top
+   * - depth update
+     - one cycle from registered splats: select, 16-bit compares with the
+       stored and the peer splat, write
+
+The tile is therefore constrained with an input delay of 0.60 x 943 = 566 ps
+on its broadcast, configuration and reset pins, and an output delay of
+0.75 x 943 = 707 ps on ``px_valid`` and ``px_data``. Every AXI, sideband and
+APB port is registered next to its pin.
+
+IR drop
+~~~~~~~
+
+The static IR drop must stay within 3% per rail, and the drops of the two
+levels add. We give 0.5% to the tile and 2.5% to the top (3.5 mV and 17.5 mV
+at 0.7 V). The tile's own grid is short and dense, and a block's own drop on
+this kit has read about 0.2%. The top carries the current of everything on its
+grid: 60 mW of SRAMs (12 x 4 mW + 2 x 6 mW, the requirement's figures) in
+about 0.02 mm2 at the inner corner, its own logic, and all sixteen tiles. The
+tiles' power comes from the sustained workload run of the testbench, and the
+top's IR analysis applies each tile's power at that tile's supply pins.
+Without the tiles the top's figure would leave out most of the current.
+
+Cells
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - part
+     - cells
+   * - one tile
+     - 22,000 (ceiling 44,000)
+   * - sixteen tiles
+     - 352,000
+   * - the top's own logic
+     - 14,000 (ceiling 28,000)
+   * - hold delay cells at SRAM inputs, in the top
+     - about 4,000
+   * - total
+     - about 366,000, or 370,000 with the hold cells
+
+SLVT cells may make up at most 32% of the cells. LVT is unrestricted.
+
+Tile count
+----------
+
+The engine has 16 tiles, the top of the accepted range of 12 to 16, unless
+the first synthesis finds a tile near 29,000 cells. The rule keeps the total
+tile logic near the 352,000 cells that the top outline is planned for,
+because 12 tiles of 29,000 cells are 348,000. Below that size 16 tiles are
+built and the outline grows with the tile. Throughput scales with the tile
+count: 16 tiles make 256 pixels per 528 cycles (514 Mpixel/s), and 12 tiles
+would make 192 (386 Mpixel/s).
+
+A 12-tile engine would have regions of 16 x 12 pixels, so frame heights would
+be programmed in 12-row units, and it would need its own output mapping. It
+is not built unless synthesis calls for it.
+
+The estimate now is 22,000 cells per tile, which gives 16 tiles. The decision
+is taken again on the first synthesis of the tile, and its cell count is
+entered here with it.

@@ -1,0 +1,174 @@
+Mocoa-FIE design review
+=======================
+
+The plan was reviewed before any design work by engineers who had no part in
+it. They worked concrete cases through it (area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards) and reported only faults that they could
+show with a failing case. The plan was fixed, and the fixed plan is what the
+specification and the interface document describe. A second review of the
+fixed plan found four more cases, entered below as A to D.
+
+Bench runs are named by their plusarg (for example ``+test=borders``). Flow
+runs are named by the stage they check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - 1
+     - A 4-beat read of a whole group row can cross a 4 KB boundary. With a
+       1,920-pixel frame at a 4 KB-aligned base, group 32 of row 0 reads
+       0x...0FC0 to 0x...103F. Group 0 also read 64 bytes before the base,
+       and the top and bottom bands read 8 rows outside the frame.
+     - serious
+     - Every half row is one aligned 64-byte burst of 2 beats, bases and
+       strides are multiples of 64 bytes, and half rows outside the frame are
+       not fetched and are marked absent.
+     - ``+test=borders`` (a frame of at least 1,024 pixels at a 4 KB-aligned
+       base, with every border), ``+test=random``
+   * - 2
+     - ``rst_n`` alone in mid-traffic leaves up to 32 reads and half a write
+       burst open. After the reset the first reads take stale beats and W
+       beats fall out of step with ``axi_wlast``. The synchronizer also keeps
+       the valids high for 2 to 3 cycles after the pin falls.
+     - serious
+     - ``rst_n`` resets both AXI ports, and the NoC bridge port must be reset
+       with it. While the logic is in reset every valid and ready output is
+       low, and the synchronizer latency is specified edge by edge.
+     - ``+test=resets`` (``rst_n`` alone in mid-traffic with the memory model
+       reset by it, no handshake in reset, a transfer in the first cycle
+       after reset), ``+test=reset_random``
+   * - 3
+     - An output slot is reused before it has been read out. With the slot
+       restarting at every band, region 0 of band *b* + 1 drains over region
+       88 of band *b* at a width of 90, and at a width of 1 every region uses
+       slot 0. With ``axi_awready`` low for 2,000 cycles the output is wrong
+       without any error.
+     - serious
+     - The slot is a free-running region count modulo 4 across bands and
+       frames, and a region's broadcast waits until its slot has been read
+       out.
+     - ``+test=narrow`` (widths of 1 and 2 regions and one that is not a
+       multiple of 4, long AW and W backpressure, bit-exact)
+   * - 4
+     - ``rst_n`` alone loses the committed configuration. The ``clk`` copy
+       returns to its reset values while the APB registers keep the
+       programmed ones, and the next frame runs with a width of 0.
+     - serious
+     - After ``rst_n`` the ``clk`` side holds no valid configuration and asks
+       the ``pclk`` side for the last committed one. ``frame_ready`` stays
+       low until it has it.
+     - ``+test=resets`` (commit, ``rst_n`` alone, ``frame_start``, bit-exact
+       frame, and a start before any commit after both resets)
+   * - 5
+     - A ``frame_start`` in the first cycle after ``rst_n`` rises, or while a
+       frame runs, is dropped, and no ``frame_done`` ever comes.
+     - serious
+     - The new output ``frame_ready``. A start is accepted only while it is
+       high, and it is low in reset, during a frame and without a valid
+       configuration.
+     - ``+test=resets``, ``+test=starts``
+   * - 6
+     - No register fits its slice. An 84 um tile over 64 record-bit slices
+       gives 1.31 um, and the narrowest scan flop is 1.35 um, so the slice
+       check fails on every slice.
+     - serious
+     - Each slice column carries two record bits and is 48 sites (2.592 um)
+       wide, with bit 2 *k* and bit 2 *k* + 1 in bands one above the other.
+       The geometry is derived from the site and flop widths.
+     - The slice check on the placed tile (this milestone) and on the routed
+       tile (sign-off)
+   * - 7
+     - The memory block cannot hold the SRAMs as drawn. Three rows of window
+       SRAMs are 126 um high, and with the output SRAMs below them they need
+       173 um of a 144 um block. Side by side they leave 17 um for pin
+       channels and hold buffers and 80 um of south edge for the AXI pins.
+     - serious
+     - The window SRAMs stand in two rows of six at the inner corner
+       (114 x 90 um), the output SRAMs are stacked in the east corridor with
+       their pins facing west, the AXI pins run from x = 201.85 to 411.19 um,
+       and there is room for about 4,000 hold delay cells at the SRAM inputs.
+     - The top floorplan through global placement with legal macros, and the
+       floorplan check script (macro places, pin sides, channels)
+   * - 8
+     - The schedule gave a gap of 16 cycles between the last splat of a
+       region and the first of the next, but with reads in cycles 0 to 511
+       and the next start at 528 it is 17. The stated hazard (pixel 15) was
+       wrong, because pixel (*x*, *y*) can first be hit at read cycle
+       16 *y* + floor(*x* / 2) of the next region.
+     - minor
+     - Text corrected, with the per-pixel rule and the least slack of 14
+       cycles (tile 0, pixel 3).
+     - ``+test=earliest`` (the next region moves by (+8, +8) and hits pixels
+       (0, 0) to (3, 0) at the earliest cycles, bit-exact)
+   * - 9
+     - A 12-tile engine cannot take heights in 16-row regions (1,600 rows
+       leave a band of 4 rows), and its output mapping differs.
+     - minor
+     - The specification states that a 12-tile engine needs 12-row height
+       units and its own mapping, and it is not built unless synthesis calls
+       for it.
+     - None, unless the 12-tile engine is built
+   * - 10
+     - The IR split of 1.0% in the tile and 2.0% at the top is weighted
+       against the top, where 60 mW of SRAMs sit in about 0.02 mm2, while a
+       block's own drop on this kit reads about 0.2%.
+     - minor
+     - The split is 0.5% in the tile and 2.5% at the top, in the locked
+       limits.
+     - ``signoff ir`` at each level
+   * - 11
+     - The budgets were optimistic. The SRAM clock-to-output with its derate
+       is 240 ps, and about 830 ps, not 870, remain for logic after
+       uncertainty, setup and OCV.
+     - minor
+     - Budget table corrected.
+     - Placed and routed timing at SS
+   * - A
+     - A configuration commit during a frame could change that frame's
+       settings, because the ``clk`` side used the committed copy directly.
+     - serious
+     - The working configuration is loaded only when a ``frame_start`` is
+       accepted, and STATUS.COMMIT_BUSY shows when a commit has arrived.
+     - ``+test=commit`` (frame 1 at phase 128, frame 2's bases and phase 64
+       committed during it)
+   * - B
+     - The top's IR budget counted only the 60 mW of SRAMs and left out the
+       current of the sixteen tiles, which flows through the top's grid.
+     - serious
+     - Fixed in the budget. The tiles' power from the sustained workload is
+       applied at every tile in the top's IR analysis.
+     - The sign-off IR run of the top, not yet run
+   * - C
+     - Every band change stalled for a window refill of about 384 cycles,
+       because slots were numbered per band and the first slot of a band fell
+       into a pair still being read. The sustained rate missed 528 cycles per
+       region.
+     - serious
+     - Slots are numbered continuously over the frame, and the slot at a band
+       change serves the last region of one band and the first of the next.
+     - ``+test=workload`` (``region_cycles`` measured across band changes)
+   * - D
+     - With registered sideband ports, the engine saw ``frame_start`` one
+       cycle late while ``frame_ready`` was still high. A held request could
+       then be accepted twice for one frame, and the controller waited for a
+       second ``frame_done`` that never came.
+     - serious
+     - ``frame_ready`` is cleared directly from the ``frame_start`` pin when
+       both are high, so it is low in the next cycle and a held request is
+       accepted once per frame.
+     - ``+test=starts``
+
+The reviews also worked through the parts below and found them sound: the
+phase arithmetic (18-bit product, rounding, clamp, a blend that never exceeds
+1,023), the tie order, the window geometry and the separation of fill and
+read, the 272-bit broadcast and its latency of three stages, the output word
+layout and the 64-byte write bursts, the cell totals, the heights of tile rows
+and channels, the tile pin pitch, the port budgets, the fill rate within the
+544 cycles available, and 514 Mpixel/s at 528 cycles.

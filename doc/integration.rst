@@ -1,0 +1,198 @@
+Mocoa-FIE integration notes
+===========================
+
+Mocoa-FIE is delivered as one hard macro, ``mocoa_fie``, that contains its
+sixteen tiles and fourteen SRAMs. It connects to the NoC through one AXI4
+bridge port (read and write, 256 bits, on ``clk``), to the configuration bus
+through APB3 (on ``pclk``), and to the display controller through three
+sideband signals on ``clk``. The ports and their behaviour are specified in
+the Mocoa-FIE interface document. These notes cover what the SoC has to
+provide around them.
+
+NoC bridge
+----------
+
+The engine has no ports for the AXI fields that never change. The bridge
+drives them with the values in the interface document (section Top ports),
+so every transaction is a 2-beat INCR burst of 32-byte beats with ID 0 and
+all write strobes set. Because there is no RID or BID port, the bridge must
+return read data and write responses in the order of the requests. The engine
+keeps up to 32 read and 16 write bursts open, and every burst is 64 bytes at
+a 64-byte aligned address, so none crosses a 4 KB boundary.
+
+The bridge port must be reset by ``rst_n``, the engine's own reset, and must
+drop every transaction that is open when it is asserted. The engine drops its
+side at the same time, and after the reset neither side may answer a request
+from before it. The pin must be held low for at least 16 ``clk`` cycles (see
+the interface document, section Resets). The engine's valid and ready outputs
+can still show their old values at the second ``clk`` edge after the pin is
+first sampled low, so a handshake that the bridge completes there is one that
+both sides drop.
+
+A response other than OKAY does not stop the engine. It sets RD_ERR or WR_ERR
+in STATUS, the frame completes, and software decides what to do with it.
+
+Display controller
+------------------
+
+The display controller starts each frame with ``frame_start`` and waits for
+``frame_done``. It may raise ``frame_start`` at any time and hold it. A
+request is taken at the ``clk`` edge where both ``frame_start`` and
+``frame_ready`` are high, after which ``frame_ready`` is low until the frame
+has finished. A controller that wants one frame drops ``frame_start`` after
+that edge. One that keeps ``frame_start`` high gets one frame per
+``frame_ready`` pulse, each with its own ``frame_done``. A request while
+``frame_ready`` is low is ignored and not remembered, so the controller
+should never count a request that it has not seen accepted.
+
+The three signals are on ``clk`` with a budget of 330 ps outside the block in
+each direction, and the controller must sit next to the west edge of the
+macro.
+
+Software sequence
+-----------------
+
+Software programs the frame, commits it, waits for the commit to arrive, and
+then lets the display controller start the frame.
+
+#. Write SRC_A, SRC_B and DST (low and high halves), SRC_STRIDE, DST_STRIDE,
+   SIZE, PHASE and THRESHOLD.
+#. Write CTRL = 1 (COMMIT).
+#. Read STATUS until COMMIT_BUSY = 0. CFG_VALID is then 1.
+#. Signal the display controller to raise ``frame_start``.
+#. After ``frame_done``, read STATUS and check RD_ERR and WR_ERR.
+
+For a 1,920 x 1,920 pixel frame (120 x 120 regions) at the midpoint phase,
+with frames in separate 32 MB windows of a 40-bit space:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 20 48
+
+   * - address
+     - register
+     - value
+     - meaning
+   * - 0x010
+     - SRC_A_LO
+     - 0x0000_0000
+     - frame A at 0x08_0000_0000
+   * - 0x014
+     - SRC_A_HI
+     - 0x08
+     -
+   * - 0x018
+     - SRC_B_LO
+     - 0x0200_0000
+     - frame B at 0x08_0200_0000
+   * - 0x01C
+     - SRC_B_HI
+     - 0x08
+     -
+   * - 0x020
+     - DST_LO
+     - 0x0400_0000
+     - output at 0x08_0400_0000
+   * - 0x024
+     - DST_HI
+     - 0x08
+     -
+   * - 0x028
+     - SRC_STRIDE
+     - 0x0000_3C00
+     - 1,920 records x 8 bytes = 15,360 bytes
+   * - 0x02C
+     - DST_STRIDE
+     - 0x0000_1E00
+     - 1,920 pixels x 4 bytes = 7,680 bytes
+   * - 0x030
+     - SIZE
+     - 0x0077_0077
+     - W - 1 = H - 1 = 119
+   * - 0x034
+     - PHASE
+     - 0x80
+     - *p* = 128
+   * - 0x038
+     - THRESHOLD
+     - 0x0100
+     - *T* = 256
+   * - 0x000
+     - CTRL
+     - 0x1
+     - COMMIT
+
+Frame A then ends at 0x08_01C2_0000, below frame B, and the frame takes
+14,400 regions x 528 cycles, 7.2 ms at 1.06 GHz, well inside the 22 ms of one
+interpolated frame at 45 per second.
+
+The configuration stays in force for every later frame, so a new phase alone
+needs a write to PHASE, a commit and the wait for COMMIT_BUSY = 0. A commit
+may be made while a frame runs, because it only takes effect at the next
+accepted start. A COMMIT written while COMMIT_BUSY is 1 gets PSLVERR and is
+ignored, and software must repeat it once the bit has cleared.
+
+After ``rst_n`` alone the engine fetches the last committed configuration
+again without software. After ``presetn`` the registers are 0 and software
+must program and commit them again before the next start.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - edge
+     - pins
+   * - south
+     - all AXI ports, read channel to the west and write channel to the east,
+       from x = 201.85 to 411.19 um, with ``clk`` and ``rst_n`` at the memory
+       block
+   * - west
+     - ``pclk``, ``presetn``, the APB ports, ``frame_start``, ``frame_ready``,
+       ``frame_done``, ``scan_en``, ``scan_in``, ``scan_out``
+   * - north, east and the notch edges
+     - none
+
+The macro is an L of 684.00 x 297.00 um whose northeast quarter (x from
+342.00, y from 154.44 um) is left to the display compositor's scaler. Pin
+positions and the outline are derived in the specification (section
+Floorplan). The macro routes signals up to M7, and its power grid uses M8 and
+M9, where the SoC grid connects.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - view
+     - content
+   * - GDS
+     - the routed macro with its tiles merged in
+   * - LEF
+     - outline, pins and obstructions of ``mocoa_fie``
+   * - Liberty
+     - timing models at the slow (SS, 0.63 V, 100 C) and fast corners
+   * - netlist
+     - the routed Verilog netlist, tiles as instances of ``fie_tile``
+   * - SPEF
+     - extracted parasitics of the top, and of the tile for flat timing
+   * - SDC
+     - the constraints of each mode, func and shift
+   * - slice-placement script
+     - the script that places the tile's sliced registers, for a rebuild of
+       the tile
+
+The Makefile builds these views from a clean checkout. The SRAMs are the
+kit's abstract fakeram_256x64 and fakeram7_64x256 macros, which have LEF and
+typical-only Liberty views but no layout. The GDS therefore holds them as
+empty cells of their LEF outline, and the SoC must merge in the memories'
+layout under the same names and pins. Timing figures that rest on their
+views are estimates.
+
+In scan shift, ``clk`` and ``pclk`` each run at 100 MHz from the tester with
+``scan_en`` = 1. The fourteen chains are listed in the interface document
+(section Scan).

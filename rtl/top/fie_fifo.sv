@@ -57,7 +57,15 @@ module fie_fifo #(
     assign entry[index] = entry_q;
   end
 
-  assign head = entry[read_pointer_q];
+  always_comb begin
+    head = entry[0];
+    for (int index = 1; index < DEPTH; index++) begin
+      if (read_pointer_q == POINTER_WIDTH'(index)) begin
+        head = entry[index];
+      end
+    end
+  end
+
   assign empty = count_q == 3'd0;
   assign count = count_q;
 

@@ -10,7 +10,7 @@ module fie_rd_mgr
   input  logic             rst_n,
   input  logic             scan_en,
   input  fie_config_t      working,
-  input  logic             frame_begin,
+  input  logic             frame_accept,
   input  logic             region_start,
   output logic             slot_filled,
   output logic             rd_error,
@@ -38,6 +38,17 @@ module fie_rd_mgr
   logic [7:0] height_m1;
   assign width_m1 = working.width_m1;
   assign height_m1 = working.height_m1;
+
+  // Frame start, a cycle after the working configuration is loaded
+  logic frame_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_begin <= 1'b0;
+    end else begin
+      frame_begin <= frame_accept;
+    end
+  end
 
   // Fetch credits
   // Two slots are fetched ahead of the first region, then one more at each
@@ -92,12 +103,18 @@ module fie_rd_mgr
   assign right_first = band_zero;
   assign right_last = band_last;
 
-  logic [27:0] left_start;
-  logic [27:0] right_start;
+  // Start offsets of both halves, ready a cycle after the walk moves
+  logic [27:0] left_start_q;
+  logic [27:0] right_start_q;
+  logic [27:0] band_step_q;
   logic [8:0]  left_column;
   assign left_column = column_zero ? {width_m1, 1'b1} : {slot_column_q - 8'd1, 1'b1};
-  assign left_start = (column_zero ? previous_band_offset_q : band_offset_q) + {19'd0, left_column};
-  assign right_start = band_offset_q + {19'd0, slot_column_q, 1'b0};
+
+  always_ff @(posedge clk) begin
+    left_start_q  <= (column_zero ? previous_band_offset_q : band_offset_q) + {19'd0, left_column};
+    right_start_q <= band_offset_q + {19'd0, slot_column_q, 1'b0};
+    band_step_q   <= band_zero ? {11'd0, working.src_stride, 3'd0} : {10'd0, working.src_stride, 4'd0};
+  end
 
   // Half-row bursts
   logic        half_q;
@@ -108,18 +125,29 @@ module fie_rd_mgr
   logic        right_valid_q;
   logic        right_first_q;
   logic        right_last_q;
+  logic        settle_q;
+  logic [33:0] frame_base_q;
   logic        staging_valid_q;
   logic [33:0] staging_address_q;
   logic [5:0]  outstanding_q;
+  logic        room_q;
   logic        emit;
   logic        row_done;
   logic        slot_end;
   logic [2:0]  descriptor_count;
 
-  assign slot_begin = !walk_done_q && !fetching_q && (credits_q != 2'd0) && (descriptor_count < 3'd2);
-  assign emit = fetching_q && !staging_valid_q && (outstanding_q != 6'(MAX_OUTSTANDING));
+  assign slot_begin = !walk_done_q && !fetching_q && !settle_q && (credits_q != 2'd0) && (descriptor_count < 3'd2);
+  assign emit = fetching_q && !staging_valid_q && room_q;
   assign row_done = emit && frame_b_q;
   assign slot_end = row_done && (row_q == row_end_q) && (half_q || !right_valid_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= 1'b0;
+    end else begin
+      settle_q <= frame_begin || slot_end;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -149,7 +177,7 @@ module fie_rd_mgr
         slot_column_q          <= 8'd0;
         slot_band_q            <= slot_band_q + 9'd1;
         previous_band_offset_q <= band_offset_q;
-        band_offset_q          <= band_offset_q + (band_zero ? {11'd0, working.src_stride, 3'd0} : {10'd0, working.src_stride, 4'd0});
+        band_offset_q          <= band_offset_q + band_step_q;
       end else begin
         slot_column_q <= slot_column_q + 8'd1;
       end
@@ -161,7 +189,7 @@ module fie_rd_mgr
       half_q        <= !left_valid;
       row_q         <= (left_valid ? left_first : right_first) ? 5'd8 : 5'd0;
       row_end_q     <= (left_valid ? left_last : right_last) ? 5'd23 : 5'd31;
-      row_offset_q  <= left_valid ? left_start : right_start;
+      row_offset_q  <= left_valid ? left_start_q : right_start_q;
       frame_b_q     <= 1'b0;
       right_valid_q <= right_valid;
       right_first_q <= right_first;
@@ -176,7 +204,7 @@ module fie_rd_mgr
           half_q       <= 1'b1;
           row_q        <= right_first_q ? 5'd8 : 5'd0;
           row_end_q    <= right_last_q ? 5'd23 : 5'd31;
-          row_offset_q <= right_start;
+          row_offset_q <= right_start_q;
         end
       end
     end
@@ -204,9 +232,19 @@ module fie_rd_mgr
     end
   end
 
+  // frame_base_q holds the base of the next burst's frame, A after a slot
+  // begins or a B burst, else B.
+  always_ff @(posedge clk) begin
+    if (slot_begin || (emit && frame_b_q)) begin
+      frame_base_q <= working.src_a_base;
+    end else if (emit) begin
+      frame_base_q <= working.src_b_base;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (emit) begin
-      staging_address_q <= (frame_b_q ? working.src_b_base : working.src_a_base) + {6'd0, row_offset_q};
+      staging_address_q <= frame_base_q + {6'd0, row_offset_q};
     end
   end
 
@@ -252,11 +290,16 @@ module fie_rd_mgr
 
   assign burst_done = rvalid_p && second_beat_q;
 
+  logic [5:0] outstanding_next;
+  assign outstanding_next = outstanding_q + {5'd0, emit} - {5'd0, burst_done};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= 6'd0;
+      room_q        <= 1'b0;
     end else begin
-      outstanding_q <= outstanding_q + {5'd0, emit} - {5'd0, burst_done};
+      outstanding_q <= outstanding_next;
+      room_q        <= outstanding_next != 6'(MAX_OUTSTANDING);
     end
   end
 

@@ -16,7 +16,6 @@ module fie_seq #(
   input  logic [7:0]  width_m1,
   input  logic [7:0]  height_m1,
   output logic        frame_accept,
-  output logic        frame_begin,
   output logic        frame_busy,
   input  logic        slot_filled,
   input  logic        slot_released,
@@ -68,7 +67,6 @@ module fie_seq #(
   assign frame_ready = frame_ready_q;
   assign frame_done = frame_done_q;
   assign frame_accept = accept_q;
-  assign frame_begin = begin_q;
   assign frame_busy = busy_q;
 
   // Region walk

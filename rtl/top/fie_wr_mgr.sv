@@ -10,7 +10,7 @@ module fie_wr_mgr
   input  logic              rst_n,
   input  logic              scan_en,
   input  fie_config_t       working,
-  input  logic              frame_begin,
+  input  logic              frame_accept,
   input  logic              slot_drained,
   output logic              slot_released,
   output logic              frame_written,
@@ -32,6 +32,17 @@ module fie_wr_mgr
 );
 
   localparam int MAX_OUTSTANDING = 16;
+
+  // Frame start, a cycle after the working configuration is loaded
+  logic frame_begin;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      frame_begin <= 1'b0;
+    end else begin
+      frame_begin <= frame_accept;
+    end
+  end
 
   // Region counts
   // Both sides walk the drained slots in order: AW may run ahead of W, and a
@@ -57,22 +68,27 @@ module fie_wr_mgr
   end
 
   // AW walk
+  // The band and region addresses are kept ready in registers, so that a
+  // region start only copies one and each row adds the stride once.
   logic        region_open_q;
   logic        aw_finished_q;
   logic [7:0]  aw_column_q;
   logic [7:0]  aw_band_q;
   logic [3:0]  aw_row_q;
   logic [33:0] band_address_q;
+  logic [33:0] next_band_address_q;
+  logic [33:0] region_address_q;
   logic [33:0] row_address_q;
   logic        aw_staging_valid_q;
   logic [33:0] aw_staging_address_q;
   logic [4:0]  outstanding_q;
+  logic        room_q;
   logic        region_begin;
   logic        last_column;
   logic        last_band;
 
   assign region_begin = !region_open_q && (aw_regions_q != 3'd0);
-  assign aw_emit = region_open_q && !aw_staging_valid_q && (outstanding_q != 5'(MAX_OUTSTANDING));
+  assign aw_emit = region_open_q && !aw_staging_valid_q && room_q;
   assign aw_region_end = aw_emit && (aw_row_q == 4'd15);
   assign last_column = aw_column_q == working.width_m1;
   assign last_band = aw_band_q == working.height_m1;
@@ -96,17 +112,24 @@ module fie_wr_mgr
   end
 
   always_ff @(posedge clk) begin
+    next_band_address_q <= band_address_q + {16'd0, working.dst_stride, 4'd0};
+  end
+
+  always_ff @(posedge clk) begin
     if (frame_begin) begin
-      aw_column_q    <= 8'd0;
-      aw_band_q      <= 8'd0;
-      band_address_q <= working.dst_base;
+      aw_column_q      <= 8'd0;
+      aw_band_q        <= 8'd0;
+      band_address_q   <= working.dst_base;
+      region_address_q <= working.dst_base;
     end else if (aw_region_end) begin
       if (last_column) begin
-        aw_column_q    <= 8'd0;
-        aw_band_q      <= aw_band_q + 8'd1;
-        band_address_q <= band_address_q + {16'd0, working.dst_stride, 4'd0};
+        aw_column_q      <= 8'd0;
+        aw_band_q        <= aw_band_q + 8'd1;
+        band_address_q   <= next_band_address_q;
+        region_address_q <= next_band_address_q;
       end else begin
-        aw_column_q <= aw_column_q + 8'd1;
+        aw_column_q      <= aw_column_q + 8'd1;
+        region_address_q <= region_address_q + 34'd1;
       end
     end
   end
@@ -114,7 +137,7 @@ module fie_wr_mgr
   always_ff @(posedge clk) begin
     if (region_begin) begin
       aw_row_q      <= 4'd0;
-      row_address_q <= band_address_q + {26'd0, aw_column_q};
+      row_address_q <= region_address_q;
     end else if (aw_emit) begin
       aw_row_q      <= aw_row_q + 4'd1;
       row_address_q <= row_address_q + {20'd0, working.dst_stride};
@@ -179,11 +202,16 @@ module fie_wr_mgr
 
   assign axi_bready = bready_q;
 
+  logic [4:0] outstanding_next;
+  assign outstanding_next = outstanding_q + {4'd0, aw_emit} - {4'd0, bvalid_p};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       outstanding_q <= 5'd0;
+      room_q        <= 1'b0;
     end else begin
-      outstanding_q <= outstanding_q + {4'd0, aw_emit} - {4'd0, bvalid_p};
+      outstanding_q <= outstanding_next;
+      room_q        <= outstanding_next != 5'(MAX_OUTSTANDING);
     end
   end
 

@@ -88,7 +88,6 @@ module mocoa_fie
   logic        status_wr_error;
   logic        cfg_valid;
   logic        frame_accept;
-  logic        frame_begin;
   logic        frame_busy;
   logic        rd_error;
   logic        wr_error;
@@ -162,7 +161,6 @@ module mocoa_fie
     .width_m1      (working.width_m1),
     .height_m1     (working.height_m1),
     .frame_accept  (frame_accept),
-    .frame_begin   (frame_begin),
     .frame_busy    (frame_busy),
     .slot_filled   (slot_filled),
     .slot_released (slot_released),
@@ -189,7 +187,7 @@ module mocoa_fie
     .rst_n         (clk_rst_n),
     .scan_en       (scan_en),
     .working       (working),
-    .frame_begin   (frame_begin),
+    .frame_accept  (frame_accept),
     .region_start  (region_start),
     .slot_filled   (slot_filled),
     .rd_error      (rd_error),
@@ -324,7 +322,7 @@ module mocoa_fie
     .rst_n         (clk_rst_n),
     .scan_en       (scan_en),
     .working       (working),
-    .frame_begin   (frame_begin),
+    .frame_accept  (frame_accept),
     .slot_drained  (slot_drained),
     .slot_released (slot_released),
     .frame_written (frame_written),

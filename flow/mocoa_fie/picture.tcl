@@ -1,0 +1,20 @@
+# Picture of the placed top, in OpenROAD
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(MOCOA_FIE_RESULTS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $::env(FIE_TILE_LEF)
+read_def $results/placed.def
+
+# Macros, cells and the upper grid only
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.6 {*}$options $::env(MOCOA_FIE_PICTURE)

@@ -1,0 +1,293 @@
+# Holds the placed mocoa_fie to its floorplan targets (openroad -exit scripts/check_floorplan_top.tcl)
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(MOCOA_FIE_RESULTS)
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+read_lef $platform/lef/fakeram7_64x256.lef
+read_lef $::env(FIE_TILE_LEF)
+read_def $results/placed.def
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# A test case may damage the design here.
+if {[info exists ::env(MOCOA_FIE_CHECK_CASE)]} {
+  source $::env(MOCOA_FIE_CHECK_CASE)
+}
+
+# Targets
+set outline_width 684.0
+set outline_height 300.0
+set notch_corner {342.0 150.0}
+set axi_span {192.0 408.0}
+set channel_limit 12.0
+set halo 1.0
+set pin_room 10.0
+set top_signal_layer 7
+set grid_layers {M8 M9}
+
+set failures 0
+proc fail {message} {
+  global failures
+  puts "FAIL $message"
+  incr failures
+}
+
+proc um {value} {
+  global dbu
+  expr {$value / double($dbu)}
+}
+
+proc box_list {box} {
+  list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# Outline
+set points [[$block getDieAreaPolygon] getPoints]
+set corners {}
+for {set i 0} {$i < [$points size]} {incr i} {
+  set point [$points get $i]
+  lappend corners [list [um [$point getX]] [um [$point getY]]]
+}
+set expected [list {0.0 0.0} [list $outline_width 0.0] [list $outline_width [lindex $notch_corner 1]] \
+  $notch_corner [list [lindex $notch_corner 0] $outline_height] [list 0.0 $outline_height]]
+if {[lsort -unique $corners] ne [lsort -unique $expected]} {
+  fail "outline corners are $corners, expected $expected"
+}
+lassign $notch_corner notch_x notch_y
+
+# Macros
+set tiles {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq "fie_tile"} {
+    lappend tiles $inst
+  } else {
+    lappend srams $inst
+  }
+  if {![$inst isFixed] && [$inst getPlacementStatus] ne "FIRM"} {
+    fail "[$inst getName] is not fixed"
+  }
+  lassign [box_list [$inst getBBox]] x0 y0 x1 y1
+  if {$x1 > $notch_x + 1e-6 && $y1 > $notch_y + 1e-6} {
+    fail "[$inst getName] lies on the notch"
+  }
+}
+if {[llength $tiles] != 16 || [llength $srams] != 14} {
+  fail "found [llength $tiles] tiles and [llength $srams] SRAMs, expected 16 and 14"
+}
+
+# Tile orientation and channels
+# Every tile is upright, so it takes the broadcast on its south edge and drains north.
+foreach tile $tiles {
+  if {[$tile getOrient] ne "R0"} {
+    fail "[$tile getName] is [$tile getOrient], expected R0"
+  }
+}
+set widest 0.0
+foreach tile $tiles {
+  lassign [box_list [$tile getBBox]] x0 y0 x1 y1
+  set east ""
+  set north ""
+  foreach other $tiles {
+    lassign [box_list [$other getBBox]] u0 v0 u1 v1
+    if {$other eq $tile} {
+      continue
+    }
+    if {$v0 < $y1 && $y0 < $v1 && $u0 >= $x1 && ($east eq "" || $u0 - $x1 < $east)} {
+      set east [expr {$u0 - $x1}]
+    }
+    if {$u0 < $x1 && $x0 < $u1 && $v0 >= $y1 && ($north eq "" || $v0 - $y1 < $north)} {
+      set north [expr {$v0 - $y1}]
+    }
+  }
+  foreach {side gap} [list east $east north $north] {
+    if {$gap eq ""} {
+      continue
+    }
+    # A neighbour further than a tile's own size lies across another block, not a channel.
+    if {$gap > 40.0} {
+      continue
+    }
+    set widest [expr {max($widest, $gap)}]
+    if {$gap > $channel_limit + 1e-6} {
+      fail "[$tile getName]: channel to the $side is [format %.3f $gap] um"
+    }
+  }
+}
+puts "widest tile channel [format %.3f $widest] um"
+
+# SRAM pin edges
+# A window SRAM's pins are on its west edge in R0 and on its east edge in MY. In front of every
+# pin edge there must be room for the hold buffers, free of other macros.
+foreach sram $srams {
+  set orient [$sram getOrient]
+  lassign [box_list [$sram getBBox]] x0 y0 x1 y1
+  if {$orient eq "R0"} {
+    set front [list [expr {$x0 - $pin_room}] $y0 $x0 $y1]
+  } elseif {$orient eq "MY"} {
+    set front [list $x1 $y0 [expr {$x1 + $pin_room}] $y1]
+  } else {
+    fail "[$sram getName] is $orient, expected R0 or MY"
+    continue
+  }
+  lassign $front f0 g0 f1 g1
+  foreach other [concat $tiles $srams] {
+    lassign [box_list [$other getBBox]] u0 v0 u1 v1
+    if {$other ne $sram && $u0 < $f1 && $f0 < $u1 && $v0 < $g1 && $g0 < $v1} {
+      fail "[$other getName] blocks the pin edge of [$sram getName]"
+    }
+  }
+  if {$f0 < 0} {
+    fail "the pin edge of [$sram getName] faces the die edge"
+  }
+}
+
+# Keep-outs
+# No row reaches closer than the halo to a macro.
+foreach macro [concat $tiles $srams] {
+  lassign [box_list [$macro getBBox]] u0 v0 u1 v1
+  set inside 0
+  foreach row [$block getRows] {
+    lassign [box_list [$row getBBox]] r0 s0 r1 s1
+    if {$r0 < $u1 + $halo - 1e-3 && $u0 - $halo + 1e-3 < $r1 && $s0 < $v1 + $halo - 1e-3 && $v0 - $halo + 1e-3 < $s1} {
+      incr inside
+    }
+  }
+  if {$inside > 0} {
+    fail "$inside rows lie within the halo of [$macro getName]"
+  }
+}
+
+# Routing over the tiles
+# Each tile is covered by routing blockages on M1 to M6.
+foreach tile $tiles {
+  set covered {}
+  lassign [box_list [$tile getBBox]] x0 y0 x1 y1
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    lassign [box_list $box] u0 v0 u1 v1
+    if {$u0 <= $x0 + 1e-3 && $u1 >= $x1 - 1e-3 && $v0 <= $y0 + 1.5 && $v1 >= $y1 - 1.5} {
+      lappend covered [[$box getTechLayer] getName]
+    }
+  }
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    if {$layer ni $covered} {
+      fail "[$tile getName] has no routing blockage on $layer"
+    }
+  }
+}
+
+# Pins
+set counts [dict create south 0 west 0 other 0]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lassign [box_list $box] x0 y0 x1 y1
+      set layer [$box getTechLayer]
+      if {[$layer getRoutingLevel] > $top_signal_layer} {
+        fail "pin $name is on [$layer getName]"
+      }
+      if {$y0 < 1e-3} {
+        set side south
+      } elseif {$x0 < 1e-3} {
+        set side west
+      } else {
+        set side other
+      }
+      dict incr counts $side
+      if {$side eq "other"} {
+        fail "pin $name at ([format %.3f $x0], [format %.3f $y0]) is on neither the south nor the west edge"
+      } elseif {[regexp {^(axi_|clk$|rst_n$)} $name]} {
+        if {$side ne "south" || $x0 < [lindex $axi_span 0] || $x1 > [lindex $axi_span 1]} {
+          fail "pin $name is not on the south edge between [join $axi_span { and }] um"
+        }
+      } elseif {$side ne "west"} {
+        fail "pin $name is not on the west edge"
+      }
+    }
+  }
+}
+puts "pins: [dict get $counts south] south, [dict get $counts west] west, [dict get $counts other] elsewhere"
+
+# Signal wires
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  foreach shape [$wire getShapes] {
+    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_signal_layer} {
+      fail "net [$net getName] has a wire on [[$shape getTechLayer] getName]"
+      break
+    }
+  }
+}
+
+# Power grid
+# The top straps and the supply pins are on M8 and M9.
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    fail "no supply net $net_name"
+    continue
+  }
+  set layers {}
+  foreach swire [$net getSWires] {
+    foreach shape [$swire getWires] {
+      if {![$shape isVia]} {
+        lappend layers [[$shape getTechLayer] getName]
+      }
+    }
+  }
+  foreach layer $grid_layers {
+    if {$layer ni $layers} {
+      fail "$net_name has no straps on $layer"
+    }
+  }
+  set pin_layers {}
+  foreach bpin [[$block findBTerm $net_name] getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend pin_layers [[$box getTechLayer] getName]
+    }
+  }
+  if {[lsort -unique $pin_layers] ne [lindex $grid_layers end]} {
+    fail "$net_name pins are on [lsort -unique $pin_layers]"
+  }
+}
+
+# Utilization
+set cell_area 0.0
+set row_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+}
+foreach row [$block getRows] {
+  lassign [box_list [$row getBBox]] r0 s0 r1 s1
+  set row_area [expr {$row_area + ($r1 - $r0) * ($s1 - $s0)}]
+}
+puts [format "cells %.0f um2 in %.0f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+
+if {$failures > 0} {
+  error "$failures floorplan targets missed"
+}
+puts "floorplan targets met"

@@ -69,10 +69,10 @@ module fie_fifo #(
   assign empty = count_q == 3'd0;
   assign count = count_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(push && !pop && count_q == 3'(DEPTH)))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !pop && count_q == 3'(DEPTH)))
     else $error("FIFO overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(pop && count_q == 3'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(pop && count_q == 3'd0))
     else $error("FIFO underflow");
 
 endmodule

@@ -115,7 +115,7 @@ module fie_fill_stage (
   assign write_odd = phase_q ? write_data_q[255:192] : write_data_q[127:64];
   assign slot_done = slot_done_q;
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(load && buffer_valid_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(load && buffer_valid_q))
     else $error("fill beat offered while the buffer is full");
 
 endmodule

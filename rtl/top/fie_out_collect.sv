@@ -88,13 +88,13 @@ module fie_out_collect (
   assign slot_drained = drained_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) (pixel_valid_q == 16'd0) || (pixel_valid_q == 16'hffff))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (pixel_valid_q == 16'd0) || (pixel_valid_q == 16'hffff))
     else $error("tiles drain out of step");
 
-  assert property (@(posedge clk) disable iff (!rst_n) pixel_valid_q[0] |-> armed_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pixel_valid_q[0] |-> armed_q)
     else $error("tile pixels with no region to drain");
 
-  assert property (@(posedge clk) disable iff (!rst_n) tiles_last |-> !armed_q)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) tiles_last |-> !armed_q)
     else $error("region ended before the previous drain finished");
 
 endmodule

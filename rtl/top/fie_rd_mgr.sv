@@ -486,13 +486,13 @@ module fie_rd_mgr
   assign slot_filled = slot_filled_q;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) rvalid_p |-> (rlast_p == second_beat_q))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rvalid_p |-> (rlast_p == second_beat_q))
     else $error("rlast out of step with the 2-beat bursts");
 
-  assert property (@(posedge clk) disable iff (!rst_n) rvalid_p |-> !descriptor_empty)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) rvalid_p |-> !descriptor_empty)
     else $error("read data with no slot outstanding");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(region_start && credits_q == 2'd3))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(region_start && credits_q == 2'd3))
     else $error("fetch credit overflow");
 
 endmodule

@@ -210,23 +210,26 @@ module fie_seq #(
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_enable_q <= 3'd0;
-      read_valid_q  <= 1'b0;
-      read_first_q  <= 1'b0;
-      read_last_q   <= 1'b0;
+      read_enable_q  <= 3'd0;
+      read_valid_q   <= 1'b0;
+      read_first_q   <= 1'b0;
+      read_last_q    <= 1'b0;
+      read_row_q     <= 5'd0;
+      read_pair_q    <= 4'd0;
+      read_present_q <= 4'd0;
     end else begin
-      read_enable_q <= reading_q ? (pair[3] ? right_pair : left_pair_q) : 3'd0;
-      read_valid_q  <= reading_q;
-      read_first_q  <= reading_q && (cycle_q == 9'd0);
-      read_last_q   <= reading_q && (cycle_q == 9'(READ_CYCLES - 1));
+      read_enable_q  <= reading_q ? (pair[3] ? right_pair : left_pair_q) : 3'd0;
+      read_valid_q   <= reading_q;
+      read_first_q   <= reading_q && (cycle_q == 9'd0);
+      read_last_q    <= reading_q && (cycle_q == 9'(READ_CYCLES - 1));
+      read_row_q     <= row;
+      read_pair_q    <= pair;
+      read_present_q <= {4{reading_q && present}};
     end
   end
 
   always_ff @(posedge clk) begin
     read_address_q <= {row, pair[2:0]};
-    read_row_q     <= row;
-    read_pair_q    <= pair;
-    read_present_q <= {4{present}};
   end
 
   assign read_enable = read_enable_q;
@@ -264,10 +267,10 @@ module fie_seq #(
   assign tiles_slot = slot_delay_q[DELAY-1];
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_filled && slots_ready_q == 2'd3))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_filled && slots_ready_q == 2'd3))
     else $error("window slot count overflow");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_released && slots_held_q == 3'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_released && slots_held_q == 3'd0))
     else $error("output slot released that was not held");
 
 endmodule

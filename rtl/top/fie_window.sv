@@ -119,7 +119,7 @@ module fie_window (
   assign s1_control = s1_control_q;
 
   // A fill write never shares a pair with a read
-  assert property (@(posedge clk) disable iff (!rst_n) (read_enable & (write_enable[FRAME_A] | write_enable[FRAME_B])) == 3'd0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (read_enable & (write_enable[FRAME_A] | write_enable[FRAME_B])) == 3'd0)
     else $error("window fill writes a pair that is being read");
 
 endmodule

@@ -306,7 +306,12 @@ module fie_wr_mgr
       read_index_q <= read_index_q + 2'd1;
     end
     landing_index_q <= read_index_q;
-    if (landing_q && (landing_index_q == 2'd3)) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wlast_q <= 1'b0;
+    end else if (landing_q && (landing_index_q == 2'd3)) begin
       wlast_q <= w_beat_q;
     end
   end
@@ -344,10 +349,10 @@ module fie_wr_mgr
   assign slot_released = slot_read_out;
 
   // Checks
-  assert property (@(posedge clk) disable iff (!rst_n) !(slot_read_out && drained_q == 3'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(slot_read_out && drained_q == 3'd0))
     else $error("output slot read before it was drained");
 
-  assert property (@(posedge clk) disable iff (!rst_n) !(bvalid_p && outstanding_q == 5'd0))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bvalid_p && outstanding_q == 5'd0))
     else $error("write response with no burst outstanding");
 
 endmodule

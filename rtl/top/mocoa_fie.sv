@@ -350,8 +350,10 @@ module mocoa_fie
       else $error("broadcast takes %0d clocks to the tile input register", BCAST_STAGES + TILE_INPUT_STAGES);
   end
 
+  // These checks, like those of the units, wait until the reset synchronizer
+  // holds a known value, so that a four-state start passes them.
   for (genvar branch = 0; branch < BRANCHES; branch++) begin : g_latency
-    assert property (@(posedge clk) disable iff (!clk_rst_n)
+    assert property (@(posedge clk) disable iff (clk_rst_n !== 1'b1)
                      (branch_control[branch][15] == tiles_valid) && (branch_control[branch][13] == tiles_last))
       else $error("branch %0d broadcast latency differs from the sequencer count", branch);
   end

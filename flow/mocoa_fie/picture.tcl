@@ -12,9 +12,10 @@ read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $::env(FIE_TILE_LEF)
 read_def $results/placed.def
 
-# Macros, cells and the upper grid only
+# Outlines and the placement density, without wires
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6 V7 V8} {
+foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8} {
   lappend options -display_option [list Layers/$layer false]
 }
-save_image -resolution 0.6 {*}$options $::env(MOCOA_FIE_PICTURE)
+lappend options -display_option [list "Heat Maps/Placement Density" true]
+save_image -resolution 0.7 {*}$options $::env(MOCOA_FIE_PICTURE)

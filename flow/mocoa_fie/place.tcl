@@ -18,10 +18,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The channels are narrow and full of pins, so the density stays moderate.
 global_placement -timing_driven -density $::env(MOCOA_FIE_DENSITY)
 
-# Slew, load and fanout repair, then legal rows
-# scan_en is freed for the repair, so that its net gets a buffer tree like any other.
+# Port buffers, slew, load and fanout repair, then legal rows
+# scan_en is freed for these steps, so that it gets its port buffer and a buffer tree like any other.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement

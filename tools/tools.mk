@@ -1,0 +1,16 @@
+# Commands of the team's synthesis, layout, simulation and equivalence tools
+# Every run is pinned to six threads, so that it repeats exactly.
+
+TOOL_THREADS := 6
+
+# Synthesis at the slow corner: tools/synth.tcl takes top=, out=, sdc=, macro_lib=, blackbox= and the RTL
+SYNTHESIZE := gatesyn tools/synth.tcl threads=$(TOOL_THREADS)
+
+# Layout: OpenROAD Tcl scripts, run to their end
+ROUTER_RUN := laypnr -threads $(TOOL_THREADS) -no_splash -exit
+
+# Four-state simulation
+SIMULATE := poppy sim
+
+# Equivalence of a placed database with the RTL: TOP FOLDER DATABASE STAGES RTL..
+EQUIVALENCE := tools/equivalence.sh

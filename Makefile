@@ -1,0 +1,60 @@
+# Mocoa-FIE build
+# Tool commands come from tools/tools.mk, the layout of each level from its fragment under flow/.
+
+SHELL := bash
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+include flow/common/stamp.mk
+
+# RTL, in the reading order of each level's design file
+design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+FIE_TILE_RTL := $(call design_files,designs/fie_tile.json)
+MOCOA_FIE_RTL := $(call design_files,design.json)
+
+include flow/fie_tile/rules.mk
+-include flow/mocoa_fie/rules.mk
+
+SYNTH_BUILD := build/synth
+SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
+  $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+MOCOA_FIE_EARLY ?= $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
+
+# Synthesis
+# The top takes the tile as a hardened block, from its slow view, and the SRAMs' views last.
+define synthesize
+	@echo "$(1) synthesis"
+	@rm -rf $(@D)/stages
+	@/usr/bin/time -f "synthesis %e s %M kB" -o $(@D)/synth.time \
+	  $(SYNTHESIZE) top=$(1) out=$(@D) sdc=constraints/$(1).func.sdc $(2) > $(@D)/synth.log 2>&1 \
+	  || { tail -20 $(@D)/synth.log; exit 1; }
+	@cat $(@D)/synth.time $(@D)/cells.txt
+endef
+
+$(SYNTH_BUILD)/fie_tile/synth.stamp: FORCE tools/synth.tcl constraints/fie_tile.func.sdc $(FIE_TILE_RTL)
+	$(content_stamp)
+
+$(SYNTH_BUILD)/fie_tile/fie_tile.v: $(SYNTH_BUILD)/fie_tile/synth.stamp
+	$(call synthesize,fie_tile,$(FIE_TILE_RTL))
+
+$(SYNTH_BUILD)/mocoa_fie/synth.stamp: FORCE tools/synth.tcl constraints/mocoa_fie.func.sdc $(MOCOA_FIE_RTL) \
+  $(FIE_TILE_LIB)
+	$(content_stamp)
+
+$(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v: $(SYNTH_BUILD)/mocoa_fie/synth.stamp
+	$(call synthesize,mocoa_fie,blackbox=fie_tile macro_lib=$(FIE_TILE_LIB) \
+	  $(addprefix macro_lib=,$(SRAM_LIBS)) $(MOCOA_FIE_RTL))
+
+synth-mocoa_fie: $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
+
+# Sign-off: sources and bench of each level, and the early check of its constraints and taps
+bench-%:
+	signoff run signoff/$*.toml --only lock,design,bench
+
+early-mocoa_fie: $(MOCOA_FIE_EARLY)
+	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)
+
+# Continuous integration
+ci: bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile early-mocoa_fie
+
+.PHONY: synth-mocoa_fie early-mocoa_fie ci

@@ -1,0 +1,11 @@
+# Content stamps
+# A stamp holds the sums of a stage's inputs and is rewritten only when they change, so the stage reruns
+# when what it reads has changed, not when a file was merely touched or rebuilt alike.
+define content_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FORCE:
+.PHONY: FORCE

@@ -1,0 +1,101 @@
+# fie_tile: from the synthesized netlist to the placed tile, its views and its checks
+
+FIE_TILE_BUILD := build/fie_tile
+FIE_TILE_FLOW := flow/fie_tile
+FIE_TILE_NETLIST := build/synth/fie_tile/fie_tile.v
+FIE_TILE_COMMON := flow/common/platform.tcl flow/common/constraints.tcl $(FIE_TILE_FLOW)/settings.tcl \
+  constraints/fie_tile.func.sdc
+FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
+FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
+FIE_TILE_FAST_LIB := $(FIE_TILE_BUILD)/views/fie_tile_fast.lib
+FIE_TILE_SIGNOFF ?= signoff/fie_tile.toml
+OPENROAD ?= openroad
+
+# Each stage keeps its log and its time.
+define fie_tile_stage
+	@mkdir -p $(FIE_TILE_BUILD)/logs $(FIE_TILE_BUILD)/reports
+	@echo "fie_tile $(1)"
+	@$(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(FIE_TILE_BUILD)/logs/$(1).time \
+	  $(ROUTER_RUN) $(FIE_TILE_FLOW)/$(3).tcl > $(FIE_TILE_BUILD)/logs/$(1).log 2>&1 \
+	  || { tail -20 $(FIE_TILE_BUILD)/logs/$(1).log; exit 1; }
+	@cat $(FIE_TILE_BUILD)/logs/$(1).time
+endef
+
+# Floorplan, scan flops, slices, power grid and placement
+$(FIE_TILE_BUILD)/floorplan.stamp: FORCE $(FIE_TILE_NETLIST) $(FIE_TILE_FLOW)/floorplan.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/2_floorplan.def: $(FIE_TILE_BUILD)/floorplan.stamp
+	$(call fie_tile_stage,floorplan,,floorplan)
+
+$(FIE_TILE_BUILD)/scan.stamp: FORCE $(FIE_TILE_BUILD)/2_floorplan.def $(FIE_TILE_FLOW)/scan.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/3_scan.def: $(FIE_TILE_BUILD)/scan.stamp
+	$(call fie_tile_stage,scan,,scan)
+
+$(FIE_TILE_BUILD)/slices.stamp: FORCE $(FIE_TILE_BUILD)/3_scan.def $(FIE_TILE_FLOW)/slices.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/4_slices.def: $(FIE_TILE_BUILD)/slices.stamp
+	$(call fie_tile_stage,slices,,slices)
+
+$(FIE_TILE_BUILD)/pdn.stamp: FORCE $(FIE_TILE_BUILD)/4_slices.def $(FIE_TILE_FLOW)/pdn.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/5_pdn.def: $(FIE_TILE_BUILD)/pdn.stamp
+	$(call fie_tile_stage,pdn,,pdn)
+
+$(FIE_TILE_BUILD)/place.stamp: FORCE $(FIE_TILE_BUILD)/5_pdn.def $(FIE_TILE_FLOW)/place.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/6_place.def: $(FIE_TILE_BUILD)/place.stamp
+	$(call fie_tile_stage,place,,place)
+
+# Views for the top, from constraints without the driving cells
+$(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_FLOW)/views.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_FAST_LIB) &: $(FIE_TILE_BUILD)/views.stamp
+	@mkdir -p $(FIE_TILE_BUILD)/views
+	grep -v '^set_driving_cell' constraints/fie_tile.func.sdc > $(FIE_TILE_BUILD)/views/fie_tile.views.sdc
+	$(call fie_tile_stage,views_slow,VIEWS_CORNER=slow,views)
+	$(call fie_tile_stage,views_fast,VIEWS_CORNER=fast,views)
+
+# Equivalence of the placed netlist with the RTL
+$(FIE_TILE_BUILD)/equivalence.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_NETLIST) $(FIE_TILE_RTL) \
+  tools/equivalence.sh tools/equivalence_netlist.tcl
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/equivalence.passed: $(FIE_TILE_BUILD)/equivalence.stamp
+	@echo "fie_tile equivalence"
+	@$(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence $(FIE_TILE_BUILD)/6_place.odb build/synth/fie_tile/stages \
+	  $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence.log 2>&1 || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence.log; exit 1; }
+	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence.log
+	@touch $@
+
+# Floorplan and scan targets on the placed tile; the case must fail them
+check-fie_tile: $(FIE_TILE_BUILD)/6_place.def
+	$(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check.log 2>&1 \
+	  || { cat $(FIE_TILE_BUILD)/logs/check.log; exit 1; }
+	@grep -E '^(PASS|FAIL)' $(FIE_TILE_BUILD)/logs/check.log
+	! FIE_TILE_CHECK_CASE=tests/cases/fie_tile_check_faults.tcl $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl \
+	  > $(FIE_TILE_BUILD)/logs/check_case.log 2>&1
+	@grep -E '^FAIL' $(FIE_TILE_BUILD)/logs/check_case.log
+
+# Constraints and taps of the placed tile against its limits
+early-fie_tile: $(FIE_TILE_BUILD)/6_place.def
+	signoff run $(FIE_TILE_SIGNOFF) --early $(FIE_TILE_BUILD)/6_place.def
+
+# Picture of the placement
+$(FIE_TILE_BUILD)/reports/place.png: $(FIE_TILE_BUILD)/6_place.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl \
+	  > $(FIE_TILE_BUILD)/logs/picture.log 2>&1
+
+synth-fie_tile: $(FIE_TILE_NETLIST)
+place-fie_tile: $(FIE_TILE_BUILD)/6_place.def
+views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_FAST_LIB)
+eqcheck-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
+picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png
+
+.PHONY: synth-fie_tile place-fie_tile views-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile picture-fie_tile

@@ -1,0 +1,26 @@
+# Tile floorplan and layer settings
+
+# Outline
+# Synthesis gives 1,589 um2 of cells, 1,775 um2 once its 2,557 flops are scan flops (SDFHx1, 25 sites), so
+# 58% needs a core of 3,061 um2. 32 slice columns of 37 sites (1.998 um, one scan flop and 12 sites of
+# logic in each row) by 177 rows give 63.936 x 47.790 um (3,055 um2), 58.1%, and with the pin ring a die
+# of 65.016 x 48.870 um, an aspect of 1.33.
+set column_count 32
+set column_sites 37
+set row_count 177
+set core_margin 0.54
+set target_utilization 0.58
+set aspect_limits {1.0 1.4}
+
+# Slices
+# Rows from the south edge of the core. The 32 registers of one record bit form a band, and bit 2k+1 lies
+# on the band of bit 2k.
+set input_rows 8
+set band_first_row 56
+set band_rows 32
+
+# Layers
+set min_routing_layer M2
+set max_routing_layer M6
+set pin_layer M5
+set pin_length 0.24

@@ -1,0 +1,16 @@
+# Abstract and timing view of the placed tile for the top
+# One corner a session: with both loaded, the fast view would take the slow clock-to-output.
+
+set view_corner $::env(VIEWS_CORNER)
+set corner [dict get {slow SS fast FF} $view_corner]
+source flow/common/platform.tcl
+source flow/common/constraints.tcl
+
+read_db build/fie_tile/6_place.odb
+read_constraints build/fie_tile/views/fie_tile.views.sdc
+estimate_parasitics -placement
+
+write_timing_model -library_name fie_tile_$view_corner build/fie_tile/views/fie_tile_$view_corner.lib
+if {$view_corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers build/fie_tile/views/fie_tile.lef
+}

@@ -1,0 +1,230 @@
+# Floorplan and scan targets of the placed tile
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach tag {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+set placed_def build/fie_tile/6_place.def
+if {[info exists ::env(FIE_TILE_CHECK_DEF)]} {
+  set placed_def $::env(FIE_TILE_CHECK_DEF)
+}
+read_def $placed_def
+source flow/fie_tile/settings.tcl
+if {[info exists ::env(FIE_TILE_CHECK_CASE)]} {
+  source $::env(FIE_TILE_CHECK_CASE)
+}
+
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc verdict {name ok detail} {
+  global failures
+  if {$ok} {
+    puts "PASS $name: $detail"
+  } else {
+    puts "FAIL $name: $detail"
+    incr failures
+  }
+}
+
+proc microns {value} {
+  global dbu
+  format %.3f [expr {double($value) / $dbu}]
+}
+
+# Outline
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set row [lindex [$block getRows] 0]
+set site_width [[$row getSite] getWidth]
+set row_height [[$row getSite] getHeight]
+set column_width [expr {$column_sites * $site_width}]
+set margin [expr {round($core_margin * $dbu)}]
+set outline_ok [expr {[$core dx] == $column_count * $column_width && [$core dy] == $row_count * $row_height
+                      && [$core xMin] - [$die xMin] == $margin && [$core yMin] - [$die yMin] == $margin
+                      && [$die xMax] - [$core xMax] == $margin && [$die yMax] - [$core yMax] == $margin}]
+verdict outline $outline_ok "die [microns [$die dx]] x [microns [$die dy]] um, core [microns [$core dx]] x [microns [$core dy]] um"
+
+set aspect [expr {double([$die dx]) / [$die dy]}]
+verdict aspect [expr {$aspect >= [lindex $aspect_limits 0] && $aspect <= [lindex $aspect_limits 1]}] \
+  [format "%.3f, within %s to %s" $aspect {*}$aspect_limits]
+
+# Utilization
+# The outline is sized for the synthesized cells with scan at the target; placement repair may add up to
+# five points on top.
+set cell_area 0
+set slvt 0
+set cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] in {CORE CORE_WELLTAP}} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  }
+  if {[$master getType] eq "CORE"} {
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+}
+set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
+set floor [expr {100 * $target_utilization}]
+verdict utilization [expr {$utilization >= $floor - 0.5 && $utilization <= $floor + 5}] \
+  [format "%.1f%% of the core in cells and taps, for a target of %.0f%%" $utilization $floor]
+verdict slvt [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
+
+# Keep-outs
+# The ring between core and die holds the pins and no cell.
+set outside {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    lappend outside [$inst getName]
+  }
+}
+verdict keepouts [expr {![llength $outside]}] "[llength $outside] cells outside the core [lrange $outside 0 2]"
+
+# Pin sides and columns
+set misplaced {}
+set count 0
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr count
+  set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set side [expr {[$box yMin] == [$die yMin] ? "south" : [$box yMax] == [$die yMax] ? "north" : "other"}]
+  set wanted [expr {[regexp {^(px_|scan_out)} $name] ? "north" : "south"}]
+  set column ""
+  if {[regexp {^bc_[ab][01]\[(\d+)\]$} $name -> bit] || [regexp {^px_data\[(\d+)\]$} $name -> bit]} {
+    set column [expr {$bit / 2}]
+  }
+  set x [expr {([$box xMin] + [$box xMax]) / 2 - [$core xMin]}]
+  if {$side ne $wanted || [[$box getTechLayer] getName] ne $pin_layer
+      || ($column ne "" && $x / $column_width != $column)} {
+    lappend misplaced $name
+  }
+}
+verdict pins [expr {![llength $misplaced]}] "[expr {$count - [llength $misplaced]}] of $count on their edge and column in $pin_layer [lrange $misplaced 0 3]"
+
+# Slices
+set expected [expr {4 * 64 + 2 * 16 * 46 + 32}]
+set found 0
+set strays {}
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[regexp {^u_in_reg\.(a0|a1|b0|b1)_q\[(\d+)\]} $name -> record bit]} {
+    set rows [list 0 $input_rows]
+  } elseif {[regexp {^u_store_[ab]\.entry_q\[\d+\]\[(\d+)\]} $name -> bit]} {
+    set first [expr {$band_first_row + ($bit % 2) * $band_rows}]
+    set rows [list $first [expr {$first + $band_rows}]]
+  } elseif {[regexp {^u_out_reg\.px_data_q\[(\d+)\]} $name -> bit]} {
+    set rows [list [expr {$row_count - 2}] $row_count]
+  } else {
+    continue
+  }
+  incr found
+  set box [$inst getBBox]
+  set left [expr {[$core xMin] + ($bit / 2) * $column_width}]
+  set bottom [expr {[$core yMin] + [lindex $rows 0] * $row_height}]
+  set top [expr {[$core yMin] + [lindex $rows 1] * $row_height}]
+  if {[$box xMin] < $left || [$box xMax] > $left + $column_width || [$box yMin] < $bottom || [$box yMax] > $top
+      || ![$inst isFixed]} {
+    lappend strays $name
+  }
+}
+verdict slices [expr {$found == $expected && ![llength $strays]}] \
+  "[expr {$found - [llength $strays]}] of $found registers in their slices, $expected expected [lrange $strays 0 2]"
+
+# Macros
+set macros 0
+set turned {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+    if {[$inst getOrient] ni {R0 MX MY R180}} {
+      lappend turned [$inst getName]
+    }
+  }
+}
+verdict macros [expr {$macros == 0 && ![llength $turned]}] "$macros macros, none expected"
+
+# Scan
+# Chains are stitched after this stage, so open scan inputs are counted, not judged. The enable may pass
+# the buffers and inverter pairs that repair put on scan_en.
+proc driven_by_port {net port} {
+  set inverted 0
+  for {set depth 0} {$depth < 24} {incr depth} {
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return [expr {!$inverted}]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+      return 0
+    }
+    set inverted [expr {$inverted ^ ($kind eq "INV")}]
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+set plain {}
+set loose {}
+set scan_flops 0
+set open_inputs 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain [$inst getName]
+  } elseif {[string match SDF* $master]} {
+    incr scan_flops
+    if {![driven_by_port [[$inst findITerm SE] getNet] scan_en]} {
+      lappend loose [$inst getName]
+    }
+    if {[[$inst findITerm SI] getNet] eq "NULL"} {
+      incr open_inputs
+    }
+  }
+}
+verdict scan [expr {$scan_flops && ![llength $plain] && ![llength $loose]}] \
+  "$scan_flops scan flops, [llength $plain] plain flops, [llength $loose] enables off scan_en, $open_inputs scan inputs not stitched yet"
+
+# Routing layers
+set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]
+set high {}
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      set layer [$wire getTechLayer]
+      if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_level} {
+        lappend high [$net getName]
+        break
+      }
+    }
+  }
+}
+verdict layers [expr {$max_routing_layer eq "M6" && ![llength $high]}] \
+  "signals $min_routing_layer to $max_routing_layer, [llength $high] nets above it"
+
+if {$failures} {
+  puts "check_fie_tile: $failures targets missed"
+  exit 1
+}
+puts "check_fie_tile: every target met"

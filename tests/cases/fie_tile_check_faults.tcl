@@ -1,0 +1,15 @@
+# Breaks the placed tile on purpose: px_data[0] on the south edge, a store register out of its band, a flop off scan_en.
+
+set block [ord::get_db_block]
+place_pin -pin_name px_data\[0\] -layer M5 -location {0.744 0.12} -pin_size {0.024 0.24}
+
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match {u_store_a.entry_q\[7\]\[12\]*} $name]} {
+    $inst setPlacementStatus PLACED
+    $inst setLocation [[$inst getBBox] xMin] [[$block getCoreArea] yMin]
+  }
+  if {[string match {u_blend.done_q*} $name]} {
+    [$inst findITerm SE] disconnect
+  }
+}

@@ -3,6 +3,8 @@
 // once on req, marks its copy valid and answers with ack (four-phase, level
 // synchronizers both ways). After rst_n alone the clk side has no copy, so it
 // asks with want and pclk repeats the handshake with the unchanged register.
+// The clk side also watches the presetn pin, and takes no request while it is
+// low, because pclk needs up to three of its cycles to drop req.
 module fie_cfg_cdc
   import fie_config_pkg::*;
 (
@@ -19,6 +21,7 @@ module fie_cfg_cdc
   output logic        status_wr_error,
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        presetn_pin,
   input  logic        frame_accept,
   input  logic        frame_busy,
   input  logic        rd_error,
@@ -114,7 +117,11 @@ module fie_cfg_cdc
   );
 
   // clk side
+  // With both resets together, rst_n may end while req still stands from a
+  // commit that presetn has cancelled. pclk_running keeps the clk side from
+  // taking that request.
   logic req_clk;
+  logic pclk_running;
   logic capture;
 
   fie_sync u_req_sync (
@@ -124,7 +131,14 @@ module fie_cfg_cdc
     .q     (req_clk)
   );
 
-  assign capture = req_clk && !ack_q;
+  fie_sync u_presetn_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (presetn_pin),
+    .q     (pclk_running)
+  );
+
+  assign capture = req_clk && !ack_q && pclk_running;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -128,6 +128,7 @@ module mocoa_fie
     .status_wr_error   (status_wr_error),
     .clk               (clk),
     .rst_n             (clk_rst_n),
+    .presetn_pin       (presetn),
     .frame_accept      (frame_accept),
     .frame_busy        (frame_busy),
     .rd_error          (rd_error),

@@ -55,6 +55,19 @@ early-mocoa_fie: $(MOCOA_FIE_EARLY)
 	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)
 
 # Continuous integration
-ci: bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile early-mocoa_fie
+# Every step runs, so that one failure does not hide the next, and the closing line counts them.
+CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
+  early-mocoa_fie
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; start=$$SECONDS; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "== $$step $$result in $$((SECONDS - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 .PHONY: synth-mocoa_fie early-mocoa_fie ci

@@ -1,15 +1,16 @@
 # Bad input for scripts/check_floorplan_top.tcl: three floorplan faults on a good placed top.
-# The check must fail on each of them (make mocoa_fie-check-case), with these lines among others:
-#   FAIL u_tile_0: channel to the east is 14.180 um
+# The check must fail on each of them (make check-mocoa_fie), with these lines among others:
+#   FAIL g_tile\[0\].u_tile: channel to the east is 14.180 um
 #   FAIL pin frame_done at (500.000, 149.900) is on neither the south nor the west edge
-#   FAIL ... blocks the pin edge of ... (an even window SRAM turned to face away from its pair)
+#   FAIL u_window.g_pair\[0\].u_a_even.u_ram blocks the pin edge of u_window.g_pair\[0\].u_a_odd.u_ram
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Widen a channel by moving the tile beside the memory block 2.3 um east
 foreach inst [$block getInsts] {
-  if {[regexp {tile[^0-9]*1$} [$inst getName]] && [[$inst getMaster] getName] eq "fie_tile"} {
+  if {[[$inst getMaster] getName] eq "fie_tile" && [regexp {tile[^0-9]*([0-9]+)} [$inst getName] -> index]
+      && $index == 1} {
     set box [$inst getBBox]
     $inst setPlacementStatus PLACED
     $inst setLocation [expr {[$box xMin] + round(2.3 * $dbu)}] [$box yMin]

@@ -1,6 +1,6 @@
 // Broadcast from S1 to the tile pins, with cfg and the tile reset alongside.
-// STAGES registers follow S1: any extra ones are shared at the head, and the
-// last is the branch set (S2), one copy per quadrant of tiles.
+// Of the STAGES registers after S1, any extra ones are shared at the head and
+// the last is the branch set (S2), one copy per quadrant of tiles.
 module fie_bcast #(
   parameter int STAGES = 1,
   parameter int BRANCHES = 3

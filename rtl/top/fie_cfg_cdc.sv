@@ -1,10 +1,8 @@
 // Configuration crossing from pclk to clk. A COMMIT copies the programmed
-// registers into a commit register and raises req; clk captures that register
-// once on req, marks its copy valid and answers with ack (four-phase, level
-// synchronizers both ways). After rst_n alone the clk side has no copy, so it
-// asks with want and pclk repeats the handshake with the unchanged register.
-// The clk side also watches the presetn pin, and takes no request while it is
-// low, because pclk needs up to three of its cycles to drop req.
+// registers into a commit register and raises req, and clk captures that
+// register once on req, marks its copy valid and answers with ack (four-phase,
+// level synchronizers both ways). After rst_n alone the clk side asks with
+// want, and pclk repeats the handshake with the unchanged commit register.
 module fie_cfg_cdc
   import fie_config_pkg::*;
 (

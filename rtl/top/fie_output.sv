@@ -1,5 +1,4 @@
-// Output SRAMs, four region slots of 16 words each. Drain writes always win
-// and the write manager's read waits a cycle when it meets one.
+// Output SRAMs, four region slots of 16 words, drain writes before reads
 module fie_output (
   input  logic              clk,
   input  logic              write_enable,

@@ -123,8 +123,8 @@ module fie_seq #(
   end
 
   // Start conditions
-  // slots_ready counts window slots written and not yet taken by a region:
-  // region g takes slot g and needs slot g+1 as well.
+  // slots_ready counts window slots written and not yet taken by a region.
+  // Region g takes slot g and needs slot g+1 as well.
   logic [1:0] slots_ready_q;
   logic [2:0] slots_held_q;
   logic [9:0] spacing_q;

@@ -45,7 +45,7 @@ module fie_wr_mgr
   end
 
   // Region counts
-  // Both sides walk the drained slots in order: AW may run ahead of W, and a
+  // Both sides walk the drained slots in order. AW may run ahead of W, and a
   // W burst starts only behind its own AW.
   logic [2:0] drained_q;
   logic [2:0] aw_regions_q;
@@ -237,7 +237,7 @@ module fie_wr_mgr
   assign wr_error = wr_error_q;
 
   // W walk
-  // A beat takes four granted reads; the data of each lands a cycle later.
+  // A beat takes four granted reads, and the data of each lands a cycle later.
   logic [1:0] w_slot_q;
   logic [3:0] w_row_q;
   logic       w_beat_q;

@@ -44,15 +44,15 @@ module mocoa_fie
   output logic [13:0]  scan_out
 );
 
-  // Registers from the window read to the tile pins (S1 and S2); the tile
-  // adds its input register. The sequencer counts the same figure.
+  // Registers from the window read to the tile pins (S1 and S2). The tile
+  // adds its input register, and the sequencer counts the same figure.
   localparam int BCAST_STAGES = 2;
   localparam int TILE_INPUT_STAGES = 1;
   localparam int TILES = 16;
 
   // One branch set (S2) per quadrant that holds tiles, by the places of the
-  // floorplan: 0 SW (tiles 0, 1, 8, 9), 1 SE (tiles 2 to 7), 2 NW (tiles 10
-  // to 15).
+  // floorplan. Branch 0 feeds SW (tiles 0, 1, 8, 9), 1 SE (tiles 2 to 7) and
+  // 2 NW (tiles 10 to 15).
   localparam int BRANCHES = 3;
   localparam logic [TILES-1:0][1:0] TILE_BRANCH = {
     2'd2, 2'd2, 2'd2, 2'd2, 2'd2, 2'd2, 2'd0, 2'd0,

@@ -1,0 +1,82 @@
+{
+  "top": "fie_tile",
+  "files": [
+    "rtl/lib/fie_clock_gate.sv",
+    "rtl/tile/fie_tile_in_reg.sv",
+    "rtl/tile/fie_tile_scale.sv",
+    "rtl/tile/fie_tile_store.sv",
+    "rtl/tile/fie_tile_blend.sv",
+    "rtl/tile/fie_tile_out_reg.sv",
+    "rtl/tile/fie_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "mocoa_fie_tb",
+    "instance": "dut.g_tile[0].u_tile",
+    "files": [
+      "rtl/top/fie_config_pkg.sv",
+      "rtl/lib/fie_sync.sv",
+      "rtl/lib/fie_reset_sync.sv",
+      "rtl/lib/fie_sram_256x64.sv",
+      "rtl/lib/fie_sram_64x256.sv",
+      "rtl/top/fie_apb_regs.sv",
+      "rtl/top/fie_cfg_cdc.sv",
+      "rtl/top/fie_fifo.sv",
+      "rtl/top/fie_seq.sv",
+      "rtl/top/fie_fill_stage.sv",
+      "rtl/top/fie_rd_mgr.sv",
+      "rtl/top/fie_window.sv",
+      "rtl/top/fie_bcast.sv",
+      "rtl/top/fie_out_collect.sv",
+      "rtl/top/fie_output.sv",
+      "rtl/top/fie_wr_mgr.sv",
+      "rtl/top/mocoa_fie.sv",
+      "tb/fie_tb_memory.sv",
+      "tb/mocoa_fie_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 12,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=borders",
+      "+test=narrow",
+      "+test=resets",
+      "+test=errors",
+      "+test=earliest",
+      "+test=commit",
+      "+test=starts",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
+    ],
+    "timescale": "1ns/1ps"
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/fie_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": null,
+  "goal": {
+    "figure": "bench_region_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -7,6 +7,9 @@ foreach tag {R L SL} {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-save_image -resolution 0.05 $::env(PICTURE_PNG)
+# Cell outlines only: rails and straps would hide them.
+set options {}
+foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

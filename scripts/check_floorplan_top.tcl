@@ -273,11 +273,13 @@ foreach net_name {VDD VSS} {
 }
 
 # Utilization
+set cell_count 0
 set cell_area 0.0
 set row_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {![$master isBlock] && ![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
+    incr cell_count
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
 }
@@ -285,7 +287,8 @@ foreach row [$block getRows] {
   lassign [box_list [$row getBBox]] r0 s0 r1 s1
   set row_area [expr {$row_area + ($r1 - $r0) * ($s1 - $s0)}]
 }
-puts [format "cells %.0f um2 in %.0f um2 of rows, %.1f%%" $cell_area $row_area [expr {100 * $cell_area / $row_area}]]
+puts [format "cells %d, %.0f um2 in %.0f um2 of rows, %.1f%%" $cell_count $cell_area $row_area \
+  [expr {100 * $cell_area / $row_area}]]
 
 if {$failures > 0} {
   error "$failures floorplan targets missed"

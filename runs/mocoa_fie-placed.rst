@@ -39,6 +39,9 @@ port buffers are also what sign-off's electrical check wants.
    * - with port buffers and repair, the tile's views
      - +24.6
      - 0
+   * - the same, top RTL at commit 9807cd8
+     - +84.1
+     - 0
 
 The last run placed 23,350 cells (14,906 from synthesis, 696 port buffers and
 the rest buffers and ties added by placement and repair) in 3.6% of the free
@@ -49,13 +52,20 @@ the floorplan check, on four cores.
 Closest paths
 -------------
 
-The closest paths are logic, not wire. The worst runs from the working
-configuration through the row offset adder of the read manager, about 22 cells
-with 2.4 ps of wire::
+The closest paths are logic, not wire. In the run at +24.6 ps the worst ran from
+the working configuration through the row offset adder of the read manager,
+about 22 cells with 2.4 ps of wire::
 
    u_cfg_cdc.working_q[54]$_DFF_P_ -> u_rd_mgr.row_offset_q[20]$_DFFE_PP_   arrival 858.9   slack 24.6
    u_cfg_cdc.working_q[54]$_DFF_P_ -> u_rd_mgr.row_offset_q[27]$_DFFE_PP_   arrival 869.7   slack 33.9
-   u_cfg_cdc.working_q[54]$_DFF_P_ -> u_rd_mgr.row_offset_q[26]$_DFFE_PP_   arrival 867.2   slack 34.6
+
+On the later RTL the row offset paths no longer lead. The closest are the region
+spacing count of the sequencer and the write manager's burst count, which takes
+the only long wire among them (41.6 ps from the registered bvalid)::
+
+   u_seq.spacing_q[1]$_DFFE_PP_   -> u_seq.slots_held_q[2]$_DFF_P_         15 cells, wire 7.9 ps    slack 84.1
+   u_wr_mgr.bvalid_p$_DFF_P_      -> u_wr_mgr.outstanding_q[4]$_DFF_P_     12 cells, wire 41.6 ps   slack 94.2
+   u_seq.spacing_q[1]$_DFFE_PP_   -> u_seq.spacing_q[3]$_DFFE_PP_          16 cells, wire 3.0 ps    slack 123.1
 
 A trial global route of the same placement (not part of the stage) converged
 with no overflow after 14 extra passes. Its tightest area, at 119% of what

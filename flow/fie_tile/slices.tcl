@@ -27,6 +27,12 @@ foreach inst [$block getInsts] {
   }
 }
 
+set counts [list [llength [dict keys [dict get $registers input]]] [llength [dict keys [dict get $registers store]]] \
+              [llength [dict keys [dict get $registers output]]]]
+if {$counts ne {4 46 32}} {
+  error "slices: found registers for $counts records, store bits and pixel bits, not 4 46 32"
+}
+
 # Sites taken by the taps, by row
 set taken [dict create]
 foreach inst [$block getInsts] {

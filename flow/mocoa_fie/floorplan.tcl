@@ -15,6 +15,33 @@ read_lef $::env(FIE_TILE_LEF)
 read_verilog $::env(MOCOA_FIE_NETLIST)
 link_design mocoa_fie
 
+# Scan flops
+# Every flop becomes its scan twin under its own name. The twin has two more pins, which a master swap
+# refuses, so each one is made anew. SI stays open until the chains are stitched after placement.
+set block [ord::get_db_block]
+set scan_enable [[$block findBTerm scan_en] getNet]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> drive vt]} {
+    continue
+  }
+  set name [$inst getName]
+  set nets [dict create]
+  foreach pin {D CLK QN} {
+    dict set nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt] $name]
+  dict for {pin net} $nets {
+    if {$net ne "NULL"} {
+      [$scan findITerm $pin] connect $net
+    }
+  }
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "$swapped flops swapped for scan flops"
+
 # Outline
 # The northeast quarter belongs to the display compositor's scaler, so the die is an L.
 set width 684.0
@@ -26,7 +53,6 @@ initialize_floorplan -die_area $outline -core_area $outline -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl
 
 # Grids
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set row_height 0.27
 # Tile origins step in whole sites and whole M5 tracks, so the tiles' pins land on the top's tracks.

@@ -18,6 +18,78 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 # The channels are narrow and full of pins, so the density stays moderate.
 global_placement -timing_driven -density $::env(MOCOA_FIE_DENSITY)
 
+# Scan chains
+# The flops of each clock domain are taken along a serpentine over 20 um bands and cut into chains of
+# equal length: chains 0 to 4 hold the clk flops and chain 5 the pclk flops. A flop's domain is the
+# port that its clock comes from, through the clock gates.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set domains [dict create clk {} pclk {}]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set port [clock_port [[$inst findITerm CLK] getNet]]
+  lassign [$inst getLocation] x y
+  set band [expr {$y / (20 * $dbu)}]
+  set along [expr {$band % 2 ? -$x : $x}]
+  dict lappend domains $port [list $band $along $inst]
+}
+
+set chains {}
+foreach {port first count} {clk 0 5 pclk 5 1} {
+  set flops {}
+  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [dict get $domains $port]]] {
+    lappend flops [lindex $entry 2]
+  }
+  set size [expr {([llength $flops] + $count - 1) / $count}]
+  for {set k 0} {$k < $count} {incr k} {
+    lappend chains [expr {$first + $k}] [lrange $flops [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+  }
+}
+
+foreach {chain flops} $chains {
+  # A chain must not end on the first stage of a synchronizer, whose output only the second stage reads.
+  if {[string match *stage1_q* [[lindex $flops end] getName]]} {
+    set flops [lreplace $flops end-1 end [lindex $flops end] [lindex $flops end-1]]
+  }
+  set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  foreach flop $flops {
+    [$flop findITerm SI] connect $previous
+    set previous [[$flop findITerm QN] getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+      [$flop findITerm QN] connect $previous
+    }
+  }
+
+  # The RTL drove scan_out low through a buffer, which drives nothing once the chain end takes the port.
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  set constant [$port getNet]
+  $port disconnect
+  $port connect $previous
+  set driver [$constant getFirstOutput]
+  if {$driver ne "NULL" && [llength [$constant getITerms]] == 1} {
+    odb::dbInst_destroy [$driver getInst]
+    odb::dbNet_destroy $constant
+  }
+  puts "scan chain $chain: [llength $flops] flops"
+}
+
 # Port buffers, slew, load and fanout repair, then legal rows
 # scan_en is freed for these steps, so that it gets its port buffer and a buffer tree like any other.
 estimate_parasitics -placement
@@ -25,6 +97,11 @@ unset_case_analysis [get_ports scan_en]
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_R
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+
+# Setup repair
+# The chains were stitched after the timed placement, so their hops and the ports at their ends are
+# buffered here. The scan input pins are timed in every mode, since the twins' setup arcs carry no condition.
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -272,6 +272,111 @@ foreach net_name {VDD VSS} {
   }
 }
 
+# Scan chains
+# Chain k runs from scan_in[k] to scan_out[k] through scan flops of one clock, passing only buffers and
+# inverters between them. Chains 0 to 4 share the clk flops evenly, chain 5 holds the pclk flops, every
+# scan flop sits in exactly one chain, and no chain ends on the first stage of a synchronizer.
+proc is_repeater {inst} {
+  regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+proc next_scan_inputs {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match SDFH* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+        lappend found $inst
+      } elseif {[is_repeater $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      }
+    }
+  }
+  return $found
+}
+
+proc reaches_port {net port} {
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    if {$port in [$current getBTerms]} {
+      return 1
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isOutputSignal] && [is_repeater [$iterm getInst]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+  }
+  return 0
+}
+
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]
+    set net [[$inst findITerm $input] getNet]
+  }
+  return [[lindex [$net getBTerms] 0] getName]
+}
+
+set chained [dict create]
+set lengths {}
+foreach chain {0 1 2 3 4 5} {
+  set clock [expr {$chain < 5 ? "clk" : "pclk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while {1} {
+    set flops [next_scan_inputs $net]
+    if {[llength $flops] != 1} {
+      break
+    }
+    set last [lindex $flops 0]
+    if {[dict exists $chained [$last getName]]} {
+      fail "scan chain $chain runs into [$last getName] a second time"
+      break
+    }
+    dict set chained [$last getName] $chain
+    if {[clock_port [[$last findITerm CLK] getNet]] ne $clock} {
+      fail "scan chain $chain takes [$last getName], which is not on $clock"
+    }
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  if {[llength $flops] > 1} {
+    fail "scan chain $chain forks after $length flops"
+  }
+  if {$last eq "" || ![reaches_port $net [$block findBTerm "scan_out\[$chain\]"]]} {
+    fail "scan chain $chain does not reach scan_out\[$chain\]"
+  } elseif {[string match *stage1_q* [$last getName]]} {
+    fail "scan chain $chain ends on [$last getName]"
+  }
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[dict size $chained] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops are in no chain"
+}
+set clk_lengths [lrange $lengths 0 4]
+if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 2} {
+  fail "clk chains are uneven: [join $clk_lengths {, }] flops"
+}
+puts "scan chains: [join $lengths {, }] flops"
+
 # Utilization
 set cell_count 0
 set cell_area 0.0

@@ -1,8 +1,9 @@
-# Bad input for scripts/check_floorplan_top.tcl: three floorplan faults on a good placed top.
+# Bad input for scripts/check_floorplan_top.tcl: four floorplan and scan faults on a good placed top.
 # The check must fail on each of them (make check-mocoa_fie), with these lines among others:
 #   FAIL g_tile\[0\].u_tile: channel to the east is 14.180 um
 #   FAIL pin frame_done at (500.000, 149.900) is on neither the south nor the west edge
 #   FAIL u_window.g_pair\[0\].u_a_even.u_ram blocks the pin edge of u_window.g_pair\[0\].u_a_odd.u_ram
+#   FAIL scan chain 2 does not reach scan_out[2] (the chain that holds the opened flop)
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,6 +33,14 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
     $inst setOrient R0
     $inst setPlacementStatus FIRM
+    break
+  }
+}
+
+# Cut a scan chain by opening one scan input
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]] && [string match u_seq.* [$inst getName]]} {
+    [$inst findITerm SI] disconnect
     break
   }
 }

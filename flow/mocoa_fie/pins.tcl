@@ -30,7 +30,7 @@ set_io_pin_constraint -region bottom:338-406 -pin_names [port_names {
 place_pin -pin_name clk -layer M5 -location {267.012 0.1} -force_to_die_boundary
 place_pin -pin_name rst_n -layer M5 -location {268.020 0.1} -force_to_die_boundary
 
-# APB, sideband and scan inputs on the west edge of the southwest leg
+# APB, sideband, scan inputs and the top's own chain outputs on the west edge of the southwest leg
 set_io_pin_constraint -region left:2-148 -pin_names [port_names {
   pclk presetn apb_* frame_* scan_en scan_in[*] scan_out[0] scan_out[1] scan_out[2]
   scan_out[3] scan_out[4] scan_out[5]

@@ -8,7 +8,7 @@ folder=$2
 database=$3
 stages=$4
 shift 4
-threads=6
+threads=4
 
 # Slow-corner Liberty of every threshold flavour in the netlist
 lib_dir=$FLOW_HOME/platforms/asap7/lib/NLDM

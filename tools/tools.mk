@@ -1,7 +1,7 @@
 # Commands of the team's synthesis, layout, simulation and equivalence tools
-# Every run is pinned to six threads, so that it repeats exactly.
+# Every run is pinned to four threads, so that it repeats exactly.
 
-TOOL_THREADS := 6
+TOOL_THREADS := 4
 
 # Synthesis at the slow corner: tools/synth.tcl takes top=, out=, sdc=, macro_lib=, blackbox= and the RTL
 SYNTHESIZE := gatesyn tools/synth.tcl threads=$(TOOL_THREADS)

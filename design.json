@@ -84,7 +84,12 @@
     "fakeram7_64x256"
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/mocoa_fie/rules.mk",
+    "sdc": [
+      "constraints/mocoa_fie.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_region_cycles",
     "claimed": null

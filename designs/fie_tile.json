@@ -70,7 +70,12 @@
   "model": "model/fie_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "flow/fie_tile/rules.mk",
+    "sdc": [
+      "constraints/fie_tile.func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_region_cycles",
     "claimed": null

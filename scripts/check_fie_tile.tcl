@@ -157,8 +157,8 @@ foreach inst [$block getInsts] {
 verdict macros [expr {$macros == 0 && ![llength $turned]}] "$macros macros, none expected"
 
 # Scan
-# Chains are stitched after this stage, so open scan inputs are counted, not judged. The enable may pass
-# the buffers and inverter pairs that repair put on scan_en.
+# The enable may pass the buffers and inverter pairs that repair put on scan_en. The lockup latches are
+# judged with the chains below.
 proc driven_by_port {net port} {
   set inverted 0
   for {set depth 0} {$depth < 24} {incr depth} {
@@ -187,24 +187,152 @@ proc driven_by_port {net port} {
 
 set plain {}
 set loose {}
-set scan_flops 0
-set open_inputs 0
+set latches {}
+set scan_flops {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^(DFF|DHL|DLL)} $master]} {
+  if {[regexp {^DFF} $master]} {
     lappend plain [$inst getName]
+  } elseif {[regexp {^(DHL|DLL)} $master]} {
+    lappend latches $inst
   } elseif {[string match SDF* $master]} {
-    incr scan_flops
+    lappend scan_flops $inst
     if {![driven_by_port [[$inst findITerm SE] getNet] scan_en]} {
       lappend loose [$inst getName]
     }
-    if {[[$inst findITerm SI] getNet] eq "NULL"} {
-      incr open_inputs
-    }
   }
 }
-verdict scan [expr {$scan_flops && ![llength $plain] && ![llength $loose]}] \
-  "$scan_flops scan flops, [llength $plain] plain flops, [llength $loose] enables off scan_en, $open_inputs scan inputs not stitched yet"
+verdict scan [expr {[llength $scan_flops] && ![llength $plain] && ![llength $loose]}] \
+  "[llength $scan_flops] scan flops, [llength $plain] plain flops, [llength $loose] enables off scan_en"
+
+# Scan chains
+# Each chain is traced from scan_in[k] to scan_out[k]. At every step exactly one scan input or lockup
+# latch must be reached, through buffers and inverters that repair may have put on the hop.
+proc scan_loads {net} {
+  set loads {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 8 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
+          lappend loads $inst
+        } elseif {[regexp {^(BUF|INV)} $master]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    set nets $next
+  }
+  return $loads
+}
+
+proc reaches_port {net port} {
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getName] eq $port} {
+        return 1
+      }
+    }
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        set next [[[$iterm getInst] findITerm Y] getNet]
+      }
+    }
+    set net $next
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set chained [dict create]
+set faults {}
+set lengths {}
+set lockups {}
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  set end ""
+  set wire 0
+  set previous [lindex [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBoxes] 0]
+  set previous [list [expr {([$previous xMin] + [$previous xMax]) / 2}] [$previous yMin]]
+  while {1} {
+    set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+    if {[llength $loads] != 1} {
+      set last [expr {[llength $flops] ? [[lindex $flops end] getName] : "scan_in\[$chain\]"}]
+      lappend faults "chain $chain reaches [llength $loads] scan inputs after $last"
+      break
+    }
+    set inst [lindex $loads 0]
+    lassign [centre $inst] x y
+    set wire [expr {$wire + abs($x - [lindex $previous 0]) + abs($y - [lindex $previous 1])}]
+    set previous [list $x $y]
+    if {[string match DLL* [[$inst getMaster] getName]]} {
+      set end $inst
+      break
+    }
+    if {[dict exists $chained $inst]} {
+      lappend faults "[$inst getName] is on chains [dict get $chained $inst] and $chain"
+      break
+    }
+    dict set chained $inst $chain
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+  lappend lengths [llength $flops]
+  if {$end eq ""} {
+    continue
+  }
+  lappend lockups $end
+
+  # The lockup latch closes on the rising edge of clk and drives the chain's own scan output.
+  if {![driven_by_port [[$end findITerm CLK] getNet] clk]} {
+    lappend faults "[$end getName] is not clocked by clk"
+  }
+  if {![reaches_port [[$end findITerm Q] getNet] "scan_out\[$chain\]"]} {
+    lappend faults "[$end getName] does not drive scan_out\[$chain\]"
+  }
+  if {[llength $flops] && [string match *stage1_q* [[lindex $flops end] getName]]} {
+    lappend faults "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
+  }
+
+  set columns [lsort -integer [lmap flop $flops { expr {([lindex [centre $flop] 0] - [$core xMin]) / $column_width} }]]
+  puts [format "chain %d: %d flops, columns %d to %d (pins over %d and %d), %.0f um of scan wire" $chain \
+          [llength $flops] [lindex $columns 0] [lindex $columns end] [expr {4 * $chain + 1}] [expr {4 * $chain + 2}] \
+          [expr {double($wire) / $dbu}]]
+}
+
+set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+if {$unchained} {
+  lappend faults "$unchained scan flops on no chain"
+}
+set strays {}
+foreach latch $latches {
+  if {$latch ni $lockups} {
+    lappend strays [$latch getName]
+  }
+}
+if {[llength $strays]} {
+  lappend faults "latches off the chain ends: [lrange $strays 0 2]"
+}
+set shortest [tcl::mathfunc::min {*}$lengths]
+set longest [tcl::mathfunc::max {*}$lengths]
+if {$longest - $shortest > 1} {
+  lappend faults "chains of $shortest to $longest flops"
+}
+verdict chains [expr {![llength $faults]}] \
+  "$chain_count chains of $shortest to $longest flops, [llength $lockups] end in a lockup latch [lrange $faults 0 2]"
 
 # Routing layers
 set top_level [[$tech findLayer $max_routing_layer] getRoutingLevel]

@@ -12,9 +12,10 @@ foreach tag {R L SL} {
 }
 
 # Timing views
+# SIMPLE RVT FF has two releases, and the older is taken, as for every other group.
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*] 0]
+    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
   }
 }
 
@@ -25,4 +26,4 @@ source $platform/setRC.tcl
 # As in synthesis: no flop without a scan twin, no latch, no falling edge, no fractional drive.
 set_dont_use {*DFFHQx4_* *DFFLQ* *DFFASRHQN* *DHL* *DLL* *SDFL* *x1p*_ASAP7* *xp*_ASAP7*}
 
-set_thread_count 6
+set_thread_count 4

@@ -12,9 +12,15 @@ file mkdir $reports
 # Global placement
 global_placement -timing_driven -density 0.70
 
-# Electrical repair and legal places
+# Scan chains
+source flow/fie_tile/chains.tcl
+
+# Electrical repair, setup repair and legal places
+# scan_en is free here, so its fanout of about 2,600 enables gets a buffer tree from the electrical repair.
+# The setup repair then buffers the chain hops and the scan ports, which the timed placement never saw.
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement
 

@@ -9,19 +9,21 @@ FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
 FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
 FIE_TILE_FAST_LIB := $(FIE_TILE_BUILD)/views/fie_tile_fast.lib
 FIE_TILE_SIGNOFF ?= signoff/fie_tile.toml
+FIE_TILE_CPUS ?= 4-7
+FIE_TILE_PIN := taskset -c $(FIE_TILE_CPUS)
 OPENROAD ?= openroad
 
-# Each stage keeps its log and its time.
+# Each stage runs on four pinned cores and keeps its log and its time.
 define fie_tile_stage
 	@mkdir -p $(FIE_TILE_BUILD)/logs $(FIE_TILE_BUILD)/reports
 	@echo "fie_tile $(1)"
 	@$(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(FIE_TILE_BUILD)/logs/$(1).time \
-	  $(ROUTER_RUN) $(FIE_TILE_FLOW)/$(3).tcl > $(FIE_TILE_BUILD)/logs/$(1).log 2>&1 \
+	  $(FIE_TILE_PIN) $(ROUTER_RUN) $(FIE_TILE_FLOW)/$(3).tcl > $(FIE_TILE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(FIE_TILE_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(FIE_TILE_BUILD)/logs/$(1).time
 endef
 
-# Floorplan, scan flops, slices, power grid and placement
+# Floorplan, scan flops, slices, power grid, and placement with the scan chains
 $(FIE_TILE_BUILD)/floorplan.stamp: FORCE $(FIE_TILE_NETLIST) $(FIE_TILE_FLOW)/floorplan.tcl $(FIE_TILE_COMMON)
 	$(content_stamp)
 
@@ -46,7 +48,8 @@ $(FIE_TILE_BUILD)/pdn.stamp: FORCE $(FIE_TILE_BUILD)/4_slices.def $(FIE_TILE_FLO
 $(FIE_TILE_BUILD)/5_pdn.def: $(FIE_TILE_BUILD)/pdn.stamp
 	$(call fie_tile_stage,pdn,,pdn)
 
-$(FIE_TILE_BUILD)/place.stamp: FORCE $(FIE_TILE_BUILD)/5_pdn.def $(FIE_TILE_FLOW)/place.tcl $(FIE_TILE_COMMON)
+$(FIE_TILE_BUILD)/place.stamp: FORCE $(FIE_TILE_BUILD)/5_pdn.def $(FIE_TILE_FLOW)/place.tcl $(FIE_TILE_FLOW)/chains.tcl \
+  $(FIE_TILE_COMMON)
 	$(content_stamp)
 
 $(FIE_TILE_BUILD)/6_place.def: $(FIE_TILE_BUILD)/place.stamp
@@ -69,27 +72,32 @@ $(FIE_TILE_BUILD)/equivalence.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_T
 
 $(FIE_TILE_BUILD)/equivalence.passed: $(FIE_TILE_BUILD)/equivalence.stamp
 	@echo "fie_tile equivalence"
-	@$(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence $(FIE_TILE_BUILD)/6_place.odb build/synth/fie_tile/stages \
-	  $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence.log 2>&1 || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence.log; exit 1; }
+	@$(FIE_TILE_PIN) $(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence $(FIE_TILE_BUILD)/6_place.odb \
+	  build/synth/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence.log 2>&1 \
+	  || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence.log; exit 1; }
 	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence.log
 	@touch $@
 
 # Floorplan and scan targets on the placed tile; the case must fail them
 check-fie_tile: $(FIE_TILE_BUILD)/6_place.def
-	$(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check.log 2>&1 \
+	$(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check.log 2>&1 \
 	  || { cat $(FIE_TILE_BUILD)/logs/check.log; exit 1; }
-	@grep -E '^(PASS|FAIL)' $(FIE_TILE_BUILD)/logs/check.log
-	! FIE_TILE_CHECK_CASE=tests/cases/fie_tile_check_faults.tcl $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl \
-	  > $(FIE_TILE_BUILD)/logs/check_case.log 2>&1
+	@grep -E '^(PASS|FAIL|chain)' $(FIE_TILE_BUILD)/logs/check.log
+	! FIE_TILE_CHECK_CASE=tests/cases/fie_tile_check_faults.tcl $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit \
+	  scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check_case.log 2>&1
 	@grep -E '^FAIL' $(FIE_TILE_BUILD)/logs/check_case.log
+	@for target in pins slices scan chains; do \
+	  grep -q "^FAIL $$target:" $(FIE_TILE_BUILD)/logs/check_case.log || { echo "fault case: $$target passed"; exit 1; }; \
+	done
 
 # Constraints and taps of the placed tile against its limits
 early-fie_tile: $(FIE_TILE_BUILD)/6_place.def
-	signoff run $(FIE_TILE_SIGNOFF) --early $(FIE_TILE_BUILD)/6_place.def
+	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) --early $(FIE_TILE_BUILD)/6_place.def
 
 # Picture of the placement
 $(FIE_TILE_BUILD)/reports/place.png: $(FIE_TILE_BUILD)/6_place.def flow/common/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_splash -exit flow/common/picture.tcl \
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit \
+	  flow/common/picture.tcl \
 	  > $(FIE_TILE_BUILD)/logs/picture.log 2>&1
 
 synth-fie_tile: $(FIE_TILE_NETLIST)

@@ -19,6 +19,10 @@ set input_rows 8
 set band_first_row 56
 set band_rows 32
 
+# Scan
+# Chain k takes its scan input under column 4k+1 and its output over column 4k+2.
+set chain_count 8
+
 # Layers
 set min_routing_layer M2
 set max_routing_layer M6

@@ -1,4 +1,5 @@
-# Breaks the placed tile on purpose: px_data[0] on the south edge, a store register out of its band, a flop off scan_en.
+# Breaks the placed tile on purpose: px_data[0] on the south edge, a store register out of its band, a flop off
+# scan_en and a scan chain cut open.
 
 set block [ord::get_db_block]
 place_pin -pin_name px_data\[0\] -layer M5 -location {0.744 0.12} -pin_size {0.024 0.24}
@@ -11,5 +12,8 @@ foreach inst [$block getInsts] {
   }
   if {[string match {u_blend.done_q*} $name]} {
     [$inst findITerm SE] disconnect
+  }
+  if {[string match {u_store_a.entry_q\[3\]\[13\]*} $name]} {
+    [$inst findITerm SI] disconnect
   }
 }

@@ -7,6 +7,7 @@ FIE_TILE_COMMON := flow/common/platform.tcl flow/common/constraints.tcl $(FIE_TI
   constraints/fie_tile.func.sdc
 FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
 FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
+FIE_TILE_TYPICAL_LIB := $(FIE_TILE_BUILD)/views/fie_tile_typical.lib
 FIE_TILE_FAST_LIB := $(FIE_TILE_BUILD)/views/fie_tile_fast.lib
 FIE_TILE_SIGNOFF ?= signoff/fie_tile.toml
 FIE_TILE_CPUS ?= 4-7
@@ -55,14 +56,15 @@ $(FIE_TILE_BUILD)/place.stamp: FORCE $(FIE_TILE_BUILD)/5_pdn.def $(FIE_TILE_FLOW
 $(FIE_TILE_BUILD)/6_place.def: $(FIE_TILE_BUILD)/place.stamp
 	$(call fie_tile_stage,place,,place)
 
-# Views for the top, from constraints without the driving cells
+# Views for the top, from the stitched tile and constraints without the driving cells, one corner a session
 $(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_FLOW)/views.tcl $(FIE_TILE_COMMON)
 	$(content_stamp)
 
-$(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_FAST_LIB) &: $(FIE_TILE_BUILD)/views.stamp
+$(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB) &: $(FIE_TILE_BUILD)/views.stamp
 	@mkdir -p $(FIE_TILE_BUILD)/views
 	grep -v '^set_driving_cell' constraints/fie_tile.func.sdc > $(FIE_TILE_BUILD)/views/fie_tile.views.sdc
 	$(call fie_tile_stage,views_slow,VIEWS_CORNER=slow,views)
+	$(call fie_tile_stage,views_typical,VIEWS_CORNER=typical,views)
 	$(call fie_tile_stage,views_fast,VIEWS_CORNER=fast,views)
 
 # Equivalence of the placed netlist with the RTL
@@ -102,7 +104,7 @@ $(FIE_TILE_BUILD)/reports/place.png: $(FIE_TILE_BUILD)/6_place.def flow/common/p
 
 synth-fie_tile: $(FIE_TILE_NETLIST)
 place-fie_tile: $(FIE_TILE_BUILD)/6_place.def
-views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_FAST_LIB)
+views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
 eqcheck-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
 picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png
 

@@ -1,8 +1,8 @@
 # Abstract and timing view of the placed tile for the top
-# One corner a session: with both loaded, the fast view would take the slow clock-to-output.
+# One corner a session: with several loaded, the fast view would take the slow clock-to-output.
 
 set view_corner $::env(VIEWS_CORNER)
-set corner [dict get {slow SS fast FF} $view_corner]
+set corner [dict get {slow SS typical TT fast FF} $view_corner]
 source flow/common/platform.tcl
 source flow/common/constraints.tcl
 

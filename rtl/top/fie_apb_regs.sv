@@ -1,7 +1,9 @@
 // APB3 configuration registers. Address, write data and the response are
 // taken in the setup phase, and a write lands at the end of the access phase,
-// so pready can stay high with no wait states. A COMMIT write is refused with
-// PSLVERR while the previous commit is still crossing to clk.
+// so pready can stay high with no wait states. A transfer whose setup phase
+// fell in reset is taken in its first access cycle after reset and completes
+// one cycle later. A COMMIT write is refused with PSLVERR while the previous
+// commit is still crossing to clk.
 module fie_apb_regs
   import fie_config_pkg::*;
 (
@@ -43,10 +45,11 @@ module fie_apb_regs
 
   fie_config_t config_q;
 
-  logic setup;
   logic access;
-  assign setup = apb_psel & ~apb_penable;
+  logic taken_q;
+  logic capture;
   assign access = apb_psel & apb_penable;
+  assign capture = apb_psel & ~taken_q;
 
   // Address decode
   logic [3:0] index;
@@ -103,7 +106,7 @@ module fie_apb_regs
   assign write_refused = !mapped || (index == INDEX_STATUS) || (commit_request && commit_busy);
   assign refused = apb_pwrite ? write_refused : !mapped;
 
-  // Setup phase capture
+  // Transfer capture
   logic        pready_q;
   logic [31:0] prdata_q;
   logic        pslverr_q;
@@ -114,23 +117,26 @@ module fie_apb_regs
   always_ff @(posedge pclk) begin
     if (!rst_n) begin
       pready_q  <= 1'b0;
+      taken_q   <= 1'b0;
       prdata_q  <= 32'd0;
       pslverr_q <= 1'b0;
       write_q   <= 1'b0;
     end else begin
       pready_q <= 1'b1;
-      if (setup) begin
+      if (capture) begin
+        taken_q   <= 1'b1;
         prdata_q  <= (apb_pwrite || !mapped) ? 32'd0 : read_value;
         pslverr_q <= refused;
         write_q   <= apb_pwrite && !write_refused;
       end else if (access) begin
+        taken_q <= 1'b0;
         write_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge pclk) begin
-    if (setup) begin
+    if (capture) begin
       write_index_q <= index;
       write_data_q  <= apb_pwdata;
     end
@@ -171,10 +177,10 @@ module fie_apb_regs
   assign programmed = config_q;
 
   // Commit
-  // The pending flag covers the setup phase as well, so that a re-request of
+  // The pending flag covers the capture cycle as well, so that a re-request of
   // the configuration cannot raise COMMIT_BUSY under an accepted COMMIT.
   assign commit_queued = write_q && (write_index_q == INDEX_CTRL) && write_data_q[0];
   assign commit = access && commit_queued;
-  assign commit_pending = commit_queued || (setup && apb_pwrite && commit_request);
+  assign commit_pending = commit_queued || (capture && apb_pwrite && commit_request);
 
 endmodule

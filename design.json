@@ -81,7 +81,8 @@
   "model": "model/fie_model.py",
   "macros": [
     "fakeram_256x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "fie_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -174,8 +174,9 @@ reset pins.
      - out
      - 1
      - ``pclk``
-     - Ready. It is 1 whenever the ``pclk`` logic is out of reset, so every
-       access completes without wait states.
+     - Ready. It is 1 whenever the ``pclk`` logic is out of reset, so an
+       access completes without wait states unless it began during reset
+       (see `Resets`_).
    * - ``apb_pslverr``
      - out
      - 1
@@ -755,7 +756,7 @@ first that samples it high again.
      - held in reset
      - low
    * - R2
-     - runs normally (an APB setup phase sampled here is taken)
+     - runs normally (an APB transfer in progress is taken here)
      - low
    * - R3 on
      - runs
@@ -767,9 +768,10 @@ The outputs concerned are ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,
 left reset, no port accepts a transfer, because every ready and valid that it
 drives is low and no input is acted on. A handshake that the other side
 completes at A2 is dropped by the engine together with every open
-transaction. The first APB access after ``presetn`` may have its setup phase
-at R2 and completes at R3 without wait states. An APB master must not begin
-an access whose setup phase is sampled earlier than R2.
+transaction. An APB access may begin in any cycle. One whose setup phase is
+sampled before R2 waits in its access phase with ``apb_pready`` low, is taken
+at R2 and completes at R3. An access whose setup phase is sampled at R2 or
+later completes without wait states.
 
 One domain alone
 ~~~~~~~~~~~~~~~~

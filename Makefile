@@ -47,9 +47,9 @@ $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v: $(SYNTH_BUILD)/mocoa_fie/synth.stamp
 
 synth-mocoa_fie: $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
 
-# Sign-off: sources and bench of each level, and the early check of its constraints and taps
+# Sign-off: sources, bench and mutants of each level, and the early check of its constraints and taps
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
 
 early-mocoa_fie: $(MOCOA_FIE_EARLY)
 	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)
@@ -57,7 +57,7 @@ early-mocoa_fie: $(MOCOA_FIE_EARLY)
 # Continuous integration
 # Every step runs, so that one failure does not hide the next, and the closing line counts them.
 CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
-  early-mocoa_fie
+  place-mocoa_fie check-mocoa_fie early-mocoa_fie
 
 ci:
 	@passed=0; failed=0; \

@@ -2,3 +2,5 @@ run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
 fie_tile-synth,fie_tile,synthesis,,,,,,1589,9880,fie_tile-synth.rst
 mocoa_fie-synth,mocoa_fie,synthesis,,,,,,43047,14880,fie_tile-synth.rst
 fie_tile-placed,fie_tile,placement,0.0426,0,-0.0069,0,,1845,10396,fie_tile-placed.rst
+fie_tile-scan,fie_tile,placement,-0.3539,-2.8269,-0.0090,0,,1850,10428,fie_tile-scan.rst
+fie_tile-scan-budget,fie_tile,placement,0.0350,0,-0.0090,0,,1847,10405,fie_tile-scan.rst

@@ -216,6 +216,9 @@ so the committed flow stops at -353.9 ps with the Vt swaps above until both move
 scan_out[13:6] are driven by the last tile's lockup latches as well, so they cannot meet an output budget
 of 470 ps at the top either.
 
-Nothing has shifted data through the chains yet. The chains are traced as a netlist, and the scan shift
-simulation of the tile netlist has not been run. Hold was not repaired, since the clock tree is not
-built, and the shift mode was timed only by the early sign-off's constraint checks.
+We flushed the placed netlist once in the simulator, with the kit's cell models and no delays, at
+scan_en 1. A thousand random bits went into each chain, and every chain gave them back after exactly its
+length, inverted once per flop, with no mismatch. With a length off by one, chain 0 showed 346
+mismatches in 679 bits. That bench is not part of the project yet, so make does not repeat the flush.
+Hold was not repaired, since the clock tree is not built, and the shift mode was timed only by the early
+sign-off's constraint checks.

@@ -291,7 +291,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set net [[$inst findITerm QN] getNet]
   }
   lappend lengths [llength $flops]
-  if {$end eq ""} {
+  if {$end eq "" || ![llength $flops]} {
     continue
   }
   lappend lockups $end
@@ -303,7 +303,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   if {![reaches_port [[$end findITerm Q] getNet] "scan_out\[$chain\]"]} {
     lappend faults "[$end getName] does not drive scan_out\[$chain\]"
   }
-  if {[llength $flops] && [string match *stage1_q* [[lindex $flops end] getName]]} {
+  if {[string match *stage1_q* [[lindex $flops end] getName]]} {
     lappend faults "chain $chain ends on the synchronizer stage [[lindex $flops end] getName]"
   }
 

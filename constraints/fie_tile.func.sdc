@@ -43,5 +43,7 @@ set_output_delay {*}$clk_outside -min 0 $north_outputs
 set scan_inputs [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$clk_outside -max [expr {0.60 * $period}] $scan_inputs
 set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max [expr {0.75 * $period}] [get_ports scan_out[*]]
+# Each chain ends in a lockup latch that releases its bit at the falling edge, so scan_out is due at 75% of
+# the period and the top and the next tile's first flop share the last quarter.
+set_output_delay {*}$clk_outside -max [expr {0.25 * $period}] [get_ports scan_out[*]]
 set_output_delay {*}$clk_outside -min 0 [get_ports scan_out[*]]

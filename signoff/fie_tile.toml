@@ -29,12 +29,19 @@ name = ["bc_*", "cfg_*", "rst_n", "tile_x*", "tile_y*", "scan_en", "scan_in*"]
 modes = ["func"]
 input_pct = [0, 60]
 
-# Pixel and scan outputs: out_reg to the pin keeps 25% of the period, the
-# top's collector the rest
+# Pixel outputs: out_reg to the pin keeps 25% of the period, the top's
+# collector the rest
 [[timing.port]]
-name = ["px_*", "scan_out*"]
+name = ["px_*"]
 modes = ["func"]
 output_pct = [0, 75]
+
+# Scan outputs leave through the lockup latches at the falling edge, so the
+# tile keeps 75% of the period and the top and the next tile the rest
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_pct = [0, 25]
 
 # Tester ports in scan shift
 [[timing.port]]
@@ -54,3 +61,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the ends of the eight scan chains, added by the layout; each holds its chain's last bit until the falling edge"

@@ -6,7 +6,8 @@ to 90 displayed frames per second. It reads two rendered frames, A and B,
 moves every source pixel along its motion vector scaled to the output phase,
 keeps the nearest splat per output pixel and source, and blends the two
 sources. The engine is an ASAP7 hard macro. A control top, ``mocoa_fie``,
-holds fourteen SRAMs and sixteen copies of one hardened tile, ``fie_tile``.
+holds fourteen SRAMs and sixteen copies of one hardened tile, ``fie_tile``,
+about 173,000 cells in all (section Cells).
 Everything except the APB registers runs on one compute clock of 1.06 GHz
 (0.943 ns).
 
@@ -330,34 +331,54 @@ checks the constant with an assertion and the limit with a static check.
 Tile
 ----
 
-The tile is a pipeline of six units.
+The tile is a pipeline of six units. The register counts are those of the
+RTL, 2,557 in all.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 18 66 16
 
    * - unit
      - function
+     - registers
    * - in_reg
-     - registers the 272 broadcast bits, ``cfg_phase``, ``cfg_threshold`` and
+     - registers the broadcast except ``bc_first``, which the tile does not
+       need, with ``cfg_phase``, ``cfg_threshold``, ``tile_x``, ``tile_y`` and
        ``rst_n``
+     - 300
    * - scale
-     - eight products *m* · *s*, rounding, clamp, target pixel and hit, with
-       depth and color carried alongside (pipelined as timing needs, two
-       stages planned)
+     - eight products *m* · *s* with rounding in the first stage, clamp,
+       target pixel, hit and the peer depth compare in the second, with depth
+       and color carried alongside, and the registered phase complement
+       256 - *p*
+     - 479
    * - store_a, store_b
      - 16 entries each of valid, depth and color in flip-flops, one update
        cycle from registered splats
+     - 1,504
    * - blend
-     - resolve and blend, one pixel a cycle
+     - drain read of both stores, products, rounded sum and output select,
+       one pixel a cycle
+     - 236
    * - out_reg
      - registers ``px_valid`` and ``px_data`` next to the north pins
+     - 33
+   * - drain control
+     - drain active flag and entry index
+     - 5
 
-The depth update is a single cycle. For every entry, the two splats of the
-cycle that hit it are compared with each other and with the stored splat
-(three 16-bit compares in parallel), the nearest is selected with ties to the
-stored and then the even splat, and the entry is written. Every entry has its
-own clock gate, enabled by a write, a clear or the reset.
+A record at the tile pins reaches its store three cycles later, and the first
+pixel of a region leaves seven cycles after ``bc_last`` is at the pins. The
+exact cycles are given in the interface document (section Tile ports).
+
+The depth update is a single cycle. The even and odd splat of a source are
+compared with each other once, in the second stage of the scaler, and the
+result is registered with them. Each entry compares both splats that hit it
+with its stored depth (two 16-bit compares in parallel), takes the odd splat
+only if it is strictly nearer than the even one, and writes the candidate if
+it is strictly nearer than the stored splat or the entry is empty. Every entry
+has its own clock gate, enabled by a write, a clear or the reset, so no
+register of the store needs a hold multiplexer.
 
 Output path
 -----------
@@ -437,18 +458,46 @@ is ``scan_en``.
 Scan
 ~~~~
 
-A tile has 8 balanced chains from ``scan_in[7:0]`` to ``scan_out[7:0]``. A
-tile holds about 2,600 flops, so a chain is about 325 flops long. Every tile
-chain ends in a lockup latch, because tile chain *k* passes all sixteen tiles
-and the clock insertion delay differs from tile to tile. The top threads
-chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in index order to
-``scan_out[6+k]``, about 5,200 flops, which takes 52 us per load at 100 MHz.
+The flow swaps every flop for its scan twin right after the floorplan, and it
+stitches the chains by location after the first global placement. The RTL ties
+every ``scan_out`` low.
 
-The top has 6 chains of its own on ``scan_in[5:0]`` and ``scan_out[5:0]``.
-Chains 0 to 4 hold the ``clk`` flops and chain 5 the ``pclk`` flops, so no
-chain mixes the two clocks. The RTL ties every ``scan_out`` low, and the flow
-swaps the flops for scan flops after the floorplan and stitches the chains by
-location after a first global placement.
+A tile has 2,557 flops in 8 chains, from ``scan_in[k]`` to ``scan_out[k]``.
+Chains 0 to 4 hold 320 flops and chains 5 to 7 hold 319. The flops are sorted
+by x and cut into eight strips, so that chain *k* lies over its own pins
+(``scan_in[k]`` under column 4 *k* + 1, ``scan_out[k]`` over column
+4 *k* + 2) as far as the flop density allows. Each strip is walked from the
+south edge to the north edge in bands of six to ten rows, which keeps the scan
+wire of a chain between 257 and 532 um. The store columns hold about 95 flops
+each and the motion columns far fewer, so chains 4 to 6 lie one or two columns
+west of their pins (run record "Tile scan chains and views with scan arcs").
+
+Every tile chain ends in a lockup latch (DLLx1 on ``clk``) that drives
+``scan_out[k]``. Tile chain *k* passes all sixteen tiles, and the clock
+insertion delay differs from tile to tile. The latch is open while ``clk`` is
+low, so it holds the last bit through the high phase and releases the new one
+at the falling edge. The next tile's first flop then has half a period of
+margin against the skew between the two trees. The latch adds no shift cycle,
+so a chain shifts in as many cycles as it has flops. Because the bit cannot
+leave the tile before the falling edge, ``scan_out`` has its own output budget
+(section Budgets).
+
+The top has 6,085 flops of its own. They are taken along a serpentine over
+20 um bands across the whole L, one clock at a time, and cut into chains of
+equal length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5 from the
+427 ``pclk`` flops (run record "Top scan chains and setup repair"). No chain
+ends on the first stage of a synchronizer, whose output only the second stage
+reads. These chains stay within one clock tree each and need no lockup latch.
+
+The top threads tile chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in
+index order to ``scan_out[6+k]``. The chain lengths at the top's ports are
+given in the interface document (section Scan).
+
+The placed tile's netlist has been shifted in the simulator, a thousand
+random bits through each chain, and every chain returned them after its
+length with no mismatch (run record "Tile scan chains and views with scan
+arcs"). That bench is not part of the project yet, and no
+shift through the top's chains has been run.
 
 Floorplan
 ---------
@@ -456,88 +505,125 @@ Floorplan
 Tile
 ~~~~
 
-We size the tile from the plan's estimate of 22,000 cells. For the average
-cell area we take 0.13 um2. About 12% of the cells are scan flops (an
-SDFHx1 is 1.350 x 0.270 um, 0.365 um2) and the rest is datapath logic of about
-0.10 um2 (a full adder is 0.204 um2, an XOR2 0.131 um2, a NAND2 0.058 um2),
-which gives 0.12 · 0.365 + 0.88 · 0.10 = 0.13 um2. The first synthesis will
-replace this figure.
+The tile is sized from its first synthesis: 9,880 cells in 1,589 um2, of
+which 2,557 are flops (run record "First synthesis of the tile and the top").
+The layout swaps every flop for its scan twin, an SDFHx1 of 1.350 x 0.270 um
+(25 sites), which adds 0.073 um2 a flop. The cells then need 1,775 um2, and a
+core of 3,061 um2 at the target of 58%.
+
+The width follows from the slices. Each slice column *k* (0 to 31) carries
+record bits 2 *k* and 2 *k* + 1, because one bit alone would get 1.0 um, less
+than a scan flop. A column must take one scan flop in every row with room for
+the bit's logic beside it, and we give it 37 sites (1.998 um), which leaves 12
+sites next to the flop. The height then follows from the area.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 60 40
 
    * - quantity
      - value
-   * - cell area, 22,000 x 0.13 um2
-     - 2,860 um2
-   * - outline area at 58% utilization, 2,860 / 0.58
-     - 4,931 um2
-   * - width and height at 1.4:1, sqrt(4,931 x 1.4) and 4,931 / 83.1
-     - 83.1 x 59.3 um
-   * - width as 32 slice columns of 48 sites (0.054 um)
-     - 82.944 um
-   * - height as 220 rows of 0.270 um
-     - 59.400 um
-   * - outline, aspect and utilization
-     - 82.944 x 59.400 um = 4,927 um2, 1.40:1, 58.0%
+   * - site and row
+     - 0.054 x 0.270 um
+   * - slice column, 37 sites
+     - 1.998 um
+   * - core width, 32 columns
+     - 63.936 um
+   * - core height, 3,061 / 63.936 = 47.87 um, in whole rows
+     - 177 rows, 47.790 um
+   * - core area
+     - 3,055 um2
+   * - utilization after synthesis, 1,775 / 3,055
+     - 58.1%
+   * - die, with a ring of 0.54 um (two rows) for the pins
+     - 65.016 x 48.870 um
+   * - aspect, 65.016 / 48.870
+     - 1.33
 
-We take the long side at the south and north edges, because those edges carry
-the pins. The south edge has 311 pins (272 broadcast, 24 configuration,
-``rst_n``, ``clk``, ``scan_en``, 8 ``scan_in`` and 4 position bits), about one
-per 0.27 um.
+After placement, with taps, repair buffers, the ``scan_en`` tree and the
+lockup latches, the cells cover 1,847 um2, about 60.5% of the core (run
+record "Tile scan chains and views with scan arcs"). The plan had sized the
+tile at 82.944 x 59.400 um from its estimate of 22,000 cells. The built tile
+has 64% of that area (section Cells).
 
-The slices follow from the site and the scan flop width. The SDFH flops
-(SDFHx1 to SDFHx4) are 1.350, 1.404, 1.458 and 1.674 um wide, 25 to 31 sites.
-One record bit per slice would give 82.944 / 64 = 1.296 um per slice, narrower
-than the smallest of them. So each slice column *k* (0 to 31) carries record
-bits 2 *k* and 2 *k* + 1 and is 48 sites (2.592 um) wide. It holds one SDFHx1
-per row with 23 sites (1.242 um) beside it for the bit's compare and mux
-logic. Two flops side by side would need 50 sites.
+Rows are counted from the south edge of the core, so row *r* lies at
+y = 0.54 + 0.27 *r* um, and column *k* starts at x = 0.54 + 1.998 *k* um.
+The sliced registers stand as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 24 14 16 46
 
    * - slice group
-     - registers per column
-     - height
-   * - in_reg, south end
-     - bits 2 *k* and 2 *k* + 1 of a0, a1, b0, b1, 8 flops
-     - 8 rows, 2.16 um
+     - columns
+     - rows
+     - registers of column *k*
+   * - input registers
+     - 0 to 31
+     - 0 to 7
+     - ``bc_a0``, ``bc_a1``, ``bc_b0``, ``bc_b1`` of bit 2 *k* in rows 0 to 3,
+       then of bit 2 *k* + 1 in rows 4 to 7
    * - store band of bit 2 *k*
-     - bit 2 *k* of the 16 entries of both stores, 32 flops
-     - 32 rows, 8.64 um
-   * - store band of bit 2 *k* + 1, above it
-     - 32 flops
-     - 32 rows, 8.64 um
-   * - out_reg, north end
-     - bits 2 *k* and 2 *k* + 1 of ``px_data``, 2 flops
-     - 2 rows, 0.54 um
+     - 0 to 22
+     - 56 to 87
+     - entries 0 to 15 of store A, then of store B, one a row
+   * - store band of bit 2 *k* + 1
+     - 0 to 22
+     - 88 to 119
+     - the same
+   * - output registers
+     - 0 to 15
+     - 175 and 176
+     - ``px_data`` bits 2 *k* and 2 *k* + 1
 
-Columns 0 to 22 carry the color and depth bits 0 to 45 and have all four
-groups, except that only columns 0 to 15 have an out_reg. Columns 0 to 14
-carry ``px_data[29:0]`` and column 15 carries ``px_data[31:30]``, so every
-output bit sits over the record bit of the same number.
-Columns 23 to 31 carry the motion bits 46 to 63 and hold input registers
-only, with the scaler placed just north of them. The sliced registers fill 74
-of the 220 rows of a color column at 52% of its width, and the logic is placed
-around them. The slice-placement script places these registers first, and in
-the routed tile every one of them must lie inside its slice.
+Columns 0 to 22 carry the color and depth bits 0 to 45. Columns 23 to 31
+carry the motion bits 46 to 63, which only the scaler reads, so they hold
+input registers only. The store bands are centred in the height, and the
+output registers take the two top rows under their pins. Column 15 carries
+``px_data[31:30]``, so every output bit sits over the record bit of the same
+number. In each row a register takes the westmost free place of its column.
+The sliced registers fill 74 of the 177 rows of a color column, at 25 of its
+37 sites. The slice script places and fixes them first, and the logic is
+placed around them. In the routed tile every one of them must lie inside its
+slice.
 
-The eight pins of bits 2 *k* and 2 *k* + 1 of ``bc_a0``, ``bc_a1``,
-``bc_b0`` and ``bc_b1`` sit on the south edge under column *k*, one every
-0.324 um. A column is 54 tracks of M5 (pitch 0.048 um) wide, so the control
-and configuration pins fit between the record pins of the end columns. The
-pins that feed the scaler and the hit logic (``bc_valid``, ``bc_first``,
-``bc_last``, ``bc_row``, ``bc_pair``, ``bc_present``, ``cfg_phase``,
-``tile_x``, ``tile_y``) sit at the east end next to the motion columns, and
-``cfg_threshold``, ``rst_n``, ``scan_en`` and ``scan_in`` at the west end.
-``px_data`` pins sit on the north edge over their columns, with ``px_valid``
-and ``scan_out`` at the east end. Pins are on M5.
+The floorplan places the taps on column edges only, at both ends of every row
+and at the west edge of column 16. Every cell is then within 16 um of a tap,
+and every slice keeps room for a whole flop in each row. The stock tap
+placement, at a fixed step, put taps 11 to 24 sites into a column, where a
+25-site flop fits on neither side (run record "Tile floorplan and slices").
 
-Signals route on M1 to M6. The power grid has rails along the rows and ends in
-M6 straps, which the top reaches from M7.
+Pins are on M5, centred in their column on every other track. A column is
+about 41 tracks of 0.048 um wide, and the busiest ones (columns 30 and 31)
+take 20 pins each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - place
+     - pins
+   * - south, column *k*
+     - bits 2 *k* and 2 *k* + 1 of ``bc_a0``, ``bc_a1``, ``bc_b0`` and ``bc_b1``
+   * - south, column 4 *k* + 1
+     - ``scan_in[k]`` as well
+   * - south, columns 0 and 1
+     - ``rst_n``, ``scan_en`` and ``cfg_threshold``
+   * - south, column 16
+     - ``clk``, in the middle, which gives the tile's clock tree its shortest
+       longest branch
+   * - south, columns 29 to 31
+     - the fields that the scaler reads, next to the motion columns:
+       ``cfg_phase``, ``bc_row``, ``bc_pair``, ``bc_present``, ``tile_x``,
+       ``tile_y``, ``bc_valid``, ``bc_first`` and ``bc_last``
+   * - north, column *k* < 16
+     - ``px_data`` bits 2 *k* and 2 *k* + 1, and ``px_valid`` in column 15
+   * - north, column 4 *k* + 2
+     - ``scan_out[k]``
+
+The power grid has rails on M1 and M2 along the rows, M5 straps on every third
+column edge and M6 straps at a pitch of 5.4 um. The power pins lie on the M6
+straps, where the top reaches them from M7. Signals route on M2 to M6.
 
 Top
 ~~~
@@ -690,13 +776,61 @@ Timing
    * - ``px_data`` pin to the collector register
      - 60%, 566 ps, in the top
    * - depth update
-     - one cycle from registered splats: select, 16-bit compares with the
-       stored and the peer splat, write
+     - one cycle from registered splats: 16-bit compares with the stored
+       splat, select, clock gate enable and write
 
 The tile is therefore constrained with an input delay of 0.60 x 943 = 566 ps
-on its broadcast, configuration and reset pins, and an output delay of
-0.75 x 943 = 707 ps on ``px_valid`` and ``px_data``. Every AXI, sideband and
-APB port is registered next to its pin.
+on its broadcast, configuration, reset and scan inputs, and an output delay of
+0.75 x 943 = 707 ps on ``px_valid`` and ``px_data``. ``scan_out`` gets an
+output delay of 25% (236 ps) instead. Its lockup latch releases the bit at the
+falling edge, at 471.5 ps, and the pixel budget would want it by 236 ps, a
+quarter period before the latch opens. With 25% the tile keeps three quarters
+of the period, and the top's wire and the next tile's first flop share the
+last quarter. Every AXI, sideband and APB port of the top is registered next
+to its pin.
+
+Both levels have been placed at the slow corner, with ideal clocks, the 5%
+derates and 28 ps of setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 12 36
+
+   * - run record
+     - setup WNS
+     - hold WNS
+     - closest path
+   * - Tile placement at the slow corner
+     - +42.6 ps
+     - -6.9 ps
+     - the scaler's 9 x 9 motion product, 18 cells
+   * - Tile scan chains and views with scan arcs
+     - +35.0 ps
+     - -9.0 ps
+     - the same product, whose first flop now also drives a scan input
+   * - Top placement with repair and the tile views
+     - +84.1 ps
+     - not read
+     - the sequencer's region spacing count
+   * - Top scan chains and setup repair
+     - +75.5 ps
+     - not read
+     - logic of the read manager
+
+Setup TNS is 0 in all four. In the tile the latest clock gate enable of the
+depth update arrives at 718 ps and meets its check with 135 ps to spare, so
+the update closes against the slices. The tile's scan outputs meet their
+budget with 109.7 ps to spare, and with the pixel budget they had missed by
+353.9 ps. The tile's hold misses lie at its input pins, from the budget of
+0 ps there, and are left to hold repair after the clock tree.
+
+No clock tree is built and nothing is routed yet, so routed timing, the fast
+corner, hold and the skew between the two levels' trees are still open. The
+top's figures rest on the typical-only SRAM views and are estimates. The
+top's ``scan_out[13:6]`` are driven by the last tile's lockup latches, so
+they cannot meet the output budget of 470 ps that the top's functional
+constraints give them. The tile chain hops between the legs (tile 1 to tile 2
+and tile 7 to tile 8) have not been timed at the top.
 
 IR drop
 ~~~~~~~
@@ -714,40 +848,65 @@ Without the tiles the top's figure would leave out most of the current.
 Cells
 ~~~~~
 
+The first synthesis gave 9,880 cells per tile and 14,880 for the top's own
+logic, with every RTL register kept under its own name (run record "First
+synthesis of the tile and the top"). With sixteen tiles the design is about
+173,000 cells, against the plan's estimate of 366,000.
+
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - part
-     - cells
+     - plan
+     - first synthesis
    * - one tile
-     - 22,000 (ceiling 44,000)
+     - 22,000
+     - 9,880 (2,557 registers)
    * - sixteen tiles
      - 352,000
+     - 158,080
    * - the top's own logic
-     - 14,000 (ceiling 28,000)
-   * - hold delay cells at SRAM inputs, in the top
-     - about 4,000
+     - 14,000
+     - 14,880 (6,085 registers)
    * - total
-     - about 366,000, or 370,000 with the hold cells
+     - 366,000
+     - 172,960
 
-SLVT cells may make up at most 32% of the cells. LVT is unrestricted.
+The top came out near its estimate and the tile at 45% of it. The estimate
+had the tile's register count about right (about 2,600 against 2,557), but it
+put about 7.5 cells of logic beside every register, and synthesis needs 2.9.
+Most of a tile is the depth stores, with 1,504 of its 2,557 registers, and a
+store bit needs little logic. Each entry is written through its own clock
+gate, so no bit needs a hold multiplexer, and the even and odd splat are
+compared once per source in the scaler rather than in each of the 16 entries.
+Counted by the input cone of each register group in the synthesized tile, the
+stores take about 3,000 cells (about two a bit, for the choice of splat and a
+share of the depth compares), the scaler's eight products about 1,700, the
+drain read of both stores about 800, and the blender's products, sum and
+output select about 1,500. The cells are also larger on average than assumed
+(0.161 um2 against 0.13 um2), because flops are 26% of them rather than 12%,
+so the tile's cell area is 56% of the plan's.
+
+Placement adds port buffers, repair buffers, the ``scan_en`` tree and the
+lockup latches, and the placed tile has 10,405 cells. SLVT cells may make up
+at most 32% of the cells, and LVT is unrestricted. Synthesis used none, and
+the placed tile has 404 (3.9%), all from the repair after placement. The plan's hold delay
+cells at the SRAM inputs, about 4,000, come with hold repair after the clock
+tree and are not counted yet.
 
 Tile count
 ----------
 
-The engine has 16 tiles, the top of the accepted range of 12 to 16, unless
-the first synthesis finds a tile near 29,000 cells. The rule keeps the total
-tile logic near the 352,000 cells that the top outline is planned for,
-because 12 tiles of 29,000 cells are 348,000. Below that size 16 tiles are
-built and the outline grows with the tile. Throughput scales with the tile
-count: 16 tiles make 256 pixels per 528 cycles (514 Mpixel/s), and 12 tiles
-would make 192 (386 Mpixel/s).
+The engine has 16 tiles. The requirement accepts 12 to 16 once trial
+synthesis gives the area, and asks for about 366,000 cells in all. With the
+measured tile, 16 tiles give about 173,000 cells and 12 would give about
+133,000. Sixteen is the top of the accepted range and the count nearest the
+required total, so the tile count stays at 16. No function was added to make
+up the difference and none was cut. The design holds the units that this
+specification describes and no others.
 
-A 12-tile engine would have regions of 16 x 12 pixels, so frame heights would
-be programmed in 12-row units, and it would need its own output mapping. It
-is not built unless synthesis calls for it.
-
-The estimate now is 22,000 cells per tile, which gives 16 tiles. The decision
-is taken again on the first synthesis of the tile, and its cell count is
-entered here with it.
+Throughput scales with the tile count. 16 tiles make 256 pixels per 528
+cycles (514 Mpixel/s), and 12 tiles would make 192 (386 Mpixel/s). A 12-tile
+engine would also need regions of 16 x 12 pixels, frame heights programmed in
+12-row units and its own output mapping. It is not built.

@@ -355,8 +355,8 @@ port is synchronous to ``clk``, and every input except ``tile_x`` and
    * - ``px_valid``
      - out
      - 1
-     - High for 16 consecutive cycles per region, a fixed number of cycles
-       after ``bc_last``.
+     - High for 16 consecutive cycles per region. With ``bc_last`` at the pins
+       in cycle *n*, it is high in cycles *n* + 7 to *n* + 22.
    * - ``px_data``
      - out
      - 32
@@ -367,6 +367,8 @@ port is synchronous to ``clk``, and every input except ``tile_x`` and
 The ``bc_first`` beats of two consecutive regions are at least 528 cycles
 apart. Region (band *b*, column *n*) has its origin at X0 = 16\ *n*,
 Y0 = 16\ *b*, and read cycle *c* carries *r* = *c* div 16 and *q* = *c* mod 16.
+A record at the pins in cycle *n* is written to its store at the end of cycle
+*n* + 3. The tile does not use ``bc_first``.
 
 Data formats
 ------------
@@ -568,10 +570,10 @@ frame is in progress. A ``frame_start`` is accepted at a rising edge of
 ``frame_ready`` is cleared directly by that condition, so it is low at the
 next edge, and a ``frame_start`` held high is accepted once per frame.
 
-After the last write response of the frame, ``frame_done`` is high for
-exactly one cycle. ``frame_ready`` rises again in the cycle of ``frame_done``
-or in the cycle after it, and never earlier. STATUS.FRAME_BUSY follows the
-frame in progress through its synchronizer.
+After the last write response of the frame, ``frame_done`` is high for one
+cycle. ``frame_ready`` rises again in the cycle after ``frame_done``, provided
+that the ``clk`` side still holds a valid configuration. STATUS.FRAME_BUSY
+follows the frame in progress through its synchronizer.
 
 The table shows a display controller that holds ``frame_start`` high over two
 frames. Cycle *n* is the edge at which both are sampled high, and cycle *m* is
@@ -595,7 +597,8 @@ the one in which ``frame_done`` is high.
      - 1
      - 1
      - 0
-     - Frame 1 accepted, working configuration loaded, error flags cleared.
+     - Frame 1 accepted. Its working configuration is loaded at the next
+       edge and the error flags are cleared at the one after.
    * - *n* + 1
      - 1
      - 0
@@ -610,8 +613,7 @@ the one in which ``frame_done`` is high.
      - 1
      - 1
      - 0
-     - Frame 2 accepted (in this example ``frame_ready`` rises one cycle
-       after ``frame_done``).
+     - Frame 2 accepted.
    * - *m* + 2
      - 0
      - 0
@@ -801,8 +803,37 @@ Scan
 ----
 
 ``scan_en`` = 1 selects scan shift, in which ``clk`` and ``pclk`` each run at
-100 MHz from the tester. The top has six chains of its own, ``scan_in[4:0]``
-to ``scan_out[4:0]`` on ``clk`` and ``scan_in[5]`` to ``scan_out[5]`` on
-``pclk``. Chain *k* of the tiles (*k* = 0 to 7) enters at ``scan_in[6+k]``,
-passes tile 0 to tile 15 in index order, and leaves at ``scan_out[6+k]``.
-Every tile chain ends in a lockup latch.
+100 MHz from the tester. The top has six chains of its own, and tile chain *k*
+(*k* = 0 to 7) enters at ``scan_in[6+k]``, passes tile 0 to tile 15 in index
+order, and leaves at ``scan_out[6+k]``. The lengths below are those of the
+netlist as built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - chain (``scan_in`` to ``scan_out``)
+     - clock
+     - flops
+   * - 0 to 3
+     - ``clk``
+     - 1,132 each
+   * - 4
+     - ``clk``
+     - 1,130
+   * - 5
+     - ``pclk``
+     - 427
+   * - 6 to 10 (tile chains 0 to 4)
+     - ``clk``
+     - 5,120, 320 in each tile
+   * - 11 to 13 (tile chains 5 to 7)
+     - ``clk``
+     - 5,104, 319 in each tile
+
+A bit shifted in at ``scan_in`` appears at ``scan_out`` after as many
+``clk`` or ``pclk`` cycles as the chain has flops. Each scan flop passes its
+inverted output to the next, so the bit comes out inverted when that number
+is odd, which is the case for chain 5 only. Every tile chain ends in a lockup
+latch in each tile, which opens at the falling edge and adds no cycle. The
+longest load takes 5,120 cycles, 51.2 us at 100 MHz.

@@ -9,8 +9,11 @@ show with a failing case. The plan was fixed, and the fixed plan is what the
 specification and the interface document describe. A second review of the
 fixed plan found four more cases, entered below as A to D.
 
-Bench runs are named by their plusarg (for example ``+test=borders``). Flow
-runs are named by the stage they check.
+Bench runs are named by their plusarg (for example ``+test=borders``). Every
+bench run named below passes, bit-exact against the reference model, in the
+run record "Top-level testbench and mutants on the RTL". Flow runs are cited
+by the title of their run record, and a check that has not been run yet is
+marked so.
 
 .. list-table::
    :header-rows: 1
@@ -30,8 +33,9 @@ runs are named by the stage they check.
      - Every half row is one aligned 64-byte burst of 2 beats, bases and
        strides are multiples of 64 bytes, and half rows outside the frame are
        not fetched and are marked absent.
-     - ``+test=borders`` (a frame of at least 1,024 pixels at a 4 KB-aligned
-       base, with every border), ``+test=random``
+     - ``+test=borders`` (a frame 1,024 pixels wide at 4 KB-aligned bases,
+       with every border) and ``+test=random``, both passing, with the memory
+       model checking every burst
    * - 2
      - ``rst_n`` alone in mid-traffic leaves up to 32 reads and half a write
        burst open. After the reset the first reads take stale beats and W
@@ -43,7 +47,7 @@ runs are named by the stage they check.
        low, and the synchronizer latency is specified edge by edge.
      - ``+test=resets`` (``rst_n`` alone in mid-traffic with the memory model
        reset by it, no handshake in reset, a transfer in the first cycle
-       after reset), ``+test=reset_random``
+       after reset) and ``+test=reset_random``, both passing
    * - 3
      - An output slot is reused before it has been read out. With the slot
        restarting at every band, region 0 of band *b* + 1 drains over region
@@ -54,8 +58,8 @@ runs are named by the stage they check.
      - The slot is a free-running region count modulo 4 across bands and
        frames, and a region's broadcast waits until its slot has been read
        out.
-     - ``+test=narrow`` (widths of 1 and 2 regions and one that is not a
-       multiple of 4, long AW and W backpressure, bit-exact)
+     - ``+test=narrow`` (widths of 1, 2 and 3 regions, 2,000 cycles of AW
+       and W backpressure), passing
    * - 4
      - ``rst_n`` alone loses the committed configuration. The ``clk`` copy
        returns to its reset values while the APB registers keep the
@@ -65,7 +69,7 @@ runs are named by the stage they check.
        the ``pclk`` side for the last committed one. ``frame_ready`` stays
        low until it has it.
      - ``+test=resets`` (commit, ``rst_n`` alone, ``frame_start``, bit-exact
-       frame, and a start before any commit after both resets)
+       frame, and a start before any commit after both resets), passing
    * - 5
      - A ``frame_start`` in the first cycle after ``rst_n`` rises, or while a
        frame runs, is dropped, and no ``frame_done`` ever comes.
@@ -73,17 +77,20 @@ runs are named by the stage they check.
      - The new output ``frame_ready``. A start is accepted only while it is
        high, and it is low in reset, during a frame and without a valid
        configuration.
-     - ``+test=resets``, ``+test=starts``
+     - ``+test=resets`` and ``+test=starts``, both passing
    * - 6
      - No register fits its slice. An 84 um tile over 64 record-bit slices
        gives 1.31 um, and the narrowest scan flop is 1.35 um, so the slice
        check fails on every slice.
      - serious
-     - Each slice column carries two record bits and is 48 sites (2.592 um)
-       wide, with bit 2 *k* and bit 2 *k* + 1 in bands one above the other.
-       The geometry is derived from the site and flop widths.
-     - The slice check on the placed tile (this milestone) and on the routed
-       tile (sign-off)
+     - Each slice column carries two record bits, with bit 2 *k* and bit
+       2 *k* + 1 in bands one above the other. The geometry is derived from
+       the site and flop widths, and the built tile has columns of 37 sites
+       (1.998 um).
+     - The slice check of the tile's floorplan check, which passes on the
+       placed tile ("Tile floorplan and slices", "Tile placement at the slow
+       corner") and fails on its fault case ("Tile flow checks"). On the
+       routed tile: not yet run.
    * - 7
      - The memory block cannot hold the SRAMs as drawn. Three rows of window
        SRAMs are 126 um high, and with the output SRAMs below them they need
@@ -106,7 +113,7 @@ runs are named by the stage they check.
      - Text corrected, with the per-pixel rule and the least slack of 14
        cycles (tile 0, pixel 3).
      - ``+test=earliest`` (the next region moves by (+8, +8) and hits pixels
-       (0, 0) to (3, 0) at the earliest cycles, bit-exact)
+       (0, 0) to (3, 0) at the earliest cycles), passing
    * - 9
      - A 12-tile engine cannot take heights in 16-row regions (1,600 rows
        leave a band of 4 rows), and its output mapping differs.
@@ -114,7 +121,8 @@ runs are named by the stage they check.
      - The specification states that a 12-tile engine needs 12-row height
        units and its own mapping, and it is not built unless synthesis calls
        for it.
-     - None, unless the 12-tile engine is built
+     - Nothing to cover. The first synthesis kept 16 tiles ("First synthesis
+       of the tile and the top"), so the 12-tile engine is not built.
    * - 10
      - The IR split of 1.0% in the tile and 2.0% at the top is weighted
        against the top, where 60 mW of SRAMs sit in about 0.02 mm2, while a
@@ -122,14 +130,16 @@ runs are named by the stage they check.
      - minor
      - The split is 0.5% in the tile and 2.5% at the top, in the locked
        limits.
-     - ``signoff ir`` at each level
+     - The sign-off IR run at each level: not yet run
    * - 11
      - The budgets were optimistic. The SRAM clock-to-output with its derate
        is 240 ps, and about 830 ps, not 870, remain for logic after
        uncertainty, setup and OCV.
      - minor
      - Budget table corrected.
-     - Placed and routed timing at SS
+     - Placed timing at SS, +35.0 ps in the tile ("Tile scan chains and
+       views with scan arcs") and +75.5 ps in the top ("Top scan chains and
+       setup repair"). Routed timing: not yet run.
    * - A
      - A configuration commit during a frame could change that frame's
        settings, because the ``clk`` side used the committed copy directly.
@@ -137,14 +147,14 @@ runs are named by the stage they check.
      - The working configuration is loaded only when a ``frame_start`` is
        accepted, and STATUS.COMMIT_BUSY shows when a commit has arrived.
      - ``+test=commit`` (frame 1 at phase 128, frame 2's bases and phase 64
-       committed during it)
+       committed during it), passing
    * - B
      - The top's IR budget counted only the 60 mW of SRAMs and left out the
        current of the sixteen tiles, which flows through the top's grid.
      - serious
      - Fixed in the budget. The tiles' power from the sustained workload is
        applied at every tile in the top's IR analysis.
-     - The sign-off IR run of the top, not yet run
+     - The sign-off IR run of the top: not yet run
    * - C
      - Every band change stalled for a window refill of about 384 cycles,
        because slots were numbered per band and the first slot of a band fell
@@ -153,7 +163,8 @@ runs are named by the stage they check.
      - serious
      - Slots are numbered continuously over the frame, and the slot at a band
        change serves the last region of one band and the first of the next.
-     - ``+test=workload`` (``region_cycles`` measured across band changes)
+     - ``+test=workload``, passing with ``region_cycles`` at 528 across band
+       changes
    * - D
      - With registered sideband ports, the engine saw ``frame_start`` one
        cycle late while ``frame_ready`` was still high. A held request could
@@ -163,7 +174,7 @@ runs are named by the stage they check.
      - ``frame_ready`` is cleared directly from the ``frame_start`` pin when
        both are high, so it is low in the next cycle and a held request is
        accepted once per frame.
-     - ``+test=starts``
+     - ``+test=starts``, passing
 
 The reviews also worked through the parts below and found them sound: the
 phase arithmetic (18-bit product, rounding, clamp, a blend that never exceeds
@@ -172,3 +183,12 @@ read, the 272-bit broadcast and its latency of three stages, the output word
 layout and the 64-byte write bursts, the cell totals, the heights of tile rows
 and channels, the tile pin pitch, the port budgets, the fill rate within the
 544 cycles available, and 514 Mpixel/s at 528 cycles.
+
+The testbench also found two faults of the RTL that no review had raised,
+and both were fixed. With both resets together shortly after a COMMIT write,
+the ``clk`` side took the commit that ``presetn`` had cancelled. An APB write
+begun in the first cycle after ``presetn`` rose was completed and dropped.
+Both are listed in the run record "Top-level testbench and mutants on the
+RTL". The bench keeps both cases. Every run begins with an APB write in the
+first cycle after ``presetn``, and ``+test=resets`` applies both resets at
+every ``pclk`` cycle of a commit handshake.

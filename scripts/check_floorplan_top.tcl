@@ -21,13 +21,13 @@ if {[info exists ::env(MOCOA_FIE_CHECK_CASE)]} {
 }
 
 # Targets
-set outline_width 684.0
-set outline_height 300.0
-set notch_corner {342.0 150.0}
-set axi_span {192.0 408.0}
+set outline_width 534.384
+set outline_height 255.150
+set axi_span {148.392 312.376}
 set channel_limit 12.0
 set halo 1.0
-set pin_room 10.0
+set pin_room 4.59
+set hold_band 2.7
 set top_signal_layer 7
 set grid_layers {M8 M9}
 
@@ -48,18 +48,22 @@ proc box_list {box} {
 }
 
 # Outline
+# An L whose notch is exactly the northeast quarter of the bounding box
 set points [[$block getDieAreaPolygon] getPoints]
 set corners {}
 for {set i 0} {$i < [$points size]} {incr i} {
   set point [$points get $i]
   lappend corners [list [um [$point getX]] [um [$point getY]]]
 }
-set expected [list {0.0 0.0} [list $outline_width 0.0] [list $outline_width [lindex $notch_corner 1]] \
-  $notch_corner [list [lindex $notch_corner 0] $outline_height] [list 0.0 $outline_height]]
-if {[lsort -unique $corners] ne [lsort -unique $expected]} {
+set notch_x [expr {$outline_width / 2}]
+set notch_y [expr {$outline_height / 2}]
+set expected [list {0.0 0.0} [list $outline_width 0.0] [list $outline_width $notch_y] \
+  [list $notch_x $notch_y] [list $notch_x $outline_height] [list 0.0 $outline_height]]
+set sorted_corners [lsort -unique [lmap corner $corners {lmap value $corner {format %.3f $value}}]]
+set sorted_expected [lsort -unique [lmap corner $expected {lmap value $corner {format %.3f $value}}]]
+if {$sorted_corners ne $sorted_expected} {
   fail "outline corners are $corners, expected $expected"
 }
-lassign $notch_corner notch_x notch_y
 
 # Macros
 set tiles {}
@@ -152,6 +156,39 @@ foreach sram $srams {
   }
 }
 
+# Hold rooms
+# Every window pin channel and a band along the pins of each output SRAM are kept free of logic by
+# soft placement blockages.
+set soft_boxes {}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend soft_boxes [box_list [$blockage getBBox]]
+  }
+}
+proc covered {box boxes} {
+  lassign $box x0 y0 x1 y1
+  foreach other $boxes {
+    lassign $other u0 v0 u1 v1
+    if {$u0 <= $x0 + 1e-3 && $u1 >= $x1 - 1e-3 && $v0 <= $y0 + 1e-3 && $v1 >= $y1 - 1e-3} {
+      return 1
+    }
+  }
+  return 0
+}
+foreach sram $srams {
+  lassign [box_list [$sram getBBox]] x0 y0 x1 y1
+  if {[[$sram getMaster] getName] eq "fakeram7_64x256"} {
+    set room [list [expr {$x0 - $halo - $hold_band}] $y0 $x0 $y1]
+  } elseif {[$sram getOrient] eq "MY"} {
+    set room [list $x1 $y0 [expr {$x1 + $pin_room}] $y1]
+  } else {
+    set room [list [expr {$x0 - $pin_room}] $y0 $x0 $y1]
+  }
+  if {![covered $room $soft_boxes]} {
+    fail "the hold room in front of [$sram getName] is open to logic"
+  }
+}
+
 # Keep-outs
 # No row reaches closer than the halo to a macro.
 foreach macro [concat $tiles $srams] {
@@ -209,7 +246,11 @@ foreach bterm [$block getBTerms] {
         set side other
       }
       dict incr counts $side
-      if {$side eq "other"} {
+      set on_notch [expr {($x0 >= $notch_x - 1e-3 && abs($y1 - $notch_y) < 1e-3)
+        || ($y0 >= $notch_y - 1e-3 && abs($x1 - $notch_x) < 1e-3)}]
+      if {$on_notch} {
+        fail "pin $name at ([format %.3f $x0], [format %.3f $y0]) is on the notch edge"
+      } elseif {$side eq "other"} {
         fail "pin $name at ([format %.3f $x0], [format %.3f $y0]) is on neither the south nor the west edge"
       } elseif {[regexp {^(axi_|clk$|rst_n$)} $name]} {
         if {$side ne "south" || $x0 < [lindex $axi_span 0] || $x1 > [lindex $axi_span 1]} {

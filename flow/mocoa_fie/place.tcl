@@ -14,9 +14,12 @@ set_case_analysis 0 [get_ports scan_en]
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# Delay cells are kept for hold repair. As slew or timing buffers they cost about 200 ps a stage.
+set_dont_use [get_lib_cells */HB*]
+
 # Placement
 # The channels are narrow and full of pins, so the density stays moderate.
-global_placement -timing_driven -density $::env(MOCOA_FIE_DENSITY)
+global_placement -timing_driven -density $::env(MOCOA_FIE_DENSITY) -keep_resize_below_overflow 0
 
 # Scan chains
 # The flops of each clock domain are taken along a serpentine over 20 um bands and cut into chains of

@@ -53,6 +53,11 @@ set_input_delay {*}$clk_outside -max 470 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 470 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+# Each tile chain ends in a lockup latch that releases its bit at the falling edge, so scan_out[13:6] cannot
+# meet the port budget within the period. Nothing samples scan_out in this mode, so setup to these ports is
+# not timed here; shift mode times them against the tester, and their hold stays timed.
+set_false_path -setup -to [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
+                                      scan_out[11] scan_out[12] scan_out[13]}]
 
 # APB3 on pclk
 set pclk_outside [at_mean_arrival pclk]

@@ -82,6 +82,15 @@ check-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan_top.tcl > $(MOCOA_FIE_LOGS)/check_case.log 2>&1
 	@grep -E '^FAIL' $(MOCOA_FIE_LOGS)/check_case.log
 
+# Trial global route of the placed top: congestion report and timing on the routed wires
+$(MOCOA_FIE_BUILD)/route_trial.stamp: FORCE $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/route_trial.tcl \
+  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB)
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt: $(MOCOA_FIE_BUILD)/route_trial.stamp
+	$(call mocoa_fie_stage,route_trial,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/route_trial.tcl)
+	@cat $@
+
 # Picture of the placement
 $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/picture.tcl
 	$(call mocoa_fie_stage,picture,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
@@ -89,5 +98,6 @@ $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE
 
 place-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_BUILD)/constraints.passed
 picture-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/placed.png
+route-trial-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt
 
-.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie
+.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie

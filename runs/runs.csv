@@ -4,3 +4,6 @@ mocoa_fie-synth,mocoa_fie,synthesis,,,,,,43047,14880,fie_tile-synth.rst
 fie_tile-placed,fie_tile,placement,0.0426,0,-0.0069,0,,1845,10396,fie_tile-placed.rst
 fie_tile-scan,fie_tile,placement,-0.3539,-2.8269,-0.0090,0,,1850,10428,fie_tile-scan.rst
 fie_tile-scan-budget,fie_tile,placement,0.0350,0,-0.0090,0,,1847,10405,fie_tile-scan.rst
+mocoa_fie-placed,mocoa_fie,placement,0.0841,0,,0,,,23350,mocoa_fie-placed.rst
+mocoa_fie-scan,mocoa_fie,placement,0.0755,0,,0,,3633,24369,mocoa_fie-scan.rst
+mocoa_fie-outline,mocoa_fie,placement,-0.0022,-0.0051,,0,,4934,33334,mocoa_fie-outline.rst

@@ -482,10 +482,11 @@ so a chain shifts in as many cycles as it has flops. Because the bit cannot
 leave the tile before the falling edge, ``scan_out`` has its own output budget
 (section Budgets).
 
-The top has 6,085 flops of its own. They are taken along a serpentine over
+The top has 6,086 flops of its own. They are taken along a serpentine over
 20 um bands across the whole L, one clock at a time, and cut into chains of
 equal length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5 from the
-427 ``pclk`` flops (run record "Top scan chains and setup repair"). No chain
+428 ``pclk`` flops (run records "Top scan chains and setup repair" and "Top
+outline from the hardened tile"). No chain
 ends on the first stage of a synchronizer, whose output only the second stage
 reads. These chains stay within one clock tree each and need no lockup latch.
 
@@ -629,81 +630,136 @@ Top
 ~~~
 
 The top is an L whose northeast quarter is cut out for the display
-compositor's scaler. The tiles stand in rows of 59.40 um with channels of
-11.88 um (44 rows) between them, under the 12 um limit, and tile columns are
-spaced by channels of 11.988 um (222 sites). Every row has a broadcast channel
-below it and a pixel channel above it, and the channel between two rows is
-both.
+compositor's scaler. It is derived from the views placed in it: the tile
+(65.016 x 48.870 um), the window SRAM fakeram_256x64 (16.72 x 42.0 um), the
+output SRAM fakeram7_64x256 (33.25 x 46.8 um), channels of 11.88 um (44 rows)
+under the 12 um limit, and the room that the top's own cells need (run record
+"Top outline from the hardened tile"). The first top floorplan (run record
+"Top floorplan from the first tile views") had kept the plan's 684 x 300 um
+L, drawn for a tile of about 84 x 60 um, and its standard cells filled 4.2%
+of its free rows.
 
 .. code-block:: text
 
-   297.00 +-----------------------------+
-          | NW: 6 tiles, 3 x 2    corr. |   notch, no pins
-   154.44 +-------------+---------------+-------+----------------------+
-          | SW: 4 tiles | memory block  | corr. | SE: 6 tiles, 3 x 2   |
-          | 2 x 2       | window SRAMs, | out   |                      |
-          |             | AXI read, seq | SRAMs |                      |
-        0 +-------------+---------------+-------+----------------------+
-          0           201.85          342.00  411.19                 684.00
+   255.150 +------------------------------+---------+
+           | NW leg: tiles 10 to 15,      | north   |
+           | 3 x 2                        | corridor|   notch, no pins
+   127.575 +-------------+----------------+---------+---------+----------------------+
+           | SW leg:     | window SRAMs: frame A    | output  | SE leg: tiles 2 to 7,|
+           | tiles 0, 1, | above the street,        | SRAMs   | 3 x 2                |
+           | 8, 9, 2 x 2 | frame B below            |         |                      |
+         0 +-------------+--------------------------+---------+----------------------+
+           0          146.232                    267.192   314.496             534.384
+
+The height comes from the tile rows. Every row has a broadcast channel below
+it and a pixel channel above it, and the die edges count as channels, so four
+rows and five channels give 4 x 48.870 + 5 x 11.880 = 254.880 um. That is an
+even number of rows (944), which would put the notch edge on a row boundary
+and cut the rail along it off from the grid east of the notch. One more row
+makes the height 255.150 um, and the notch edge at y = 127.575 um falls in the
+middle of a row and in the channel between the second and third tile rows.
+The SE leg then has 6.075 um above its upper row for its 99 pixel wires.
+
+The width comes from the south half, which holds the most in one row. Going
+east along the south edge:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - item
+     - width (um)
+     - what sets it
+   * - west margin
+     - 4.320
+     - 115 west pins with their jogs to the channels and their port buffers
+   * - SW leg, two tile columns
+     - 141.912
+     - 2 x 65.016 + 11.880
+   * - gap to the window SRAMs
+     - 2.160
+     - two halos of 1 um, with no row between
+   * - window SRAMs, three pairs
+     - 118.510
+     - 6 x 16.72, three pin channels of 4.61 and two back gaps of 2.18
+   * - corridor strip
+     - 12.224
+     - collector and write manager, a 2.7 um band of hold cells along the
+       output SRAM pins, two halos
+   * - output SRAMs, one above the other
+     - 33.250
+     - one SRAM width
+   * - gap to the SE leg
+     - 2.120
+     - two halos, up to the tile grid
+   * - SE leg, three tile columns
+     - 218.808
+     - 3 x 65.016 + 2 x 11.880
+   * - east margin
+     - 1.080
+     - one halo, up to an even number of sites so that the notch corner lies
+       on a site
+   * - total
+     - 534.384
+     -
+
+The north half is half as wide, 267.192 um. The NW leg takes 218.808 um from
+the same west margin, which leaves a north corridor of 44.064 um. Its load is
+small (the NW branch of 297 nets up and the NW pixel return of 198 nets
+down), so the south half sets both widths. The outline is 534.384 x
+255.150 um less the notch from (267.192, 127.575), 102,261 um2.
 
 .. list-table::
    :header-rows: 1
    :widths: 40 60
 
-   * - quantity
-     - value
-   * - row pitch, 59.40 + 11.88
-     - 71.28 um
-   * - tile rows (lower edge)
-     - y = 11.88, 83.16, 154.44, 225.72
-   * - height, 4 rows and 5 channels
-     - 4 x 59.40 + 5 x 11.88 = 297.00 um
-   * - column pitch, 82.944 + 11.988
-     - 94.932 um
-   * - west leg tile columns (SW uses the first two)
-     - x = 11.988, 106.920, 201.852
-   * - SE tile columns, from the east edge
-     - x = 411.192, 506.124, 601.056
-   * - outline
-     - 684.00 x 297.00 um less the notch x >= 342.00, y >= 154.44
-   * - area
-     - 684.00 x 297.00 - 342.00 x 142.56 = 154,392 um2
+   * - macros
+     - lower left corner (um), R0 unless noted
+   * - tile rows
+     - y = 11.880, 72.630, 133.380 and 194.130 (pitch 60.750)
+   * - SW leg: tiles 0 and 1 (lower row), 9 and 8 (upper row)
+     - x = 4.320 and 81.216
+   * - SE leg: tiles 2 to 4 (lower row), 7 to 5 (upper row)
+     - x = 314.496, 391.392 and 468.288
+   * - NW leg: tiles 10 to 12 (lower row), 15 to 13 (upper row)
+     - x = 4.320, 81.216 and 158.112
+   * - window pairs 0, 1 and 2, even SRAM (MY) and odd SRAM
+     - x = 148.392 and 169.722, 188.622 and 209.952, 228.852 and 250.182;
+       frame B at y = 17.280, frame A at y = 73.440
+   * - output SRAMs 0 and 1, pins facing west
+     - x = 279.126, y = 12.960 and 73.440
 
-The 11.988 um strip along the west edge holds the pin registers of the west
-pins. The NW corridor, from x = 284.796 to 342.00, carries the NW branch of
-the broadcast and the pixel return of the NW tiles down to the output SRAMs.
+Tile origins step on a grid of 0.432 um (whole sites and whole M5 tracks), so
+the tiles' pins land on the top's tracks, and SRAM origins on a grid of
+2.16 um (whole rows and M4 tracks). Columns are 76.896 um apart and rows
+60.750 um, which leaves 11.88 um between neighbours in both directions.
+Tiles 0 to 7 drain into output SRAM 0 and tiles 8 to 15 into SRAM 1, and
+consecutive tiles are neighbours wherever the memory block allows, to keep the
+hops of the tile scan chains short. Only the hops from tile 1 to tile 2 and
+from tile 7 to tile 8 cross the memory block.
 
-The memory block lies between x = 201.852 and 342.00 and from y = 0 to
-142.56, below the broadcast channel of the NW leg's lower row. Its twelve
-window SRAMs (16.72 x 42.0 um, pins on the west edge in M4) stand in two rows
-of six against the inner corner, frame A above frame B. In each pair the odd
-SRAM is mirrored so that its pins face those of the even SRAM across a 4 um
-pin channel. A pair is 2 x 16.72 + 4 = 37.44 um wide, a row of three pairs
-with 1 um between them is 114.32 um, and two rows with a 6 um gap are
-2 x 42.0 + 6 = 90.0 um high. The array therefore covers x = 227.68 to 342.00
-and y = 52.56 to 142.56, with S1 at the corner. The SRAM views block only M1
-to M4, so the top's signals cross them on M5 to M7 and the narrow pin
-channel is enough. Below the array are the read manager with its pin
-registers and fill buffers, the sequencer and the APB logic.
+The channel between the two lower tile rows (y = 60.75 to 72.63) runs on from
+the SW leg through the memory block and the corridor into the SE leg. Frame B
+of the window stands below it and frame A above it, and the two output SRAMs
+stand on either side of it, so it serves as a street for the group mux, S1
+and the branch registers. In each pair the even SRAM is mirrored, so that the
+pin edges of both face one pin channel, and the pairs stand back to back. The
+16.28 um under frame B take the AXI pin registers and the read manager. The
+window SRAMs block only M1 to M4, so the top's signals cross them on M5 to M7.
 
-The east corridor (x = 342.00 to 411.192, 69.19 um wide) holds the two output
-SRAMs (33.25 x 46.8 um) stacked at its south end against the SE tiles, from
-x = 376.94 to 410.19 and from y = 11.88 to 58.68 and 60.68 to 107.48, with
-pins facing west. The write manager, the output collector and their pin
-registers use the 34.9 um beside them. The corridor also carries the SE branch
-of the broadcast and the S2 registers near the corner.
+Every SRAM input needs about 50 ps of hold in these views, three to five delay
+cells. A window pin channel faces 148 inputs in each frame row (64 data, 8
+address, ``ce`` and ``we`` of each SRAM), 32 to 54 um2 of delay cells, and its
+two halos and about 2.5 um of rows (107 um2) hold that at 30 to 50%. The 264
+inputs of each output SRAM take 116 to 193 um2 in all, which go into the
+2.7 um band along their pin edges (253 um2). Soft blockages keep these hold
+rooms free of other logic. The tile channels get soft blockages too, so that
+the placer's logic settles in the memory block and the corridors, while repair
+can still buffer the long wires in the channels.
 
-The AXI pins (608, namely 303 for the read channel and 305 for the write
-channel) run along the south edge from x = 201.85 to 411.19, the read channel
-under the read manager and the write channel under the write manager, with
-``clk`` and ``rst_n`` at the memory block. That is one pin per 0.34 um, every
-seventh M5 track. The APB, sideband and scan pins (115) are on the lower part
-of the west edge. No pin sits on the notch edges.
-
-Each tile branch of the broadcast runs along its channel for the whole row.
-An 11.88 um channel has 247 tracks of M4 and 185 of M6 (432 horizontal tracks
-on the two upper horizontal layers), plus 330 of M2 where the channel holds no
-cells.
+Each branch of the broadcast runs along the channels of its leg, and the
+pixel wires return through the channel above each row. An 11.88 um channel has
+247 tracks of M4 and 185 of M6 (432 on the two upper horizontal layers).
 
 .. list-table::
    :header-rows: 1
@@ -725,20 +781,46 @@ cells.
      - 99 pixels
      - 23%
 
-The busiest channels need M2 as well, and the SW channels also take the
-west-edge nets. This is the tightest margin of the top floorplan, and the
-top's global route is where it is judged.
+The busiest channels need M2 as well. A trial global route of the placed
+top had no overflow and left 11 gcell edges one track over the router's
+reserve, none over the real capacity (run record "Top outline from the
+hardened tile").
 
-Tile indices are given to places so that tiles 0 to 7 (output SRAM 0) lie in
-the SE leg and the lower SW row, tiles 8 to 15 (SRAM 1) in the upper SW row
-and the NW leg, and consecutive indices are neighbours, to keep the hops of
-the threaded scan chains short.
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
 
-Every SRAM input needs 50 ps of hold in these views. The twelve window SRAMs
-have 74 inputs each and the output SRAMs 264 each, 1,416 inputs in all, and
-at about three delay cells each about 4,000 cells must fit along the pin
-edges, unless the SRAM clocks are skewed early. The top routes signals on M1
-to M7, and over the tiles on M7 only. The power grid uses M8 and M9.
+   * - edge
+     - pins
+   * - south
+     - 610 pins, one every 0.27 um on M5: the 303 of the AXI read channel
+       from x = 148.392 to 229.6 um under the window, ``clk`` at 230.028 and
+       ``rst_n`` at 230.22 um, and the 305 of the write channel from x = 230.6
+       to 312.376 um under the corridor
+   * - west
+     - 115 pins on M4: ``pclk``, ``presetn``, APB, sideband, ``scan_en``,
+       ``scan_in`` and ``scan_out[5:0]`` (107 pins) from y = 2 to 125.6 um,
+       facing the SW leg, and the tile chain outputs ``scan_out[13:6]`` above
+       the highest tile row, where the chains leave tile 15
+   * - north, east and the notch edges
+     - none
+
+The power grid has rails on M1 and M2, M5 straps every 5.4 um and M6 straps
+every 10.8 um, which leaves most M6 tracks of the channels to the broadcast.
+M7 straps every 10.8 um cross the tiles and pick up the tiles' M6 straps, and
+M8 and M9 straps every 21.6 um carry the current over the whole L, with the
+supply pins on M9. The SRAMs' M4 supply rails are joined to the grid by M5
+straps every 2.16 um over each SRAM. The top routes signals on M2 to M7 and
+over the tiles on M7 only, which leaves M5 open over the tiles' pin strips.
+
+After placement the top's standard cells cover 4,934 um2 of 33,970 um2 of free
+rows (14.5%). Most of the area beyond the first floorplan's is repeaters on
+the broadcast, since the branch registers sit by S1 near the inner corner and
+each of the 891 branch nets crosses its whole leg. The densest place is the
+street between the window frames, at 70%. The north corridor stands nearly
+empty at 3.4%, but it follows from the south half and can only shrink with
+it, for instance with narrower pin channels once hold repair shows how many
+cells the SRAM inputs take.
 
 Budgets
 -------
@@ -816,21 +898,33 @@ derates and 28 ps of setup uncertainty.
      - +75.5 ps
      - not read
      - logic of the read manager
+   * - Top outline from the hardened tile
+     - -2.2 ps
+     - not read
+     - the tile chain hop from tile 7 to tile 8
 
-Setup TNS is 0 in all four. In the tile the latest clock gate enable of the
-depth update arrives at 718 ps and meets its check with 135 ps to spare, so
-the update closes against the slices. The tile's scan outputs meet their
-budget with 109.7 ps to spare, and with the pixel budget they had missed by
-353.9 ps. The tile's hold misses lie at its input pins, from the budget of
-0 ps there, and are left to hold repair after the clock tree.
+Setup TNS is 0 in the first four runs and -5.1 ps in the last. The last run of
+the top already used views written from the routed tile, and on the placed
+tile's views the same outline placed at +79.8 ps. In the tile the latest clock
+gate enable of the depth update arrives at 718 ps and meets its check with 135
+ps to spare, so the update closes against the slices. The tile's scan outputs
+meet their budget with 109.7 ps to spare, and with the pixel budget they had
+missed by 353.9 ps. The tile's hold misses lie at its input pins, from the
+budget of 0 ps there, and are left to hold repair after the clock tree.
 
-No clock tree is built and nothing is routed yet, so routed timing, the fast
-corner, hold and the skew between the two levels' trees are still open. The
-top's figures rest on the typical-only SRAM views and are estimates. The
-top's ``scan_out[13:6]`` are driven by the last tile's lockup latches, so
-they cannot meet the output budget of 470 ps that the top's functional
-constraints give them. The tile chain hops between the legs (tile 1 to tile 2
-and tile 7 to tile 8) have not been timed at the top.
+At the top the closest paths are now the two tile chain hops that cross the
+memory block, from the lockup latch of tile 1 to tile 2 and of tile 7 to
+tile 8. They run about 340 um through seven buffers in half a period, and on
+the wires of a trial global route they read +16.8 ps. They will move with the
+clock tree, since the tiles' clock arrivals differ from the top's. The top's
+``scan_out[13:6]`` are driven by the last tile's latches as well. Nothing
+samples them in func, so the top's functional constraints leave their setup
+untimed and the shift constraints time them against the tester.
+
+No clock tree is built and no detailed route has been run, so routed timing,
+the fast corner, hold and the skew between the two levels' trees are still
+open. The top's figures rest on the typical-only SRAM views and are
+estimates.
 
 IR drop
 ~~~~~~~

@@ -823,7 +823,7 @@ netlist as built.
      - 1,130
    * - 5
      - ``pclk``
-     - 427
+     - 428
    * - 6 to 10 (tile chains 0 to 4)
      - ``clk``
      - 5,120, 320 in each tile
@@ -832,8 +832,8 @@ netlist as built.
      - 5,104, 319 in each tile
 
 A bit shifted in at ``scan_in`` appears at ``scan_out`` after as many
-``clk`` or ``pclk`` cycles as the chain has flops. Each scan flop passes its
-inverted output to the next, so the bit comes out inverted when that number
-is odd, which is the case for chain 5 only. Every tile chain ends in a lockup
-latch in each tile, which opens at the falling edge and adds no cycle. The
-longest load takes 5,120 cycles, 51.2 us at 100 MHz.
+``clk`` or ``pclk`` cycles as the chain has flops. Every tile chain ends in a
+lockup latch in each tile, which opens at the falling edge and adds no cycle.
+Each scan flop passes its inverted output to the next, and repair may put an
+inverter on a hop, so the polarity of each chain must be read from the
+netlist. The longest load takes 5,120 cycles, 51.2 us at 100 MHz.

@@ -146,20 +146,21 @@ Pins
    * - edge
      - pins
    * - south
-     - all AXI ports, read channel to the west and write channel to the east,
-       from x = 201.85 to 411.19 um, with ``clk`` and ``rst_n`` at the memory
-       block
+     - all AXI ports, the read channel from x = 148.392 to 229.6 um and the
+       write channel from x = 230.6 to 312.376 um, with ``clk`` and ``rst_n``
+       between them
    * - west
      - ``pclk``, ``presetn``, the APB ports, ``frame_start``, ``frame_ready``,
-       ``frame_done``, ``scan_en``, ``scan_in``, ``scan_out``
+       ``frame_done``, ``scan_en``, ``scan_in`` and ``scan_out[5:0]`` from
+       y = 2 to 125.6 um, and ``scan_out[13:6]`` above the highest tile row
    * - north, east and the notch edges
      - none
 
-The macro is an L of 684.00 x 297.00 um whose northeast quarter (x from
-342.00, y from 154.44 um) is left to the display compositor's scaler. Pin
+The macro is an L of 534.384 x 255.150 um whose northeast quarter (x from
+267.192, y from 127.575 um) is left to the display compositor's scaler. Pin
 positions and the outline are derived in the specification (section
 Floorplan). The macro routes signals up to M7, and its power grid uses M8 and
-M9, where the SoC grid connects.
+M9, with the supply pins on M9, where the SoC grid connects.
 
 Hand-off views
 --------------

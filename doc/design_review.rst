@@ -97,12 +97,16 @@ marked so.
        173 um of a 144 um block. Side by side they leave 17 um for pin
        channels and hold buffers and 80 um of south edge for the AXI pins.
      - serious
-     - The window SRAMs stand in two rows of six at the inner corner
-       (114 x 90 um), the output SRAMs are stacked in the east corridor with
-       their pins facing west, the AXI pins run from x = 201.85 to 411.19 um,
-       and there is room for about 4,000 hold delay cells at the SRAM inputs.
-     - The top floorplan through global placement with legal macros, and the
-       floorplan check script (macro places, pin sides, channels)
+     - The window SRAMs stand in two rows of six in the memory block, the
+       output SRAMs are stacked in the east corridor with their pins facing
+       west, the AXI pins run along the south edge under both, and pin
+       channels and a band along the output SRAM pins are kept for hold
+       delay cells. As built, the window array is 118.5 um wide and the AXI
+       pins run from x = 148.392 to 312.376 um.
+     - The top placed with legal macros, the floorplan check passing on it
+       and failing on its fault case, and a trial global route without
+       overflow ("Top outline from the hardened tile"). Detailed route: not
+       yet run.
    * - 8
      - The schedule gave a gap of 16 cycles between the last splat of a
        region and the first of the next, but with reads in cycles 0 to 511

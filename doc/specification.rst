@@ -331,8 +331,8 @@ checks the constant with an assertion and the limit with a static check.
 Tile
 ----
 
-The tile is a pipeline of six units. The register counts are those of the
-RTL, 2,557 in all.
+The tile is a pipeline of the five units below, and the tile's top holds the
+drain control. The register counts are those of the RTL, 2,557 in all.
 
 .. list-table::
    :header-rows: 1
@@ -482,23 +482,23 @@ so a chain shifts in as many cycles as it has flops. Because the bit cannot
 leave the tile before the falling edge, ``scan_out`` has its own output budget
 (section Budgets).
 
-The top has 6,086 flops of its own. They are taken along a serpentine over
-20 um bands across the whole L, one clock at a time, and cut into chains of
-equal length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5 from the
-428 ``pclk`` flops (run records "Top scan chains and setup repair" and "Top
-outline from the hardened tile"). No chain
-ends on the first stage of a synchronizer, whose output only the second stage
-reads. These chains stay within one clock tree each and need no lockup latch.
+The top has 6,086 flops of its own. They are taken along a serpentine over 20
+um bands across the whole L, one clock at a time, and cut into chains of equal
+length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5 from the 428
+``pclk`` flops (run records "Top scan chains and setup repair" and "Top
+outline from the hardened tile"). No chain ends on the first stage of a
+synchronizer, whose output only the second stage reads. These chains stay
+within one clock tree each and need no lockup latch.
 
 The top threads tile chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in
 index order to ``scan_out[6+k]``. The chain lengths at the top's ports are
 given in the interface document (section Scan).
 
-The placed tile's netlist has been shifted in the simulator, a thousand
-random bits through each chain, and every chain returned them after its
-length with no mismatch (run record "Tile scan chains and views with scan
-arcs"). That bench is not part of the project yet, and no
-shift through the top's chains has been run.
+The placed tile's netlist has been shifted in the simulator, a thousand random
+bits through each chain, and every chain returned them after its length with
+no mismatch (run record "Tile scan chains and views with scan arcs"). That
+bench is not part of the project yet, and no shift through the top's chains
+has been run.
 
 Floorplan
 ---------
@@ -945,7 +945,9 @@ Cells
 The first synthesis gave 9,880 cells per tile and 14,880 for the top's own
 logic, with every RTL register kept under its own name (run record "First
 synthesis of the tile and the top"). With sixteen tiles the design is about
-173,000 cells, against the plan's estimate of 366,000.
+173,000 cells, against the plan's estimate of 366,000. Later changes to the
+top's RTL moved its count by a few cells (14,867 in the run record "Top
+outline from the hardened tile"), and the tile's RTL has not changed since.
 
 .. list-table::
    :header-rows: 1

@@ -1,0 +1,117 @@
+# Four-state reset check on the RTL and scan shift flush on the placed netlists
+# Each target also runs its fault case, which must fail.
+
+include tools/checks.mk
+
+CHECKS_BUILD := build/checks
+CHECKS_CPUS ?= 8-10
+CHECKS_PIN := taskset -c $(CHECKS_CPUS)
+OPENROAD ?= openroad
+
+# A run passes when the simulator exits 0 and the log holds the bench's PASS line. A fault case passes only
+# when the simulator exits nonzero and the log holds the FAIL line, so that a case which does not build
+# cannot pass for a failure.
+# $(call check_run,NAME,LOG,VERDICT,pass or fail,COMMAND)
+define check_run
+	@mkdir -p $(dir $(strip $(2)))
+	@$(CHECKS_PIN) /usr/bin/time -f "%e s" -o $(strip $(2)).time $(5) > $(2) 2>&1; status=$$?; \
+	if [ "$(strip $(4))" = pass ] && [ $$status -eq 0 ] && grep -qx "$(strip $(3)) PASS" $(2); then \
+	  echo "$(1): $(strip $(3)) PASS in $$(tail -n 1 $(2).time)"; \
+	elif [ "$(strip $(4))" = fail ] && [ $$status -ne 0 ] && grep -qx "$(strip $(3)) FAIL" $(2); then \
+	  echo "$(1): $(strip $(3)) FAIL as it must, in $$(tail -n 1 $(2).time)"; \
+	else \
+	  grep -v warning $(2) | tail -n 20; echo "$(1): expected $(strip $(3)) $(strip $(4)), see $(2)"; exit 1; \
+	fi
+endef
+
+# Reset check
+# The fault case is one RTL file patched in a copy of rtl/.
+RESET_X_BUILD := $(CHECKS_BUILD)/reset_x
+RESET_X_CASE := tests/cases/reset_x_arvalid.patch
+SRAM_MODELS := tb/models/fakeram_256x64.v tb/models/fakeram7_64x256.v
+RESET_X_MODELS := tb/models/ICGx2_ASAP7_75t_R.v $(SRAM_MODELS)
+
+check-reset-x:
+	$(call check_run,reset check,$(RESET_X_BUILD)/rtl.log,RESET X,pass, \
+	  $(call check_simulate,reset_x_tb,$(MOCOA_FIE_RTL) $(RESET_X_MODELS) tb/reset_x_tb.sv))
+	@rm -rf $(RESET_X_BUILD)/fault
+	@mkdir -p $(RESET_X_BUILD)/fault
+	@cp -r rtl $(RESET_X_BUILD)/fault/
+	@patch -s -p1 -d $(RESET_X_BUILD)/fault < $(RESET_X_CASE)
+	$(call check_run,reset check on $(notdir $(RESET_X_CASE)),$(RESET_X_BUILD)/fault.log,RESET X,fail, \
+	  $(call check_simulate,reset_x_tb,$(patsubst rtl/%,$(RESET_X_BUILD)/fault/rtl/%,$(MOCOA_FIE_RTL)) \
+	  $(RESET_X_MODELS) tb/reset_x_tb.sv))
+
+# Cell models
+# The kit has Verilog models of its RVT cells only, so the LVT and SLVT cells take renamed copies.
+KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+SCAN_FLUSH_CELLS := $(CHECKS_BUILD)/cells/asap7sc7p5t_L.v $(CHECKS_BUILD)/cells/asap7sc7p5t_SL.v
+SCAN_FLUSH_MODELS := $(sort $(wildcard $(KIT_MODELS)/asap7sc7p5t_*_RVT_*.v)) $(SCAN_FLUSH_CELLS)
+
+$(SCAN_FLUSH_CELLS) &: scripts/scan_flush_cells.sh
+	scripts/scan_flush_cells.sh $(KIT_MODELS) $(CHECKS_BUILD)/cells
+
+# Chains and netlists
+# The chains are traced on the placed DEF, and a fault case edits the netlist only after that trace.
+# $(call scan_flush_netlist,LEVEL,DEF,OUT,CASE,MORE_ENVIRONMENT)
+define scan_flush_netlist
+	@mkdir -p $(3)
+	@echo "$(1) chains from $(2)$(if $(4), and a netlist damaged by $(notdir $(4)))"
+	@$(if $(4),SCAN_FLUSH_CASE=$(4)) SCAN_FLUSH_LEVEL=$(1) SCAN_FLUSH_DEF=$(2) SCAN_FLUSH_OUT=$(3) $(5) \
+	  $(CHECKS_PIN) $(OPENROAD) -no_splash -exit scripts/scan_flush_netlist.tcl > $(3)/trace.log 2>&1 \
+	  || { grep -v '^\[INFO' $(3)/trace.log | tail -20; exit 1; }
+	@grep -E '^(chain|[0-9]+ of)' $(3)/trace.log $(if $(4),| tail -n 1)
+endef
+
+SCAN_FLUSH_TILE := $(CHECKS_BUILD)/fie_tile
+SCAN_FLUSH_TOP := $(CHECKS_BUILD)/mocoa_fie
+SCAN_FLUSH_TILE_CASE := tests/cases/scan_flush_tile_cross.tcl
+SCAN_FLUSH_TOP_CASE := tests/cases/scan_flush_top_cut.tcl
+SCAN_FLUSH_TOP_ENV := FIE_TILE_LEF=$(FIE_TILE_LEF) SCAN_FLUSH_TILE_CHAINS=$(SCAN_FLUSH_TILE)/chains.txt
+
+$(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TILE)/chains.txt &: $(FIE_TILE_BUILD)/6_place.def \
+  scripts/scan_flush_netlist.tcl
+	$(call scan_flush_netlist,fie_tile,$<,$(SCAN_FLUSH_TILE))
+
+$(SCAN_FLUSH_TILE)/fault/netlist.v: $(FIE_TILE_BUILD)/6_place.def scripts/scan_flush_netlist.tcl \
+  $(SCAN_FLUSH_TILE_CASE)
+	$(call scan_flush_netlist,fie_tile,$<,$(SCAN_FLUSH_TILE)/fault,$(SCAN_FLUSH_TILE_CASE))
+
+$(SCAN_FLUSH_TOP)/netlist.v $(SCAN_FLUSH_TOP)/chains.txt &: $(MOCOA_FIE_BUILD)/placed.def $(FIE_TILE_LEF) \
+  $(SCAN_FLUSH_TILE)/chains.txt scripts/scan_flush_netlist.tcl
+	$(call scan_flush_netlist,mocoa_fie,$<,$(SCAN_FLUSH_TOP),,$(SCAN_FLUSH_TOP_ENV))
+
+$(SCAN_FLUSH_TOP)/fault/netlist.v: $(MOCOA_FIE_BUILD)/placed.def $(FIE_TILE_LEF) $(SCAN_FLUSH_TILE)/chains.txt \
+  scripts/scan_flush_netlist.tcl $(SCAN_FLUSH_TOP_CASE)
+	$(call scan_flush_netlist,mocoa_fie,$<,$(SCAN_FLUSH_TOP)/fault,$(SCAN_FLUSH_TOP_CASE),$(SCAN_FLUSH_TOP_ENV))
+
+# Flush runs
+# The fault netlist keeps the chain table of the intact one, so that the damage shows as mismatches.
+SCAN_FLUSH_BENCH := scripts/scan_flush_check.sv
+
+scan-flush-fie_tile: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TILE)/fault/netlist.v
+	$(call check_run,fie_tile flush,$(SCAN_FLUSH_TILE)/flush.log,SCAN FLUSH,pass, \
+	  $(call netlist_simulate,scan_flush_tile_tb,$(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_TILE)/netlist.v \
+	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_TILE)/chains.txt))
+	@grep -E '^chain' $(SCAN_FLUSH_TILE)/flush.log
+	$(call check_run,fie_tile flush with $(notdir $(SCAN_FLUSH_TILE_CASE)),$(SCAN_FLUSH_TILE)/fault/flush.log, \
+	  SCAN FLUSH,fail, \
+	  $(call netlist_simulate,scan_flush_tile_tb,$(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_TILE)/fault/netlist.v \
+	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_TILE)/chains.txt))
+	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TILE)/fault/flush.log
+
+scan-flush-mocoa_fie: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TOP)/netlist.v \
+  $(SCAN_FLUSH_TOP)/fault/netlist.v
+	$(call check_run,mocoa_fie flush,$(SCAN_FLUSH_TOP)/flush.log,SCAN FLUSH,pass, \
+	  $(call netlist_simulate,scan_flush_top_tb,$(SCAN_FLUSH_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TOP)/netlist.v $(SCAN_FLUSH_BENCH) scripts/scan_flush_top_tb.sv \
+	  +chains=$(SCAN_FLUSH_TOP)/chains.txt))
+	@grep -E '^chain' $(SCAN_FLUSH_TOP)/flush.log
+	$(call check_run,mocoa_fie flush with $(notdir $(SCAN_FLUSH_TOP_CASE)),$(SCAN_FLUSH_TOP)/fault/flush.log, \
+	  SCAN FLUSH,fail, \
+	  $(call netlist_simulate,scan_flush_top_tb,$(SCAN_FLUSH_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TOP)/fault/netlist.v $(SCAN_FLUSH_BENCH) \
+	  scripts/scan_flush_top_tb.sv +chains=$(SCAN_FLUSH_TOP)/chains.txt))
+	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TOP)/fault/flush.log
+
+.PHONY: check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie

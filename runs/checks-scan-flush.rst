@@ -1,0 +1,156 @@
+Scan shift flush of the placed tile and top
+===========================================
+
+``make scan-flush-fie_tile`` and ``make scan-flush-mocoa_fie`` shift random bits through every chain of
+the placed netlists and compare what comes out. OpenROAD reads the placed DEF
+(``build/fie_tile/6_place.def``, and ``build/mocoa_fie/placed.def`` with the tile and SRAM LEFs), traces
+each chain from ``scan_in[k]`` to ``scan_out[k]`` and writes the netlist. The trace passes buffers and
+inverters, counts every flop (an SDFH through SI, or a plain DFFHQN through D), passes lockup latches,
+and at the top counts each tile as its traced tile chain. It stops the run on a fork, a dead end, a loop,
+the wrong port, tiles out of index order, or a scan flop on no chain.
+
+The simulator then runs the netlist with the kit's cell models and their timing paths off, from an
+unknown state, with ``scan_en`` at 1 and ``clk`` and ``pclk`` at 100 MHz (``pclk`` 2.5 ns behind). The
+kit models only its RVT cells, so the LVT and SLVT cells use renamed copies written to
+``build/checks/cells``. The top takes the placed tile netlist for all 16 tiles and the project's SRAM
+models. Each chain gets a pseudo-random bit at every falling edge of its clock, and its output is strobed
+1 ns before each rising edge. The bit taken at rising edge n must be out before edge n + length, inverted
+when the chain has an odd number of flops. Every chain shifts the longest chain's length plus 128 bits.
+
+Chains
+------
+
+The tile's chains end in a lockup latch, which adds no cycle. At the top, each tile chain now ends in a
+register beside ``scan_out[13:6]`` after tile 15, so it is one flop longer than 16 tiles and inverts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - chain
+     - flops
+     - inverted
+     - bits compared
+     - mismatches
+   * - fie_tile
+     - 0 to 4
+     - 320
+     - no
+     - 128 each
+     - 0
+   * - fie_tile
+     - 5 to 7
+     - 319
+     - yes
+     - 129 each
+     - 0
+   * - mocoa_fie
+     - 0 to 3
+     - 1,132
+     - no
+     - 4,117 each
+     - 0
+   * - mocoa_fie
+     - 4
+     - 1,130
+     - no
+     - 4,119
+     - 0
+   * - mocoa_fie
+     - 5 (``pclk``)
+     - 428
+     - no
+     - 4,821
+     - 0
+   * - mocoa_fie
+     - 6 to 10
+     - 5,121 (16 x 320 + 1)
+     - yes
+     - 128 each
+     - 0
+   * - mocoa_fie
+     - 11 to 13
+     - 5,105 (16 x 319 + 1)
+     - yes
+     - 144 each
+     - 0
+
+All 2,557 scan flops of the tile and all 6,086 of the top lie on the traced chains. Of the chain hops,
+1,350 of 2,549 in the tile and 2,412 of 6,080 at the top join flops on different clock nets (behind
+different clock gates), and none lost or repeated a bit.
+
+Fault cases
+-----------
+
+Each fault case edits the database after the trace, so the flush still expects the intact chains.
+``tests/cases/scan_flush_tile_cross.tcl`` crosses tile chains 2 and 3 at their 161st flop, which keeps
+both at 320 flops and mixes their data. ``tests/cases/scan_flush_top_cut.tcl`` lets tile chain 3 skip
+tile 7, so top chain 9 is 320 flops short::
+
+   chain 2: 320 flops, not inverted, 448 bits in, 128 compared, 64 mismatches from bit 321
+   chain 3: 320 flops, not inverted, 448 bits in, 128 compared, 64 mismatches from bit 321
+   chain 9: 5121 flops, inverted, 5249 bits in, 128 compared, 55 mismatches from bit 5123
+   SCAN FLUSH FAIL
+
+Cause and fix
+-------------
+
+The first top run failed on all eight tile chains, whose outputs stayed unknown. The top's placement
+stage moves ``scan_out[6+k]`` to the new chain-end register, and the net from tile 15 keeps the name
+``scan_out[6]``. OpenROAD's ``write_verilog`` wrote that net as the port bit, so tile 15 and the port
+buffer both drove ``scan_out[6]``::
+
+   DFFHQNx1_ASAP7_75t_R scan_out_retime_0 (.CLK(clk),
+       .D(scan_out[6]),
+   ...
+   assign scan_out[6] = net135542;
+
+The netlist script now renames a net that carries a port's name without being on that port before it
+writes the netlist. The router's own ``placed.v`` names it ``net_scan_out_6_`` and is not affected.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - tile chains at the top
+     - top chains 0 to 5
+   * - netlist as written
+     - 8 of 8 fail, unknown
+     - pass
+   * - nets renamed
+     - pass
+     - pass
+
+Run times
+---------
+
+On three pinned cores, from a clean ``build/checks``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - fie_tile
+     - mocoa_fie
+   * - trace and netlist
+     - 0.7 s
+     - 2.7 s
+   * - flush
+     - 0.3 s
+     - 4.1 s
+   * - flush of the fault case
+     - 0.2 s
+     - 3.2 s
+
+The three targets together, with the reset check, took 13.5 s.
+
+Not checked
+-----------
+
+The flush ran without delays, on placed netlists with ideal clocks. It shows that the chains shift as
+traced, not that they meet hold with a clock tree or that the lockup latches are needed. A routed netlist
+will carry a clock tree and hold buffers, and in a zero-delay run a bit may then pass two flops in one
+edge, so that run will need cell delays. The top's run uses the placed tile netlist, while the top was
+placed against the routed tile's views. Capture with ``scan_en`` low was not run. The interface
+document still gives the tile chains at the top as 5,120 and 5,104 flops without inversion and chain 5
+as 427 flops, which the current placement no longer matches.

@@ -20,8 +20,10 @@ when the chain has an odd number of flops. Every chain shifts the longest chain'
 Chains
 ------
 
-The tile's chains end in a lockup latch, which adds no cycle. At the top, each tile chain now ends in a
-register beside ``scan_out[13:6]`` after tile 15, so it is one flop longer than 16 tiles and inverts.
+The tile's chains end in a lockup latch, which adds no cycle. At the top, each tile chain passes three
+registers of the top's own: one on the hop from tile 1 to tile 2 and one from tile 7 to tile 8, where the
+chain crosses between the legs, and one after tile 15 beside ``scan_out[13:6]``. So each is three flops
+longer than its 16 tiles and inverts. The table is from the last run.
 
 .. list-table::
    :header-rows: 1
@@ -48,32 +50,35 @@ register beside ``scan_out[13:6]`` after tile 15, so it is one flop longer than 
      - 0 to 3
      - 1,132
      - no
-     - 4,117 each
+     - 4,119 each
      - 0
    * - mocoa_fie
      - 4
      - 1,130
      - no
-     - 4,119
+     - 4,121
      - 0
    * - mocoa_fie
      - 5 (``pclk``)
      - 428
      - no
-     - 4,821
+     - 4,823
      - 0
    * - mocoa_fie
      - 6 to 10
-     - 5,121 (16 x 320 + 1)
+     - 5,123 (16 x 320 + 3)
      - yes
      - 128 each
      - 0
    * - mocoa_fie
      - 11 to 13
-     - 5,105 (16 x 319 + 1)
+     - 5,107 (16 x 319 + 3)
      - yes
      - 144 each
      - 0
+
+An earlier placement of the top, with only the register after tile 15 (5,121 and 5,105 flops), passed
+in the same way.
 
 All 2,557 scan flops of the tile and all 6,086 of the top lie on the traced chains. Of the chain hops,
 1,350 of 2,549 in the tile and 2,412 of 6,080 at the top join flops on different clock nets (behind
@@ -85,11 +90,11 @@ Fault cases
 Each fault case edits the database after the trace, so the flush still expects the intact chains.
 ``tests/cases/scan_flush_tile_cross.tcl`` crosses tile chains 2 and 3 at their 161st flop, which keeps
 both at 320 flops and mixes their data. ``tests/cases/scan_flush_top_cut.tcl`` lets tile chain 3 skip
-tile 7, so top chain 9 is 320 flops short::
+tile 7, so top chain 9 is 320 flops short. Both fail, and the simulator exits 1::
 
    chain 2: 320 flops, not inverted, 448 bits in, 128 compared, 64 mismatches from bit 321
    chain 3: 320 flops, not inverted, 448 bits in, 128 compared, 64 mismatches from bit 321
-   chain 9: 5121 flops, inverted, 5249 bits in, 128 compared, 55 mismatches from bit 5123
+   chain 9: 5123 flops, inverted, 5251 bits in, 128 compared, 63 mismatches from bit 5123
    SCAN FLUSH FAIL
 
 Cause and fix
@@ -137,12 +142,12 @@ On three pinned cores, from a clean ``build/checks``:
      - 2.7 s
    * - flush
      - 0.3 s
-     - 4.1 s
+     - 2.8 s
    * - flush of the fault case
-     - 0.2 s
-     - 3.2 s
+     - 0.3 s
+     - 2.6 s
 
-The three targets together, with the reset check, took 13.5 s.
+The three targets together, with the reset check, took 10.9 s.
 
 Not checked
 -----------

@@ -14,6 +14,7 @@ MOCOA_FIE_RTL := $(call design_files,design.json)
 
 include flow/fie_tile/rules.mk
 -include flow/mocoa_fie/rules.mk
+include flow/common/checks.mk
 
 SYNTH_BUILD := build/synth
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
@@ -57,7 +58,7 @@ early-mocoa_fie: $(MOCOA_FIE_EARLY)
 # Continuous integration
 # Every step runs, so that one failure does not hide the next, and the closing line counts them.
 CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
-  place-mocoa_fie check-mocoa_fie early-mocoa_fie
+  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
 
 ci:
 	@passed=0; failed=0; \

@@ -53,11 +53,6 @@ set_input_delay {*}$clk_outside -max 470 $clk_scan_inputs
 set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
 set_output_delay {*}$clk_outside -max 470 $clk_scan_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
-# Each tile chain ends in a lockup latch that releases its bit at the falling edge, so scan_out[13:6] cannot
-# meet the port budget within the period. Nothing samples scan_out in this mode, so setup to these ports is
-# not timed here; shift mode times them against the tester, and their hold stays timed.
-set_false_path -setup -to [get_ports {scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10]
-                                      scan_out[11] scan_out[12] scan_out[13]}]
 
 # APB3 on pclk
 set pclk_outside [at_mean_arrival pclk]
@@ -75,10 +70,12 @@ set_output_delay {*}$pclk_outside -max 470 [get_ports scan_out[5]]
 set_output_delay {*}$pclk_outside -min 0 [get_ports scan_out[5]]
 
 # Asynchronous resets
-set_input_delay {*}$clk_outside -max 470 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside -max 470 [get_ports presetn]
-set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
+# The bound below ignores clock latency, so the resets' delays count from the clock's edge. Counted from the
+# registers' mean arrival, they would charge the tree's latency against the bound.
+set_input_delay -clock clk -max 470 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 470 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 # rst_n and presetn reach only the first stage of their reset synchronizers: bound the arrival to one
 # compute period so that a release is seen within a known cycle.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]

@@ -50,10 +50,13 @@ set_output_delay {*}$clk_outside -max 3000 $clk_outputs
 set_output_delay {*}$clk_outside -min 0 $clk_outputs
 
 # Asynchronous resets
-set_input_delay {*}$clk_outside -max 3000 [get_ports rst_n]
-set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$pclk_outside -max 3000 [get_ports presetn]
-set_input_delay {*}$pclk_outside -min 0 [get_ports presetn]
+# The bound below ignores clock latency, so the resets' delays count from the clock's edge. Counted from the
+# registers' mean arrival, they would charge the tree's latency against the bound. The tester's 3 ns
+# would not fit that bound, so the resets keep their functional delay here.
+set_input_delay -clock clk -max 470 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
+set_input_delay -clock pclk -max 470 [get_ports presetn]
+set_input_delay -clock pclk -min 0 [get_ports presetn]
 # rst_n and presetn reach only the first stage of their reset synchronizers: the same bound as in
 # functional mode keeps one limit for every mode.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n presetn}]

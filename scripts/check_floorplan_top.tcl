@@ -418,6 +418,80 @@ if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] 
 }
 puts "scan chains: [join $lengths {, }] flops"
 
+# Tile chains
+# Tile chain k runs from scan_in[6+k] through tiles 0 to 15 in index order to scan_out[6+k], passing only
+# buffers and inverters, and flops on clk where it is retimed. It must end in such a flop after tile 15.
+proc chain_loads {net} {
+  set found {}
+  set nets [list $net]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[is_repeater [$iterm getInst]]} {
+        lappend nets [[[$iterm getInst] findITerm Y] getNet]
+      } else {
+        lappend found $iterm
+      }
+    }
+  }
+  return $found
+}
+
+# The flop on clk whose D is the one load of the net, or nothing
+proc retime_flop {net} {
+  set loads [chain_loads $net]
+  if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D"} {
+    return ""
+  }
+  set flop [[lindex $loads 0] getInst]
+  if {![string match DFFHQN* [[$flop getMaster] getName]] || [clock_port [[$flop findITerm CLK] getNet]] ne "clk"} {
+    return ""
+  }
+  return $flop
+}
+
+set tile_at [dict create]
+foreach tile $tiles {
+  if {[regexp {tile[^0-9]*([0-9]+)} [$tile getName] -> index]} {
+    dict set tile_at $index $tile
+  }
+}
+set retime_counts {}
+for {set k 0} {$k < 8} {incr k} {
+  set port_index [expr {6 + $k}]
+  set net [[$block findBTerm "scan_in\[$port_index\]"] getNet]
+  set flops 0
+  set threaded 1
+  for {set index 0} {$index < 16} {incr index} {
+    set tile [dict get $tile_at $index]
+    set flop [retime_flop $net]
+    if {$flop ne "" && $index > 0} {
+      incr flops
+      set net [[$flop findITerm QN] getNet]
+    }
+    if {[chain_loads $net] ne [list [$tile findITerm "scan_in\[$k\]"]]} {
+      fail "tile chain $k does not run into [$tile getName] alone"
+      set threaded 0
+      break
+    }
+    set net [[$tile findITerm "scan_out\[$k\]"] getNet]
+  }
+  if {!$threaded} {
+    continue
+  }
+  set end [retime_flop $net]
+  if {$end eq ""} {
+    fail "tile chain $k does not end in a flop on clk after tile 15"
+  } elseif {![reaches_port [[$end findITerm QN] getNet] [$block findBTerm "scan_out\[$port_index\]"]]} {
+    fail "tile chain $k does not reach scan_out\[$port_index\] from [$end getName]"
+  } else {
+    lappend retime_counts [expr {$flops + 1}]
+  }
+}
+puts "scan tile chains: [llength $retime_counts] of 8 through 16 tiles, retimed by [join $retime_counts {, }] flops"
+
 # Utilization
 set cell_count 0
 set cell_area 0.0

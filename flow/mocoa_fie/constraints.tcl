@@ -31,17 +31,6 @@ read_sdc constraints/mocoa_fie.$mode.sdc
 set report $reports/constraints_$mode.rpt
 check_setup -verbose > $report
 
-# Tile chains
-# Until the tile's own chains are stitched, its view has no arc to scan_out, so the top's scan_out[13:6]
-# have no arrival. Only these ports are let pass, and only while the view lacks the arcs.
-set tile [lindex [get_cells -filter "ref_name == fie_tile" *] 0]
-set tile_scan_out [get_pins [get_full_name $tile]/scan_out[0]]
-set unstitched [expr {[llength [get_timing_edges -to $tile_scan_out]] == 0}]
-set tile_chain_ports {}
-foreach k {6 7 8 9 10 11 12 13} {
-  lappend tile_chain_ports "scan_out\[$k\]"
-}
-
 set channel [open $report]
 set gaps {}
 set section ""
@@ -50,8 +39,6 @@ foreach line [split [read $channel] \n] {
     set section $line
   } elseif {[string trim $line] eq ""} {
     continue
-  } elseif {$unstitched && [string match *unconstrained* $section] && [string trim $line] in $tile_chain_ports} {
-    puts "note: [string trim $line] waits for the tile's stitched chains"
   } else {
     lappend gaps "$section [string trim $line]"
   }

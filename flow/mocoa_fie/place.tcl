@@ -93,6 +93,75 @@ foreach {chain flops} $chains {
   puts "scan chain $chain: [llength $flops] flops"
 }
 
+# Tile chain retiming
+# A tile's chains leave it from lockup latches that release at the falling edge, so a hop to the next tile
+# has half a period. That is too short for the scan_out budget behind tile 15, for the hops from tile 1 to 2
+# and from tile 7 to 8, which cross the memory block (about 280 um), and, once the tiles' clocks differ by
+# some 30 ps, for the hops of about 126 um between tiles side by side. A flop on clk, halfway along, is put
+# into every hop over hop_limit and after tile 15. Only the hops between tiles stacked in one column stay
+# as they are, so every tile chain is thirteen bits longer. Each flop inverts, like the scan flops.
+set hop_limit 100.0
+set tiles [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fie_tile" && [regexp {tile[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    dict set tiles $index $inst
+  }
+}
+if {[dict size $tiles] != 16} {
+  error "expected 16 tiles for the tile chains, found [dict size $tiles]"
+}
+set clock_net [[$block findBTerm clk] getNet]
+set retime_master [[ord::get_db] findMaster DFFHQNx1_ASAP7_75t_R]
+
+proc center_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# The flop takes the chain's net at D and drives the load, which it takes off that net, from QN.
+proc insert_retime_flop {name net load load_box} {
+  global block clock_net retime_master
+  set source_box [[$net getFirstOutput] getBBox]
+  set flop [odb::dbInst_create $block $retime_master $name]
+  [$flop findITerm CLK] connect $clock_net
+  $load disconnect
+  [$flop findITerm D] connect $net
+  set output [odb::dbNet_create $block $name]
+  [$flop findITerm QN] connect $output
+  $load connect $output
+  lassign [center_of $source_box] x0 y0
+  lassign [center_of $load_box] x1 y1
+  $flop setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+  $flop setPlacementStatus PLACED
+}
+
+set retimed 0
+for {set k 0} {$k < 8} {incr k} {
+  for {set index 0} {$index < 15} {incr index} {
+    set chain_out [[dict get $tiles $index] findITerm "scan_out\[$k\]"]
+    set chain_in [[dict get $tiles [expr {$index + 1}]] findITerm "scan_in\[$k\]"]
+    set net [$chain_out getNet]
+    if {$net ne [$chain_in getNet]} {
+      error "tile $index scan_out\[$k\] does not drive tile [expr {$index + 1}]"
+    }
+    set box [$chain_in getBBox]
+    lassign [center_of [$chain_out getBBox]] x0 y0
+    lassign [center_of $box] x1 y1
+    if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > $hop_limit} {
+      insert_retime_flop "scan_hop_retime_${index}_$k" $net $chain_in $box
+      incr retimed
+    }
+  }
+
+  set port [$block findBTerm "scan_out\[[expr {6 + $k}]\]"]
+  set net [[[dict get $tiles 15] findITerm "scan_out\[$k\]"] getNet]
+  if {[$port getNet] ne $net} {
+    error "scan_out\[[expr {6 + $k}]\] is not on tile 15's scan_out\[$k\]"
+  }
+  insert_retime_flop "scan_out_retime_$k" $net $port [$port getBBox]
+  incr retimed
+}
+puts "tile chains: $retimed retiming flops on clk"
+
 # Port buffers, slew, load and fanout repair, then legal rows
 # scan_en is freed for these steps, so that it gets its port buffer and a buffer tree like any other.
 estimate_parasitics -placement

@@ -1,10 +1,11 @@
-# Bad input for scripts/check_floorplan_top.tcl: five floorplan and scan faults on a good placed top.
+# Bad input for scripts/check_floorplan_top.tcl: six floorplan and scan faults on a good placed top.
 # The check must fail on each of them (make check-mocoa_fie), with these lines among others:
 #   FAIL g_tile\[0\].u_tile: channel to the east is 14.180 um
 #   FAIL pin frame_done at (400.788, 127.475) is on the notch edge
 #   FAIL u_window.g_pair\[0\].u_a_even.u_ram blocks the pin edge of u_window.g_pair\[0\].u_a_odd.u_ram
 #   FAIL the hold room in front of u_output.u_sram_0.u_ram is open to logic
 #   FAIL scan chain K does not reach scan_out[K], for the chain K that holds the opened flop
+#   FAIL tile chain 0 does not reach scan_out[6] from scan_out_retime_0
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -62,3 +63,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Take scan_out[6] straight from tile 15, past the end flop of tile chain 0
+set flop [$block findInst scan_out_retime_0]
+set port [$block findBTerm "scan_out\[6\]"]
+$port disconnect
+$port connect [[$flop findITerm D] getNet]

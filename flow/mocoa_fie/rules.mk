@@ -4,7 +4,7 @@ MOCOA_FIE_BUILD ?= build/mocoa_fie
 MOCOA_FIE_NETLIST ?= build/synth/mocoa_fie/mocoa_fie.v
 FIE_TILE_LEF ?= build/fie_tile/views/fie_tile.lef
 FIE_TILE_LIB ?= build/fie_tile/views/fie_tile_slow.lib
-MOCOA_FIE_CPUS ?= 0-3
+MOCOA_FIE_CPUS ?= 10-14
 MOCOA_FIE_DENSITY ?= 0.60
 OPENROAD ?= openroad
 
@@ -23,7 +23,7 @@ MOCOA_FIE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   FIE_TILE_LIB=$(FIE_TILE_LIB) \
   THREADS=4
 
-# Each stage runs on four pinned cores and keeps its log and its time.
+# Each stage runs four threads on five pinned cores and keeps its log and its time.
 define mocoa_fie_stage
 	@mkdir -p $(MOCOA_FIE_LOGS) $(MOCOA_FIE_BUILD)/reports
 	@echo "mocoa_fie $(1)"
@@ -81,6 +81,10 @@ check-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def
 	! $(MOCOA_FIE_ENV) MOCOA_FIE_CHECK_CASE=tests/cases/top_floorplan_faults.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan_top.tcl > $(MOCOA_FIE_LOGS)/check_case.log 2>&1
 	@grep -E '^FAIL' $(MOCOA_FIE_LOGS)/check_case.log
+	@for fault in 'channel to the east' 'notch edge' 'blocks the pin edge' 'hold room' '^FAIL scan chain' \
+	  '^FAIL tile chain'; do \
+	  grep -q "$$fault" $(MOCOA_FIE_LOGS)/check_case.log || { echo "fault case: '$$fault' passed"; exit 1; }; \
+	done
 
 # Trial global route of the placed top: congestion report and timing on the routed wires
 $(MOCOA_FIE_BUILD)/route_trial.stamp: FORCE $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/route_trial.tcl \
@@ -91,6 +95,28 @@ $(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt: $(MOCOA_FIE_BUILD)/route_tri
 	$(call mocoa_fie_stage,route_trial,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/route_trial.tcl)
 	@cat $@
 
+# Clock trees with setup and hold repair at the slow and fast corners
+$(MOCOA_FIE_BUILD)/cts.stamp: FORCE $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/cts.tcl $(MOCOA_FIE_COMMON) \
+  $(FIE_TILE_LIB)
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/cts.odb: $(MOCOA_FIE_BUILD)/cts.stamp
+	$(call mocoa_fie_stage,cts,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/cts.tcl)
+
+# Clock figures of a stage's database, one corner a session: DB names it, SPEF is optional
+define mocoa_fie_clock_report
+	@for corner in slow typical fast; do \
+	  $(MOCOA_FIE_ENV) MOCOA_FIE_CORNER=$$corner MOCOA_FIE_DB=$(1) $(2) taskset -c $(MOCOA_FIE_CPUS) \
+	    $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/clock_report.tcl > $(MOCOA_FIE_LOGS)/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(MOCOA_FIE_LOGS)/clock_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^clock' $(MOCOA_FIE_LOGS)/clock_slow.log $(MOCOA_FIE_LOGS)/clock_typical.log \
+	  $(MOCOA_FIE_LOGS)/clock_fast.log | tee $@
+endef
+
+$(MOCOA_FIE_BUILD)/reports/clock_cts.txt: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/clock_report.tcl
+	$(call mocoa_fie_clock_report,cts.odb,)
+
 # Picture of the placement
 $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/picture.tcl
 	$(call mocoa_fie_stage,picture,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
@@ -99,5 +125,6 @@ $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE
 place-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_BUILD)/constraints.passed
 picture-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/placed.png
 route-trial-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt
+cts-mocoa_fie: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_BUILD)/reports/clock_cts.txt
 
-.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie
+.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie

@@ -1,0 +1,92 @@
+# Clock tree figures of the top at one corner: register, tile and SRAM arrivals, and the slew at every clock pin
+
+set results $::env(MOCOA_FIE_RESULTS)
+set report_corner $::env(MOCOA_FIE_CORNER)
+set corners [list $report_corner]
+read_db $results/$::env(MOCOA_FIE_DB)
+source [file dirname [info script]]/libraries.tcl
+set ::clock_tree_built 1
+read_sdc $::env(MOCOA_FIE_SDC)
+set_case_analysis 0 [get_ports scan_en]
+if {[info exists ::env(MOCOA_FIE_SPEF)]} {
+  read_spef $::env(MOCOA_FIE_SPEF)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  set_wire_rc -clock -layer M5
+  estimate_parasitics -placement
+}
+
+# Tile insertion delay
+source [file dirname [info script]]/clock_views.tcl
+set tile_table [insertion_table [string map [list _slow.lib _$report_corner.lib] $::env(FIE_TILE_LIB)]]
+
+proc spread {values} {
+  set sorted [lsort -real $values]
+  set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+  list [llength $sorted] [lindex $sorted 0] $mean [lindex $sorted end]
+}
+
+# Arrivals
+# Register figures take the late rising arrival at each clock pin of a flop, clock gates left out.
+foreach clock {clk pclk} {
+  set registers {}
+  set tiles {}
+  set srams {}
+  foreach pin [all_registers -clock_pins -edge_triggered -rise_clock $clock] {
+    set cell [get_property $pin instance]
+    set arrival [get_property $pin arrival_max_rise]
+    set master [get_property $cell ref_name]
+    if {$master eq "fie_tile"} {
+      lappend tiles [expr {$arrival + [interpolate $tile_table [get_property $pin slew_max_rise]]}]
+    } elseif {[string match fakeram* $master]} {
+      lappend srams $arrival
+    } else {
+      lappend registers $arrival
+    }
+  }
+  puts [format "clock %s %s: %d registers at %.1f to %.1f ps, mean %.1f ps" $clock $report_corner \
+    {*}[lreplace [spread $registers] 2 2] [lindex [spread $registers] 2]]
+  if {[llength $tiles]} {
+    puts [format "clock %s %s: %d tiles' registers (pin and view) at %.1f to %.1f ps, mean %.1f ps" $clock \
+      $report_corner {*}[lreplace [spread $tiles] 2 2] [lindex [spread $tiles] 2]]
+  }
+  if {[llength $srams]} {
+    puts [format "clock %s %s: %d SRAM clock pins at %.1f to %.1f ps, mean %.1f ps" $clock $report_corner \
+      {*}[lreplace [spread $srams] 2 2] [lindex [spread $srams] 2]]
+  }
+}
+
+# Slew
+# Every input pin that carries a clock: tree buffers, clock gates, flops, SRAMs and tiles.
+set worst_slew 0
+set worst_pin ""
+set clock_pins 0
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || ![get_property $pin is_clock]} {
+    continue
+  }
+  incr clock_pins
+  foreach edge {rise fall} {
+    set slew [get_property $pin slew_max_$edge]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin [get_full_name $pin]
+    }
+  }
+}
+puts [format "clock slew %s: %d clock pins, worst %.1f ps at %s" $report_corner $clock_pins $worst_slew \
+  $worst_pin]
+
+# Tree cells
+set tree_cells 0
+set delay_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match clkbuf* [$inst getName]]} {
+    incr tree_cells
+  } elseif {[string match HB* $master]} {
+    incr delay_cells
+  }
+}
+puts "clock cells $report_corner: $tree_cells tree buffers, $delay_cells delay cells"
+report_clock_skew

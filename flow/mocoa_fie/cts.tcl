@@ -1,0 +1,295 @@
+# mocoa_fie clock trees for clk and pclk, then setup and hold repair at the slow and fast corners
+
+set platform $::env(PLATFORM_DIR)
+set results $::env(MOCOA_FIE_RESULTS)
+set reports $::env(MOCOA_FIE_REPORTS)
+set_thread_count $::env(THREADS)
+
+set corners {slow fast}
+read_db $results/placed.odb
+source [file dirname [info script]]/libraries.tcl
+read_sdc $::env(MOCOA_FIE_SDC)
+set_case_analysis 0 [get_ports scan_en]
+source $platform/setRC.tcl
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Clock wires
+# The tree is routed on M4 to M7. Its estimate takes M5, which has about a third of the resistance that
+# the platform assumes for clock wires.
+set_wire_rc -clock -layer M5
+
+# SRAM clock pins
+# They leave the tree while it is built and join it afterwards (below). Left on it, they would form a macro
+# tree of their own, balanced apart from the registers that drive their inputs.
+set block [ord::get_db_block]
+set srams {}
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set pin [$inst findITerm clk]
+    lappend srams $inst
+    $pin disconnect
+  }
+}
+
+proc center_of {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# Drive a clock pin from a new buffer at the given place. The buffer takes the pin's place on its net.
+proc buffer_clock_pin {pin name master x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] clkbuf_$name]
+  set net [$pin getNet]
+  $pin disconnect
+  if {$net ne "NULL"} {
+    [$buffer findITerm A] connect $net
+  }
+  set pin_net [odb::dbNet_create $block clknet_$name]
+  $pin_net setSigType CLOCK
+  [$buffer findITerm Y] connect $pin_net
+  $pin connect $pin_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# Tile clock pins
+# Each tile's clk pin gets a buffer of its own just below it, so the tree's wires end in the channel and the
+# pin sees a sharp edge. Leaf buffers shared by two tiles sat up to 75 um from a pin, round the tile, which
+# gave 80 ps of slew. The builder times through these buffers into the tiles' own trees.
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fie_tile" && [regexp {tile[^0-9]*([0-9]+)} [$inst getName] -> index]} {
+    set pin [$inst findITerm clk]
+    lassign [center_of [$pin getBBox]] x y
+    buffer_clock_pin $pin tile_$index BUFx6f_ASAP7_75t_L $x [expr {$y - round(2 * $dbu)}]
+  }
+}
+detailed_placement
+
+# Trees
+# The tiles' views carry the delay of their own trees (about 145 ps at SS), which the builder counts when
+# it balances them against the top's registers. The slew aim is at the slow corner, so the clock pins stay
+# under 60 ps at the typical corner with room for the routed wires.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 60 \
+  -sink_clustering_max_diameter 40
+report_cts -out_file $reports/cts_tree.rpt
+estimate_parasitics -placement
+
+# Clock gates
+# The builder drives a clock gate early, from a higher level of the tree and up to 110 um away, which gave
+# 93 ps of slew at its CLK pin. A gate over 30 um from its driver gets a buffer of its own beside it.
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [$inst findITerm CLK]
+  lassign [center_of [$pin getBBox]] x1 y1
+  lassign [center_of [[[[$pin getNet] getFirstOutput] getInst] getBBox]] x0 y0
+  if {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu) > 30.0} {
+    buffer_clock_pin $pin gate_$gate_buffers BUFx6f_ASAP7_75t_L $x1 $y1
+    incr gate_buffers
+  }
+}
+puts "$gate_buffers clock gates buffered"
+detailed_placement
+estimate_parasitics -placement
+
+# Tiles and SRAMs on the register tree
+# The builder left the tiles' registers up to 75 ps apart, the near ones early, so every tile and SRAM
+# clock buffer is fed again by hand. Each takes the net of the ungated clk tree within reach, or its own,
+# whose driver brings it closest to its aim: a tile's registers (its pin and the delay of its own tree,
+# from its view) at the registers' mean arrival, and an SRAM's clock pin sram_lead before it. Every SRAM input needs 50 ps
+# of hold in the SRAM views, and the lead buys most of it for as much setup, where the SRAM inputs have
+# room. An SRAM's 25 fF on a shared tree net gave 166 ps of slew, so each gets a buffer of its own.
+source [file dirname [info script]]/clock_views.tcl
+set tile_table [insertion_table $::env(FIE_TILE_LIB)]
+set sram_lead 50.0
+set feed_reach 40.0
+
+set register_arrivals {}
+foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+  if {![get_property [get_property $pin instance] is_macro]} {
+    lappend register_arrivals [get_property $pin arrival_max_rise]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+
+# Each entry: the macro, its clock buffer and the arrival aimed at its pin
+set fed {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fie_tile"} {
+    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
+    set pin [get_pins [$inst getName]/clk]
+    set insertion [interpolate $tile_table [get_property $pin slew_max_rise]]
+    lappend fed $inst $buffer [expr {$register_mean - $insertion}]
+  }
+}
+foreach sram $srams {
+  set pin [$sram findITerm clk]
+  set name sram_[expr {[llength $fed] / 3 - 16}]
+  set buffer [buffer_clock_pin $pin $name BUFx8_ASAP7_75t_L {*}[center_of [$pin getBBox]]]
+  lappend fed $sram $buffer [expr {$register_mean - $sram_lead}]
+}
+detailed_placement
+
+# Drivers of the ungated tree, by their output nets: buffers reached from the clk port through buffers,
+# the tile and SRAM buffers left out
+proc tree_drivers {} {
+  set block [ord::get_db_block]
+  set drivers {}
+  set nets [list [[$block findBTerm clk] getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
+          && ![regexp {^clkbuf_(tile|sram|gate)_} [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        lappend nets $output
+        lappend drivers [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
+      }
+    }
+  }
+  return $drivers
+}
+
+# The buffer's own delay and wire are first taken as 55 ps, then measured, and each buffer is fed again.
+for {set round 0} {$round < 3} {incr round} {
+  estimate_parasitics -placement
+  set drivers [tree_drivers]
+  foreach {macro buffer aim} $fed {
+    set pin [get_pins [$macro getName]/clk]
+    set input [$buffer findITerm A]
+    set delay 55.0
+    if {[$input getNet] ne "NULL"} {
+      set source [[[$input getNet] getFirstOutput] getInst]
+      set source_arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
+      set delay [expr {[get_property $pin arrival_max_rise] - $source_arrival}]
+    }
+    lassign [center_of [$buffer getBBox]] buffer_x buffer_y
+    set best ""
+    foreach driver $drivers {
+      lassign $driver inst net arrival
+      lassign [center_of [$inst getBBox]] x y
+      set gap [expr {abs($arrival + $delay - $aim)}]
+      set near [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) <= $feed_reach}]
+      if {($near || $net eq [$input getNet]) && ($best eq "" || $gap < [lindex $best 0])} {
+        set best [list $gap $net]
+      }
+    }
+    if {$best eq ""} {
+      error "no net of the ungated clk tree within $feed_reach um of [$buffer getName]"
+    }
+    if {[$input getNet] ne [lindex $best 1]} {
+      $input disconnect
+      $input connect [lindex $best 1]
+    }
+  }
+}
+
+# Tree buffers that drive nothing now are taken out, up the tree.
+set removed 1
+while {$removed} {
+  set removed 0
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
+        odb::dbInst_destroy $inst
+        if {$output ne "NULL"} {
+          odb::dbNet_destroy $output
+        }
+        incr removed
+      }
+    }
+  }
+}
+# Clock slew
+# The fed buffers and some long leaves load tree nets beyond the builder's aim. The driver of each net
+# with a clock pin over clock_slew at the slow corner is sized up, which leaves room for the routed wires.
+set clock_slew 55.0
+set sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+  BUFx24_ASAP7_75t_L}
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set resized 0
+  foreach inst [$block getInsts] {
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {![string match clkbuf* [$inst getName]] || $size < 0 || $size == [llength $sizes] - 1} {
+      continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+    }
+    if {$worst > $clock_slew} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$size + 1}]]]
+      incr resized
+    }
+  }
+  puts "clock slew round $round: $resized tree buffers sized up"
+  if {$resized == 0} {
+    break
+  }
+}
+
+estimate_parasitics -placement
+foreach {macro buffer aim} $fed {
+  set pin [get_pins [$macro getName]/clk]
+  puts [format "%s clock pin at %.1f ps, aimed at %.1f ps, from %s" [$macro getName] \
+    [get_property $pin arrival_max_rise] $aim [[[$buffer findITerm A] getNet] getName]]
+}
+puts [format "registers on clk at %.1f ps on average" $register_mean]
+
+# Port budgets follow the tree
+# at_mean_arrival now gives each port delay the register at the mean clock arrival as its reference pin.
+set ::clock_tree_built 1
+read_sdc $::env(MOCOA_FIE_SDC)
+estimate_parasitics -placement
+report_clock_latency -include_internal_latency > $reports/cts_latency.rpt
+report_clock_skew -include_internal_latency >> $reports/cts_latency.rpt
+
+# Setup repair, timed as functional sign-off times it
+# The repair keeps the tree and the registers where they are. Its last steps skew the clock of late
+# registers, which gave a broadcast register 138 ps of clock slew.
+set_case_analysis 0 [get_ports scan_en]
+repair_design
+repair_timing -setup -skip_cell_moves -skip_last_gasp
+
+# Hold repair
+# scan_en is freed, so the shift paths are repaired too. The delay cells, which placement keeps from
+# buffering, serve here, and a margin covers the change from estimated to extracted wires.
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells */HB*]
+report_checks -path_delay min -scenes fast -group_path_count 5000 -format end -digits 1 \
+  > $reports/cts_hold_before.rpt
+set before [llength [$block getInsts]]
+repair_timing -hold -hold_margin 10 -skip_cell_moves
+puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
+set_dont_use [get_lib_cells */HB*]
+set_case_analysis 0 [get_ports scan_en]
+
+detailed_placement
+check_placement
+
+# Timing
+estimate_parasitics -placement
+report_checks -path_delay max -scenes slow -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} -digits 1 > $reports/cts_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 20 -sort_by_slack -format full_clock_expanded \
+  -digits 1 > $reports/cts_hold.rpt
+report_clock_skew > $reports/cts_summary.rpt
+foreach name $corners {
+  puts [format "%s: setup %.1f ps, hold %.1f ps" $name [sta::worst_slack -max -scene $name] \
+    [sta::worst_slack -min -scene $name]]
+}
+report_tns -digits 1 >> $reports/cts_summary.rpt
+report_design_area >> $reports/cts_summary.rpt
+
+write_db $results/cts.odb

@@ -9,6 +9,9 @@ SYNTHESIZE := gatesyn tools/synth.tcl threads=$(TOOL_THREADS)
 # Layout: OpenROAD Tcl scripts, run to their end
 ROUTER_RUN := laypnr -threads $(TOOL_THREADS) -no_splash -exit
 
+# Hooks with the router's own options, which a flow stage sources where it finds them
+CLOCK_TREE_HOOK := tools/clock_tree.tcl
+
 # Four-state simulation
 SIMULATE := poppy sim
 

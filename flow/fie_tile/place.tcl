@@ -10,10 +10,38 @@ set reports build/fie_tile/reports
 file mkdir $reports
 
 # Global placement
-global_placement -timing_driven -density 0.70
+# At a density of 0.70 the logic between the depth columns and the blender packed to 115% of what the
+# router can fill there, and global routing overflowed on up to 25 gcell edges. Routability-driven
+# placement at 0.55 spreads the busiest gcells to 94% and routes with no overflow.
+global_placement -timing_driven -routability_driven -density $place_density
 
 # Scan chains
 source flow/fie_tile/chains.tcl
+
+# Port buffers
+# Sign-off asks for a buffer between every switching input and logic. Inputs that reach registers alone
+# (the broadcast into in_reg) keep their direct path, and the rest get a buffer beside their pin.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isSequential]} {
+      set logic 1
+    }
+  }
+  if {$logic} {
+    set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
+                    [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + 1000}]]]
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+      -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+    puts "port buffer on [$bterm getName]"
+  }
+}
 
 # Electrical repair, setup repair and legal places
 # scan_en is free here, so its fanout of about 2,600 enables gets a buffer tree from the electrical repair.

@@ -28,3 +28,6 @@ set min_routing_layer M2
 set max_routing_layer M6
 set pin_layer M5
 set pin_length 0.24
+
+# Placement
+set place_density 0.55

@@ -6,6 +6,9 @@ foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 set placed_def build/fie_tile/6_place.def
+if {[info exists ::env(FIE_TILE_CHECK_ROUTED)]} {
+  set placed_def build/fie_tile/10_fill.def
+}
 if {[info exists ::env(FIE_TILE_CHECK_DEF)]} {
   set placed_def $::env(FIE_TILE_CHECK_DEF)
 }
@@ -72,8 +75,14 @@ foreach inst [$block getInsts] {
 }
 set utilization [expr {100.0 * $cell_area / ([$core dx] * double([$core dy]))}]
 set floor [expr {100 * $target_utilization}]
-verdict utilization [expr {$utilization >= $floor - 0.5 && $utilization <= $floor + 5}] \
-  [format "%.1f%% of the core in cells and taps, for a target of %.0f%%" $utilization $floor]
+# On the routed tile the clock tree and the hold cells come on top. The figure is printed there, and the
+# target is judged on the placed tile.
+if {[info exists ::env(FIE_TILE_CHECK_ROUTED)]} {
+  puts [format "NOTE utilization: %.1f%% of the core in cells and taps after the tree and hold repair" $utilization]
+} else {
+  verdict utilization [expr {$utilization >= $floor - 0.5 && $utilization <= $floor + 5}] \
+    [format "%.1f%% of the core in cells and taps, for a target of %.0f%%" $utilization $floor]
+}
 verdict slvt [expr {$slvt <= 0.32 * $cells}] [format "%d of %d cells (%.1f%%)" $slvt $cells [expr {100.0 * $slvt / $cells}]]
 
 # Keep-outs
@@ -157,8 +166,8 @@ foreach inst [$block getInsts] {
 verdict macros [expr {$macros == 0 && ![llength $turned]}] "$macros macros, none expected"
 
 # Scan
-# The enable may pass the buffers and inverter pairs that repair put on scan_en. The lockup latches are
-# judged with the chains below.
+# The enable may pass the buffers, delay cells and inverter pairs that repair put on scan_en. The lockup
+# latches are judged with the chains below.
 proc driven_by_port {net port} {
   set inverted 0
   for {set depth 0} {$depth < 24} {incr depth} {
@@ -176,7 +185,7 @@ proc driven_by_port {net port} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|INV)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(BUF|INV|HB)} [[$driver getMaster] getName] -> kind]} {
       return 0
     }
     set inverted [expr {$inverted ^ ($kind eq "INV")}]
@@ -207,7 +216,7 @@ verdict scan [expr {[llength $scan_flops] && ![llength $plain] && ![llength $loo
 
 # Scan chains
 # Each chain is traced from scan_in[k] to scan_out[k]. At every step exactly one scan input or lockup
-# latch must be reached, through buffers and inverters that repair may have put on the hop.
+# latch must be reached, through buffers, delay cells and inverters that repair may have put on the hop.
 proc scan_loads {net} {
   set loads {}
   set nets [list $net]
@@ -223,7 +232,7 @@ proc scan_loads {net} {
         set pin [[$iterm getMTerm] getName]
         if {([string match SDF* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D")} {
           lappend loads $inst
-        } elseif {[regexp {^(BUF|INV)} $master]} {
+        } elseif {[regexp {^(BUF|INV|HB)} $master]} {
           lappend next [[$inst findITerm Y] getNet]
         }
       }
@@ -242,7 +251,7 @@ proc reaches_port {net port} {
     }
     set next "NULL"
     foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]]} {
+      if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[[$iterm getInst] getMaster] getName]]} {
         set next [[[$iterm getInst] findITerm Y] getNet]
       }
     }

@@ -7,9 +7,24 @@ foreach tag {R L SL} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cell outlines only: rails and straps would hide them.
+# Layers
+# A placement is drawn with cell outlines only, since rails and straps would hide them. A routed tile is
+# drawn with its signal layers, without the supply nets and M1, which would cover the whole core.
 set options {}
-foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
-  lappend options -display_option [list Layers/$layer false]
+if {[info exists ::env(PICTURE_WIRES)]} {
+  foreach layer {M1 V1} {
+    lappend options -display_option [list Layers/$layer false]
+  }
+  lappend options -display_option {Nets/Power false} -display_option {Nets/Ground false}
+} else {
+  foreach layer {M1 M2 M3 M4 M5 M6 V1 V2 V3 V4 V5} {
+    lappend options -display_option [list Layers/$layer false]
+  }
 }
-save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)
+
+# Microns a pixel
+set resolution 0.1
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+  set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution {*}$options $::env(PICTURE_PNG)

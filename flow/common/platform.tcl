@@ -12,10 +12,24 @@ foreach tag {R L SL} {
 }
 
 # Timing views
-# SIMPLE RVT FF has two releases, and the older is taken, as for every other group.
+# SIMPLE RVT FF has two releases, and the older is taken, as for every other group. A stage that repairs
+# hold names its corners (slow, typical, fast) in corners before it sources this file.
+proc cell_liberty {group vt tag} {
+  global platform
+  lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_*.lib*]] 0
+}
+if {[info exists corners]} {
+  define_corners {*}$corners
+}
 foreach vt {RVT LVT SLVT} {
   foreach group {INVBUF SIMPLE AO OA SEQ} {
-    read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+    if {[info exists corners]} {
+      foreach name $corners {
+        read_liberty -corner $name [cell_liberty $group $vt [dict get {slow SS typical TT fast FF} $name]]
+      }
+    } else {
+      read_liberty [cell_liberty $group $vt $corner]
+    }
   }
 }
 

@@ -1,4 +1,4 @@
-# fie_tile: from the synthesized netlist to the placed tile, its views and its checks
+# fie_tile: from the synthesized netlist to the routed tile, its views and its checks
 
 FIE_TILE_BUILD := build/fie_tile
 FIE_TILE_FLOW := flow/fie_tile
@@ -9,6 +9,8 @@ FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
 FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
 FIE_TILE_TYPICAL_LIB := $(FIE_TILE_BUILD)/views/fie_tile_typical.lib
 FIE_TILE_FAST_LIB := $(FIE_TILE_BUILD)/views/fie_tile_fast.lib
+FIE_TILE_SPEF := $(FIE_TILE_BUILD)/views/fie_tile.spef
+FIE_TILE_GDS := $(FIE_TILE_BUILD)/views/fie_tile.gds
 FIE_TILE_SIGNOFF ?= signoff/fie_tile.toml
 FIE_TILE_CPUS ?= 4-7
 FIE_TILE_PIN := taskset -c $(FIE_TILE_CPUS)
@@ -56,8 +58,57 @@ $(FIE_TILE_BUILD)/place.stamp: FORCE $(FIE_TILE_BUILD)/5_pdn.def $(FIE_TILE_FLOW
 $(FIE_TILE_BUILD)/6_place.def: $(FIE_TILE_BUILD)/place.stamp
 	$(call fie_tile_stage,place,,place)
 
-# Views for the top, from the stitched tile and constraints without the driving cells, one corner a session
-$(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_FLOW)/views.tcl $(FIE_TILE_COMMON)
+# Clock tree with setup and hold repair, global route with repair, detailed route, fill
+$(FIE_TILE_BUILD)/cts.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_FLOW)/cts.tcl $(CLOCK_TREE_HOOK) \
+  $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/7_cts.def: $(FIE_TILE_BUILD)/cts.stamp
+	$(call fie_tile_stage,cts,$(if $(CLOCK_TREE_HOOK),CLOCK_TREE_HOOK=$(CLOCK_TREE_HOOK)),cts)
+
+$(FIE_TILE_BUILD)/global_route.stamp: FORCE $(FIE_TILE_BUILD)/7_cts.def $(FIE_TILE_FLOW)/global_route.tcl \
+  $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/8_global_route.def: $(FIE_TILE_BUILD)/global_route.stamp
+	$(call fie_tile_stage,global_route,,global_route)
+
+$(FIE_TILE_BUILD)/route.stamp: FORCE $(FIE_TILE_BUILD)/8_global_route.def $(FIE_TILE_FLOW)/route.tcl \
+  $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/9_route.def: $(FIE_TILE_BUILD)/route.stamp
+	$(call fie_tile_stage,route,,route)
+
+$(FIE_TILE_BUILD)/fill.stamp: FORCE $(FIE_TILE_BUILD)/9_route.def $(FIE_TILE_FLOW)/fill.tcl $(FIE_TILE_COMMON)
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_SPEF) &: $(FIE_TILE_BUILD)/fill.stamp
+	$(call fie_tile_stage,fill,,fill)
+
+# GDS, merged with the kit's cell layouts
+FIE_TILE_CELL_GDS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(FIE_TILE_GDS): $(FIE_TILE_BUILD)/10_fill.def flow/common/stream.py
+	@echo "fie_tile gds"
+	@/usr/bin/time -f "gds %e s %M kB" -o $(FIE_TILE_BUILD)/logs/gds.time \
+	  $(FIE_TILE_PIN) klayout -zz -r flow/common/stream.py -rd design=fie_tile -rd def=$< -rd gds=$@ \
+	  -rd cells="$(FIE_TILE_CELL_GDS)" > $(FIE_TILE_BUILD)/logs/gds.log 2>&1 \
+	  || { grep -v '^Warning' $(FIE_TILE_BUILD)/logs/gds.log | tail -20; exit 1; }
+	@cat $(FIE_TILE_BUILD)/logs/gds.time
+
+# Clock tree figures of the routed tile, one corner a session
+$(FIE_TILE_BUILD)/reports/clock.txt: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_FLOW)/clock_report.tcl $(FIE_TILE_COMMON)
+	@for corner in slow typical fast; do \
+	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FIE_TILE_BUILD)/10_fill.odb CLOCK_REPORT_SPEF=$(FIE_TILE_SPEF) \
+	    $(FIE_TILE_PIN) $(ROUTER_RUN) $(FIE_TILE_FLOW)/clock_report.tcl > $(FIE_TILE_BUILD)/logs/clock_$$corner.log 2>&1 \
+	    || { tail -20 $(FIE_TILE_BUILD)/logs/clock_$$corner.log; exit 1; }; \
+	done
+	@grep -h '^clock ' $(FIE_TILE_BUILD)/logs/clock_*.log | tee $@
+
+# Views for the top, from the routed tile and constraints without the driving cells, one corner a session
+$(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_SPEF) $(FIE_TILE_FLOW)/views.tcl \
+  $(FIE_TILE_COMMON)
 	$(content_stamp)
 
 $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB) &: $(FIE_TILE_BUILD)/views.stamp
@@ -80,6 +131,19 @@ $(FIE_TILE_BUILD)/equivalence.passed: $(FIE_TILE_BUILD)/equivalence.stamp
 	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence.log
 	@touch $@
 
+# Equivalence of the routed netlist, with its tree, hold cells and fill, with the RTL
+$(FIE_TILE_BUILD)/equivalence_routed.stamp: FORCE $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_NETLIST) $(FIE_TILE_RTL) \
+  tools/equivalence.sh tools/equivalence_netlist.tcl
+	$(content_stamp)
+
+$(FIE_TILE_BUILD)/equivalence_routed.passed: $(FIE_TILE_BUILD)/equivalence_routed.stamp
+	@echo "fie_tile routed equivalence"
+	@$(FIE_TILE_PIN) $(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence_routed $(FIE_TILE_BUILD)/10_fill.odb \
+	  build/synth/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence_routed.log 2>&1 \
+	  || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence_routed.log; exit 1; }
+	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence_routed.log
+	@touch $@
+
 # Floorplan and scan targets on the placed tile; the case must fail them
 check-fie_tile: $(FIE_TILE_BUILD)/6_place.def
 	$(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check.log 2>&1 \
@@ -92,20 +156,40 @@ check-fie_tile: $(FIE_TILE_BUILD)/6_place.def
 	  grep -q "^FAIL $$target:" $(FIE_TILE_BUILD)/logs/check_case.log || { echo "fault case: $$target passed"; exit 1; }; \
 	done
 
+# The same targets on the routed tile, where the slices and chains must still hold
+check-fie_tile-routed: $(FIE_TILE_BUILD)/10_fill.def
+	FIE_TILE_CHECK_ROUTED=1 $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl \
+	  > $(FIE_TILE_BUILD)/logs/check_routed.log 2>&1 || { cat $(FIE_TILE_BUILD)/logs/check_routed.log; exit 1; }
+	@grep -E '^(PASS|FAIL|NOTE|chain)' $(FIE_TILE_BUILD)/logs/check_routed.log
+
 # Constraints and taps of the placed tile against its limits
 early-fie_tile: $(FIE_TILE_BUILD)/6_place.def
 	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) --early $(FIE_TILE_BUILD)/6_place.def
 
-# Picture of the placement
+# Pictures of the placement (cells only) and of the routed tile
 $(FIE_TILE_BUILD)/reports/place.png: $(FIE_TILE_BUILD)/6_place.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit \
 	  flow/common/picture.tcl \
 	  > $(FIE_TILE_BUILD)/logs/picture.log 2>&1
 
+$(FIE_TILE_BUILD)/reports/routed.png: $(FIE_TILE_BUILD)/10_fill.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_WIRES=1 PICTURE_RESOLUTION=0.16 QT_QPA_PLATFORM=offscreen \
+	  $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit flow/common/picture.tcl > $(FIE_TILE_BUILD)/logs/picture_routed.log 2>&1
+
+# Whole sign-off of the routed tile
+# It needs much memory, so only one runs at a time, on the tile's cores.
+signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_GDS) $(FIE_TILE_NETLIST)
+	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF)
+
 synth-fie_tile: $(FIE_TILE_NETLIST)
 place-fie_tile: $(FIE_TILE_BUILD)/6_place.def
+route-fie_tile: $(FIE_TILE_BUILD)/10_fill.def
+gds-fie_tile: $(FIE_TILE_GDS)
+clock-fie_tile: $(FIE_TILE_BUILD)/reports/clock.txt
 views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
 eqcheck-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
-picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png
+eqcheck-fie_tile-routed: $(FIE_TILE_BUILD)/equivalence_routed.passed
+picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png $(FIE_TILE_BUILD)/reports/routed.png
 
-.PHONY: synth-fie_tile place-fie_tile views-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile picture-fie_tile
+.PHONY: synth-fie_tile place-fie_tile route-fie_tile gds-fie_tile clock-fie_tile views-fie_tile eqcheck-fie_tile \
+  eqcheck-fie_tile-routed check-fie_tile check-fie_tile-routed early-fie_tile picture-fie_tile signoff-fie_tile

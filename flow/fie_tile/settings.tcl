@@ -31,3 +31,29 @@ set pin_length 0.24
 
 # Placement
 set place_density 0.55
+
+# Clock tree
+# LVT buffers, BUFx12f at the root. Skew is bounded so that the tree builder does not spend it on slack,
+# well inside the 30 ps that sign-off allows registers on port paths. A slew aim of 40 ps at SS leaves
+# every clock pin, the clock gates' included, near 40 ps at TT against the kit's 60 ps. In a trial at
+# 70 ps the registers spread further apart and hold repair took about 300 more delay cells.
+set min_clock_layer M4
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_max_skew 20
+set clock_max_slew 40
+
+# Repair
+# Hold is repaired to 12 ps on the flow's estimates, which sign-off reads as about 8 ps after extraction.
+# Flat timing at the top reads hold inside a block 4 to 6 ps worse.
+set hold_margin 12
+
+# Global route
+# The stock reserve of a quarter of each layer left one gcell edge over its reduced capacity. With 0.15 the
+# tile routes with none, and detailed routing ends with no violation.
+set routing_adjustment 0.15
+
+# Fill
+# Decaps where they fit and plain fillers in the last gaps, each in the threshold flavour of its
+# neighbours, since the flavours differ in their implant layers.
+set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}

@@ -1,0 +1,23 @@
+# Decap and filler cells in every gap of the rows, then the netlist and parasitics of the finished tile
+
+source flow/common/platform.tcl
+source flow/fie_tile/settings.tcl
+
+read_db build/fie_tile/9_route.odb
+set reports build/fie_tile/reports
+
+# Fill
+filler_placement $fill_cells
+global_connect
+check_placement
+drt::check_drc -output_file $reports/fill_drc.rpt
+
+write_db build/fie_tile/10_fill.odb
+write_def build/fie_tile/10_fill.def
+
+# Netlist and parasitics
+# The kit has one set of extraction rules, so one SPEF serves every corner.
+file mkdir build/fie_tile/views
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} build/fie_tile/views/fie_tile.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/fie_tile/views/fie_tile.spef

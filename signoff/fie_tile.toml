@@ -12,7 +12,54 @@ model = ["tb/models/fakeram7_64x256.v"]
 
 [files]
 synth = "build/synth/fie_tile/fie_tile.v"
-def = "build/fie_tile/6_place.def"
+def = "build/fie_tile/10_fill.def"
+gds = "build/fie_tile/views/fie_tile.gds"
+
+# Power from the top's workload run, with tile 0 as the one measured. The top
+# feeds the tile where its M7 straps (one pair every 10.8 um) cross the tile's
+# M6 straps, so the drop is taken from those crossings alone.
+[power]
+workload = "test=workload"
+sources.VDD = [
+  ["M6", 2.272, 1.437], ["M6", 2.272, 6.837], ["M6", 2.272, 12.237],
+  ["M6", 2.272, 17.637], ["M6", 2.272, 23.037], ["M6", 2.272, 28.437],
+  ["M6", 2.272, 33.837], ["M6", 2.272, 39.237], ["M6", 2.272, 44.637],
+  ["M6", 13.072, 1.437], ["M6", 13.072, 6.837], ["M6", 13.072, 12.237],
+  ["M6", 13.072, 17.637], ["M6", 13.072, 23.037], ["M6", 13.072, 28.437],
+  ["M6", 13.072, 33.837], ["M6", 13.072, 39.237], ["M6", 13.072, 44.637],
+  ["M6", 23.872, 1.437], ["M6", 23.872, 6.837], ["M6", 23.872, 12.237],
+  ["M6", 23.872, 17.637], ["M6", 23.872, 23.037], ["M6", 23.872, 28.437],
+  ["M6", 23.872, 33.837], ["M6", 23.872, 39.237], ["M6", 23.872, 44.637],
+  ["M6", 34.672, 1.437], ["M6", 34.672, 6.837], ["M6", 34.672, 12.237],
+  ["M6", 34.672, 17.637], ["M6", 34.672, 23.037], ["M6", 34.672, 28.437],
+  ["M6", 34.672, 33.837], ["M6", 34.672, 39.237], ["M6", 34.672, 44.637],
+  ["M6", 45.472, 1.437], ["M6", 45.472, 6.837], ["M6", 45.472, 12.237],
+  ["M6", 45.472, 17.637], ["M6", 45.472, 23.037], ["M6", 45.472, 28.437],
+  ["M6", 45.472, 33.837], ["M6", 45.472, 39.237], ["M6", 45.472, 44.637],
+  ["M6", 56.272, 1.437], ["M6", 56.272, 6.837], ["M6", 56.272, 12.237],
+  ["M6", 56.272, 17.637], ["M6", 56.272, 23.037], ["M6", 56.272, 28.437],
+  ["M6", 56.272, 33.837], ["M6", 56.272, 39.237], ["M6", 56.272, 44.637],
+]
+sources.VSS = [
+  ["M6", 2.912, 1.053], ["M6", 2.912, 6.453], ["M6", 2.912, 11.853],
+  ["M6", 2.912, 17.253], ["M6", 2.912, 22.653], ["M6", 2.912, 28.053],
+  ["M6", 2.912, 33.453], ["M6", 2.912, 38.853], ["M6", 2.912, 44.253],
+  ["M6", 13.712, 1.053], ["M6", 13.712, 6.453], ["M6", 13.712, 11.853],
+  ["M6", 13.712, 17.253], ["M6", 13.712, 22.653], ["M6", 13.712, 28.053],
+  ["M6", 13.712, 33.453], ["M6", 13.712, 38.853], ["M6", 13.712, 44.253],
+  ["M6", 24.512, 1.053], ["M6", 24.512, 6.453], ["M6", 24.512, 11.853],
+  ["M6", 24.512, 17.253], ["M6", 24.512, 22.653], ["M6", 24.512, 28.053],
+  ["M6", 24.512, 33.453], ["M6", 24.512, 38.853], ["M6", 24.512, 44.253],
+  ["M6", 35.312, 1.053], ["M6", 35.312, 6.453], ["M6", 35.312, 11.853],
+  ["M6", 35.312, 17.253], ["M6", 35.312, 22.653], ["M6", 35.312, 28.053],
+  ["M6", 35.312, 33.453], ["M6", 35.312, 38.853], ["M6", 35.312, 44.253],
+  ["M6", 46.112, 1.053], ["M6", 46.112, 6.453], ["M6", 46.112, 11.853],
+  ["M6", 46.112, 17.253], ["M6", 46.112, 22.653], ["M6", 46.112, 28.053],
+  ["M6", 46.112, 33.453], ["M6", 46.112, 38.853], ["M6", 46.112, 44.253],
+  ["M6", 56.912, 1.053], ["M6", 56.912, 6.453], ["M6", 56.912, 11.853],
+  ["M6", 56.912, 17.253], ["M6", 56.912, 22.653], ["M6", 56.912, 28.053],
+  ["M6", 56.912, 33.453], ["M6", 56.912, 38.853], ["M6", 56.912, 44.253],
+]
 
 [[mode]]
 name = "func"
@@ -66,3 +113,8 @@ reason = "flops are swapped for scan flops after the floorplan and the chains ar
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches at the ends of the eight scan chains, added by the layout; each holds its chain's last bit until the falling edge"
+
+[[allow]]
+what = "unread_input"
+names = ["bc_first"]
+reason = "bc_first is part of the broadcast that every tile receives; the tile starts each region from an empty store, since draining clears every entry, and needs only bc_last"

@@ -7,3 +7,5 @@ fie_tile-scan-budget,fie_tile,placement,0.0350,0,-0.0090,0,,1847,10405,fie_tile-
 mocoa_fie-placed,mocoa_fie,placement,0.0841,0,,0,,,23350,mocoa_fie-placed.rst
 mocoa_fie-scan,mocoa_fie,placement,0.0755,0,,0,,3633,24369,mocoa_fie-scan.rst
 mocoa_fie-outline,mocoa_fie,placement,-0.0022,-0.0051,,0,,4934,33334,mocoa_fie-outline.rst
+fie_tile-routed-first,fie_tile,sign-off,0.0214,0,0.0079,28,0,1941,11076,fie_tile-routed.rst
+fie_tile-signoff,fie_tile,sign-off,0.0256,0,0.0110,0,0,1939,11249,fie_tile-signoff.rst

@@ -1,0 +1,16 @@
+name,figure,value
+fie_tile,bench_cycles,11499
+fie_tile,bench_region_cycles,528
+fie_tile,bench_region_cycles_in_band,528
+fie_tile,cell_area_um2,1923.95
+fie_tile,core_area_um2,3055.5
+fie_tile,die_area_um2,3177.33
+fie_tile,excepted_endpoints,0
+fie_tile,exceptions,2
+fie_tile,hold_slack_ns,0.010987
+fie_tile,period_ns,0.943
+fie_tile,power_mw,3.94935
+fie_tile,setup_slack_ns,0.025601
+fie_tile,synth_cells,9880
+fie_tile,timed_endpoints,10388
+fie_tile,wire_length_um,71619

@@ -1,4 +1,4 @@
-# Four-state reset check on the RTL and scan shift flush on the placed netlists
+# Four-state reset check on the RTL and scan shift flush on the placed netlists and the routed tile
 # Each target also runs its fault case, which must fail.
 
 include tools/checks.mk
@@ -100,6 +100,19 @@ scan-flush-fie_tile: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLU
 	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_TILE)/chains.txt))
 	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TILE)/fault/flush.log
 
+# The routed tile's chains, with the hold cells that repair put on their hops
+SCAN_FLUSH_ROUTED := $(CHECKS_BUILD)/fie_tile_routed
+
+$(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_ROUTED)/chains.txt &: $(FIE_TILE_BUILD)/10_fill.def \
+  scripts/scan_flush_netlist.tcl
+	$(call scan_flush_netlist,fie_tile,$<,$(SCAN_FLUSH_ROUTED))
+
+scan-flush-fie_tile-routed: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_ROUTED)/netlist.v
+	$(call check_run,routed fie_tile flush,$(SCAN_FLUSH_ROUTED)/flush.log,SCAN FLUSH,pass, \
+	  $(call netlist_simulate,scan_flush_tile_tb,$(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_ROUTED)/netlist.v \
+	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_ROUTED)/chains.txt))
+	@grep -E '^chain' $(SCAN_FLUSH_ROUTED)/flush.log
+
 scan-flush-mocoa_fie: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TOP)/netlist.v \
   $(SCAN_FLUSH_TOP)/fault/netlist.v
 	$(call check_run,mocoa_fie flush,$(SCAN_FLUSH_TOP)/flush.log,SCAN FLUSH,pass, \
@@ -114,4 +127,4 @@ scan-flush-mocoa_fie: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FL
 	  scripts/scan_flush_top_tb.sv +chains=$(SCAN_FLUSH_TOP)/chains.txt))
 	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TOP)/fault/flush.log
 
-.PHONY: check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
+.PHONY: check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie

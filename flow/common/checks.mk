@@ -107,11 +107,20 @@ $(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_ROUTED)/chains.txt &: $(FIE_TILE_BUI
   scripts/scan_flush_netlist.tcl
 	$(call scan_flush_netlist,fie_tile,$<,$(SCAN_FLUSH_ROUTED))
 
-scan-flush-fie_tile-routed: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_ROUTED)/netlist.v
+$(SCAN_FLUSH_ROUTED)/fault/netlist.v: $(FIE_TILE_BUILD)/10_fill.def scripts/scan_flush_netlist.tcl \
+  $(SCAN_FLUSH_TILE_CASE)
+	$(call scan_flush_netlist,fie_tile,$<,$(SCAN_FLUSH_ROUTED)/fault,$(SCAN_FLUSH_TILE_CASE))
+
+scan-flush-fie_tile-routed: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_ROUTED)/fault/netlist.v
 	$(call check_run,routed fie_tile flush,$(SCAN_FLUSH_ROUTED)/flush.log,SCAN FLUSH,pass, \
 	  $(call netlist_simulate,scan_flush_tile_tb,$(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_ROUTED)/netlist.v \
 	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_ROUTED)/chains.txt))
 	@grep -E '^chain' $(SCAN_FLUSH_ROUTED)/flush.log
+	$(call check_run,routed fie_tile flush with $(notdir $(SCAN_FLUSH_TILE_CASE)),$(SCAN_FLUSH_ROUTED)/fault/flush.log, \
+	  SCAN FLUSH,fail, \
+	  $(call netlist_simulate,scan_flush_tile_tb,$(SCAN_FLUSH_MODELS) $(SCAN_FLUSH_ROUTED)/fault/netlist.v \
+	  $(SCAN_FLUSH_BENCH) scripts/scan_flush_tile_tb.sv +chains=$(SCAN_FLUSH_ROUTED)/chains.txt))
+	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_ROUTED)/fault/flush.log
 
 scan-flush-mocoa_fie: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FLUSH_TOP)/netlist.v \
   $(SCAN_FLUSH_TOP)/fault/netlist.v

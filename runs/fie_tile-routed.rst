@@ -179,7 +179,7 @@ Open
 ----
 
 The static drop is 0.46% on VDD and 0.43% on VSS against the tile's 0.5%, with the feed points taken
-where the top's M7 straps would cross the tile's M6 straps if the tile sat on the top's strap grid. The
-worst point is a clock leaf buffer between two M6 straps, so a tile placed off that grid could read
-more. Routed utilization is 63.5% against the 58% that sized the outline, and the floorplan check judges
+where the top's M7 straps would cross the tile's M6 straps. With the feed points moved by half the top's
+strap pitch the drop read the same, so it is set by the rails and straps around the worst cell, a clock
+leaf buffer, and not by where the top feeds the tile. Routed utilization is 63.5% against the 58% that sized the outline, and the floorplan check judges
 utilization on the placed tile only.

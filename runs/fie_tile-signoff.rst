@@ -134,5 +134,6 @@ Not checked
 
 The tile has no macro, no antenna rules apply on this kit, and levels is a check of the top. Power is
 at TT without glitches, since the workload runs without cell delays. The feed points of the drop
-assume the tile sits on the top's strap grid. The top's own floorplan decides where the M7 straps cross
-the tile, and the drop is within 8% of the tile's limit.
+assume the tile sits on the top's strap grid. A run of power and ir with every feed point moved by half
+the top's strap pitch (5.4 um) read 0.463% on VDD and 0.418% on VSS, the same worst cell, so the
+tile's drop does not hang on where the top places it. It is within 8% of the tile's limit.

@@ -13,7 +13,8 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # Scan enable
-# Sign-off holds scan_en low in this mode. The flow leaves it free so that the shift paths get their hold repair.
+# Sign-off holds scan_en low in this mode. The flow leaves it free, so that its tree and the enables behind it are
+# timed as the tester switches it.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set_case_analysis 0 [get_ports scan_en]
 }

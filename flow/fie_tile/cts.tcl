@@ -33,9 +33,11 @@ read_constraints constraints/fie_tile.func.sdc
 estimate_parasitics -placement
 
 # Repair at the slow and fast corners
-# scan_en stays free, so the chain hops of shift mode get their hold repair along with the functional
-# paths. Every input register needs about 30 ps more than its pin gives at -min 0, so hold repair may use
-# the kit's delay cells, which the platform bars along with the other fractional drives.
+# scan_en stays free, as in placement. The tester switches it between shift and capture, so its tree and
+# the enables behind it are timed here like any input, which cost 7 delay cells. The chain hops are held
+# in either case, since a scan input keeps its hold check whatever scan_en is. Every input register needs
+# about 30 ps more than its pin gives at -min 0, so hold repair may use the kit's delay cells, which the
+# platform bars along with the other fractional drives.
 repair_design
 repair_timing -setup
 unset_dont_use {HB*xp67_ASAP7_75t_*}

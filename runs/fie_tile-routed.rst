@@ -46,8 +46,9 @@ delay as the clock tree path of clk, 106 to 160 ps at SS over the range of input
 
 After the tree the constraints are read again with the tree built, so every port delay counts from the
 register at the mean clock arrival. Setup and hold are then repaired with the slow, typical and fast
-corners loaded, and scan_en is left free. That way the chain hops of shift mode are repaired for hold
-with the functional paths, at the functional period, which is the stricter case for setup.
+corners loaded. scan_en is left free, so its buffer tree and the enables behind it are timed as the
+tester switches it, which cost 7 delay cells. The chain hops are held either way, since a scan input
+keeps its hold check whatever scan_en is, and the tile's closest hold path is such a hop.
 
 Hold repair
 -----------

@@ -23,7 +23,7 @@ set latencies [lsort -real $latencies]
 set mean [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 
 # Slew
-# Every input pin that carries the clock: tree buffers, clock gates, latches and registers.
+# Every clock pin of a cell: registers, lockup latches and clock gates.
 set worst_slew 0
 set worst_pin ""
 set clock_pins 0

@@ -12,8 +12,8 @@ The clock pin sits at the middle of the south edge, under column 16, so the long
 the tile's width and its full height (about 32 + 48 um). The tree has 2,565 sinks: the 2,557 scan
 flops, 1,472 of them behind the 32 store clock gates, and the 8 lockup latches. It is built from LVT
 buffers (BUFx4 to BUFx12f, BUFx12f at the root) on M4 to M6, with the estimate taken on M5. The skew is
-bounded at 20 ps, well inside the 30 ps that sign-off allows for registers on port paths, and the slew
-aim is 40 ps at SS.
+bounded at 20 ps, well inside the 47 ps (5% of the period) that sign-off allows registers on port paths
+off the mean, and the slew aim is 40 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +55,7 @@ Hold repair
 
 Every input register has to hold its data past a pin whose -min budget is 0 ps, against a clock that
 reaches it up to 12 ps after the mean. At FF that is about 30 ps to find on each of the 300 broadcast
-inputs, and 50 ps at SS. In the first tree run, with the platform's cells alone, the repair took 896
+inputs, and about 45 ps at SS. In the first tree run, with the platform's cells alone, the repair took 896
 buffers for 321 ends. We freed the kit's delay cells (HB1 to HB4), which the platform bars with the other
 fractional drives, and the same repair took 317 cells, 1.7% of the area instead of 3.9%.
 

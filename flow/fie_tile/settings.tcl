@@ -34,9 +34,9 @@ set place_density 0.55
 
 # Clock tree
 # LVT buffers, BUFx12f at the root. Skew is bounded so that the tree builder does not spend it on slack,
-# well inside the 30 ps that sign-off allows registers on port paths. A slew aim of 40 ps at SS leaves
-# every clock pin, the clock gates' included, near 40 ps at TT against the kit's 60 ps. In a trial at
-# 70 ps the registers spread further apart and hold repair took about 300 more delay cells.
+# well inside the 5% of the period (47 ps) that sign-off allows registers on port paths. A slew aim of
+# 40 ps at SS leaves every clock pin, the clock gates' included, near 40 ps at TT against the kit's 60 ps.
+# In a trial at 70 ps the registers spread further apart and hold repair took about 300 more delay cells.
 set min_clock_layer M4
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -162,6 +162,27 @@ for {set k 0} {$k < 8} {incr k} {
 }
 puts "tile chains: $retimed retiming flops on clk"
 
+# Tile chain outputs
+# The latch behind each tile's scan_out pin drives it weakly (400 ps of slew into 20 fF), so a buffer stands
+# right at the pin, kept by the repairs, and no routed wire lies between the two.
+set pin_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+dict for {index tile} $tiles {
+  for {set k 0} {$k < 8} {incr k} {
+    set pin [$tile findITerm "scan_out\[$k\]"]
+    set net [$pin getNet]
+    set buffer [odb::dbInst_create $block $pin_buffer "scan_out_buffer_${index}_$k"]
+    $pin disconnect
+    set pin_net [odb::dbNet_create $block "scan_out_pin_${index}_$k"]
+    $pin connect $pin_net
+    [$buffer findITerm A] connect $pin_net
+    [$buffer findITerm Y] connect $net
+    lassign [center_of [$pin getBBox]] x y
+    $buffer setLocation $x [expr {$y + round(1.0 * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set_dont_touch [get_cells [$buffer getName]]
+  }
+}
+
 # Port buffers, slew, load and fanout repair, then legal rows
 # scan_en is freed for these steps, so that it gets its port buffer and a buffer tree like any other.
 estimate_parasitics -placement

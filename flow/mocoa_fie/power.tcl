@@ -21,8 +21,9 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 3.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 0.4 -pitch 21.6 -offset 4.0
+# Straps of 1 um and wider that run side by side over 1.8 um must stand 1 um apart on M8 and M9.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.0 -pitch 21.6 -offset 4.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -33,8 +34,9 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # Tiles
-# Each tile's grid ends in M6 straps, which the top's M7 straps pick up.
-define_pdn_grid -name tile -macro -cells fie_tile -grid_over_boundary -voltage_domains CORE
+# Each tile's grid ends in M6 straps, which the top's M7 straps pick up. The core's straps stop 1 um short
+# of a tile, so that the wires leaving its pin strips on M5 do not end beside a strap end.
+define_pdn_grid -name tile -macro -cells fie_tile -grid_over_boundary -voltage_domains CORE -halo 1.0
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
 # SRAMs

@@ -31,9 +31,7 @@ foreach inst [$block getInsts] {
   }
 }
 
-proc center_of {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
+source [file dirname [info script]]/clock_feed.tcl
 
 # Drive a clock pin from a new buffer at the given place. The buffer takes the pin's place on its net.
 proc buffer_clock_pin {pin name master x y} {
@@ -98,115 +96,26 @@ detailed_placement
 estimate_parasitics -placement
 
 # Tiles and SRAMs on the register tree
-# The builder left the tiles' registers up to 75 ps apart, the near ones early, so every tile and SRAM
-# clock buffer is fed again by hand. Each takes the net of the ungated clk tree within reach, or its own,
-# whose driver brings it closest to its aim: a tile's registers (its pin and the delay of its own tree,
-# from its view) at the registers' mean arrival, and an SRAM's clock pin sram_lead before it. Every SRAM input needs 50 ps
-# of hold in the SRAM views, and the lead buys most of it for as much setup, where the SRAM inputs have
-# room. An SRAM's 25 fF on a shared tree net gave 166 ps of slew, so each gets a buffer of its own.
-source [file dirname [info script]]/clock_views.tcl
+# The builder left the tiles' registers up to 75 ps apart, the near ones early, so every tile and SRAM clock
+# buffer is fed again by hand (clock_feed.tcl). Every SRAM input needs 50 ps of hold in the SRAM views, and a
+# lead of 50 ps buys most of it for as much setup, where the SRAM inputs have room. An SRAM's 25 fF on a
+# shared tree net gave 166 ps of slew, so each SRAM gets a buffer of its own.
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
 set feed_reach 40.0
-
-set register_arrivals {}
-foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
-  if {![get_property [get_property $pin instance] is_macro]} {
-    lappend register_arrivals [get_property $pin arrival_max_rise]
-  }
-}
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-
-# Each entry: the macro, its clock buffer and the arrival aimed at its pin
-set fed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fie_tile"} {
-    set buffer [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
-    set pin [get_pins [$inst getName]/clk]
-    set insertion [interpolate $tile_table [get_property $pin slew_max_rise]]
-    lappend fed $inst $buffer [expr {$register_mean - $insertion}]
-  }
-}
+set count 0
 foreach sram $srams {
   set pin [$sram findITerm clk]
-  set name sram_[expr {[llength $fed] / 3 - 16}]
-  set buffer [buffer_clock_pin $pin $name BUFx8_ASAP7_75t_L {*}[center_of [$pin getBBox]]]
-  lappend fed $sram $buffer [expr {$register_mean - $sram_lead}]
+  buffer_clock_pin $pin sram_$count BUFx8_ASAP7_75t_L {*}[center_of [$pin getBBox]]
+  incr count
 }
 detailed_placement
-
-# Drivers of the ungated tree, by their output nets: buffers reached from the clk port through buffers,
-# the tile and SRAM buffers left out
-proc tree_drivers {} {
-  set block [ord::get_db_block]
-  set drivers {}
-  set nets [list [[$block findBTerm clk] getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && ![regexp {^clkbuf_(tile|sram|gate)_} [$inst getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        lappend nets $output
-        lappend drivers [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
-      }
-    }
-  }
-  return $drivers
-}
-
-# The buffer's own delay and wire are first taken as 55 ps, then measured, and each buffer is fed again.
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
-  set drivers [tree_drivers]
-  foreach {macro buffer aim} $fed {
-    set pin [get_pins [$macro getName]/clk]
-    set input [$buffer findITerm A]
-    set delay 55.0
-    if {[$input getNet] ne "NULL"} {
-      set source [[[$input getNet] getFirstOutput] getInst]
-      set source_arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
-      set delay [expr {[get_property $pin arrival_max_rise] - $source_arrival}]
-    }
-    lassign [center_of [$buffer getBBox]] buffer_x buffer_y
-    set best ""
-    foreach driver $drivers {
-      lassign $driver inst net arrival
-      lassign [center_of [$inst getBBox]] x y
-      set gap [expr {abs($arrival + $delay - $aim)}]
-      set near [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) <= $feed_reach}]
-      if {($near || $net eq [$input getNet]) && ($best eq "" || $gap < [lindex $best 0])} {
-        set best [list $gap $net]
-      }
-    }
-    if {$best eq ""} {
-      error "no net of the ungated clk tree within $feed_reach um of [$buffer getName]"
-    }
-    if {[$input getNet] ne [lindex $best 1]} {
-      $input disconnect
-      $input connect [lindex $best 1]
-    }
-  }
+  puts "feed round $round: [feed_macro_clocks] clock buffers fed from another net"
 }
+puts "[remove_idle_clock_buffers] idle tree buffers removed"
 
-# Tree buffers that drive nothing now are taken out, up the tree.
-set removed 1
-while {$removed} {
-  set removed 0
-  foreach inst [$block getInsts] {
-    if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
-      set output [[$inst findITerm Y] getNet]
-      if {$output eq "NULL" || [llength [$output getITerms]] == 1} {
-        odb::dbInst_destroy $inst
-        if {$output ne "NULL"} {
-          odb::dbNet_destroy $output
-        }
-        incr removed
-      }
-    }
-  }
-}
 # Clock slew
 # The fed buffers and some long leaves load tree nets beyond the builder's aim. The driver of each net
 # with a clock pin over clock_slew at the slow corner is sized up, which leaves room for the routed wires.
@@ -240,12 +149,7 @@ for {set round 0} {$round < 8} {incr round} {
 }
 
 estimate_parasitics -placement
-foreach {macro buffer aim} $fed {
-  set pin [get_pins [$macro getName]/clk]
-  puts [format "%s clock pin at %.1f ps, aimed at %.1f ps, from %s" [$macro getName] \
-    [get_property $pin arrival_max_rise] $aim [[[$buffer findITerm A] getNet] getName]]
-}
-puts [format "registers on clk at %.1f ps on average" $register_mean]
+report_macro_clocks
 
 # Port budgets follow the tree
 # at_mean_arrival now gives each port delay the register at the mean clock arrival as its reference pin.
@@ -263,9 +167,10 @@ repair_design
 repair_timing -setup -skip_cell_moves -skip_last_gasp
 
 # Hold repair
-# scan_en is freed, so the shift paths are repaired too. The delay cells, which placement keeps from
-# buffering, serve here, and a margin covers the change from estimated to extracted wires.
-unset_case_analysis [get_ports scan_en]
+# scan_en stays low, as sign-off holds it in each mode. The scan flops time their SI pins whatever the
+# enable, so the chain hops are repaired all the same, while the enable's own paths, which no mode times,
+# would cost some 2,000 delay cells. The delay cells, which placement keeps from buffering, serve here, and
+# a margin covers the change from estimated to extracted wires.
 unset_dont_use [get_lib_cells */HB*]
 report_checks -path_delay min -scenes fast -group_path_count 5000 -format end -digits 1 \
   > $reports/cts_hold_before.rpt
@@ -273,7 +178,6 @@ set before [llength [$block getInsts]]
 repair_timing -hold -hold_margin 10 -skip_cell_moves
 puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use [get_lib_cells */HB*]
-set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement
 check_placement

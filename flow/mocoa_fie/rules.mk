@@ -117,6 +117,56 @@ endef
 $(MOCOA_FIE_BUILD)/reports/clock_cts.txt: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/clock_report.tcl
 	$(call mocoa_fie_clock_report,cts.odb,)
 
+# Global route with repair, detailed route, fill, netlist and parasitics
+$(MOCOA_FIE_BUILD)/global_route.stamp: FORCE $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/global_route.tcl \
+  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB)
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/global_route.odb: $(MOCOA_FIE_BUILD)/global_route.stamp
+	$(call mocoa_fie_stage,global_route,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/global_route.tcl)
+
+$(MOCOA_FIE_BUILD)/route.stamp: FORCE $(MOCOA_FIE_BUILD)/global_route.odb $(MOCOA_FIE_FLOW)/route.tcl \
+  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB)
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/route.odb: $(MOCOA_FIE_BUILD)/route.stamp
+	$(call mocoa_fie_stage,route,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/route.tcl)
+
+$(MOCOA_FIE_BUILD)/fill.stamp: FORCE $(MOCOA_FIE_BUILD)/route.odb $(MOCOA_FIE_FLOW)/fill.tcl
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef &: $(MOCOA_FIE_BUILD)/fill.stamp
+	$(call mocoa_fie_stage,fill,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/fill.tcl)
+
+$(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/clock_report.tcl
+	$(call mocoa_fie_clock_report,final.odb,MOCOA_FIE_SPEF=$(MOCOA_FIE_BUILD)/final.spef)
+
+# Setup at SS and hold at FF of the routed top in each mode, on its extracted wires
+$(MOCOA_FIE_BUILD)/reports/final_timing.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/final_report.tcl \
+  constraints/mocoa_fie.func.sdc constraints/mocoa_fie.shift.sdc
+	$(call mocoa_fie_stage,final_func,env MOCOA_FIE_MODE=func $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
+	$(call mocoa_fie_stage,final_shift,env MOCOA_FIE_MODE=shift $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
+	@grep -h '^final' $(MOCOA_FIE_LOGS)/final_func.log $(MOCOA_FIE_LOGS)/final_shift.log | tee $@
+
+# GDS, merged with the kit's cells and the tile's GDS; the kit has no layout for the SRAMs
+FIE_TILE_GDS ?= build/fie_tile/views/fie_tile.gds
+
+$(MOCOA_FIE_BUILD)/mocoa_fie.gds: $(MOCOA_FIE_BUILD)/final.def $(FIE_TILE_GDS) $(FIE_TILE_LEF) $(MOCOA_FIE_FLOW)/stream.py
+	$(call mocoa_fie_stage,gds,klayout -zz -r $(MOCOA_FIE_FLOW)/stream.py -rd def=$< -rd gds=$@ \
+	  -rd tile_lef=$(FIE_TILE_LEF) -rd tile_gds=$(FIE_TILE_GDS))
+	@grep '^stream' $(MOCOA_FIE_LOGS)/gds.log
+
+# Picture of the routed top
+$(MOCOA_FIE_BUILD)/reports/routed.png: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/picture.tcl
+	$(call mocoa_fie_stage,picture_routed,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
+	  MOCOA_FIE_PICTURE_DEF=final.def $(OPENROAD) -no_splash -exit $(MOCOA_FIE_FLOW)/picture.tcl)
+
+# Whole sign-off of the routed top
+# It needs up to 36 GB, so only one runs on the machine at a time. The tile's own whole run must have
+# passed on the same GDS first.
+signoff-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/final.def
+	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml
+
 # Picture of the placement
 $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/picture.tcl
 	$(call mocoa_fie_stage,picture,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
@@ -126,5 +176,9 @@ place-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_BUILD)/constraints.pa
 picture-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/placed.png
 route-trial-mocoa_fie: $(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt
 cts-mocoa_fie: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_BUILD)/reports/clock_cts.txt
+route-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/reports/clock_final.txt \
+  $(MOCOA_FIE_BUILD)/reports/final_timing.txt
+gds-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/reports/routed.png
 
-.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie
+.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie route-mocoa_fie \
+  gds-mocoa_fie signoff-mocoa_fie

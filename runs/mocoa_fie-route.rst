@@ -1,0 +1,168 @@
+Top clock trees and routing
+===========================
+
+This run takes the placed top through its clock trees, global and detailed routing, fill and the GDS
+merge (``make cts-mocoa_fie route-mocoa_fie gds-mocoa_fie``), on the tile views and GDS written from
+the routed tile. It also retimes the tile scan chains, so that the functional constraints time
+``scan_out[13:6]`` without the false path that they had.
+
+Tile scan chains
+----------------
+
+A tile chain leaves each tile from a lockup latch that releases at the falling edge, so every hop to
+the next tile has half a period. The false path on ``scan_out[13:6]`` is gone. Instead every tile
+chain now ends in a flop on ``clk`` beside the ``scan_out`` pins, and a flop on ``clk`` stands halfway
+along every hop over 100 um. The first clock tree showed why the hops need them::
+
+   g_tile[1].u_tile -> g_tile[2].u_tile/scan_in[7]     -66.6 (VIOLATED)   280 um across the memory block
+   g_tile[11].u_tile -> g_tile[12].u_tile/scan_in[1]   -34.9 (VIOLATED)   126 um between tiles side by side
+
+Only the three hops between tiles stacked in one column (4 to 5, 9 to 10, 12 to 13) stay as they
+were. Each chain thus gains 13 flops, and a buffer stands at each tile ``scan_out`` pin, because the
+latch drives 20 fF with 400 ps of slew. The floorplan check traces the chains through these flops, and
+its fault case now also takes ``scan_out[6]`` straight from tile 15.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - chains
+     - flops
+     - at the port
+   * - 0 to 3, 4 (top, ``clk``)
+     - 1,132, 1,130
+     - as before
+   * - 5 (top, ``pclk``)
+     - 428
+     - as before
+   * - 6 to 10 (tile chains 0 to 4)
+     - 5,133 (5,120 in the tiles and 13 at the top)
+     - inverted
+   * - 11 to 13 (tile chains 5 to 7)
+     - 5,117 (5,104 and 13)
+     - inverted
+
+The netlist scan flush passed on the new placement with these lengths and no mismatch.
+
+Clock trees
+-----------
+
+``clk`` reaches 5,762 flops, 16 clock gates, 16 tile clock pins and 14 SRAM clock pins, and ``pclk``
+reaches 428 flops. The tiles' views give the delay of their own trees (``max_clock_tree_path``):
+139 to 170 ps at SS, 104 to 146 at TT and 85 to 122 at FF over the pin's slew. The trees are built at
+a 60 ps slew aim and a 30 ps skew bound, with the clock estimated on M5. Four steps of our own follow:
+
+- Each tile clock pin gets a buffer of its own in the channel below it. Shared leaves had sat up to 75
+  um from a pin, round the tile, with 80 ps of slew.
+- The SRAM clock pins leave the tree while it is built. Each then gets a buffer beside it, and each tile
+  and SRAM buffer is fed from the net of the ungated tree within 40 um whose arrival puts the tile's
+  registers at the registers' mean and the SRAM pin 50 ps before it. This is done in three rounds that
+  measure the buffer and its wire, after the tree and again on the global routes.
+- A clock gate over 30 um from its driver gets a buffer beside it (one gate, which had 93 ps of slew).
+- Tree buffers whose pins see over 55 ps at SS are sized up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - after the tree, SS
+     - first tree (SRAMs on tree nets)
+     - this run
+   * - top registers on ``clk`` (ps)
+     - 401 to 502, mean 419
+     - 359 to 434, mean 388
+   * - tiles' registers, pin and view (ps)
+     - 390 to 408
+     - 365 to 427, mean 391
+   * - SRAM clock pins (ps)
+     - 406 to 450, mean 429
+     - 311 to 444, mean 347
+   * - worst clock pin slew at SS / TT (ps)
+     - 166 / 145 (an SRAM)
+     - 51 / 36
+   * - hold endpoints at FF before hold repair
+     - 1,650
+     - 496, 55 of them SRAM inputs
+
+Most of the remaining hold endpoints are AXI read data registers (252), whose port delay of 0 counts
+from the registers' mean arrival, and chain hops between leaves. Without the lead every one of the
+1,416 SRAM inputs would need its own delay cells.
+
+Global and detailed routing
+---------------------------
+
+The first global route had no overflow, but its repair ran 25 minutes and stopped with GRT-0232. The
+design repair there had rebuffered clock nets and left 7,480 endpoints failing setup, and the incremental
+route could not carry what followed::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+No slew or load limit is broken on the global routes, so the stage now repairs no design limits. It
+feeds the tile and SRAM clocks again on the routed wires, repairs hold only at the ends that miss, then
+setup, and routes incrementally after each. The clock nets come out 15 to 30% longer than estimated, so
+the feeding moves 3 to 12 buffers. Global routing then ends without overflow, with 4,645 gcell edges
+reaching into the quarter of the tracks held back for the detailed router.
+
+The first detailed route left 55 markers: 37 of VDD to VSS spacing on M8 and M9, where straps of 1.6 um
+must stand 1 um apart, and 18 end-of-line and corner markers on M5 where signals leave a tile's north
+pins beside the end of a core strap. The grid now spaces M8 and M9 straps 1 um apart and stops the
+core straps 1 um short of the tiles. The detailed route then ends with none, and three rounds of repair
+on extracted wires keep it so.
+
+Result
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - placed (ideal clocks)
+     - routed, extracted
+   * - WNS / TNS setup, func, SS (ps)
+     - +71.7 / 0
+     - +3.1 / 0
+   * - WNS hold, func, FF (ps)
+     - not timed
+     - +8.3
+   * - WNS setup / hold, shift, SS / FF (ps)
+     - not timed
+     - +13.4 / +8.3
+   * - registers on ``clk``, SS / TT / FF (ps)
+     - ideal
+     - 350 to 404 / 260 to 312 / 210 to 259
+   * - tiles' registers, SS (ps)
+     - ideal
+     - 358 to 401, mean 376 against 372
+   * - SRAM clock pins, SS (ps)
+     - ideal
+     - 297 to 429, mean 332
+   * - worst clock pin slew, SS / TT / FF (ps)
+     - ideal
+     - 53.6 / 37.4 / 29.6
+   * - clock tree buffers, delay cells for hold
+     - none
+     - 451, 3,996
+   * - router markers, antenna violations
+     - not routed
+     - 0, 0
+   * - standard cells (um2), count
+     - 4,949, 33,017
+     - 5,431, 36,433
+
+Timing is from our own reports (``final_report.tcl``), with the SPEF of the router's extraction,
+5% derates and the sign-off case analysis of each mode. The clock figures are late rising arrivals from
+``clock_report.tcl``, one corner a session. Stage times on four threads and pinned cores: placement
+15 s, clock trees 12 s, global route with repairs 25 s, detailed route with repairs 76 s, fill 3 s,
+GDS merge 30 s. The detailed route peaked at 2.3 GB.
+
+Open
+----
+
+Three SRAM clock pins stay late (pair 0 frame A odd, output SRAM 1, 420 to 430 ps at SS), since no
+early net of the tree lies within 40 um of them, and their inputs take delay cells. Of the 3,996
+delay cells, the tree stage adds 1,338 and the routed repair most of the rest. The fakeram SRAMs have
+no layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks. The kit's
+technology LEF has no antenna rules, so the antenna check can only pass. A check of the filled layout
+by the router's checker reports one end-of-line marker of a VDD rail at the die edge by the notch
+corner (267.17, 255.15), which the router's own count does not list.

@@ -1,0 +1,30 @@
+# Steps of the top's layout stages that use the router's own commands and options
+# The stages under flow/mocoa_fie call these procs by name, so another router needs this file alone changed.
+
+# Clock trees with the builder's bounds on skew and slew
+proc mocoa_fie_clock_trees {root_buffer buffers max_skew max_slew cluster_diameter} {
+  clock_tree_synthesis -root_buf $root_buffer -buf_list $buffers -max_skew $max_skew -max_slew $max_slew \
+    -sink_clustering_max_diameter $cluster_diameter
+}
+
+# Setup repair that keeps the clock tree and the placed registers: no cell moves, and no last steps, which
+# skew the clocks of late registers
+proc mocoa_fie_repair_setup {} {
+  repair_timing -setup -skip_cell_moves -skip_last_gasp
+}
+
+# Hold repair to a margin, with no cell moves
+proc mocoa_fie_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin -skip_cell_moves
+}
+
+# Hold repair at the ends that miss, to no margin
+proc mocoa_fie_repair_missed_hold {} {
+  repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+}
+
+# Setup and hold repair on extracted wires, routing and extracting each round again
+proc mocoa_fie_repair_routed {route_options rules setup_margin hold_margin} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
+    -extract_args [list -ext_model_file $rules]
+}

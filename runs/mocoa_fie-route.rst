@@ -91,13 +91,9 @@ from the registers' mean arrival, and chain hops between leaves. Without the lea
 Global and detailed routing
 ---------------------------
 
-The first global route had no overflow, but its repair ran 25 minutes and stopped with GRT-0232. The
-design repair there had rebuffered clock nets and left 7,480 endpoints failing setup, and the incremental
-route could not carry what followed::
-
-   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
-
-No slew or load limit is broken on the global routes, so the stage now repairs no design limits. It
+The first global route had no overflow, but its repair ran 25 minutes and the incremental route after it
+stopped on congestion: 110% of the tracks asked for, up to 68 times the capacity at the notch corner. The
+design repair there had rebuffered clock nets and left 7,480 endpoints failing setup. No slew or load limit is broken on the global routes, so the stage now repairs no design limits. It
 feeds the tile and SRAM clocks again on the routed wires, repairs hold only at the ends that miss, then
 setup, and routes incrementally after each. The clock nets come out 15 to 30% longer than estimated, so
 the feeding moves 3 to 12 buffers. Global routing then ends without overflow, with 4,645 gcell edges

@@ -32,6 +32,7 @@ foreach inst [$block getInsts] {
 }
 
 source [file dirname [info script]]/clock_feed.tcl
+source tools/mocoa_fie_hooks.tcl
 
 # Drive a clock pin from a new buffer at the given place. The buffer takes the pin's place on its net.
 proc buffer_clock_pin {pin name master x y} {
@@ -68,10 +69,10 @@ detailed_placement
 # Trees
 # The tiles' views carry the delay of their own trees (about 145 ps at SS), which the builder counts when
 # it balances them against the top's registers. The slew aim is at the slow corner, so the clock pins stay
-# under 60 ps at the typical corner with room for the routed wires.
+# under 60 ps at the typical corner with room for the routed wires. Skew is bound to 30 ps and a leaf
+# cluster spans 40 um at most.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers -max_skew 30 -max_slew 60 \
-  -sink_clustering_max_diameter 40
+mocoa_fie_clock_trees BUFx16f_ASAP7_75t_L $clock_buffers 30 60 40
 report_cts -out_file $reports/cts_tree.rpt
 estimate_parasitics -placement
 
@@ -164,7 +165,7 @@ report_clock_skew -include_internal_latency >> $reports/cts_latency.rpt
 # registers, which gave a broadcast register 138 ps of clock slew.
 set_case_analysis 0 [get_ports scan_en]
 repair_design
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+mocoa_fie_repair_setup
 
 # Hold repair
 # scan_en stays low, as sign-off holds it in each mode. The scan flops time their SI pins whatever the
@@ -175,7 +176,7 @@ unset_dont_use [get_lib_cells */HB*]
 report_checks -path_delay min -scenes fast -group_path_count 5000 -format end -digits 1 \
   > $reports/cts_hold_before.rpt
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 10 -skip_cell_moves
+mocoa_fie_repair_hold 10
 puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use [get_lib_cells */HB*]
 

@@ -26,6 +26,7 @@ estimate_parasitics -global_routing
 # The routed wires add 15 to 30% to the clock nets of the estimate, more where they must go round, so the
 # tiles' and SRAMs' clocks are fed again as after the tree (clock_feed.tcl), now by the routed wires.
 source [file dirname [info script]]/clock_feed.tcl
+source tools/mocoa_fie_hooks.tcl
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
 set feed_reach 40.0
@@ -52,7 +53,7 @@ set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]
 set before [llength [$block getInsts]]
-repair_timing -hold -hold_margin 0 -hold_missed_only -skip_cell_moves
+mocoa_fie_repair_missed_hold
 puts "hold repair added [expr {[llength [$block getInsts]] - $before}] cells"
 set_dont_use [get_lib_cells */HB*]
 detailed_placement
@@ -61,7 +62,7 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 global_route -start_incremental
-repair_timing -setup -skip_cell_moves -skip_last_gasp
+mocoa_fie_repair_setup
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -11,6 +11,7 @@ source [file dirname [info script]]/libraries.tcl
 set ::clock_tree_built 1
 read_sdc $::env(MOCOA_FIE_SDC)
 set_case_analysis 0 [get_ports scan_en]
+source tools/mocoa_fie_hooks.tcl
 
 # Route
 # M1 carries the cells' pins and rails only. Over the tiles the blockages leave M7 alone.
@@ -21,8 +22,7 @@ check_placement
 # Repair on the extracted wires
 # Setup at SS and hold at FF, timed as functional sign-off times them. Each round routes its changes and
 # extracts again, and a round that loses is undone.
-repair_routed_timing -setup_margin 3 -hold_margin 2 -route_args $route_options \
-  -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+mocoa_fie_repair_routed $route_options $platform/rcx_patterns.rules 3 2
 detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 
 # Antennas

@@ -33,7 +33,7 @@ define mocoa_fie_stage
 	@cat $(MOCOA_FIE_LOGS)/$(1).time
 endef
 
-MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl constraints/mocoa_fie.func.sdc
+MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl constraints/mocoa_fie.func.sdc tools/mocoa_fie_hooks.tcl
 
 # Floorplan, power grid, pins and placement
 $(MOCOA_FIE_BUILD)/floorplan.stamp: FORCE $(MOCOA_FIE_NETLIST) $(FIE_TILE_LEF) $(MOCOA_FIE_FLOW)/floorplan.tcl

@@ -125,7 +125,7 @@ proc insert_retime_flop {name net load load_box} {
   [$flop findITerm CLK] connect $clock_net
   $load disconnect
   [$flop findITerm D] connect $net
-  set output [odb::dbNet_create $block $name]
+  set output [odb::dbNet_create $block ${name}_q]
   [$flop findITerm QN] connect $output
   $load connect $output
   lassign [center_of $source_box] x0 y0

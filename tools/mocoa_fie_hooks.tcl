@@ -28,3 +28,10 @@ proc mocoa_fie_repair_routed {route_options rules setup_margin hold_margin} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
     -extract_args [list -ext_model_file $rules]
 }
+
+# Slew and load repair without the router's cures against switching neighbours, which no limit asks for
+# and which, on the top's global routes, rebuffered clock nets and cost 7,000 endpoints of setup
+proc mocoa_fie_repair_limits {slew_margin} {
+  set_signoff_parts -noise_cures 0
+  repair_design -slew_margin $slew_margin
+}

@@ -21,9 +21,11 @@ module fie_tile_store (
   output logic [45:0] read_data
 );
 
-  // Entry bit i holds record bit i (color in 29:0, depth in 45:30).
+  // Entry bit i holds record bit i (color in 29:0, depth in 45:30). Each
+  // entry is a register of its own under its own gated clock, and the drain
+  // reads them through the array of wires below.
   logic [15:0] valid_q;
-  logic [45:0] entry_q [16];
+  logic [45:0] entry_word [16];
 
   for (genvar k = 0; k < 16; k++) begin : g_entry
     logic even_here;
@@ -35,12 +37,13 @@ module fie_tile_store (
     logic clear;
     logic waiting;
     logic entry_clk;
+    logic [45:0] entry_q;
 
     assign even_here  = even_hit && (even_index == 4'(k));
     assign odd_here   = odd_hit && (odd_index == 4'(k));
     assign take_odd   = odd_here && (!even_here || odd_nearer);
-    assign even_beats = !valid_q[k] || (even_data[45:30] < entry_q[k][45:30]);
-    assign odd_beats  = !valid_q[k] || (odd_data[45:30] < entry_q[k][45:30]);
+    assign even_beats = !valid_q[k] || (even_data[45:30] < entry_q[45:30]);
+    assign odd_beats  = !valid_q[k] || (odd_data[45:30] < entry_q[45:30]);
     assign write      = take_odd ? odd_beats : (even_here && even_beats);
     assign clear      = drain_active && (drain_index == 4'(k));
     assign waiting    = drain_active && (drain_index <= 4'(k));
@@ -63,8 +66,10 @@ module fie_tile_store (
     end
 
     always_ff @(posedge entry_clk) begin
-      entry_q[k] <= take_odd ? odd_data : even_data;
+      entry_q <= take_odd ? odd_data : even_data;
     end
+
+    assign entry_word[k] = entry_q;
 
     // The store is single-buffered. A splat of the next region that reaches
     // an entry before its drain would be compared with the old region's splat.
@@ -77,6 +82,6 @@ module fie_tile_store (
 
   // drain read
   assign read_valid = valid_q[drain_index];
-  assign read_data  = entry_q[drain_index];
+  assign read_data  = entry_word[drain_index];
 
 endmodule

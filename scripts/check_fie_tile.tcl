@@ -131,7 +131,7 @@ foreach inst [$block getInsts] {
   }
   if {[regexp {^u_in_reg\.(a0|a1|b0|b1)_q\[(\d+)\]} $name -> record bit]} {
     set rows [list 0 $input_rows]
-  } elseif {[regexp {^u_store_[ab]\.entry_q\[\d+\]\[(\d+)\]} $name -> bit]} {
+  } elseif {[regexp {^u_store_[ab]\.g_entry\[\d+\]\.entry_q\[(\d+)\]} $name -> bit]} {
     set first [expr {$band_first_row + ($bit % 2) * $band_rows}]
     set rows [list $first [expr {$first + $band_rows}]]
   } elseif {[regexp {^u_out_reg\.px_data_q\[(\d+)\]} $name -> bit]} {

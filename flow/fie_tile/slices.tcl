@@ -20,7 +20,7 @@ foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
   if {[regexp {^u_in_reg\.(a0|a1|b0|b1)_q\[(\d+)\]} $name -> record bit]} {
     dict set registers input $record $bit $inst
-  } elseif {[regexp {^u_store_(a|b)\.entry_q\[(\d+)\]\[(\d+)\]} $name -> store entry bit]} {
+  } elseif {[regexp {^u_store_(a|b)\.g_entry\[(\d+)\]\.entry_q\[(\d+)\]} $name -> store entry bit]} {
     dict set registers store $bit $store $entry $inst
   } elseif {[regexp {^u_out_reg\.px_data_q\[(\d+)\]} $name -> bit]} {
     dict set registers output $bit $inst

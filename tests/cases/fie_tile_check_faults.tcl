@@ -6,14 +6,14 @@ place_pin -pin_name px_data\[0\] -layer M5 -location {0.744 0.12} -pin_size {0.0
 
 foreach inst [$block getInsts] {
   set name [string map {\\ {}} [$inst getName]]
-  if {[string match {u_store_a.entry_q\[7\]\[12\]*} $name]} {
+  if {[string match {u_store_a.g_entry\[7\].entry_q\[12\]*} $name]} {
     $inst setPlacementStatus PLACED
     $inst setLocation [[$inst getBBox] xMin] [[$block getCoreArea] yMin]
   }
   if {[string match {u_blend.done_q*} $name]} {
     [$inst findITerm SE] disconnect
   }
-  if {[string match {u_store_a.entry_q\[3\]\[13\]*} $name]} {
+  if {[string match {u_store_a.g_entry\[3\].entry_q\[13\]*} $name]} {
     [$inst findITerm SI] disconnect
   }
 }

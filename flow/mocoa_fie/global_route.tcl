@@ -44,11 +44,17 @@ estimate_parasitics -global_routing
 report_macro_clocks
 
 # Repair
-# Hold first, with the delay cells allowed and only at the ends that miss, since the routed repair follows. Setup follows, with
-# the tree and the registers kept, once the hold cells are routed. Both are timed as functional sign-off
-# times them, with scan_en low, which still times the chain hops (see the clock tree stage). No slew or load limit is broken on these wires, and a design repair here rebuffered clock nets
-# and cost 7,000 endpoints.
+# Slew and load first, with scan_en free so that its tree is held to the limits too. Sign-off holds it
+# constant in each mode but still reads the slew at every enable pin. Hold follows, with the delay cells
+# allowed and only at the ends that miss, since the routed repair comes later, then setup, with the tree
+# and the registers kept, once the hold cells are routed. Both are timed as functional sign-off times
+# them, with scan_en low, which still times the chain hops (see the clock tree stage).
 set block [ord::get_db_block]
+global_route -start_incremental
+mocoa_fie_repair_limits 40
+global_route -end_incremental
+estimate_parasitics -global_routing
+
 set_case_analysis 0 [get_ports scan_en]
 global_route -start_incremental
 unset_dont_use [get_lib_cells */HB*]

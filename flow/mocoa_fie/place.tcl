@@ -157,6 +157,8 @@ for {set k 0} {$k < 8} {incr k} {
   if {[$port getNet] ne $net} {
     error "scan_out\[[expr {6 + $k}]\] is not on tile 15's scan_out\[$k\]"
   }
+  # The tile's net keeps the port's name otherwise, and a netlist would then drive the port twice.
+  $net rename "tile_chain_end_$k"
   insert_retime_flop "scan_out_retime_$k" $net $port [$port getBBox]
   incr retimed
 }

@@ -137,3 +137,20 @@ at TT without glitches, since the workload runs without cell delays. The feed po
 assume the tile sits on the top's strap grid. A run of power and ir with every feed point moved by half
 the top's strap pitch (5.4 um) read 0.463% on VDD and 0.418% on VSS, the same worst cell, so the
 tile's drop does not hang on where the top places it. It is within 8% of the tile's limit.
+
+Second whole run, after the store rewrite
+-----------------------------------------
+
+The rtl check could not read the store because its 16 entries were elements of one array written under
+16 gated clocks, which the reader keeps as a memory. At commit 4402c34 each entry became a register of
+its own in its generate block, read by the drain through an array of wires, and the slice script and
+the tile check follow the new names (``u_store_a.g_entry[k].entry_q[i]``) from d730a2e. The placement
+and routing came out the same, so every figure above holds. The whole run at d730a2e then ended::
+
+   PASS  rtl          6 of 6 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS fie_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+It took 15 min 20 s on four cores. The pending row of the rtl check is removed. The mutant draw moved
+with the RTL text and caught 30 of 30 and 20 of 20.

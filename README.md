@@ -38,10 +38,10 @@ SRAMs' typical-only views are estimates.
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
 | SLVT share | at most 32% of cells | tile 3.9% placed, top 0% synthesized | 7114225, Tile scan chains and views with scan arcs |
 | static IR drop, tile share | 0.5% per rail | VDD 0.46%, VSS 0.43% | d7d7adc, First whole sign-off of the routed tile |
-| static IR drop, top share | 2.5% per rail | see the top's sign-off record | |
+| static IR drop, top share | 2.5% per rail | VDD 3.23% in the first whole run; 2.17% in the flow's own analysis after the strap change | ee392ad, Top clock trees and routing; signoff/pending |
 | DRC, LVS | no class of error beyond a stock block's | tile: 0 outside the stock classes, LVS clean | d7d7adc, same record |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | see below |
-| sign-off, top | SIGNOFF PASS | not passed | see below |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile |
+| sign-off, top | SIGNOFF PASS | FAIL in the first whole run (equiv and rtl on tile scan pins, structure, IR, slew, levels, record); fixes landed, second run not finished | signoff/pending |
 
 ## What is closed and what is open
 

@@ -135,3 +135,69 @@ proc report_macro_clocks {} {
     }
   }
 }
+
+# Registers that take or give a port's data are held to the registers' mean arrival, within limit. One
+# that lies further off is moved, if it is on the ungated tree, to the net of a tree buffer within
+# port_reach whose driver switches closest to the mean. Returns the number moved.
+proc feed_port_registers {limit} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set mean [register_mean]
+  set data_ports {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk pclk scan_en}} {
+      lappend data_ports $port
+    }
+  }
+  set registers {}
+  foreach pin [get_fanout -from $data_ports -endpoints_only -flat] {
+    lappend registers [get_full_name [get_property $pin instance]]
+  }
+  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+    lappend registers [get_full_name [get_property $pin instance]]
+  }
+  set drivers [tree_drivers]
+  set moved 0
+  foreach name [lsort -unique $registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]
+        || [string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set clock_pin [get_pins $name/CLK]
+    if {[llength [get_property $clock_pin clocks]] != 1 || [get_name [get_property $clock_pin clocks]] ne "clk"} {
+      continue
+    }
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {abs($arrival - $mean) <= $limit} {
+      continue
+    }
+    set input [$inst findITerm CLK]
+    set on_tree 0
+    foreach driver $drivers {
+      if {[lindex $driver 1] eq [$input getNet]} {
+        set on_tree 1
+      }
+    }
+    if {!$on_tree} {
+      continue
+    }
+    lassign [center_of [$inst getBBox]] pin_x pin_y
+    set best ""
+    foreach driver $drivers {
+      lassign $driver buffer net driver_arrival
+      lassign [center_of [$buffer getBBox]] x y
+      set gap [expr {abs($driver_arrival - $mean)}]
+      if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $::port_reach
+          && ($best eq "" || $gap < [lindex $best 0])} {
+        set best [list $gap $net]
+      }
+    }
+    if {$best ne "" && [lindex $best 1] ne [$input getNet]} {
+      $input disconnect
+      $input connect [lindex $best 1]
+      incr moved
+    }
+  }
+  return $moved
+}

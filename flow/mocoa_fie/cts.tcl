@@ -111,9 +111,13 @@ foreach sram $srams {
   incr count
 }
 detailed_placement
+# Registers on port paths are held within 25 ps of the mean, under the 47 ps that sign-off allows them.
+set port_reach 25.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   puts "feed round $round: [feed_macro_clocks] clock buffers fed from another net"
+  estimate_parasitics -placement
+  puts "feed round $round: [feed_port_registers 25.0] port registers fed from another net"
 }
 puts "[remove_idle_clock_buffers] idle tree buffers removed"
 

@@ -22,20 +22,26 @@ set_global_routing_layer_adjustment M2-M7 0.25
 global_route -congestion_report_file $reports/global_route_congestion.rpt -verbose
 estimate_parasitics -global_routing
 
-# Tiles and SRAMs on the register tree
+# Tiles, SRAMs and port registers on the register tree
 # The routed wires add 15 to 30% to the clock nets of the estimate, more where they must go round, so the
-# tiles' and SRAMs' clocks are fed again as after the tree (clock_feed.tcl), now by the routed wires.
+# tiles' and SRAMs' clocks and the registers on port paths are fed again as after the tree
+# (clock_feed.tcl), now by the routed wires.
 source [file dirname [info script]]/clock_feed.tcl
 source tools/mocoa_fie_hooks.tcl
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
 set feed_reach 40.0
+set port_reach 25.0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set moved [feed_macro_clocks]
   global_route -end_incremental
   estimate_parasitics -global_routing
-  puts "feed round $round: $moved clock buffers fed from another net"
+  global_route -start_incremental
+  set ports_moved [feed_port_registers 25.0]
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "feed round $round: $moved clock buffers and $ports_moved port registers fed from another net"
 }
 global_route -start_incremental
 puts "[remove_idle_clock_buffers] idle tree buffers removed"

@@ -50,7 +50,7 @@ Clock trees
 ``clk`` reaches 5,762 flops, 16 clock gates, 16 tile clock pins and 14 SRAM clock pins, and ``pclk``
 reaches 428 flops. The tiles' views give the delay of their own trees (``max_clock_tree_path``):
 139 to 170 ps at SS, 104 to 146 at TT and 85 to 122 at FF over the pin's slew. The trees are built at
-a 60 ps slew aim and a 30 ps skew bound, with the clock estimated on M5. Four steps of our own follow:
+a 60 ps slew aim and a 30 ps skew bound, with the clock estimated on M5. Five steps of our own follow:
 
 - Each tile clock pin gets a buffer of its own in the channel below it. Shared leaves had sat up to 75
   um from a pin, round the tile, with 80 ps of slew.
@@ -60,6 +60,9 @@ a 60 ps slew aim and a 30 ps skew bound, with the clock estimated on M5. Four st
   measure the buffer and its wire, after the tree and again on the global routes.
 - A clock gate over 30 um from its driver gets a buffer beside it (one gate, which had 93 ps of slew).
 - Tree buffers whose pins see over 55 ps at SS are sized up.
+- A register on a port path more than 25 ps off the registers' mean moves to a tree net within 25 um
+  that meets it, after the tree and again on the global routes. Without this step the first whole
+  sign-off found one chain-end register 55.4 ps after the mean at SS, over the 47 ps allowed.
 
 .. list-table::
    :header-rows: 1
@@ -70,21 +73,21 @@ a 60 ps slew aim and a 30 ps skew bound, with the clock estimated on M5. Four st
      - this run
    * - top registers on ``clk`` (ps)
      - 401 to 502, mean 419
-     - 359 to 434, mean 388
+     - 342 to 404, mean 369
    * - tiles' registers, pin and view (ps)
      - 390 to 408
-     - 365 to 427, mean 391
+     - 359 to 400, mean 378
    * - SRAM clock pins (ps)
      - 406 to 450, mean 429
-     - 311 to 444, mean 347
+     - 324 to 360, mean 344
    * - worst clock pin slew at SS / TT (ps)
      - 166 / 145 (an SRAM)
-     - 51 / 36
+     - 52 / 37
    * - hold endpoints at FF before hold repair
      - 1,650
-     - 496, 55 of them SRAM inputs
+     - 511, 28 of them SRAM inputs
 
-Most of the remaining hold endpoints are AXI read data registers (252), whose port delay of 0 counts
+Most of the remaining hold endpoints are AXI read data registers, whose port delay of 0 counts
 from the registers' mean arrival, and chain hops between leaves. Without the lead every one of the
 1,416 SRAM inputs would need its own delay cells.
 
@@ -93,11 +96,14 @@ Global and detailed routing
 
 The first global route had no overflow, but its repair ran 25 minutes and the incremental route after it
 stopped on congestion: 110% of the tracks asked for, up to 68 times the capacity at the notch corner. The
-design repair there had rebuffered clock nets and left 7,480 endpoints failing setup. No slew or load limit is broken on the global routes, so the stage now repairs no design limits. It
-feeds the tile and SRAM clocks again on the routed wires, repairs hold only at the ends that miss, then
-setup, and routes incrementally after each. The clock nets come out 15 to 30% longer than estimated, so
-the feeding moves 3 to 12 buffers. Global routing then ends without overflow, with 4,645 gcell edges
-reaching into the quarter of the tracks held back for the detailed router.
+design repair there had also cured supposed crosstalk, which no limit asks for, rebuffered clock nets and
+left 7,480 endpoints failing setup. The stage now repairs slew and load without those cures, in 2 s, with
+scan_en free and a 40% margin, so that the enable's tree meets the 320 ps limit once routed too (the
+first whole sign-off found 14 enable pins up to 361 ps). It then feeds the tile and SRAM clocks and the
+port registers again on the routed wires, repairs hold only at the ends that miss, then setup, and
+routes incrementally after each. The clock nets come out 15 to 30% longer than estimated, so the feeding
+moves a few buffers and registers (2 to 7 a round). Global routing then ends without overflow, with
+3,422 gcell edges reaching into the quarter of the tracks held back for the detailed router.
 
 The first detailed route left 55 markers: 37 of VDD to VSS spacing on M8 and M9, where straps of 1.6 um
 must stand 1 um apart, and 18 end-of-line and corner markers on M5 where signals leave a tile's north
@@ -116,49 +122,49 @@ Result
      - placed (ideal clocks)
      - routed, extracted
    * - WNS / TNS setup, func, SS (ps)
-     - +71.7 / 0
-     - +3.1 / 0
+     - +92.7 / 0
+     - +60.2 / 0
    * - WNS hold, func, FF (ps)
      - not timed
-     - +8.3
+     - +2.3
    * - WNS setup / hold, shift, SS / FF (ps)
      - not timed
-     - +13.4 / +8.3
+     - +133.6 / +2.3
    * - registers on ``clk``, SS / TT / FF (ps)
      - ideal
-     - 350 to 404 / 260 to 312 / 210 to 259
+     - 325 to 443 / 251 to 351 / 207 to 297
    * - tiles' registers, SS (ps)
      - ideal
-     - 358 to 401, mean 376 against 372
+     - 346 to 383, mean 366 against 361
    * - SRAM clock pins, SS (ps)
      - ideal
-     - 297 to 429, mean 332
+     - 307 to 345, mean 332
    * - worst clock pin slew, SS / TT / FF (ps)
      - ideal
-     - 53.6 / 37.4 / 29.6
+     - 55.0 / 39.6 / 32.5
    * - clock tree buffers, delay cells for hold
      - none
-     - 451, 3,996
+     - 467, 5,001
    * - router markers, antenna violations
      - not routed
      - 0, 0
    * - standard cells (um2), count
      - 4,949, 33,017
-     - 5,431, 36,433
+     - 5,295, 34,749
 
 Timing is from our own reports (``final_report.tcl``), with the SPEF of the router's extraction,
 5% derates and the sign-off case analysis of each mode. The clock figures are late rising arrivals from
 ``clock_report.tcl``, one corner a session. Stage times on four threads and pinned cores: placement
-15 s, clock trees 12 s, global route with repairs 25 s, detailed route with repairs 76 s, fill 3 s,
-GDS merge 30 s. The detailed route peaked at 2.3 GB.
+23 s, clock trees 13 s, global route with repairs 20 s, detailed route with repairs 26 s, fill 4 s,
+GDS merge 29 s. The detailed route peaked at 2.1 GB.
 
 Open
 ----
 
-Three SRAM clock pins stay late (pair 0 frame A odd, output SRAM 1, 420 to 430 ps at SS), since no
-early net of the tree lies within 40 um of them, and their inputs take delay cells. Of the 3,996
-delay cells, the tree stage adds 1,338 and the routed repair most of the rest. The fakeram SRAMs have
-no layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks. The kit's
+Every SRAM clock pin now leads the registers' mean, by 16 to 54 ps at SS, and 28 SRAM inputs still
+take delay cells. Of the 5,001 delay cells, the tree stage adds 1,473, the global route stage 60 and
+the repair on extracted wires the rest. Hold is met at FF by 2.3 ps only. The fakeram SRAMs have no
+layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks. The kit's
 technology LEF has no antenna rules, so the antenna check can only pass. A check of the filled layout
 by the router's checker reports one end-of-line marker of a VDD rail at the die edge by the notch
 corner (267.17, 255.15), which the router's own count does not list.

@@ -32,16 +32,16 @@ SRAMs' typical-only views are estimates.
 | cells of the top's own logic | about 14,000 (at most 28,000) | 14,880 synthesized, 36,433 routed with scan, tree and 3,996 hold cells | 84ce44c; a21e034, Top clock trees and routing |
 | tile count | 12 to 16 | 16 (about 173,000 cells synthesized in all) | specification, Tile count |
 | tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps (sign-off, extracted) | d7d7adc, First whole sign-off of the routed tile |
-| top setup at SS, hold at FF | 0 ps or better | +3.1 ps, +8.3 ps (flow's extracted timing) | a21e034, Top clock trees and routing |
+| top setup at SS, hold at FF | 0 ps or better | +66.4 ps, +2.2 ps (sign-off, extracted) | 0ec0e92, top's whole sign-off record |
 | clock slew at TT | at most 60 ps | tile 28.7 ps, top 37.4 ps | d7d7adc; a21e034 |
 | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d7d7adc, First whole sign-off of the routed tile |
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
 | SLVT share | at most 32% of cells | tile 3.9% placed, top 0% synthesized | 7114225, Tile scan chains and views with scan arcs |
 | static IR drop, tile share | 0.5% per rail | VDD 0.46%, VSS 0.43% | d7d7adc, First whole sign-off of the routed tile |
-| static IR drop, top share | 2.5% per rail | VDD 3.23% in the first whole run; 2.17% in the flow's own analysis after the strap change | ee392ad, Top clock trees and routing; signoff/pending |
+| static IR drop, top share | 2.5% per rail | VDD 2.18% (3.23% before the M8/M9 pitch was halved) | 0ec0e92, top's whole sign-off record |
 | DRC, LVS | no class of error beyond a stock block's | tile: 0 outside the stock classes, LVS clean | d7d7adc, same record |
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile |
-| sign-off, top | SIGNOFF PASS | FAIL in the first whole run (equiv and rtl on tile scan pins, structure, IR, slew, levels, record); fixes landed, second run not finished | signoff/pending |
+| sign-off, top | SIGNOFF PASS | third whole run: every check passes on the layout; its verdict was FAIL only on seven stale pending rows of the first run, now removed; a run without them has not been made | 0ec0e92, top's whole sign-off record |
 
 ## What is closed and what is open
 
@@ -53,7 +53,7 @@ levels; the floorplan and scan checks of both levels, the four-state reset check
 both netlists, each seen to fail on its fault case; equivalence of the placed and routed tile with its
 RTL.
 
-Open: the top's whole sign-off (its failures stand in `signoff/pending` with their figures); flat
+Open: a clean whole sign-off run of the top without the stale pending rows; hold margin at the top (+2.2 ps); flat
 timing across the hierarchy; the summed IR drop of tile and top; RTL freeze and coverage in CI;
 `make signoff` from a clean checkout. The design is not signed off.
 

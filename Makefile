@@ -55,14 +55,10 @@ bench-%:
 early-mocoa_fie: $(MOCOA_FIE_EARLY)
 	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)
 
-# Continuous integration
-# Every step runs, so that one failure does not hide the next, and the closing line counts them.
-CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
-  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
-
-ci:
+# Every step of a list runs, so that one failure does not hide the next, and the closing line counts them.
+define run_steps
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	for step in $(1); do \
 	  echo "== $$step"; start=$$SECONDS; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
 	  else failed=$$((failed + 1)); result=FAILED; fi; \
@@ -70,5 +66,23 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+endef
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci
+# Continuous integration
+CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
+  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
+
+ci:
+	$(call run_steps,$(CI_STEPS))
+
+# Sign-off of every level from the committed files, outside CI
+# Each level is built to GDS and gets its whole sign-off run, the tile first, since the top's run needs the
+# tile's pass on the same GDS. The project's own checks on the routed levels follow.
+SIGNOFF_STEPS := signoff-fie_tile eqcheck-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
+  signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum check-slvt \
+  check-reset-x
+
+signoff:
+	$(call run_steps,$(SIGNOFF_STEPS))
+
+.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff

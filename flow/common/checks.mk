@@ -1,4 +1,5 @@
-# Four-state reset check on the RTL and scan shift flush on the placed netlists and the routed tile
+# Four-state reset check on the RTL, scan shift flush on the placed and routed netlists, and the targets
+# that sign-off does not measure
 # Each target also runs its fault case, which must fail.
 
 include tools/checks.mk
@@ -136,4 +137,61 @@ scan-flush-mocoa_fie: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_TILE)/netlist.v $(SCAN_FL
 	  scripts/scan_flush_top_tb.sv +chains=$(SCAN_FLUSH_TOP)/chains.txt))
 	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TOP)/fault/flush.log
 
-.PHONY: check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie
+# The routed top's chains, with the hold cells that repair put on their hops, through the routed tiles
+SCAN_FLUSH_TOP_ROUTED := $(CHECKS_BUILD)/mocoa_fie_routed
+SCAN_FLUSH_TOP_ROUTED_ENV := FIE_TILE_LEF=$(FIE_TILE_LEF) SCAN_FLUSH_TILE_CHAINS=$(SCAN_FLUSH_ROUTED)/chains.txt
+
+$(SCAN_FLUSH_TOP_ROUTED)/netlist.v $(SCAN_FLUSH_TOP_ROUTED)/chains.txt &: $(MOCOA_FIE_BUILD)/final.def \
+  $(FIE_TILE_LEF) $(SCAN_FLUSH_ROUTED)/chains.txt scripts/scan_flush_netlist.tcl
+	$(call scan_flush_netlist,mocoa_fie,$<,$(SCAN_FLUSH_TOP_ROUTED),,$(SCAN_FLUSH_TOP_ROUTED_ENV))
+
+$(SCAN_FLUSH_TOP_ROUTED)/fault/netlist.v: $(MOCOA_FIE_BUILD)/final.def $(FIE_TILE_LEF) \
+  $(SCAN_FLUSH_ROUTED)/chains.txt scripts/scan_flush_netlist.tcl $(SCAN_FLUSH_TOP_CASE)
+	$(call scan_flush_netlist,mocoa_fie,$<,$(SCAN_FLUSH_TOP_ROUTED)/fault,$(SCAN_FLUSH_TOP_CASE),$(SCAN_FLUSH_TOP_ROUTED_ENV))
+
+scan-flush-mocoa_fie-routed: $(SCAN_FLUSH_CELLS) $(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_TOP_ROUTED)/netlist.v \
+  $(SCAN_FLUSH_TOP_ROUTED)/fault/netlist.v
+	$(call check_run,routed mocoa_fie flush,$(SCAN_FLUSH_TOP_ROUTED)/flush.log,SCAN FLUSH,pass, \
+	  $(call netlist_simulate,scan_flush_top_tb,$(SCAN_FLUSH_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_TOP_ROUTED)/netlist.v $(SCAN_FLUSH_BENCH) scripts/scan_flush_top_tb.sv \
+	  +chains=$(SCAN_FLUSH_TOP_ROUTED)/chains.txt))
+	@grep -E '^chain' $(SCAN_FLUSH_TOP_ROUTED)/flush.log
+	$(call check_run,routed mocoa_fie flush with $(notdir $(SCAN_FLUSH_TOP_CASE)),$(SCAN_FLUSH_TOP_ROUTED)/fault/flush.log, \
+	  SCAN FLUSH,fail, \
+	  $(call netlist_simulate,scan_flush_top_tb,$(SCAN_FLUSH_MODELS) $(SRAM_MODELS) \
+	  $(SCAN_FLUSH_ROUTED)/netlist.v $(SCAN_FLUSH_TOP_ROUTED)/fault/netlist.v $(SCAN_FLUSH_BENCH) \
+	  scripts/scan_flush_top_tb.sv +chains=$(SCAN_FLUSH_TOP_ROUTED)/chains.txt))
+	@grep -E '^chain .* [1-9][0-9]* mismatches' $(SCAN_FLUSH_TOP_ROUTED)/fault/flush.log
+
+# Targets that sign-off does not measure, on the routed levels
+# Each script reads reports or netlists, prints a line per target and exits 1 on a miss. Each fault case
+# must fail it.
+# $(call target_check,NAME,COMMAND,FAULT COMMAND)
+define target_check
+	@echo "== $(1)"
+	@$(2)
+	@echo "== $(1) on its fault case"
+	@! $(3) > $(CHECKS_BUILD)/$(1)_fault.log 2>&1 || { cat $(CHECKS_BUILD)/$(1)_fault.log; echo "$(1): fault case passed"; exit 1; }
+	@grep '^FAIL' $(CHECKS_BUILD)/$(1)_fault.log
+endef
+
+check-clock: $(FIE_TILE_BUILD)/reports/clock.txt $(MOCOA_FIE_BUILD)/reports/clock_final.txt scripts/check_clock.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	$(call target_check,clock,tclsh scripts/check_clock.tcl $(FIE_TILE_BUILD)/reports/clock.txt \
+	  $(MOCOA_FIE_BUILD)/reports/clock_final.txt, \
+	  tclsh scripts/check_clock.tcl tests/cases/clock_faults_tile.txt tests/cases/clock_faults_top.txt)
+
+# It reads both levels' whole sign-off runs, so it follows them.
+check-ir-sum: scripts/check_ir_sum.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	$(call target_check,ir_sum,tclsh scripts/check_ir_sum.tcl build/signoff/fie_tile/report.json \
+	  build/signoff/mocoa_fie/report.json, \
+	  tclsh scripts/check_ir_sum.tcl tests/cases/ir_faults/tile.json tests/cases/ir_faults/top.json)
+
+check-slvt: $(FIE_TILE_SPEF) $(MOCOA_FIE_BUILD)/final.def scripts/check_slvt.tcl
+	@mkdir -p $(CHECKS_BUILD)
+	$(call target_check,slvt,tclsh scripts/check_slvt.tcl build/fie_tile/views/fie_tile.v $(MOCOA_FIE_BUILD)/final.v, \
+	  tclsh scripts/check_slvt.tcl tests/cases/slvt_faults_tile.v tests/cases/slvt_faults_top.v)
+
+.PHONY: check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie scan-flush-mocoa_fie-routed \
+  check-clock check-ir-sum check-slvt

@@ -6,12 +6,14 @@ set mode $::env(MOCOA_FIE_MODE)
 set corners {slow fast}
 read_db $results/final.odb
 source [file dirname [info script]]/libraries.tcl
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/mocoa_fie.$mode.sdc
 foreach corner $corners {
   read_spef -corner $corner $results/final.spef
 }
+# The SDC follows the parasitics, since its port budgets count from the registers' mean clock arrival on the
+# extracted wires, as sign-off reads them.
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $mode
+read_sdc constraints/mocoa_fie.$mode.sdc
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -digits 1 > $reports/final_${mode}_setup.rpt

@@ -161,6 +161,45 @@ $(MOCOA_FIE_BUILD)/reports/routed.png: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_
 	$(call mocoa_fie_stage,picture_routed,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
 	  MOCOA_FIE_PICTURE_DEF=final.def $(OPENROAD) -no_splash -exit $(MOCOA_FIE_FLOW)/picture.tcl)
 
+# Flat timing: the routed top with every tile's netlist and parasitics, each mode and corner in a session
+# of its own. Every session runs, and any negative slack fails the target. Two bad inputs must fail it: the
+# top's netlist with its hold cells made plain buffers, and the tile's parasitics cut short.
+MOCOA_FIE_FLAT := $(MOCOA_FIE_BUILD)/flat
+FIE_TILE_ROUTED_NETLIST ?= build/fie_tile/views/fie_tile.v
+FIE_TILE_SPEF ?= build/fie_tile/views/fie_tile.spef
+
+define mocoa_fie_flat_timing
+	$(MOCOA_FIE_ENV) FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_REPORTS=$(3) FLAT_TOP_NETLIST=$(4) \
+	  FLAT_TOP_SPEF=$(MOCOA_FIE_BUILD)/final.spef FLAT_TILE_NETLIST=$(FIE_TILE_ROUTED_NETLIST) FLAT_TILE_SPEF=$(5) \
+	  taskset -c $(MOCOA_FIE_CPUS) $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/flat_timing.tcl
+endef
+
+# The tile's netlist is written with its parasitics.
+flat-timing-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef $(FIE_TILE_SPEF) \
+  $(MOCOA_FIE_FLOW)/flat_timing.tcl
+	@mkdir -p $(MOCOA_FIE_FLAT)/fault
+	@failed=0; \
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(call mocoa_fie_flat_timing,$$mode,$$corner,$(MOCOA_FIE_FLAT),$(MOCOA_FIE_BUILD)/final.v,$(FIE_TILE_SPEF)) \
+	      > $(MOCOA_FIE_FLAT)/$${mode}_$$corner.log 2>&1 || failed=1; \
+	    grep -h '^flat \|^Error' $(MOCOA_FIE_FLAT)/$${mode}_$$corner.log; \
+	  done; \
+	done; \
+	test $$failed -eq 0
+	@sed -E 's/^( *)HB[0-9]xp67_ASAP7_75t_(R|L|SL) /\1BUFx2_ASAP7_75t_R /' $(MOCOA_FIE_BUILD)/final.v \
+	  > $(MOCOA_FIE_FLAT)/fault/no_hold_cells.v
+	! $(call mocoa_fie_flat_timing,func,fast,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_FLAT)/fault/no_hold_cells.v,$(FIE_TILE_SPEF)) \
+	  > $(MOCOA_FIE_FLAT)/fault/no_hold_cells.log 2>&1
+	@grep -q 'negative slack in mode func at the fast corner' $(MOCOA_FIE_FLAT)/fault/no_hold_cells.log \
+	  || { echo "fault case: hold cells made buffers did not fail on slack"; exit 1; }
+	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(FIE_TILE_SPEF) > $(MOCOA_FIE_FLAT)/fault/short.spef
+	! $(call mocoa_fie_flat_timing,func,slow,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_BUILD)/final.v,$(MOCOA_FIE_FLAT)/fault/short.spef) \
+	  > $(MOCOA_FIE_FLAT)/fault/short_spef.log 2>&1
+	@grep -q 'loads without parasitics' $(MOCOA_FIE_FLAT)/fault/short_spef.log \
+	  || { echo "fault case: a tile's parasitics cut short did not fail"; exit 1; }
+	@echo "flat timing: every mode and corner met; both fault cases failed as they must"
+
 # Whole sign-off of the routed top
 # It needs up to 36 GB, so only one runs on the machine at a time. The tile's own whole run must have
 # passed on the same GDS first.
@@ -180,5 +219,5 @@ route-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/reports/clock_f
   $(MOCOA_FIE_BUILD)/reports/final_timing.txt
 gds-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/reports/routed.png
 
-.PHONY: place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie route-mocoa_fie \
+.PHONY: flat-timing-mocoa_fie place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie route-mocoa_fie \
   gds-mocoa_fie signoff-mocoa_fie

@@ -48,9 +48,9 @@ $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v: $(SYNTH_BUILD)/mocoa_fie/synth.stamp
 
 synth-mocoa_fie: $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
 
-# Sign-off: sources, bench and mutants of each level, and the early check of its constraints and taps
+# Sign-off: sources, bench, coverage and mutants of each level, and the early check of its constraints and taps
 bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/$*.bench
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 early-mocoa_fie: $(MOCOA_FIE_EARLY)
 	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)

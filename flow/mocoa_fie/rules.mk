@@ -203,8 +203,11 @@ flat-timing-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spe
 # Whole sign-off of the routed top
 # It needs up to 36 GB, so only one runs on the machine at a time. The tile's own whole run must have
 # passed on the same GDS first.
+# Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
 signoff-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/final.def
-	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml
+	@mkdir -p build/signoff
+	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml 2>&1 | tee build/signoff/mocoa_fie.log; \
+	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/mocoa_fie.log | grep -q '^SIGNOFF PASS'
 
 # Picture of the placement
 $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/picture.tcl

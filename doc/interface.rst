@@ -805,35 +805,58 @@ Scan
 ``scan_en`` = 1 selects scan shift, in which ``clk`` and ``pclk`` each run at
 100 MHz from the tester. The top has six chains of its own, and tile chain *k*
 (*k* = 0 to 7) enters at ``scan_in[6+k]``, passes tile 0 to tile 15 in index
-order, and leaves at ``scan_out[6+k]``. The lengths below are those of the
-netlist as built.
+order, and leaves at ``scan_out[6+k]``. A bit shifted in at ``scan_in``
+appears at ``scan_out`` after as many cycles of the chain's clock as the
+chain has flops, inverted where the table says so.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 14 56
+   :widths: 24 8 12 10 46
 
    * - chain (``scan_in`` to ``scan_out``)
      - clock
      - flops
+     - inverted
+     - flops in the chain
    * - 0 to 3
      - ``clk``
      - 1,132 each
+     - no
+     - the top's own
    * - 4
      - ``clk``
      - 1,130
+     - no
+     - the top's own
    * - 5
      - ``pclk``
      - 428
+     - no
+     - the top's own
    * - 6 to 10 (tile chains 0 to 4)
      - ``clk``
-     - 5,120, 320 in each tile
+     - 5,133 each
+     - yes
+     - 5,120 in the tiles (320 in each) and 13 retiming flops of the top
    * - 11 to 13 (tile chains 5 to 7)
      - ``clk``
-     - 5,104, 319 in each tile
+     - 5,117 each
+     - yes
+     - 5,104 in the tiles (319 in each) and 13 retiming flops of the top
 
-A bit shifted in at ``scan_in`` appears at ``scan_out`` after as many
-``clk`` or ``pclk`` cycles as the chain has flops. Every tile chain ends in a
-lockup latch in each tile, which opens at the falling edge and adds no cycle.
-Each scan flop passes its inverted output to the next, and repair may put an
-inverter on a hop, so the polarity of each chain must be read from the
-netlist. The longest load takes 5,120 cycles, 51.2 us at 100 MHz.
+In each tile, every tile chain ends in a lockup latch, which releases its bit
+at the falling edge of ``clk`` and adds no cycle. The retiming flops are plain
+flops of the top (DFFHQNx1) on ``clk``. One stands on every hop between tiles
+longer than 100 um and one after tile 15, before ``scan_out[6+k]``, because
+half a period is too short for those hops and for the output budget of
+``scan_out``. Only the three hops between tiles stacked in one column (tile 4
+to 5, 9 to 10 and 12 to 13) have none. Each scan flop and each retiming flop
+passes its inverted output to the next, so a chain with an odd number of
+flops inverts. Every tile chain does, and none of the top's own chains.
+
+The lengths and the polarity were traced by the scan flush on the placed and
+on the routed netlists (``make scan-flush-mocoa_fie`` and
+``make scan-flush-mocoa_fie-routed``), and every chain returned its bits with
+no mismatch. The placed run is in the run record "Top clock trees and
+routing". Repair may put an inverter on a hop, so a new layout must be traced
+again. The longest load takes 5,133 cycles, 51.33 us at 100 MHz.

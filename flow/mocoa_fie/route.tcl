@@ -8,9 +8,6 @@ set_thread_count $::env(THREADS)
 set corners {slow fast}
 read_db $results/global_route.odb
 source [file dirname [info script]]/libraries.tcl
-set ::clock_tree_built 1
-read_sdc $::env(MOCOA_FIE_SDC)
-set_case_analysis 0 [get_ports scan_en]
 source tools/mocoa_fie_hooks.tcl
 
 # Route
@@ -19,10 +16,19 @@ set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
 detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 check_placement
 
+# Constraints on the extracted wires
+# The port budgets count from the registers' mean clock arrival, so the SDC is read once the routed wires
+# are extracted. Read earlier, on estimated wires, it took a reference register some 20 ps off sign-off's.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set ::clock_tree_built 1
+read_sdc $::env(MOCOA_FIE_SDC)
+set_case_analysis 0 [get_ports scan_en]
+
 # Repair on the extracted wires
 # Setup at SS and hold at FF, timed as functional sign-off times them. Each round routes its changes and
-# extracts again, and a round that loses is undone.
-mocoa_fie_repair_routed $route_options $platform/rcx_patterns.rules 3 2
+# extracts again, and a round that loses is undone. Hold is repaired to 10 ps, since the SRAMs have typical
+# views only and a margin of 2 ps left eleven ends under 10 ps at sign-off.
+mocoa_fie_repair_routed $route_options $platform/rcx_patterns.rules 3 10
 detailed_route {*}$route_options -output_drc $reports/route_drc.rpt -verbose 1
 
 # Antennas

@@ -189,12 +189,12 @@ flat-timing-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spe
 	test $$failed -eq 0
 	@sed -E 's/^( *)HB[0-9]xp67_ASAP7_75t_(R|L|SL) /\1BUFx2_ASAP7_75t_R /' $(MOCOA_FIE_BUILD)/final.v \
 	  > $(MOCOA_FIE_FLAT)/fault/no_hold_cells.v
-	! $(call mocoa_fie_flat_timing,func,fast,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_FLAT)/fault/no_hold_cells.v,$(FIE_TILE_SPEF)) \
+	@! $(call mocoa_fie_flat_timing,func,fast,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_FLAT)/fault/no_hold_cells.v,$(FIE_TILE_SPEF)) \
 	  > $(MOCOA_FIE_FLAT)/fault/no_hold_cells.log 2>&1
 	@grep -q 'negative slack in mode func at the fast corner' $(MOCOA_FIE_FLAT)/fault/no_hold_cells.log \
 	  || { echo "fault case: hold cells made buffers did not fail on slack"; exit 1; }
 	@awk '/^\*D_NET/ { nets++ } nets <= 1000' $(FIE_TILE_SPEF) > $(MOCOA_FIE_FLAT)/fault/short.spef
-	! $(call mocoa_fie_flat_timing,func,slow,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_BUILD)/final.v,$(MOCOA_FIE_FLAT)/fault/short.spef) \
+	@! $(call mocoa_fie_flat_timing,func,slow,$(MOCOA_FIE_FLAT)/fault,$(MOCOA_FIE_BUILD)/final.v,$(MOCOA_FIE_FLAT)/fault/short.spef) \
 	  > $(MOCOA_FIE_FLAT)/fault/short_spef.log 2>&1
 	@grep -q 'loads without parasitics' $(MOCOA_FIE_FLAT)/fault/short_spef.log \
 	  || { echo "fault case: a tile's parasitics cut short did not fail"; exit 1; }

@@ -482,23 +482,196 @@ so a chain shifts in as many cycles as it has flops. Because the bit cannot
 leave the tile before the falling edge, ``scan_out`` has its own output budget
 (section Budgets).
 
-The top has 6,086 flops of its own. They are taken along a serpentine over 20
-um bands across the whole L, one clock at a time, and cut into chains of equal
-length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5 from the 428
-``pclk`` flops (run records "Top scan chains and setup repair" and "Top
-outline from the hardened tile"). No chain ends on the first stage of a
-synchronizer, whose output only the second stage reads. These chains stay
+The top has 6,086 scan flops of its own. They are taken along a serpentine over
+20 um bands across the whole L, one clock at a time, and cut into chains of
+nearly equal length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5
+from the 428 ``pclk`` flops (run records "Top scan chains and setup repair"
+and "Top outline from the hardened tile"). No chain ends on the first stage of
+a synchronizer, whose output only the second stage reads. These chains stay
 within one clock tree each and need no lockup latch.
 
 The top threads tile chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in
-index order to ``scan_out[6+k]``. The chain lengths at the top's ports are
-given in the interface document (section Scan).
+index order to ``scan_out[6+k]``. The half period that a lockup latch leaves
+is too short for three kinds of hop: the hops from tile 1 to tile 2 and from
+tile 7 to tile 8, which cross the memory block (about 280 um), the hops of
+about 126 um between tiles side by side once the tiles' clocks differ by some
+30 ps, and the path from tile 15 to ``scan_out`` against its output budget. On
+the top's first clock tree the hop from tile 1 to tile 2 missed setup by 66.6
+ps and the one from tile 11 to tile 12 by 34.9 ps (run record "Top clock trees
+and routing"). So the top puts a plain flop on ``clk`` (DFFHQNx1) halfway
+along every hop longer than 100 um and one more after tile 15, and each of
+those hops gets a whole cycle. Only the three hops between tiles stacked in
+one column (tile 4 to 5, 9 to 10 and 12 to 13) stay without one. Every tile
+chain thus carries 13 retiming flops of the top. Each of them inverts like a
+scan flop, and the tiles' part of every chain has an even number of flops, so
+every tile chain inverts at the top's ports. ``scan_out[13:6]`` now leave from
+these flops, and the functional constraints time them like any other output.
+The chain lengths and polarities at the top's ports are given in the interface
+document (section Scan).
 
-The placed tile's netlist has been shifted in the simulator, a thousand random
-bits through each chain, and every chain returned them after its length with
-no mismatch (run record "Tile scan chains and views with scan arcs"). That
-bench is not part of the project yet, and no shift through the top's chains
-has been run.
+We check the chains with a scan flush in the simulator, on the placed and on
+the routed netlist of each level (``make scan-flush-fie_tile``,
+``scan-flush-fie_tile-routed``, ``scan-flush-mocoa_fie`` and
+``scan-flush-mocoa_fie-routed``). Each run traces every chain from port to
+port on the layout, through buffers, inverters, lockup latches and, at the
+top, the tiles, and stops on a fork, a dead end, a loop or a scan flop that is
+on no chain. The simulator then shifts random bits through every chain at
+100 MHz and compares what comes out one chain length later, inverted where the
+chain inverts. At both levels, placed and routed, every chain returned its
+bits with no mismatch (run records "Scan shift flush of the placed tile and
+top", "First whole sign-off of the routed tile" and "Top clock trees and
+routing"). Each run also has a fault case that must fail it. In the tile,
+chains 2 and 3 are crossed at their 161st flop, and at the top, tile chain 3
+skips tile 7. Both failed on every netlist, with mismatches on those chains
+alone. The flush runs without cell delays, so it shows that the chains shift
+as traced, not that the hops meet hold. Hold on the hops is timed in both
+modes, since a scan input keeps its hold check whatever ``scan_en`` is.
+
+Clock trees
+-----------
+
+Each level builds its clock trees after placement. The top sees a tile's tree
+only through the tile's timing view, so it balances its own tree against the
+delay that the view gives.
+
+Tile tree
+~~~~~~~~~
+
+The tile's ``clk`` pin sits in the middle of the south edge, under column 16,
+so the longest branch runs half the width and the whole height, about
+32 + 48 um. The tree has 2,565 sinks: the 2,557 scan flops, 1,472 of them
+behind the 32 store clock gates, and the 8 lockup latches. It is built from
+LVT buffers (BUFx4 to BUFx12f, with BUFx12f at the root) and routed on M4 to
+M6, with a skew bound of 20 ps and a slew aim of 40 ps at SS. The routed tree
+has 150 buffers in four levels and 6,199 um of wire (run record "Tile clock
+tree and routing").
+
+After the tree the constraints are read again, so that every port delay counts
+from the register at the mean clock arrival, and setup and hold are repaired
+at the slow, typical and fast corners. Every input register has to hold its
+data past a pin whose hold budget is 0 ps, against a clock that reaches it up
+to 12 ps after the mean. Hold repair may therefore use the kit's delay cells
+(HB1 to HB4), which the platform bars with the other fractional drives. They
+cut the repair from 3.9% to 1.7% of the tile's area. The views written from
+the routed tile then give the top the delay from the ``clk`` pin to the
+registers as a table over the slew at the pin (the ``max_clock_tree_path``
+arc).
+
+Top trees
+~~~~~~~~~
+
+``clk`` reaches 5,762 flops (the top's 5,658 scan flops and the 104 retiming
+flops of the tile chains), 16 clock gates, the 16 tile clock pins and the 14
+SRAM clock pins. ``pclk`` reaches 428 flops. Both trees are built from LVT
+buffers (BUFx4 to BUFx12f, BUFx16f at the root) at a slew aim of 60 ps at SS,
+a skew bound of 30 ps and leaf clusters of at most 40 um, and routed on M4 to
+M7. The ``pclk`` tree has no macro behind it and needs no more than the slew
+steps at the end of this section. On the ``clk`` tree the tiles, the SRAMs and
+the port registers are then fed by hand, after the tree is built and again on
+the global routes (run record "Top clock trees and routing").
+
+A tile is one sink of the ``clk`` tree, with its registers behind a tree of
+its own. The tree builder reads that tree's delay from the routed tile's view
+at the slew of the tile's pin and balances the tile's registers, not the pin,
+against the top's registers. Each tile ``clk`` pin gets a buffer of its own in
+the channel just below it, so that the top's wires end in the channel and the
+pin sees a sharp edge. Leaf buffers shared by two tiles had sat up to 75 um
+from a pin, round the tile, and gave 80 ps of slew.
+
+The SRAM clock pins are taken off the ``clk`` net while the tree is built.
+Left on it, they would form a macro tree of their own, balanced apart from the
+registers that drive the SRAM inputs. Each SRAM then gets a buffer of its own
+beside its clock pin, since one SRAM's 25 fF on a shared tree net gave 166 ps
+of slew.
+
+The builder still left the tiles' registers up to 75 ps apart, the near tiles
+early, so every tile and SRAM buffer is fed from the register tree by hand.
+In each of three rounds the buffer moves to the net of the ungated ``clk``
+tree within 40 um whose arrival brings it closest to its aim, measuring the
+buffer and its wire as they stand. A tile's aim is its registers (the
+arrival at its pin plus the delay from its view) at the mean arrival of the
+top's ``clk`` flops. An SRAM's aim is its clock pin 50 ps before that mean.
+Every SRAM input needs 50 ps of hold in the SRAM views, and the lead buys most
+of it for as much setup, where the SRAM input paths have room. In the routed
+top the SRAM clock pins lead the registers' mean by 16 to 54 ps at SS, and 28
+of the 1,416 SRAM inputs still take delay cells. Tree buffers that drive
+nothing after the feeding are removed.
+
+A register that takes data from a port or gives data to one is held within
+25 ps of the registers' mean arrival, because the port budgets count from the
+register at the mean and sign-off allows port registers at most 47 ps (5% of
+the period) off it. A port register on the ungated tree that lies further off
+is moved to the net of a tree buffer within 25 um whose output switches
+closest to the mean. Without this step the top's second whole sign-off found a
+port register 55.4 ps after the mean at SS (run record "Top whole sign-off").
+
+Two more steps hold the slew. A clock gate over 30 um from its driver gets a
+buffer beside it (one gate had 93 ps of slew at its clock pin), and every tree
+buffer with a clock pin over 55 ps at SS on its net is sized up, which leaves
+room for the routed wires. Both run once, after the tree. Hold is repaired
+with ``scan_en`` low, as sign-off holds it in each mode. The scan inputs keep
+their hold checks whatever ``scan_en`` is, so the chain hops are repaired all
+the same.
+
+Clock targets
+~~~~~~~~~~~~~
+
+The targets below hold the two routed levels to the trees as built. The
+project's clock check (``scripts/check_clock.tcl``, run by
+``make check-clock``) reads the clock reports of the routed tile and the routed top,
+one corner a session on the extracted wires, and fails on any miss. It was
+seen to fail on its fault case, a pair of reports with wider and later trees
+and a corner missing at each level. The measured figures are from the routed
+levels' clock reports at each corner. An arrival at the top's tiles is the
+arrival at the tile's pin plus the delay from its view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 18 36
+
+   * - target
+     - limit
+     - measured (SS, TT, FF)
+     - reason
+   * - tile: skew between registers, every corner
+     - 25 ps
+     - 11.3, 10.6, 11.2 ps
+     - The tree is built to 20 ps, and more skew comes straight off the hold
+       margin of the scan hops between gated store entries.
+   * - tile: insertion delay at SS, latest register
+     - 160 ps
+     - 149.3 ps
+     - The top's tree is balanced against the latency in the tile's views, so
+       a longer tile tree would move every tile register late against the
+       broadcast registers.
+   * - top: spread of all tile registers' arrivals, every corner
+     - 50 ps
+     - 37.6, 36.4, 34.6 ps
+     - Every tile meets the same broadcast and pixel budgets, so no tile may
+       stand far from the others.
+   * - top: mean arrival of the tiles' registers against the mean of the
+       top's ``clk`` registers, every corner
+     - within 30 ps
+     - +5.5, +6.3, +7.2 ps
+     - The S2 to in_reg path keeps 15% of the period, 141 ps, for
+       uncertainty (28 ps), flop setup (about 40 ps), OCV (5% of about
+       800 ps, 40 ps) and the skew between the levels, which leaves about
+       33 ps.
+   * - top: skew between ``clk`` registers at SS
+     - 130 ps
+     - 117.5 ps
+     - The tree is wide, because port registers are moved towards the mean
+       and the gated branches of the read manager and the window sit late.
+       The limit keeps it where the top's timing was closed.
+   * - top: insertion delay at SS, latest register
+     - 460 ps (``clk``), 300 ps (``pclk``)
+     - 442.6 ps, 234.9 ps
+     - The 5% OCV acts on the part of the tree that two registers do not
+       share, so a longer tree costs setup and hold between distant registers.
+
+The slew at the clock pins is a sign-off check, at most 60 ps at TT. It reads
+28.7 ps in the tile (run record "First whole sign-off of the routed tile") and
+38.2 ps at the top (run record "Top whole sign-off").
 
 Floorplan
 ---------
@@ -542,10 +715,11 @@ sites next to the flop. The height then follows from the area.
      - 1.33
 
 After placement, with taps, repair buffers, the ``scan_en`` tree and the
-lockup latches, the cells cover 1,847 um2, about 60.5% of the core (run
-record "Tile scan chains and views with scan arcs"). The plan had sized the
-tile at 82.944 x 59.400 um from its estimate of 22,000 cells. The built tile
-has 64% of that area (section Cells).
+lockup latches, the cells cover 1,847 um2, about 60.5% of the core (run record
+"Tile scan chains and views with scan arcs"). The clock tree and the hold
+cells take that to 63.5% in the routed tile (run record "Tile clock tree and
+routing"). The plan had sized the tile at 82.944 x 59.400 um from its estimate
+of 22,000 cells. The built tile has 64% of that area (section Cells).
 
 Rows are counted from the south edge of the core, so row *r* lies at
 y = 0.54 + 0.27 *r* um, and column *k* starts at x = 0.54 + 1.998 *k* um.
@@ -755,7 +929,9 @@ inputs of each output SRAM take 116 to 193 um2 in all, which go into the
 2.7 um band along their pin edges (253 um2). Soft blockages keep these hold
 rooms free of other logic. The tile channels get soft blockages too, so that
 the placer's logic settles in the memory block and the corridors, while repair
-can still buffer the long wires in the channels.
+can still buffer the long wires in the channels. In the built top the SRAM
+clocks lead the registers instead (section Clock trees), and only 28 SRAM
+inputs take delay cells.
 
 Each branch of the broadcast runs along the channels of its leg, and the
 pixel wires return through the channel above each row. An 11.88 um channel has
@@ -784,7 +960,8 @@ pixel wires return through the channel above each row. An 11.88 um channel has
 The busiest channels need M2 as well. A trial global route of the placed
 top had no overflow and left 11 gcell edges one track over the router's
 reserve, none over the real capacity (run record "Top outline from the
-hardened tile").
+hardened tile"). The routed top has no overflow and no marker from the
+detailed router (run record "Top clock trees and routing").
 
 .. list-table::
    :header-rows: 1
@@ -793,10 +970,10 @@ hardened tile").
    * - edge
      - pins
    * - south
-     - 610 pins, one every 0.27 um on M5: the 303 of the AXI read channel
-       from x = 148.392 to 229.6 um under the window, ``clk`` at 230.028 and
-       ``rst_n`` at 230.22 um, and the 305 of the write channel from x = 230.6
-       to 312.376 um under the corridor
+     - 610 pins on M5, in groups two tracks (0.096 um) apart: the 303 of the
+       AXI read channel from x = 148.4 to 229.6 um under the window, ``clk``
+       at 230.028 and ``rst_n`` at 230.22 um, and the 305 of the write
+       channel from x = 230.7 to 293.3 um
    * - west
      - 115 pins on M4: ``pclk``, ``presetn``, APB, sideband, ``scan_en``,
        ``scan_in`` and ``scan_out[5:0]`` (107 pins) from y = 2 to 125.6 um,
@@ -808,10 +985,15 @@ hardened tile").
 The power grid has rails on M1 and M2, M5 straps every 5.4 um and M6 straps
 every 10.8 um, which leaves most M6 tracks of the channels to the broadcast.
 M7 straps every 10.8 um cross the tiles and pick up the tiles' M6 straps, and
-M8 and M9 straps every 21.6 um carry the current over the whole L, with the
-supply pins on M9. The SRAMs' M4 supply rails are joined to the grid by M5
-straps every 2.16 um over each SRAM. The top routes signals on M2 to M7 and
-over the tiles on M7 only, which leaves M5 open over the tiles' pin strips.
+M8 and M9 straps every 10.8 um carry the current over the whole L, with the
+supply pins on M9. At 21.6 um the memory block's 60 mW of SRAMs dropped VDD by
+3.23%, over the top's 2.5% (run record "Top whole sign-off"). The M8 and M9
+straps of the two rails stand 1 um apart, as the wide-metal rule asks, and the
+core's straps stop 1 um short of the tiles, so that the signals leaving a
+tile's pin strip on M5 do not end beside a strap end. The SRAMs' M4 supply
+rails are joined to the grid by M5 straps every 2.16 um over each SRAM. The
+top routes signals on M2 to M7 and over the tiles on M7 only, which leaves M5
+open over the tiles' pin strips.
 
 After placement the top's standard cells cover 4,934 um2 of 33,970 um2 of free
 rows (14.5%). Most of the area beyond the first floorplan's is repeaters on
@@ -819,8 +1001,8 @@ the broadcast, since the branch registers sit by S1 near the inner corner and
 each of the 891 branch nets crosses its whole leg. The densest place is the
 street between the window frames, at 70%. The north corridor stands nearly
 empty at 3.4%, but it follows from the south half and can only shrink with
-it, for instance with narrower pin channels once hold repair shows how many
-cells the SRAM inputs take.
+it. Since the SRAM inputs take few delay cells, narrower window pin channels
+are where the south half could give up width.
 
 Budgets
 -------
@@ -909,22 +1091,48 @@ tile's views the same outline placed at +79.8 ps. In the tile the latest clock
 gate enable of the depth update arrives at 718 ps and meets its check with 135
 ps to spare, so the update closes against the slices. The tile's scan outputs
 meet their budget with 109.7 ps to spare, and with the pixel budget they had
-missed by 353.9 ps. The tile's hold misses lie at its input pins, from the
-budget of 0 ps there, and are left to hold repair after the clock tree.
+missed by 353.9 ps. The tile's hold misses lay at its input pins, from the
+budget of 0 ps there, and hold repair after the clock tree took them up
+(section Clock trees).
 
-At the top the closest paths are now the two tile chain hops that cross the
-memory block, from the lockup latch of tile 1 to tile 2 and of tile 7 to
-tile 8. They run about 340 um through seven buffers in half a period, and on
-the wires of a trial global route they read +16.8 ps. They will move with the
-clock tree, since the tiles' clock arrivals differ from the top's. The top's
-``scan_out[13:6]`` are driven by the last tile's latches as well. Nothing
-samples them in func, so the top's functional constraints leave their setup
-untimed and the shift constraints time them against the tester.
+At the placed top the closest paths were the two tile chain hops that cross
+the memory block, from the lockup latch of tile 1 to tile 2 and of tile 7 to
+tile 8. They ran about 340 um through seven buffers in half a period and read
++16.8 ps on the wires of a trial global route. On the first clock tree this
+hop and one between tiles side by side missed setup, so every hop over 100 um
+now has a retiming flop of the top and a whole cycle, and ``scan_out[13:6]``
+leave from such flops, which the functional constraints time (section Scan).
 
-No clock tree is built and no detailed route has been run, so routed timing,
-the fast corner, hold and the skew between the two levels' trees are still
-open. The top's figures rest on the typical-only SRAM views and are
-estimates.
+Both levels are routed and have been taken through the whole sign-off, the
+tile in the run record "First whole sign-off of the routed tile" and the top
+in the run record "Top whole sign-off". The verdicts and the routed figures
+are in those records and in the README's table of targets. The top's figures
+rest on the typical-only SRAM views and are estimates.
+
+Flat timing
+~~~~~~~~~~~
+
+Each level's own run sees the other only through a model. The tile is timed
+against its port budgets, and the top against the tile's timing views. The
+flat run (``make flat-timing-mocoa_fie``, ``flow/mocoa_fie/flat_timing.tcl``)
+reads the routed top's netlist and parasitics, the routed tile's netlist, and
+the tile's parasitics into each of the sixteen tile copies, and times the
+whole macro in one corner and mode per session (func and shift, at SS and
+FF). It adds three checks that neither level's run makes:
+
+* the paths inside every tile, clocked by the top's real tree through the
+  tile's own,
+* the wires on the tile pins, from the top's registers to the tile's and
+  back, with both trees in place,
+* the scan hops between tiles and to the retiming flops.
+
+The run fails on negative setup or hold slack, and on any net that has a load
+but no parasitics, since its figures would then not be those of the layout.
+It was seen to fail on two bad inputs: the top's netlist with its hold cells
+made plain buffers, which read -21.2 ps of hold at FF, and the tile's
+parasitics cut short. On the routed design the closest setup path lies inside
+the tiles, from the scaler's product to the enable of a store clock gate, and
+hold is closest at the top.
 
 IR drop
 ~~~~~~~
@@ -939,6 +1147,13 @@ tiles' power comes from the sustained workload run of the testbench, and the
 top's IR analysis applies each tile's power at that tile's supply pins.
 Without the tiles the top's figure would leave out most of the current.
 
+The sum is checked per rail by ``scripts/check_ir_sum.tcl``
+(``make check-ir-sum``), which runs after both whole sign-off runs. It adds
+each level's worst drop from its own run and fails above 3%. The sum takes the
+tile's worst point to lie under the top's worst point, the worst case that can
+occur. The check was seen to fail on its fault case. The tile reads 0.46% on
+VDD and 0.43% on VSS (run record "First whole sign-off of the routed tile").
+
 Cells
 ~~~~~
 
@@ -947,7 +1162,9 @@ logic, with every RTL register kept under its own name (run record "First
 synthesis of the tile and the top"). With sixteen tiles the design is about
 173,000 cells, against the plan's estimate of 366,000. Later changes to the
 top's RTL moved its count by a few cells (14,867 in the run record "Top
-outline from the hardened tile"), and the tile's RTL has not changed since.
+outline from the hardened tile"). The tile's store was later rewritten with
+each entry a register of its own, and the placed and routed tile came out the
+same (run record "First whole sign-off of the routed tile").
 
 .. list-table::
    :header-rows: 1
@@ -985,11 +1202,25 @@ output select about 1,500. The cells are also larger on average than assumed
 so the tile's cell area is 56% of the plan's.
 
 Placement adds port buffers, repair buffers, the ``scan_en`` tree and the
-lockup latches, and the placed tile has 10,405 cells. SLVT cells may make up
-at most 32% of the cells, and LVT is unrestricted. Synthesis used none, and
-the placed tile has 404 (3.9%), all from the repair after placement. The plan's hold delay
-cells at the SRAM inputs, about 4,000, come with hold repair after the clock
-tree and are not counted yet.
+lockup latches, and the placed tile has 10,405 cells. The clock tree, hold
+repair and routing bring the routed tile to 11,249 cells, 638 of them hold
+cells, without fill and taps (run record "Tile clock tree and routing", on the
+layout of the run record "First whole sign-off of the routed tile").
+
+SLVT cells may make up at most 32% of the cells, and LVT is unrestricted.
+Synthesis used none, and the placed tile has 404 (3.9%), all from the repair
+after placement. The routed tile has 509 of 11,249 (4.5%). The share is
+checked on the routed netlists by ``scripts/check_slvt.tcl``
+(``make check-slvt``), which counts the SLVT cells per level and over the
+whole macro, each tile copy counted sixteen times, and fails above 32%. Fill,
+tap and decap cells are not in these netlists. The check was seen to fail on
+its fault case.
+
+The plan's hold delay cells at the SRAM inputs, about 4,000, were not needed,
+because the SRAM clocks lead the registers (section Clock trees). Only 28 SRAM
+inputs take delay cells, and most of the hold endpoints that the top repaired
+are AXI read data registers and chain hops (run record "Top clock trees and
+routing").
 
 Tile count
 ----------

@@ -90,7 +90,9 @@ marked so.
      - The slice check of the tile's floorplan check, which passes on the
        placed tile ("Tile floorplan and slices", "Tile placement at the slow
        corner") and fails on its fault case ("Tile flow checks"). On the
-       routed tile: not yet run.
+       routed tile (``make check-fie_tile-routed``) every depth store,
+       broadcast input and blend output register lies inside its slice
+       ("Tile clock tree and routing").
    * - 7
      - The memory block cannot hold the SRAMs as drawn. Three rows of window
        SRAMs are 126 um high, and with the output SRAMs below them they need
@@ -105,8 +107,10 @@ marked so.
        pins run from x = 148.392 to 312.376 um.
      - The top placed with legal macros, the floorplan check passing on it
        and failing on its fault case, and a trial global route without
-       overflow ("Top outline from the hardened tile"). Detailed route: not
-       yet run.
+       overflow ("Top outline from the hardened tile"). The top routed with no
+       overflow and no router marker ("Top clock trees and routing"), and its
+       whole sign-off, whose placement and macros checks pass ("Top whole
+       sign-off").
    * - 8
      - The schedule gave a gap of 16 cycles between the last splat of a
        region and the first of the next, but with reads in cycles 0 to 511
@@ -134,7 +138,10 @@ marked so.
      - minor
      - The split is 0.5% in the tile and 2.5% at the top, in the locked
        limits.
-     - The sign-off IR run at each level: not yet run
+     - The IR check of each level's whole sign-off, the tile at 0.46% on VDD
+       and 0.43% on VSS against 0.5% ("First whole sign-off of the routed
+       tile") and the top against 2.5% ("Top whole sign-off"), and the
+       summed drop of both against 3% (``make check-ir-sum``)
    * - 11
      - The budgets were optimistic. The SRAM clock-to-output with its derate
        is 240 ps, and about 830 ps, not 870, remain for logic after
@@ -143,7 +150,11 @@ marked so.
      - Budget table corrected.
      - Placed timing at SS, +35.0 ps in the tile ("Tile scan chains and
        views with scan arcs") and +75.5 ps in the top ("Top scan chains and
-       setup repair"). Routed timing: not yet run.
+       setup repair"). Routed timing at SS and FF in each level's whole
+       sign-off, +25.6 ps of setup and +11.0 ps of hold in the tile ("First
+       whole sign-off of the routed tile") and the top's in "Top whole
+       sign-off". Flat timing of the whole macro
+       (``make flat-timing-mocoa_fie``).
    * - A
      - A configuration commit during a frame could change that frame's
        settings, because the ``clk`` side used the committed copy directly.
@@ -158,7 +169,8 @@ marked so.
      - serious
      - Fixed in the budget. The tiles' power from the sustained workload is
        applied at every tile in the top's IR analysis.
-     - The sign-off IR run of the top: not yet run
+     - The IR check of the top's whole sign-off, with each tile's power from
+       the workload run applied at that tile ("Top whole sign-off")
    * - C
      - Every band change stalled for a window refill of about 384 cycles,
        because slots were numbered per band and the first slot of a band fell

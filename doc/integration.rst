@@ -49,6 +49,21 @@ The three signals are on ``clk`` with a budget of 330 ps outside the block in
 each direction, and the controller must sit next to the west edge of the
 macro.
 
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other and enter on their own
+pins. The port budgets of the interface document (section Port timing) count
+from the macro's registers, not from its clock pins. Each constraint file
+times a clock's ports against the register whose clock arrival lies nearest
+the mean of that clock's registers, so the SoC's clock must reach the NoC
+bridge, the display controller and the APB side about as late as it reaches
+the macro's registers. At SS that is a few hundred ps after the pin, and the
+limits on it are given in the specification (section Clock trees). The
+constraint files find that register on the layout through the sign-off
+command's SDC helper (``/opt/signoff/sdc.tcl``), which they source, so an SoC
+run that reads them needs that file too.
+
 Software sequence
 -----------------
 
@@ -146,8 +161,8 @@ Pins
    * - edge
      - pins
    * - south
-     - all AXI ports, the read channel from x = 148.392 to 229.6 um and the
-       write channel from x = 230.6 to 312.376 um, with ``clk`` and ``rst_n``
+     - all AXI ports, the read channel from x = 148.4 to 229.6 um and the
+       write channel from x = 230.7 to 293.3 um, with ``clk`` and ``rst_n``
        between them
    * - west
      - ``pclk``, ``presetn``, the APB ports, ``frame_start``, ``frame_ready``,
@@ -167,32 +182,61 @@ Hand-off views
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 78
+   :widths: 14 46 40
 
    * - view
      - content
+     - make target, file
    * - GDS
-     - the routed macro with its tiles merged in
+     - the routed macro with its tiles merged in, and the routed tile on its
+       own
+     - ``gds-mocoa_fie``, ``build/mocoa_fie/mocoa_fie.gds``;
+       ``gds-fie_tile``, ``build/fie_tile/views/fie_tile.gds``
    * - LEF
-     - outline, pins and obstructions of ``mocoa_fie``
+     - outline, pins and obstructions of the tile
+     - ``views-fie_tile``, ``build/fie_tile/views/fie_tile.lef``
    * - Liberty
-     - timing models at the slow (SS, 0.63 V, 100 C) and fast corners
+     - timing models of the tile at the slow, typical and fast corners, each
+       written in a session of its own
+     - ``views-fie_tile``, ``build/fie_tile/views/fie_tile_slow.lib``,
+       ``fie_tile_typical.lib`` and ``fie_tile_fast.lib``
    * - netlist
-     - the routed Verilog netlist, tiles as instances of ``fie_tile``
+     - the routed Verilog netlists without fill, tap and decap cells, the
+       top's with the tiles as instances of ``fie_tile``
+     - ``route-mocoa_fie``, ``build/mocoa_fie/final.v``;
+       ``route-fie_tile``, ``build/fie_tile/views/fie_tile.v``
    * - SPEF
-     - extracted parasitics of the top, and of the tile for flat timing
+     - extracted parasitics of the routed top and of the routed tile, which
+       flat timing reads into every tile copy
+     - ``route-mocoa_fie``, ``build/mocoa_fie/final.spef``;
+       ``route-fie_tile``, ``build/fie_tile/views/fie_tile.spef``
    * - SDC
-     - the constraints of each mode, func and shift
+     - the constraints of each level in each mode, func and shift
+     - ``constraints/mocoa_fie.func.sdc``, ``mocoa_fie.shift.sdc``,
+       ``fie_tile.func.sdc`` and ``fie_tile.shift.sdc``
    * - slice-placement script
      - the script that places the tile's sliced registers, for a rebuild of
        the tile
+     - ``flow/fie_tile/slices.tcl``, run by ``place-fie_tile``
 
-The Makefile builds these views from a clean checkout. The SRAMs are the
-kit's abstract fakeram_256x64 and fakeram7_64x256 macros, which have LEF and
-typical-only Liberty views but no layout. The GDS therefore holds them as
-empty cells of their LEF outline, and the SoC must merge in the memories'
-layout under the same names and pins. Timing figures that rest on their
-views are estimates.
+The flow does not yet write a LEF or a Liberty view of the whole macro, so
+neither is part of the hand-off yet.
+
+``make signoff`` rebuilds every level from a clean checkout, from synthesis to
+GDS, the tile first, since the top is built on the tile's views and its
+sign-off needs the tile's pass on the same GDS. It runs the whole sign-off of
+the tile and of the top, and the project's own checks on the routed levels:
+the equivalence of the routed tile with its RTL, the routed tile's slice and
+floorplan check, the scan flush of both routed netlists, flat timing of the
+whole macro, the clock tree targets, the summed IR drop, the SLVT share, and
+the four-state reset check on the RTL. Every step runs even when an earlier one fails,
+and the target fails if any of them does.
+
+The SRAMs are the kit's abstract fakeram_256x64 and fakeram7_64x256 macros,
+which have LEF and typical-only Liberty views but no layout. The GDS therefore
+holds them as empty cells of their LEF outline, and the SoC must merge in the
+memories' layout under the same names and pins. Timing figures that rest on
+their views are estimates.
 
 In scan shift, ``clk`` and ``pclk`` each run at 100 MHz from the tester with
 ``scan_en`` = 1. The fourteen chains are listed in the interface document

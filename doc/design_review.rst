@@ -12,8 +12,7 @@ fixed plan found four more cases, entered below as A to D.
 Bench runs are named by their plusarg (for example ``+test=borders``). Every
 bench run named below passes, bit-exact against the reference model, in the
 run record "Top-level testbench and mutants on the RTL". Flow runs are cited
-by the title of their run record, and a check that has not been run yet is
-marked so.
+by the title of their run record, and make targets by name.
 
 .. list-table::
    :header-rows: 1

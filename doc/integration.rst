@@ -219,8 +219,8 @@ Hand-off views
        the tile
      - ``flow/fie_tile/slices.tcl``, run by ``place-fie_tile``
 
-The flow does not yet write a LEF or a Liberty view of the whole macro, so
-neither is part of the hand-off yet.
+The flow does not write a LEF or a Liberty view of the whole macro yet, so
+neither is part of the hand-off.
 
 ``make signoff`` rebuilds every level from a clean checkout, from synthesis to
 GDS, the tile first, since the top is built on the tile's views and its

@@ -60,9 +60,9 @@ the mean of that clock's registers, so the SoC's clock must reach the NoC
 bridge, the display controller and the APB side about as late as it reaches
 the macro's registers. At SS that is a few hundred ps after the pin, and the
 limits on it are given in the specification (section Clock trees). The
-constraint files find that register on the layout through the sign-off
-command's SDC helper (``/opt/signoff/sdc.tcl``), which they source, so an SoC
-run that reads them needs that file too.
+constraint files find that register on the layout with the sign-off
+command's SDC procedures (``/opt/signoff/sdc.tcl``), which they source, so an
+SoC run that reads them needs that file too.
 
 Software sequence
 -----------------

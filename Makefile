@@ -69,7 +69,7 @@ define run_steps
 endef
 
 # Continuous integration
-CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile eqcheck-fie_tile check-fie_tile early-fie_tile \
+CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile \
   place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
 
 ci:
@@ -78,7 +78,7 @@ ci:
 # Sign-off of every level from the committed files, outside CI
 # Each level is built to GDS and gets its whole sign-off run, the tile first, since the top's run needs the
 # tile's pass on the same GDS. The project's own checks on the routed levels follow.
-SIGNOFF_STEPS := signoff-fie_tile eqcheck-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
+SIGNOFF_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
   signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum check-slvt \
   check-reset-x
 

@@ -136,7 +136,7 @@ Result
 The routed tile's 88 um2 over the placed one are the tree (29 um2), the 638 hold cells (50 um2) and the
 repair. The routed tile keeps every register in its slice, every pin on its edge and all eight chains
 intact (``make check-fie_tile-routed``), and the routed netlist is proved equal to the RTL with scan_en
-held at 0 (``make eqcheck-fie_tile-routed``, 9 s).
+held at 0 (``make equivalence-fie_tile-routed``, 9 s).
 
 .. image:: fie_tile-routed.png
 

@@ -124,7 +124,7 @@ What stands in for the open check
 ---------------------------------
 
 The equiv check proves the routed netlist equal to the synthesized one, and the flow proves the placed
-and the routed netlists equal to the RTL with scan_en held at 0 (``make eqcheck-fie_tile-routed``). The
+and the routed netlists equal to the RTL with scan_en held at 0 (``make equivalence-fie_tile-routed``). The
 scan outputs are compared by neither, since the RTL ties them low. Instead the routed netlist is flushed
 through all eight chains (``make scan-flush-fie_tile-routed``), and every chain returns its bits with no
 mismatch across the hold cells on its hops.

@@ -190,9 +190,9 @@ route-fie_tile: $(FIE_TILE_BUILD)/10_fill.def
 gds-fie_tile: $(FIE_TILE_GDS)
 clock-fie_tile: $(FIE_TILE_BUILD)/reports/clock.txt
 views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
-eqcheck-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
-eqcheck-fie_tile-routed: $(FIE_TILE_BUILD)/equivalence_routed.passed
+equivalence-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
+equivalence-fie_tile-routed: $(FIE_TILE_BUILD)/equivalence_routed.passed
 picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png $(FIE_TILE_BUILD)/reports/routed.png
 
-.PHONY: synth-fie_tile place-fie_tile route-fie_tile gds-fie_tile clock-fie_tile views-fie_tile eqcheck-fie_tile \
-  eqcheck-fie_tile-routed check-fie_tile check-fie_tile-routed early-fie_tile picture-fie_tile signoff-fie_tile
+.PHONY: synth-fie_tile place-fie_tile route-fie_tile gds-fie_tile clock-fie_tile views-fie_tile equivalence-fie_tile \
+  equivalence-fie_tile-routed check-fie_tile check-fie_tile-routed early-fie_tile picture-fie_tile signoff-fie_tile

@@ -161,6 +161,21 @@ $(MOCOA_FIE_BUILD)/reports/routed.png: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_
 	$(call mocoa_fie_stage,picture_routed,env QT_QPA_PLATFORM=offscreen MOCOA_FIE_PICTURE=$(abspath $@) \
 	  MOCOA_FIE_PICTURE_DEF=final.def $(OPENROAD) -no_splash -exit $(MOCOA_FIE_FLOW)/picture.tcl)
 
+# Hand-off views of the routed top: LEF, and Liberty at each corner in a session of its own, from the
+# functional SDC without its driving cells. The netlist and SPEF are final.v and final.spef.
+MOCOA_FIE_VIEWS := $(MOCOA_FIE_BUILD)/views/mocoa_fie.lef $(MOCOA_FIE_BUILD)/views/mocoa_fie_slow.lib \
+  $(MOCOA_FIE_BUILD)/views/mocoa_fie_typical.lib $(MOCOA_FIE_BUILD)/views/mocoa_fie_fast.lib
+
+$(MOCOA_FIE_VIEWS) &: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef $(MOCOA_FIE_FLOW)/views.tcl \
+  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+	@mkdir -p $(MOCOA_FIE_BUILD)/views
+	grep -v '^set_driving_cell' constraints/mocoa_fie.func.sdc > $(MOCOA_FIE_BUILD)/views/mocoa_fie.views.sdc
+	$(call mocoa_fie_stage,views_slow,env VIEWS_CORNER=slow $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
+	$(call mocoa_fie_stage,views_typical,env VIEWS_CORNER=typical $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
+	$(call mocoa_fie_stage,views_fast,env VIEWS_CORNER=fast $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
+
+views-mocoa_fie: $(MOCOA_FIE_VIEWS)
+
 # Flat timing: the routed top with every tile's netlist and parasitics, each mode and corner in a session
 # of its own. Every session runs, and any negative slack fails the target. Two bad inputs must fail it: the
 # top's netlist with its hold cells made plain buffers, and the tile's parasitics cut short.
@@ -222,5 +237,5 @@ route-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/reports/clock_f
   $(MOCOA_FIE_BUILD)/reports/final_timing.txt
 gds-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/reports/routed.png
 
-.PHONY: flat-timing-mocoa_fie place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie route-mocoa_fie \
+.PHONY: views-mocoa_fie flat-timing-mocoa_fie place-mocoa_fie check-mocoa_fie picture-mocoa_fie route-trial-mocoa_fie cts-mocoa_fie route-mocoa_fie \
   gds-mocoa_fie signoff-mocoa_fie

@@ -193,13 +193,18 @@ Hand-off views
      - ``gds-mocoa_fie``, ``build/mocoa_fie/mocoa_fie.gds``;
        ``gds-fie_tile``, ``build/fie_tile/views/fie_tile.gds``
    * - LEF
-     - outline, pins and obstructions of the tile
-     - ``views-fie_tile``, ``build/fie_tile/views/fie_tile.lef``
+     - outline, pins and obstructions of the macro, with the obstructions
+       on the L only, so the notch stays free; the same for the tile
+     - ``views-mocoa_fie``, ``build/mocoa_fie/views/mocoa_fie.lef``;
+       ``views-fie_tile``, ``build/fie_tile/views/fie_tile.lef``
    * - Liberty
-     - timing models of the tile at the slow, typical and fast corners, each
-       written in a session of its own
-     - ``views-fie_tile``, ``build/fie_tile/views/fie_tile_slow.lib``,
-       ``fie_tile_typical.lib`` and ``fie_tile_fast.lib``
+     - timing models of the macro and of the tile at the slow, typical and
+       fast corners, each written in a session of its own from the
+       functional SDC without its driving cells
+     - ``views-mocoa_fie``, ``build/mocoa_fie/views/mocoa_fie_slow.lib``,
+       ``mocoa_fie_typical.lib`` and ``mocoa_fie_fast.lib``;
+       ``views-fie_tile``, ``build/fie_tile/views/fie_tile_slow.lib`` and
+       the same two
    * - netlist
      - the routed Verilog netlists without fill, tap and decap cells, the
        top's with the tiles as instances of ``fie_tile``
@@ -219,8 +224,13 @@ Hand-off views
        the tile
      - ``flow/fie_tile/slices.tcl``, run by ``place-fie_tile``
 
-The flow does not write a LEF or a Liberty view of the whole macro yet, so
-neither is part of the hand-off.
+The LEF's SIZE is the bounding box of the L, and the kit's technology LEF
+has no OVERLAP layer that could give the L itself. The SoC floorplan must
+therefore allow the compositor inside the macro's box, in the notch, which
+the obstructions leave free on every layer. The macro's Liberty leaves ``scan_en`` free, so
+that it holds the shift arcs as well, and the model leaves out the path
+exceptions with ``-through`` or ``-to``, which makes it tighter than the
+macro's own constraints on those paths.
 
 ``make signoff`` rebuilds every level from a clean checkout, from synthesis to
 GDS, the tile first, since the top is built on the tile's views and its

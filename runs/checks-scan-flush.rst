@@ -149,13 +149,30 @@ On three pinned cores, from a clean ``build/checks``:
 
 The three targets together, with the reset check, took 10.9 s.
 
+Routed netlists
+---------------
+
+``make scan-flush-fie_tile-routed`` and ``make scan-flush-mocoa_fie-routed`` trace the chains again on
+the routed DEFs (``10_fill.def`` of the tile, ``final.def`` of the top) and shift them with their clock
+trees and hold cells, the top with the routed tile's netlist in all 16 tiles. Every tile chain at the
+top now carries 13 retiming flops of the top's own (5,133 and 5,117 flops), since placement puts one on
+every hop between tiles longer than 100 um. On the routed top of e205a9e::
+
+   chain 0: 1132 flops, not inverted, 5261 bits in, 4129 compared, 0 mismatches
+   chain 5: 428 flops, not inverted, 5261 bits in, 4833 compared, 0 mismatches
+   chain 6: 5133 flops, inverted, 5261 bits in, 128 compared, 0 mismatches
+   chain 13: 5117 flops, inverted, 5261 bits in, 144 compared, 0 mismatches
+   routed mocoa_fie flush with scan_flush_top_cut.tcl: SCAN FLUSH FAIL as it must
+   chain 9: 5133 flops, inverted, 5261 bits in, 128 compared, 63 mismatches from bit 5133
+
+Every chain of both routed levels returned its bits with no mismatch, and the routed tile's fault case
+failed as the placed one did. The run took 1.7 s after a trace of a few seconds.
+
 Not checked
 -----------
 
 The flush ran without delays, on placed netlists with ideal clocks. It shows that the chains shift as
-traced, not that they meet hold with a clock tree or that the lockup latches are needed. A routed netlist
-will carry a clock tree and hold buffers, and in a zero-delay run a bit may then pass two flops in one
-edge, so that run will need cell delays. The top's run uses the placed tile netlist, while the top was
-placed against the routed tile's views. Capture with ``scan_en`` low was not run. The interface
-document still gives the tile chains at the top as 5,120 and 5,104 flops without inversion and chain 5
-as 427 flops, which the current placement no longer matches.
+traced, not that they meet hold with a clock tree or that the lockup latches are needed. The routed runs
+carry the clock trees and hold buffers but still no delays, so they show the order of the chains and
+not their hold margins, which sign-off times in shift mode. The placed top's run uses the placed tile
+netlist. Capture with ``scan_en`` low was not run.

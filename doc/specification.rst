@@ -622,7 +622,8 @@ project's clock check (``scripts/check_clock.tcl``, run by
 one corner a session on the extracted wires, and fails on any miss. It was
 seen to fail on its fault case, a pair of reports with wider and later trees
 and a corner missing at each level. The measured figures are from the routed
-levels' clock reports at each corner. An arrival at the top's tiles is the
+levels' clock reports at each corner, for the top of e205a9e (run record
+"Clock tree, summed IR drop and SLVT targets of the routed levels"). An arrival at the top's tiles is the
 arrival at the tile's pin plus the delay from its view.
 
 .. list-table::
@@ -646,26 +647,26 @@ arrival at the tile's pin plus the delay from its view.
        broadcast registers.
    * - top: spread of all tile registers' arrivals, every corner
      - 50 ps
-     - 37.6, 36.4, 34.6 ps
+     - 39.1, 37.7, 35.8 ps
      - Every tile meets the same broadcast and pixel budgets, so no tile may
        stand far from the others.
    * - top: mean arrival of the tiles' registers against the mean of the
        top's ``clk`` registers, every corner
      - within 30 ps
-     - +5.5, +6.3, +7.2 ps
+     - +5.6, +6.4, +7.3 ps
      - The S2 to in_reg path keeps 15% of the period, 141 ps, for
        uncertainty (28 ps), flop setup (about 40 ps), OCV (5% of about
        800 ps, 40 ps) and the skew between the levels, which leaves about
        33 ps.
    * - top: skew between ``clk`` registers at SS
      - 130 ps
-     - 117.5 ps
+     - 118.0 ps
      - The tree is wide, because port registers are moved towards the mean
        and the gated branches of the read manager and the window sit late.
        The limit keeps it where the top's timing was closed.
    * - top: insertion delay at SS, latest register
      - 460 ps (``clk``), 300 ps (``pclk``)
-     - 442.6 ps, 234.9 ps
+     - 443.4 ps, 236.2 ps
      - The 5% OCV acts on the part of the tree that two registers do not
        share, so a longer tree costs setup and hold between distant registers.
 
@@ -1129,10 +1130,11 @@ FF). It adds three checks that neither level's run makes:
 The run fails on negative setup or hold slack, and on any net that has a load
 but no parasitics, since its figures would then not be those of the layout.
 It was seen to fail on two bad inputs: the top's netlist with its hold cells
-made plain buffers, which read -21.2 ps of hold at FF, and the tile's
-parasitics cut short. On the routed design the closest setup path lies inside
-the tiles, from the scaler's product to the enable of a store clock gate, and
-hold is closest at the top.
+made plain buffers, and the tile's parasitics cut short. On the routed design
+the closest setup path lies inside the tiles, from the scaler's product to the
+enable of a store clock gate, and so does the closest hold end since the top's
+hold was repaired to 10 ps (run record "Flat timing of the routed
+hierarchy").
 
 IR drop
 ~~~~~~~

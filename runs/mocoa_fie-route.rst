@@ -158,12 +158,49 @@ Timing is from our own reports (``final_report.tcl``), with the SPEF of the rout
 23 s, clock trees 13 s, global route with repairs 20 s, detailed route with repairs 26 s, fill 4 s,
 GDS merge 29 s. The detailed route peaked at 2.1 GB.
 
+Hold repaired to 10 ps
+----------------------
+
+The routed top above met hold at FF by 2.3 ps, and flat timing read the same path, a scan hop into
+``u_rd_mgr.rdata_p[43]``. Eleven ends lay under 10 ps, while the SRAM paths rest on typical views. From
+e205a9e the route stage repairs hold on the extracted wires to 10 ps instead of 2, and it reads the SDC
+only after a first extraction, so that the port budgets count from the same reference register as
+sign-off's. Before the repair the detailed route left hold at -7.4 ps. The repair took 477 ends and
+inserted 3,429 delay cells (1,799 for the 66 ends at a margin of 2 ps), and 6,635 delay cells remain in
+all. The route and repair stage still takes 26 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure, routed and extracted
+     - hold to 2 ps (e825a00)
+     - hold to 10 ps (e205a9e)
+   * - WNS setup, func / shift, SS (ps)
+     - +60.2 / +133.6
+     - +46.1 / +92.2
+   * - WNS hold, func and shift, FF (ps)
+     - +2.3
+     - +12.1
+   * - delay cells for hold
+     - 5,001
+     - 6,635
+   * - standard cells, count
+     - 34,749
+     - 36,381
+   * - registers on ``clk``, SS (ps)
+     - 325 to 443
+     - 325 to 443
+   * - router markers, antenna violations
+     - 0, 0
+     - 0, 0
+
 Open
 ----
 
 Every SRAM clock pin now leads the registers' mean, by 16 to 54 ps at SS, and 28 SRAM inputs still
-take delay cells. Of the 5,001 delay cells, the tree stage adds 1,473, the global route stage 60 and
-the repair on extracted wires the rest. Hold is met at FF by 2.3 ps only. The fakeram SRAMs have no
+take delay cells. Of the 5,001 delay cells of the first routed top, the tree stage added 1,473, the
+global route stage 60 and the repair on extracted wires the rest. The fakeram SRAMs have no
 layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks. The kit's
 technology LEF has no antenna rules, so the antenna check can only pass. A check of the filled layout
 by the router's checker reports one end-of-line marker of a VDD rail at the die edge by the notch

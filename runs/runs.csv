@@ -1,15 +1,18 @@
-run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,record
-fie_tile-synth,fie_tile,synthesis,,,,,,1589,9880,fie_tile-synth.rst
-mocoa_fie-synth,mocoa_fie,synthesis,,,,,,43047,14880,fie_tile-synth.rst
-fie_tile-placed,fie_tile,placement,0.0426,0,-0.0069,0,,1845,10396,fie_tile-placed.rst
-fie_tile-scan,fie_tile,placement,-0.3539,-2.8269,-0.0090,0,,1850,10428,fie_tile-scan.rst
-fie_tile-scan-budget,fie_tile,placement,0.0350,0,-0.0090,0,,1847,10405,fie_tile-scan.rst
-mocoa_fie-placed,mocoa_fie,placement,0.0841,0,,0,,,23350,mocoa_fie-placed.rst
-mocoa_fie-scan,mocoa_fie,placement,0.0755,0,,0,,3633,24369,mocoa_fie-scan.rst
-mocoa_fie-outline,mocoa_fie,placement,-0.0022,-0.0051,,0,,4934,33334,mocoa_fie-outline.rst
-fie_tile-routed-first,fie_tile,sign-off,0.0214,0,0.0079,28,0,1941,11076,fie_tile-routed.rst
-fie_tile-signoff,fie_tile,sign-off,0.0256,0,0.0110,0,0,1939,11249,fie_tile-signoff.rst
-mocoa_fie-cts,mocoa_fie,clock tree,0.0300,0,0.0100,,,5258,33416,mocoa_fie-route.rst
-mocoa_fie-route,mocoa_fie,routing,0.0602,0,0.0023,0,0,5295,34749,mocoa_fie-route.rst
-mocoa_fie-signoff-first,mocoa_fie,sign-off,0.0097,0,0.0082,0,0,5431,36433,mocoa_fie-signoff.rst
-mocoa_fie-signoff,mocoa_fie,sign-off,0.0664,0,0.0022,0,0,5295,34749,mocoa_fie-signoff.rst
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells,commit,record
+fie_tile-synth,fie_tile,synthesis,,,,,,1589,9880,84ce44c,fie_tile-synth.rst
+mocoa_fie-synth,mocoa_fie,synthesis,,,,,,43047,14880,84ce44c,fie_tile-synth.rst
+fie_tile-placed,fie_tile,placement,0.0426,0,-0.0069,0,,1845,10396,e99749b,fie_tile-placed.rst
+fie_tile-scan,fie_tile,placement,-0.3539,-2.8269,-0.0090,0,,1850,10428,418f978,fie_tile-scan.rst
+fie_tile-scan-budget,fie_tile,placement,0.0350,0,-0.0090,0,,1847,10405,418f978,fie_tile-scan.rst
+mocoa_fie-placed,mocoa_fie,placement,0.0841,0,,0,,,23350,b6f58b8,mocoa_fie-placed.rst
+mocoa_fie-scan,mocoa_fie,placement,0.0755,0,,0,,3633,24369,e79ccda,mocoa_fie-scan.rst
+mocoa_fie-outline,mocoa_fie,placement,-0.0022,-0.0051,,0,,4934,33334,a7cc7f3,mocoa_fie-outline.rst
+fie_tile-routed-first,fie_tile,sign-off,0.0214,0,0.0079,28,0,1941,11076,0d4645b,fie_tile-routed.rst
+fie_tile-signoff,fie_tile,sign-off,0.0256,0,0.0110,0,0,1939,11249,d730a2e,fie_tile-signoff.rst
+mocoa_fie-cts,mocoa_fie,clock tree,0.0300,0,0.0100,,,5258,33416,c64a94d,mocoa_fie-route.rst
+mocoa_fie-route,mocoa_fie,routing,0.0602,0,0.0023,0,0,5295,34749,c64a94d,mocoa_fie-route.rst
+mocoa_fie-signoff-first,mocoa_fie,sign-off,0.0097,0,0.0082,0,0,5431,36433,8cb0425,mocoa_fie-signoff.rst
+mocoa_fie-signoff,mocoa_fie,sign-off,0.0664,0,0.0022,0,0,5295,34749,0ec0e92,mocoa_fie-signoff.rst
+mocoa_fie-signoff-clean,mocoa_fie,sign-off,0.0664,0,0.0022,0,0,5295,34749,e825a00,mocoa_fie-signoff.rst
+mocoa_fie-route-hold10,mocoa_fie,routing,0.0461,0,0.0121,0,0,5389,36381,e205a9e,mocoa_fie-route.rst
+mocoa_fie-flat,mocoa_fie,flat timing,0.0136,0,0.0116,,,,216365,e205a9e,mocoa_fie-flat.rst

@@ -88,6 +88,14 @@ The survivors and why no run of the bench can catch them:
    * - ``drain_active`` stuck at 1 in one entry's clear (tile draw)
      - The drain index rests at 0 outside the drain, so the clear of entry 11 never fires there.
 
+CI at 91b4961, which runs coverage with the bench from RTL freeze on, drew again: ``mocoa_fie`` caught 30
+of 30 and 19 of 20 control mutants (one more proved equivalent, two set aside by rule as changing only a
+RAM's idle pins or scan mode), and ``fie_tile`` 30 of 30 and 20 of 20. The one survivor is again
+``drain_index == k`` stuck at 1 in the clear of entry 0 of one tile's source A store. Entry 0 is drained
+in store cycle 512, and the next region's first splat comes in cycle 528 at the earliest (specification,
+section Region schedule), so the extra clears in cycles 513 to 527 meet an empty entry. Coverage was
+100% of lines and branches at both levels.
+
 Sign-off's own proof of equivalence could not run on these (the SRAM models are memories it cannot
 model), so these reasons rest on reading the RTL. The scan_en one is a known weakness: the RTL bench
 never raises scan_en.

@@ -1,7 +1,7 @@
 Top whole sign-off
 ==================
 
-The routed top (``runs/mocoa_fie-route.rst``) went through three whole runs of
+The routed top (``runs/mocoa_fie-route.rst``) went through five whole runs of
 ``signoff run signoff/mocoa_fie.toml``, each after the tile's own whole run, on five pinned cores. The
 configuration reads the routed DEF, the GDS merged with the tile's, the tile's three timing views and its
 GDS, and takes power from the workload run. The sixteen tiles count with the 3.949 mW of their own run,
@@ -137,7 +137,78 @@ must go.
 
 A whole run took 36 minutes (2,162 s), set by DRC, which runs beside the other checks, and its largest
 process held 8.5 GB.
-The figures of the third run are recorded in ``runs/signoff.csv``.
+
+Fourth run: no pending rows
+---------------------------
+
+With the pending rows removed, the same layout (e825a00) gave::
+
+   SIGNOFF PASS mocoa_fie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the third run's, and the summed drop with the tile's own run is 2.64% on VDD and 2.54%
+on VSS.
+
+Fifth run: hold repaired to 10 ps
+---------------------------------
+
+Hold was met by 2.2 ps at FF, on a scan hop of the read manager, with eleven ends under 10 ps and the
+SRAM paths resting on typical views. The route stage now repairs hold to 10 ps on the extracted wires
+(e205a9e, route record "Hold repaired to 10 ps"). The new figures moved past the 2% of the recorded
+ones (cell area by 94.5 um2), so they were first recorded by a run of the checks that give them
+(``--only placement,routing,slack,power,exceptions,constrained --record``, 5 minutes), and the whole run
+at 04adb47 then compared against them::
+
+   PASS  slack        36 of 36 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed, 1952 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS mocoa_fie: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - fourth run (e825a00)
+     - fifth run (04adb47)
+     - limit
+   * - setup WNS, func / shift, SS (ps)
+     - +66.4 / +127.4
+     - +54.8 / +103.3
+     - 0
+   * - hold WNS, func and shift, FF (ps)
+     - +2.2
+     - +11.0
+     - 0
+   * - clock slew at TT (ps)
+     - 38.2
+     - 38.2
+     - 60
+   * - port register skew, SS / FF (ps)
+     - 23.6 / 27.2
+     - 23.2 / 26.8
+     - 47
+   * - static IR drop, VDD / VSS (%)
+     - 2.18 / 2.11
+     - 2.18 / 2.11
+     - 2.5
+   * - power (mW)
+     - 187.8
+     - 188.2
+     -
+   * - DRC markers outside the stock classes, in them
+     - 0, 178,571
+     - 0, 180,054
+     -
+   * - placed cells, cell area (um2), utilization (%)
+     - 34,749, 5,295, 49.9
+     - 36,381, 5,389, 49.9
+     -
+
+The closest setup path of the fifth run is the tile chain hop from tile 9 to tile 10 (+54.8 ps), and
+the closest hold end is a scan input in the configuration crossing (+11.0 ps). Shift is closest on the
+bound of ``presetn`` to its synchronizer. The fifth run's figures are those in ``runs/signoff.csv``.
 
 Not checked
 -----------
@@ -146,6 +217,7 @@ The fakeram SRAMs have no layout in the kit, so DRC and LVS take them as black b
 pins, and their timing rests on typical views with a 10% derate, so every path through them is an
 estimate. The kit has no antenna rules and no LVS deck, so LVS traced metal and vias to the cells' pins
 and extracted no device. The DRC deck ran on 281 of the die's 1,404 windows, and the markers of the 15
-rules that stock blocks break too are not judged. The top is timed by the tile's views, not flat, so
-paths inside the tiles are judged only by the tile's own run. The bump plan is ours, and the SRAM and
+rules that stock blocks break too are not judged. The top is timed by the tile's views, not flat. Paths
+inside the tiles and across their pins are timed flat by the project's own script (run record "Flat
+timing of the routed hierarchy"). The bump plan is ours, and the SRAM and
 tile powers are the locked and the tile's own figures.

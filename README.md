@@ -79,8 +79,11 @@ TNS is 0 wherever WNS is positive.
 
 ## What is open
 
-- Hold at the top was first met with +2.2 ps at FF. The route stage now repairs hold to 10 ps on the
-  extracted wires, which took 1,634 more delay cells (6,635 in all).
+- Hold at the top had only +2.2 ps at FF until the route stage repaired it to 10 ps on the extracted
+  wires, which took 1,634 more delay cells (6,635 in all) and 11.6 ps of setup.
+- The top's routed cell count (36,381) is over the 28,000 ceiling of its own logic, which sign-off's size
+  check applies to the synthesized netlist (14,878). The rest is scan, clock trees, port and repair
+  buffers, and hold delay cells.
 - The SRAMs are the kit's fakeram abstracts: typical-only timing views derated by 10%, and no layout,
   so they are black boxes to DRC and LVS and empty cells in the GDS. Every top figure that they touch is
   an estimate.
@@ -88,7 +91,8 @@ TNS is 0 wherever WNS is positive.
   rules and no LVS deck, so LVS traced metal and vias to the cells' pins.
 - The bump plan for the top's IR analysis (bumps 43.2 um apart, three feed points on the M9 strap under
   each pad) is the project's own assumption, and the SRAM powers are the requirement's figures.
-- The RTL bench never raises `scan_en`; the scan flush runs on the netlists cover shift, without delays.
+- The RTL bench never raises `scan_en`. Scan shift is covered by the flush of both levels' netlists,
+  which runs without cell delays, and by sign-off's timing of the shift mode.
 - Mutant survivor: `drain_index == k` stuck at 1 in one store entry's clear, reasoned equivalent from the
   region schedule in the bench record.
 - The macro's LEF has the bounding box as its SIZE, since the kit has no OVERLAP layer; the

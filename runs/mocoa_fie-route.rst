@@ -195,6 +195,30 @@ all. The route and repair stage still takes 26 s.
      - 0, 0
      - 0, 0
 
+Where the delay cells sit, followed from each cell through any further delay cells to the pins it
+drives (e205a9e):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - first pin after the chain of delay cells
+     - cells
+   * - scan input (SI) of a flop, the chain hops
+     - 2,772
+   * - data input of a flop
+     - 1,555
+   * - other logic
+     - 893
+   * - output port (budget of 0 ps for hold)
+     - 609
+   * - tile pin
+     - 511
+   * - SRAM input
+     - 283
+   * - more than one kind
+     - 12
+
 Open
 ----
 

@@ -593,8 +593,9 @@ arrival at its pin plus the delay from its view) at the mean arrival of the
 top's ``clk`` flops. An SRAM's aim is its clock pin 50 ps before that mean.
 Every SRAM input needs 50 ps of hold in the SRAM views, and the lead buys most
 of it for as much setup, where the SRAM input paths have room. In the routed
-top the SRAM clock pins lead the registers' mean by 16 to 54 ps at SS, and 28
-of the 1,416 SRAM inputs still take delay cells. Tree buffers that drive
+top the SRAM clock pins lead the registers' mean by 16 to 54 ps at SS, and 283
+of the 1,416 SRAM inputs take one delay cell each once hold is repaired to
+10 ps. Tree buffers that drive
 nothing after the feeding are removed.
 
 A register that takes data from a port or gives data to one is held within
@@ -1219,10 +1220,11 @@ tap and decap cells are not in these netlists. The check was seen to fail on
 its fault case.
 
 The plan's hold delay cells at the SRAM inputs, about 4,000, were not needed,
-because the SRAM clocks lead the registers (section Clock trees). Only 28 SRAM
-inputs take delay cells, and most of the hold endpoints that the top repaired
-are AXI read data registers and chain hops (run record "Top clock trees and
-routing").
+because the SRAM clocks lead the registers (section Clock trees). With hold
+repaired to 2 ps, 28 SRAM inputs took delay cells. Repaired to 10 ps, the
+routed top has 6,635 delay cells, one each on 283 of the 1,416 SRAM inputs,
+and most of the rest on the scan hops (2,772) and on flop data inputs (1,555)
+(run record "Top clock trees and routing").
 
 Tile count
 ----------

@@ -222,10 +222,10 @@ drives (e205a9e):
 Open
 ----
 
-Every SRAM clock pin now leads the registers' mean, by 16 to 54 ps at SS, and 28 SRAM inputs take
-delay cells (283 once hold is repaired to 10 ps). Of the 5,001 delay cells of the first routed top, the tree stage added 1,473, the
-global route stage 60 and the repair on extracted wires the rest. The fakeram SRAMs have no
-layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks. The kit's
-technology LEF has no antenna rules, so the antenna check can only pass. A check of the filled layout
-by the router's checker reports one end-of-line marker of a VDD rail at the die edge by the notch
+Every SRAM clock pin now leads the registers' mean, by 16 to 54 ps at SS, and 28 SRAM inputs take delay
+cells (283 once hold is repaired to 10 ps). Of the 5,001 delay cells of the first routed top, the tree
+stage added 1,473, the global route stage 60 and the repair on extracted wires the rest. The fakeram
+SRAMs have no layout in the kit, so they stay empty cells in the GDS and are black boxes to the decks.
+The kit's technology LEF has no antenna rules, so the antenna check can only pass. A check of the filled
+layout by the router's checker reports one end-of-line marker of a VDD rail at the die edge by the notch
 corner (267.17, 255.15), which the router's own count does not list.

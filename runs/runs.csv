@@ -17,3 +17,5 @@ mocoa_fie-signoff-clean,mocoa_fie,sign-off,0.0664,0,0.0022,0,0,5295,34749,e825a0
 mocoa_fie-route-hold10,mocoa_fie,routing,0.0461,0,0.0121,0,0,5389,36381,e205a9e,mocoa_fie-route.rst
 mocoa_fie-flat,mocoa_fie,flat timing,0.0136,0,0.0116,,,,216365,e205a9e,mocoa_fie-flat.rst
 mocoa_fie-signoff-hold10,mocoa_fie,sign-off,0.0548,0,0.0110,0,0,5389,36381,04adb47,mocoa_fie-signoff.rst
+fie_tile-signoff-clean-checkout,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,91b4961,signoff-clean.rst
+mocoa_fie-signoff-clean-checkout,mocoa_fie,sign-off,0.0548,0,0.0110,0,0,5389,36381,91b4961,signoff-clean.rst

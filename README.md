@@ -20,7 +20,8 @@ in `runs/signoff.csv`.
 ## Status
 
 Both levels are signed off. The routed tile's whole sign-off run gave SIGNOFF PASS at d730a2e, and the
-routed top's at 04adb47, with the tile's pass behind it. The project's own checks pass on the routed
+routed top's at 04adb47, with the tile's pass behind it. `make signoff` repeated both from a clean
+checkout of 91b4961, with the same figures. The project's own checks pass on the routed
 levels: flat timing of the whole hierarchy, the scan flush of both levels, the clock tree, summed IR
 drop and SLVT targets, the tile's slice and floorplan check and its equivalence with the RTL, and the
 four-state reset check. Nothing stands in `signoff/pending` or `tb/pending`.
@@ -104,13 +105,15 @@ The test command is `make ci`, which `.ci/run` calls after installing its packag
 levels, `signoff run --only lock,design,bench,coverage,mutants`; the tile's flow through global placement
 with its equivalence check against the RTL and its floorplan and scan check; the top's placement and
 floorplan check; `signoff run --early` on each placed level; the four-state reset check; and the scan
-flush of both placed netlists. On a fresh clone with an empty HOME it took 9 min 28 s at 91b4961.
+flush of both placed netlists. On a fresh clone with an empty HOME it took 9 min 28 s at 91b4961 and 10 min 34 s at fbdb6f4.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off of the tile
 and then of the top (each target passes only on SIGNOFF PASS), and then the project's own checks on the
 routed levels: the routed tile's equivalence, slice and floorplan check, the scan flush of both routed
 levels, flat timing, the clock tree, summed IR drop and SLVT targets, and the four-state reset check.
-Every step runs, and the last line counts the failures. It is not part of CI.
+Every step runs, and the last line counts the failures. It is not part of CI. On a fresh clone of
+91b4961 it passed all 11 steps in 52 min, with SIGNOFF PASS at both levels and every figure equal to the
+recorded ones (run record "Sign-off of every level from a clean checkout").
 
 Single steps are make targets of their own: `synth-fie_tile`, `place-fie_tile`, `route-fie_tile`,
 `gds-fie_tile`, `views-fie_tile`, `signoff-fie_tile`, `place-mocoa_fie`, `cts-mocoa_fie`,

@@ -102,10 +102,11 @@ TNS is 0 wherever WNS is positive.
 ## Running it
 
 The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs, for both
-levels, `signoff run --only lock,design,bench,coverage,mutants`; the tile's flow through global placement
-with its equivalence check against the RTL and its floorplan and scan check; the top's placement and
-floorplan check; `signoff run --early` on each placed level; the four-state reset check; and the scan
-flush of both placed netlists. On a fresh clone with an empty HOME it took 9 min 28 s at 91b4961 and 10 min 34 s at fbdb6f4.
+levels, `signoff run --only lock,design,bench,coverage,mutants`; the tile's flow through global
+placement with its equivalence check against the RTL and its floorplan and scan check; the top's
+placement and floorplan check; `signoff run --early` on each placed level; the four-state reset check;
+and the scan flush of both placed netlists. On a fresh clone with an empty HOME it took 9 min 28 s at
+91b4961 and 10 min 34 s at fbdb6f4.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off of the tile
 and then of the top (each target passes only on SIGNOFF PASS), and then the project's own checks on the

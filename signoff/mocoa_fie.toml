@@ -51,6 +51,11 @@ stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and the chains are stitched after placement; the tile chains are retimed by flops between tiles, so a tile's scan_in, which its flops read only while scan_en is 1, is held too"
 
 [[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches on the top's scan chains, added by the layout where a hop leaves one clock leaf for another; each holds its bit until the falling edge"
+
+[[allow]]
 what = "constant_output"
 names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]"]
 reason = "every burst is 64 bytes and aligned, since every base and stride is a multiple of 64 bytes, so the six low address bits are always 0"

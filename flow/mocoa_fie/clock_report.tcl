@@ -77,16 +77,57 @@ foreach pin [get_pins -hierarchical *] {
 puts [format "clock slew %s: %d clock pins, worst %.1f ps at %s" $report_corner $clock_pins $worst_slew \
   $worst_pin]
 
-# Tree cells
+# Tree and delay cells
+# A delay cell's class is where its chain of buffers and delay cells ends: a scan input, a tile pin, an SRAM
+# pin or an output port; else where it begins: an input port, or logic.
+proc buffer_like {inst} {
+  regexp {^(BUF|HB)} [[$inst getMaster] getName]
+}
+proc delay_class {inst} {
+  set nets [list [[$inst findITerm Y] getNet]]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    if {[llength [$net getBTerms]]} {
+      return "output port"
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[buffer_like $load]} {
+        lappend nets [[$load findITerm Y] getNet]
+      } elseif {[$master getName] eq "fie_tile"} {
+        return "tile pin"
+      } elseif {[string match fakeram* [$master getName]]} {
+        return "SRAM input"
+      } elseif {[[$iterm getMTerm] getName] eq "SI"} {
+        return "scan hop"
+      }
+    }
+  }
+  set net [[$inst findITerm A] getNet]
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![buffer_like $driver]} {
+      return logic
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return "data in"
+}
 set tree_cells 0
-set delay_cells 0
+set classes [dict create]
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match clkbuf* [$inst getName]]} {
     incr tree_cells
   } elseif {[string match HB* $master]} {
-    incr delay_cells
+    dict incr classes [delay_class $inst]
   }
 }
-puts "clock cells $report_corner: $tree_cells tree buffers, $delay_cells delay cells"
+puts "clock cells $report_corner: $tree_cells tree buffers, [tcl::mathop::+ 0 {*}[dict values $classes]] delay cells"
+puts "delay cells $report_corner: [join [lmap {name count} [lsort -stride 2 -index 1 -integer -decreasing $classes] {
+  format "%d %s" $count $name}] {, }]"
 report_clock_skew

@@ -156,6 +156,13 @@ for {set round 0} {$round < 8} {incr round} {
 estimate_parasitics -placement
 report_macro_clocks
 
+# Scan chains in clock-leaf order
+# Placement stitched the chains before the tree. Taken again leaf by leaf, with a lockup latch wherever a
+# hop leaves one leaf net for another, the hops need no hold cells (scan_order.tcl).
+source [file dirname [info script]]/scan_order.tcl
+restitch_scan_chains DLLx1_ASAP7_75t_R
+detailed_placement
+
 # Port budgets follow the tree
 # at_mean_arrival now gives each port delay the register at the mean clock arrival as its reference pin.
 set ::clock_tree_built 1

@@ -1,9 +1,9 @@
 # Tiles and SRAMs on the register tree, by hand
 # Each tile and SRAM clock pin has a buffer of its own. Every round feeds each such buffer from the net of
 # the ungated clk tree within reach, or its own, whose driver brings it closest to its aim: a tile's
-# registers (its pin and the delay of its own tree, from its view) at the registers' mean arrival, and an
-# SRAM's clock pin sram_lead before it. The stage sets tile_table, sram_lead and feed_reach, and brings
-# the timing up to date between rounds.
+# registers (its pin and the delay of its own tree, from its view) tile_lead before the registers' mean
+# arrival, and an SRAM's clock pin sram_lead before it. The stage sets tile_table, tile_lead, sram_lead and
+# feed_reach, and brings the timing up to date between rounds.
 
 source [file dirname [info script]]/clock_views.tcl
 
@@ -33,7 +33,7 @@ proc tree_drivers {} {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
       if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]
-          && ![regexp {^clkbuf_(tile|sram|gate)_} [$inst getName]]} {
+          && ![regexp {^clkbuf_(tile|sram|gate|port)_} [$inst getName]]} {
         set output [[$inst findITerm Y] getNet]
         lappend nets $output
         lappend drivers [list $inst $output [get_property [get_pins [$inst getName]/Y] arrival_max_rise]]
@@ -55,7 +55,7 @@ proc feed_macro_clocks {} {
     set master [[$macro getMaster] getName]
     if {$master eq "fie_tile"} {
       set pin [get_pins [$macro getName]/clk]
-      set aim [expr {$mean - [interpolate $::tile_table [get_property $pin slew_max_rise]]}]
+      set aim [expr {$mean - $::tile_lead - [interpolate $::tile_table [get_property $pin slew_max_rise]]}]
     } elseif {[string match fakeram* $master]} {
       set pin [get_pins [$macro getName]/clk]
       set aim [expr {$mean - $::sram_lead}]
@@ -136,68 +136,129 @@ proc report_macro_clocks {} {
   }
 }
 
-# Registers that take or give a port's data are held to the registers' mean arrival, within limit. One
-# that lies further off is moved, if it is on the ungated tree, to the net of a tree buffer within
-# port_reach whose driver switches closest to the mean. Returns the number moved.
-proc feed_port_registers {limit} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set mean [register_mean]
-  set data_ports {}
+# Port registers
+# The port budgets count from the registers' mean clock arrival. A register that takes data from an input
+# port is clocked early_offset ps before the mean and one that gives data to an output port late_offset ps
+# after it, which buys hold at the ports for setup that both have to spare. The registers of a leaf net that
+# lie more than half a stage off their aim get a clock buffer of their own: a late register's taps its
+# leaf net, an early register's the net one level up, through a chain of buffers that brings it to its aim.
+# A register on paths of both kinds stays where it is. Returns the number of buffers added.
+proc port_register_names {pins} {
+  global db_names
+  if {![info exists db_names]} {
+    foreach inst [[ord::get_db_block] getInsts] {
+      dict set db_names [string map {\\ {}} [$inst getName]] [$inst getName]
+    }
+  }
+  set names {}
+  foreach pin $pins {
+    set cell [get_property $pin instance]
+    set key [string map {\\ {}} [get_full_name $cell]]
+    if {$cell ne "" && [dict exists $db_names $key]} {
+      lappend names [dict get $db_names $key]
+    }
+  }
+  lsort -unique $names
+}
+
+# Registers that take data from an input port and those that give data to an output port, scan and clock
+# ports left out: {early late}
+proc port_registers {} {
+  set inputs {}
   foreach port [all_inputs] {
-    if {[get_full_name $port] ni {clk pclk scan_en}} {
-      lappend data_ports $port
+    if {[get_full_name $port] ni {clk pclk scan_en rst_n presetn} && ![string match scan_in* [get_full_name $port]]} {
+      lappend inputs $port
     }
   }
-  set registers {}
-  foreach pin [get_fanout -from $data_ports -endpoints_only -flat] {
-    lappend registers [get_full_name [get_property $pin instance]]
+  set outputs {}
+  foreach port [all_outputs] {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend outputs $port
+    }
   }
-  foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-    lappend registers [get_full_name [get_property $pin instance]]
+  list [port_register_names [get_fanout -from $inputs -endpoints_only -flat]] \
+    [port_register_names [get_fanin -to $outputs -startpoints_only -flat]]
+}
+
+proc offset_port_registers {early_offset late_offset buffer_master stage_delay} {
+  set block [ord::get_db_block]
+  lassign [port_registers] early late
+  set mean [register_mean]
+
+  # Registers by leaf net and side
+  set groups [dict create]
+  foreach {side names} [list early $early late $late] {
+    foreach name $names {
+      set inst [$block findInst $name]
+      if {($side eq "early" && $name in $late) || ($side eq "late" && $name in $early)
+          || [$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set clock_pin [get_pins $name/CLK]
+      if {[llength [get_property $clock_pin clocks]] != 1 || [get_name [get_property $clock_pin clocks]] ne "clk"} {
+        continue
+      }
+      dict lappend groups [list $side [[$inst findITerm CLK] getNet]] $inst
+    }
   }
-  set drivers [tree_drivers]
-  set moved 0
-  foreach name [lsort -unique $registers] {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL" || [$inst findITerm CLK] eq "NULL" || [[$inst getMaster] isBlock]
-        || [string match ICG* [[$inst getMaster] getName]]} {
+
+  set added 0
+  dict for {key insts} $groups {
+    lassign $key side net
+    set offset [expr {$side eq "early" ? $early_offset : $late_offset}]
+    set aim [expr {$side eq "early" ? $mean - $offset : $mean + $offset}]
+    set arrivals [lmap inst $insts {get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]
+    set arrival [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    if {abs($arrival - $aim) <= $stage_delay / 2.0} {
       continue
     }
-    set clock_pin [get_pins $name/CLK]
-    if {[llength [get_property $clock_pin clocks]] != 1 || [get_name [get_property $clock_pin clocks]] ne "clk"} {
-      continue
+    set source $net
+    if {$arrival > $aim} {
+      # One level up, unless the leaf hangs from a clock gate or the port
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      set source [[[$driver getInst] findITerm A] getNet]
+      set arrival [expr {$arrival - ([get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+        - [get_property [get_pins [[$driver getInst] getName]/A] arrival_max_rise])}]
     }
-    set arrival [get_property $clock_pin arrival_max_rise]
-    if {abs($arrival - $mean) <= $limit} {
-      continue
+    set count [expr {max(1, round(($aim - $arrival) / $stage_delay))}]
+    set xs [lmap inst $insts {lindex [center_of [$inst getBBox]] 0}]
+    set ys [lmap inst $insts {lindex [center_of [$inst getBBox]] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    for {set i 0} {$i < $count} {incr i} {
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_master] clkbuf_port_[incr added]]
+      [$buffer findITerm A] connect $source
+      set source [odb::dbNet_create $block clknet_port_$added]
+      $source setSigType CLOCK
+      [$buffer findITerm Y] connect $source
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
     }
-    set input [$inst findITerm CLK]
-    set on_tree 0
-    foreach driver $drivers {
-      if {[lindex $driver 1] eq [$input getNet]} {
-        set on_tree 1
+    foreach inst $insts {
+      [$inst findITerm CLK] disconnect
+      [$inst findITerm CLK] connect $source
+    }
+  }
+  return $added
+}
+
+# Port registers against the registers' mean, for the log
+proc report_port_registers {} {
+  set mean [register_mean]
+  lassign [port_registers] early late
+  foreach side {early late} {
+    set offsets {}
+    foreach name [set $side] {
+      set pin [get_pins -quiet $name/CLK]
+      if {[llength $pin] && [llength [get_property $pin clocks]] == 1 && [get_name [get_property $pin clocks]] eq "clk"} {
+        lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
       }
     }
-    if {!$on_tree} {
-      continue
-    }
-    lassign [center_of [$inst getBBox]] pin_x pin_y
-    set best ""
-    foreach driver $drivers {
-      lassign $driver buffer net driver_arrival
-      lassign [center_of [$buffer getBBox]] x y
-      set gap [expr {abs($driver_arrival - $mean)}]
-      if {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu) <= $::port_reach
-          && ($best eq "" || $gap < [lindex $best 0])} {
-        set best [list $gap $net]
-      }
-    }
-    if {$best ne "" && [lindex $best 1] ne [$input getNet]} {
-      $input disconnect
-      $input connect [lindex $best 1]
-      incr moved
-    }
+    set offsets [lsort -real $offsets]
+    puts [format "port registers, %s side: %d from %+.1f to %+.1f ps of the mean" $side [llength $offsets] \
+      [lindex $offsets 0] [lindex $offsets end]]
   }
-  return $moved
 }

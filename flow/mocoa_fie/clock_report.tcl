@@ -18,6 +18,7 @@ if {[info exists ::env(MOCOA_FIE_SPEF)]} {
 
 # Tile insertion delay
 source [file dirname [info script]]/clock_views.tcl
+source [file dirname [info script]]/clock_feed.tcl
 set tile_table [insertion_table [string map [list _slow.lib _$report_corner.lib] $::env(FIE_TILE_LIB)]]
 
 proc spread {values} {
@@ -46,6 +47,34 @@ foreach clock {clk pclk} {
   }
   puts [format "clock %s %s: %d registers at %.1f to %.1f ps, mean %.1f ps" $clock $report_corner \
     {*}[lreplace [spread $registers] 2 2] [lindex [spread $registers] 2]]
+  if {$clock eq "clk"} {
+    # Port registers sit off the mean on purpose, and sign-off holds them to a window of their own.
+    set mean [lindex [spread $registers] 2]
+    lassign [port_registers] early late
+    set port_names [concat $early $late]
+    set inner {}
+    foreach pin [all_registers -clock_pins -edge_triggered -rise_clock clk] {
+      set cell [get_property $pin instance]
+      if {![string match {fakeram*} [get_property $cell ref_name]] && [get_property $cell ref_name] ne "fie_tile"
+          && [dict get $db_names [string map {\\ {}} [get_full_name $cell]]] ni $port_names} {
+        lappend inner [get_property $pin arrival_max_rise]
+      }
+    }
+    puts [format "clock clk %s: %d registers off the ports at %.1f to %.1f ps" $report_corner \
+      [llength $inner] {*}[lrange [lsort -real $inner] 0 0] [lindex [lsort -real $inner] end]]
+    foreach side {early late} {
+      set offsets {}
+      foreach name [set $side] {
+        set pin [get_pins -quiet $name/CLK]
+        if {[llength $pin] && [llength [get_property $pin clocks]] == 1 && [get_name [get_property $pin clocks]] eq "clk"} {
+          lappend offsets [expr {[get_property $pin arrival_max_rise] - $mean}]
+        }
+      }
+      set offsets [lsort -real $offsets]
+      puts [format "clock clk %s: %d port registers on the %s side at %+.1f to %+.1f ps of the mean" $report_corner \
+        [llength $offsets] [dict get {early input late output} $side] [lindex $offsets 0] [lindex $offsets end]]
+    }
+  }
   if {[llength $tiles]} {
     puts [format "clock %s %s: %d tiles' registers (pin and view) at %.1f to %.1f ps, mean %.1f ps" $clock \
       $report_corner {*}[lreplace [spread $tiles] 2 2] [lindex [spread $tiles] 2]]

@@ -103,6 +103,7 @@ estimate_parasitics -placement
 # shared tree net gave 166 ps of slew, so each SRAM gets a buffer of its own.
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
+set tile_lead 0.0
 set feed_reach 40.0
 set count 0
 foreach sram $srams {
@@ -111,15 +112,20 @@ foreach sram $srams {
   incr count
 }
 detailed_placement
-# Registers on port paths are held within 25 ps of the mean, under the 47 ps that sign-off allows them.
-set port_reach 25.0
 for {set round 0} {$round < 3} {incr round} {
   estimate_parasitics -placement
   puts "feed round $round: [feed_macro_clocks] clock buffers fed from another net"
-  estimate_parasitics -placement
-  puts "feed round $round: [feed_port_registers 25.0] port registers fed from another net"
 }
 puts "[remove_idle_clock_buffers] idle tree buffers removed"
+
+# Output port registers 20 ps after the mean, on the side that their budget favours (clock_feed.tcl), well
+# inside the 47 ps that sign-off allows them. Input port registers stay at the mean: one level up the tree
+# is some 40 ps, too close to that limit, and a buffer back down left them within 20 ps of where they were.
+estimate_parasitics -placement
+puts "port registers: [offset_port_registers 0.0 20.0 BUFx4_ASAP7_75t_L 22.0] clock buffers added"
+detailed_placement
+estimate_parasitics -placement
+report_port_registers
 
 # Clock slew
 # The fed buffers and some long leaves load tree nets beyond the builder's aim. The driver of each net

@@ -30,24 +30,21 @@ source [file dirname [info script]]/clock_feed.tcl
 source tools/mocoa_fie_hooks.tcl
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
+set tile_lead 0.0
 set feed_reach 40.0
-set port_reach 25.0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental
   set moved [feed_macro_clocks]
   global_route -end_incremental
   estimate_parasitics -global_routing
-  global_route -start_incremental
-  set ports_moved [feed_port_registers 25.0]
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-  puts "feed round $round: $moved clock buffers and $ports_moved port registers fed from another net"
+  puts "feed round $round: $moved clock buffers fed from another net"
 }
 global_route -start_incremental
 puts "[remove_idle_clock_buffers] idle tree buffers removed"
 global_route -end_incremental
 estimate_parasitics -global_routing
 report_macro_clocks
+report_port_registers
 
 # Repair
 # Slew and load first, with scan_en free so that its tree is held to the limits too. Sign-off holds it

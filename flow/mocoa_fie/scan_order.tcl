@@ -45,14 +45,20 @@ proc scan_first_pin {name} {
   }
 }
 
-# The pin or port that takes a chain's last bit towards a scan output, through the port's buffers
+# The pin or port that takes a chain's last bit towards a scan output, through the port's buffers. A
+# buffer that also drives other loads, such as a repair buffer on the last flop's output, is not the
+# port's: the walk stops below it.
 proc scan_last_pin {name} {
   set port [[ord::get_db_block] findBTerm $name]
   set load $port
   set net [$port getNet]
   while 1 {
     set inst [[$net getFirstOutput] getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
+    set sinks [expr {[llength [$net getBTerms]] - 1}]
+    foreach iterm [$net getITerms] {
+      incr sinks [$iterm isInputSignal]
+    }
+    if {![string match BUF* [[$inst getMaster] getName]] || $sinks > 0} {
       return $load
     }
     set load [$inst findITerm A]

@@ -96,8 +96,10 @@ $(MOCOA_FIE_BUILD)/reports/route_trial_summary.rpt: $(MOCOA_FIE_BUILD)/route_tri
 	@cat $@
 
 # Clock trees with setup and hold repair at the slow and fast corners
+MOCOA_FIE_CLOCK := $(MOCOA_FIE_FLOW)/clock_feed.tcl $(MOCOA_FIE_FLOW)/clock_views.tcl $(MOCOA_FIE_FLOW)/scan_order.tcl
+
 $(MOCOA_FIE_BUILD)/cts.stamp: FORCE $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/cts.tcl $(MOCOA_FIE_COMMON) \
-  $(FIE_TILE_LIB)
+  $(MOCOA_FIE_CLOCK) $(FIE_TILE_LIB)
 	$(content_stamp)
 
 $(MOCOA_FIE_BUILD)/cts.odb: $(MOCOA_FIE_BUILD)/cts.stamp
@@ -114,12 +116,13 @@ define mocoa_fie_clock_report
 	  $(MOCOA_FIE_LOGS)/clock_fast.log | tee $@
 endef
 
-$(MOCOA_FIE_BUILD)/reports/clock_cts.txt: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/clock_report.tcl
+$(MOCOA_FIE_BUILD)/reports/clock_cts.txt: $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/clock_report.tcl \
+  $(MOCOA_FIE_CLOCK)
 	$(call mocoa_fie_clock_report,cts.odb,)
 
 # Global route with repair, detailed route, fill, netlist and parasitics
 $(MOCOA_FIE_BUILD)/global_route.stamp: FORCE $(MOCOA_FIE_BUILD)/cts.odb $(MOCOA_FIE_FLOW)/global_route.tcl \
-  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB)
+  $(MOCOA_FIE_COMMON) $(MOCOA_FIE_CLOCK) $(FIE_TILE_LIB)
 	$(content_stamp)
 
 $(MOCOA_FIE_BUILD)/global_route.odb: $(MOCOA_FIE_BUILD)/global_route.stamp
@@ -138,7 +141,8 @@ $(MOCOA_FIE_BUILD)/fill.stamp: FORCE $(MOCOA_FIE_BUILD)/route.odb $(MOCOA_FIE_FL
 $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef &: $(MOCOA_FIE_BUILD)/fill.stamp
 	$(call mocoa_fie_stage,fill,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/fill.tcl)
 
-$(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/clock_report.tcl
+$(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/clock_report.tcl \
+  $(MOCOA_FIE_CLOCK)
 	$(call mocoa_fie_clock_report,final.odb,MOCOA_FIE_SPEF=$(MOCOA_FIE_BUILD)/final.spef)
 
 # Setup at SS and hold at FF of the routed top in each mode, on its extracted wires

@@ -131,6 +131,20 @@ proc restitch_scan_chains {latch_master} {
       }
     }
 
+    # A synchronizer's first stage must feed its second stage alone, so no lockup latch may follow it: the
+    # second stage is taken right after the first, on whatever leaf it is.
+    foreach flop $order {
+      if {[string match *stage1_q* [$flop getName]]} {
+        set partner [$block findInst [string map {stage1_q stage2_q} [$flop getName]]]
+        set at [lsearch -exact $order $partner]
+        if {$partner eq "NULL" || $at < 0} {
+          error "no second stage on the chains for [$flop getName]"
+        }
+        set order [lreplace $order $at $at]
+        set order [linsert $order [expr {[lsearch -exact $order $flop] + 1}] $partner]
+      }
+    }
+
     set size [expr {([llength $order] + $count - 1) / $count}]
     for {set k 0} {$k < $count} {incr k} {
       set chain [expr {$first + $k}]
@@ -144,7 +158,8 @@ proc restitch_scan_chains {latch_master} {
       set previous_clock ""
       foreach flop $flops {
         set clock [[$flop findITerm CLK] getNet]
-        if {$previous_clock ne "" && $clock ne $previous_clock} {
+        if {$previous_clock ne "" && $clock ne $previous_clock
+            && ![string match *stage1_q* [[[$previous getFirstOutput] getInst] getName]]} {
           set launch [[$previous getFirstOutput] getInst]
           set latch [odb::dbInst_create $block $latch_master scan_lockup_[incr latches]]
           [$latch findITerm CLK] connect $previous_clock

@@ -482,13 +482,25 @@ so a chain shifts in as many cycles as it has flops. Because the bit cannot
 leave the tile before the falling edge, ``scan_out`` has its own output budget
 (section Budgets).
 
-The top has 6,086 scan flops of its own. They are taken along a serpentine over
-20 um bands across the whole L, one clock at a time, and cut into chains of
-nearly equal length, chains 0 to 4 from the 5,658 ``clk`` flops and chain 5
-from the 428 ``pclk`` flops (run records "Top scan chains and setup repair"
-and "Top outline from the hardened tile"). No chain ends on the first stage of
-a synchronizer, whose output only the second stage reads. These chains stay
-within one clock tree each and need no lockup latch.
+The top has 6,086 scan flops of its own. Placement stitches them along a
+serpentine over 20 um bands across the whole L, one clock at a time, and cuts
+them into chains of nearly equal length, chains 0 to 4 from the 5,658 ``clk``
+flops and chain 5 from the 428 ``pclk`` flops (run records "Top scan chains
+and setup repair" and "Top outline from the hardened tile"). Stitched before
+the tree, most hops joined flops on different leaves of it, and 2,862 hold
+delay cells sat on them. Once the tree is built, the chains are therefore
+stitched again in clock-leaf order (``flow/mocoa_fie/scan_order.tcl``): the
+leaves of each clock are taken along the same serpentine, the flops of a leaf
+by nearest neighbour, and the order is cut into chains of the same lengths.
+Where a hop leaves one leaf for another, a lockup latch (DLLx1) on the
+launching flop's leaf holds the bit until the falling edge, so the hop has half
+a period of hold margin against the skew between the leaves. The routed top
+has 326 such latches, and 22 delay cells remain on scan hops (run record
+"Top clock tree closure"). The latches add no shift cycle and do not invert,
+so the lengths and polarities at the ports are unchanged. A synchronizer's
+second stage always follows its first stage, with no latch between them,
+because the first stage must feed the second stage alone, and no chain ends
+on a first stage.
 
 The top threads tile chain *k* from ``scan_in[6+k]`` through tiles 0 to 15 in
 index order to ``scan_out[6+k]``. The half period that a lockup latch leaves
@@ -561,14 +573,15 @@ Top trees
 ~~~~~~~~~
 
 ``clk`` reaches 5,762 flops (the top's 5,658 scan flops and the 104 retiming
-flops of the tile chains), 16 clock gates, the 16 tile clock pins and the 14
-SRAM clock pins. ``pclk`` reaches 428 flops. Both trees are built from LVT
-buffers (BUFx4 to BUFx12f, BUFx16f at the root) at a slew aim of 60 ps at SS,
-a skew bound of 30 ps and leaf clusters of at most 40 um, and routed on M4 to
-M7. The ``pclk`` tree has no macro behind it and needs no more than the slew
-steps at the end of this section. On the ``clk`` tree the tiles, the SRAMs and
-the port registers are then fed by hand, after the tree is built and again on
-the global routes (run record "Top clock trees and routing").
+flops of the tile chains), 16 clock gates, the 326 lockup latches of the
+top's chains, the 16 tile clock pins and the 14 SRAM clock pins. ``pclk``
+reaches 428 flops. Both trees are built from LVT buffers (BUFx4 to BUFx12f,
+BUFx16f at the root) at a slew aim of 60 ps at SS, a skew bound of 30 ps and
+leaf clusters of at most 40 um, and routed on M4 to M7. The ``pclk`` tree has
+no macro behind it and needs no more than the slew steps at the end of this
+section. On the ``clk`` tree the tiles, the SRAMs and the output port
+registers are then placed on their aims by hand, after the tree is built and
+again on the global routes (run record "Top clock tree closure").
 
 A tile is one sink of the ``clk`` tree, with its registers behind a tree of
 its own. The tree builder reads that tree's delay from the routed tile's view
@@ -584,57 +597,70 @@ registers that drive the SRAM inputs. Each SRAM then gets a buffer of its own
 beside its clock pin, since one SRAM's 25 fF on a shared tree net gave 166 ps
 of slew.
 
-The builder still left the tiles' registers up to 75 ps apart, the near tiles
-early, so every tile and SRAM buffer is fed from the register tree by hand.
-In each of three rounds the buffer moves to the net of the ungated ``clk``
-tree within 40 um whose arrival brings it closest to its aim, measuring the
-buffer and its wire as they stand. A tile's aim is its registers (the
-arrival at its pin plus the delay from its view) at the mean arrival of the
-top's ``clk`` flops. An SRAM's aim is its clock pin 50 ps before that mean.
-Every SRAM input needs 50 ps of hold in the SRAM views, and the lead buys most
-of it for as much setup, where the SRAM input paths have room. In the routed
-top the SRAM clock pins lead the registers' mean by 16 to 54 ps at SS, and 283
-of the 1,416 SRAM inputs take one delay cell each once hold is repaired to
-10 ps. Tree buffers that drive
-nothing after the feeding are removed.
+The builder still leaves the tiles' registers up to 75 ps apart, the near
+tiles early, so every tile and SRAM buffer is fed from the register tree by
+hand. In each of three rounds the buffer moves to the net of the ungated
+``clk`` tree within 40 um whose arrival brings it closest to its aim,
+measuring the buffer and its wire as they stand. A tile's aim is its
+registers (the arrival at its pin plus the delay from its view) at the mean
+arrival of the top's ``clk`` flops. An SRAM's aim is its clock pin 50 ps
+before that mean, because every SRAM input needs 50 ps of hold in the SRAM
+views and the SRAM input paths have the setup to spare. Tree buffers that
+drive nothing after the feeding are removed.
 
-A register that takes data from a port or gives data to one is held within
-25 ps of the registers' mean arrival, because the port budgets count from the
-register at the mean and sign-off allows port registers at most 47 ps (5% of
-the period) off it. A port register on the ungated tree that lies further off
-is moved to the net of a tree buffer within 25 um whose output switches
-closest to the mean. Without this step the top's second whole sign-off found a
-port register 55.4 ps after the mean at SS (run record "Top whole sign-off").
+A register that gives data to an output port is clocked about 20 ps after the
+registers' mean. The output budgets count from the register at the mean, and
+the output's hold check charges the OCV of both clock paths, about 20 ps at
+FF, without common-path credit, so a late launch buys that hold for setup
+that the outputs have to spare. The output registers of one leaf net get a
+clock buffer of their own (BUFx4) from that net. This took the delay cells on
+output paths from 560 to 66. Input port registers stay at the mean. Moving
+them earlier means one level up the tree, some 40 ps, too close to the 47 ps
+that sign-off allows a port register, and a buffer back down from there left
+them within 15 ps of where they were. Tried with an aim of 30 ps early, it
+left more delay cells than the mean, 748 on input paths and 1,267 on logic
+against 689 and 1,194 (run record "Top clock tree closure").
 
 Two more steps hold the slew. A clock gate over 30 um from its driver gets a
 buffer beside it (one gate had 93 ps of slew at its clock pin), and every tree
 buffer with a clock pin over 55 ps at SS on its net is sized up, which leaves
 room for the routed wires. Both run once, after the tree. Hold is repaired
 with ``scan_en`` low, as sign-off holds it in each mode. The scan inputs keep
-their hold checks whatever ``scan_en`` is, so the chain hops are repaired all
-the same.
+their hold checks whatever ``scan_en`` is, which is why the chains are
+stitched in leaf order.
+
+A designed trunk was tried in place of the builder's top levels: a root at
+the port, one branch to a driver in the channel between each leg's two tile
+rows, a driver over each tile column, taps for the top's registers with trees
+of their own below them, and delay chains that brought every column and tap
+to one aim. Four versions of it were routed, and none was carried on (run
+record "Top clock tree closure"). Each buffer stage of the trunk costs about
+30 ps at SS, so the tiles' registers came 30 to 60 ps later than on the
+builder's tree. The estimates by which the chains were set moved by up to
+25 ps between global and detailed routing, which left the tiles 25 to 33 ps
+after the top's registers and 50 ps apart. The best version still needed
+3,292 delay cells and failed flat timing by 18 ps at SS on input ports.
 
 Clock targets
 ~~~~~~~~~~~~~
 
-The targets below hold the two routed levels to the trees as built. The
-project's clock check (``scripts/check_clock.tcl``, run by
-``make check-clock``) reads the clock reports of the routed tile and the routed top,
-one corner a session on the extracted wires, and fails on any miss. It was
-seen to fail on its fault case, a pair of reports with wider and later trees
-and a corner missing at each level. The measured figures are from the routed
-levels' clock reports at each corner, for the top of e205a9e (run record
-"Clock tree, summed IR drop and SLVT targets of the routed levels"). An arrival at the top's tiles is the
-arrival at the tile's pin plus the delay from its view.
+Each target below comes from a budget that the tree serves. The project's
+clock check (``scripts/check_clock.tcl``, run by ``make check-clock``) reads
+the clock reports of the routed tile and the routed top, one corner a session
+on the extracted wires, and fails on any miss. It was seen to fail on its
+fault case, a pair of reports that misses every target and lacks a corner at
+each level. An arrival at the top's tiles is the arrival at the tile's pin
+plus the delay from its view. The measured figures are from the routed
+levels' clock reports (run record "Top clock tree closure").
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 16 18 36
+   :widths: 28 14 20 38
 
    * - target
      - limit
      - measured (SS, TT, FF)
-     - reason
+     - budget
    * - tile: skew between registers, every corner
      - 25 ps
      - 11.3, 10.6, 11.2 ps
@@ -643,37 +669,58 @@ arrival at the tile's pin plus the delay from its view.
    * - tile: insertion delay at SS, latest register
      - 160 ps
      - 149.3 ps
-     - The top's tree is balanced against the latency in the tile's views, so
-       a longer tile tree would move every tile register late against the
-       broadcast registers.
-   * - top: spread of all tile registers' arrivals, every corner
-     - 50 ps
-     - 39.1, 37.7, 35.8 ps
-     - Every tile meets the same broadcast and pixel budgets, so no tile may
-       stand far from the others.
+     - The top balances its tree against the latency in the tile's views
+       (128 to 160 ps over the pin slews that the view holds), and the
+       routed tile must stay inside that table.
+   * - top: skew between the ``clk`` registers that are not port registers,
+       at SS
+     - 60 ps
+     - 58.0 ps
+     - Sign-off holds every port register within 47 ps (5% of the period) of
+       the registers' mean. An output register hangs 20 ps after its leaf, so
+       its leaf must lie within 27 ps of the mean. A tree built about its mean
+       may thus spread over about 2 x 27 ps, with a few ps for the routed
+       wires.
+   * - top: port registers against the registers' mean, every corner
+     - within 47 ps
+     - inputs -29.6 to +27.7 ps, outputs -28.6 to +40.1 ps at SS
+     - Sign-off's own limit on a port register, checked here so that the
+       figure is kept with the tree.
    * - top: mean arrival of the tiles' registers against the mean of the
        top's ``clk`` registers, every corner
      - within 30 ps
-     - +5.6, +6.4, +7.3 ps
+     - +8.1, +9.2, +10.3 ps
      - The S2 to in_reg path keeps 15% of the period, 141 ps, for
        uncertainty (28 ps), flop setup (about 40 ps), OCV (5% of about
-       800 ps, 40 ps) and the skew between the levels, which leaves about
-       33 ps.
-   * - top: skew between ``clk`` registers at SS
-     - 130 ps
-     - 118.0 ps
-     - The tree is wide, because port registers are moved towards the mean
-       and the gated branches of the read manager and the window sit late.
-       The limit keeps it where the top's timing was closed.
-   * - top: insertion delay at SS, latest register
-     - 460 ps (``clk``), 300 ps (``pclk``)
-     - 443.4 ps, 236.2 ps
-     - The 5% OCV acts on the part of the tree that two registers do not
-       share, so a longer tree costs setup and hold between distant registers.
+       400 ps each way, 40 ps) and the skew between the levels, which leaves
+       about 33 ps.
+   * - top: spread of all tile registers' arrivals, every corner
+     - 50 ps
+     - 41.8, 40.4, 38.4 ps
+     - Every tile must stand within the 30 ps of the line above. With the
+       tiles' mean on the top's, they may spread over 60 ps. 50 ps leaves
+       5 ps each way for the hold that flat timing finds 4 to 6 ps worse
+       inside a tile than its view gives.
+   * - top: lead of the SRAM clock pins on the registers' mean, at SS
+     - 0 to 60 ps
+     - 18.8 to 52.0 ps
+     - Every SRAM input needs 50 ps of hold in the views, which a lead pays
+       for, and a lag would add to. 60 ps is that hold with 10 ps of margin,
+       taken from the SRAM input paths' setup.
+   * - top: mean latency of the ``clk`` registers at SS
+     - 400 ps
+     - 357.3 ps
+     - The OCV term of the S2 to in_reg budget above is 10% of the latency
+       that the two levels do not share, so 40 ps allows 400 ps. The SoC
+       must also match this latency at the macro's pins (integration notes,
+       section Clocks).
+
+``pclk`` has no target. Its APB budgets are 4 ns of a 10 ns period, and its
+tree of 428 flops reaches them at 207 to 238 ps at SS.
 
 The slew at the clock pins is a sign-off check, at most 60 ps at TT. It reads
 28.7 ps in the tile (run record "First whole sign-off of the routed tile") and
-38.2 ps at the top (run record "Top whole sign-off").
+41.3 ps at the top (run record "Top clock tree closure").
 
 Floorplan
 ---------

@@ -3,11 +3,13 @@
 
 lassign $argv tile_report top_report
 
-# Targets of the specification (section Clock trees), in ps
+# Targets of the specification (section Clock targets), in ps
 set tile_skew_max 25.0
 set tile_insertion_max 160.0
-set top_insertion_max {clk 460.0 pclk 300.0}
-set top_skew_max 130.0
+set top_skew_max 60.0
+set top_mean_max 400.0
+set port_window 47.0
+set sram_lead_range {0.0 60.0}
 set tile_spread_max 50.0
 set level_offset_max 30.0
 
@@ -45,40 +47,46 @@ foreach corner {slow typical fast} {
   }
 }
 
-# Top: its own registers on each clock, the tiles' registers, and the offset between the levels
+# Top: its registers off the ports, the port registers, the SRAMs and the tiles, against the mean of its
+# clk registers
 set top_lines [read_lines $top_report]
+proc top_line {pattern} {
+  foreach line $::top_lines {
+    if {[regexp $pattern $line -> a b c]} {
+      return [list $a $b $c]
+    }
+  }
+  return {}
+}
+set number {([-+]?[0-9.]+)}
 foreach corner {slow typical fast} {
-  foreach clock {clk pclk} {
-    set own($clock) {}
-    foreach line $top_lines {
-      if {[regexp "^clock $clock $corner: (\\d+) registers at (\[0-9.\]+) to (\[0-9.\]+) ps, mean (\[0-9.\]+) ps\$" \
-          $line -> count low high mean]} {
-        set own($clock) [list $low $high $mean]
-      }
-    }
-  }
-  set tiles {}
-  foreach line $top_lines {
-    if {[regexp "^clock clk $corner: 16 tiles' registers \\(pin and view\\) at (\[0-9.\]+) to (\[0-9.\]+) ps, mean (\[0-9.\]+) ps\$" \
-        $line -> low high mean]} {
-      set tiles [list $low $high $mean]
-    }
-  }
-  if {$own(clk) eq "" || $own(pclk) eq "" || $tiles eq ""} {
-    result 0 "top $corner: register or tile arrival line missing in $top_report"
+  set own [top_line "^clock clk $corner: \\d+ registers at $number to $number ps, mean $number ps\$"]
+  set inner [top_line "^clock clk $corner: \\d+ registers off the ports at $number to $number ps\$"]
+  set inputs [top_line "^clock clk $corner: \\d+ port registers on the input side at $number to $number ps of the mean\$"]
+  set outputs [top_line "^clock clk $corner: \\d+ port registers on the output side at $number to $number ps of the mean\$"]
+  set srams [top_line "^clock clk $corner: 14 SRAM clock pins at $number to $number ps, mean $number ps\$"]
+  set tiles [top_line "^clock clk $corner: 16 tiles' registers \\(pin and view\\) at $number to $number ps, mean $number ps\$"]
+  if {$own eq "" || $inner eq "" || $inputs eq "" || $outputs eq "" || $srams eq "" || $tiles eq ""} {
+    result 0 "top $corner: a register, port, SRAM or tile line is missing in $top_report"
     continue
   }
-  lassign $own(clk) low high mean
-  lassign $tiles tile_low tile_high tile_mean
+  set mean [lindex $own 2]
   if {$corner eq "slow"} {
-    set skew [format %.1f [expr {$high - $low}]]
-    result [expr {$skew <= $top_skew_max}] "top clk $corner: skew $skew ps (at most $top_skew_max)"
-    foreach clock {clk pclk} {
-      set insertion [lindex $own($clock) 1]
-      set limit [dict get $top_insertion_max $clock]
-      result [expr {$insertion <= $limit}] "top $clock $corner: insertion delay $insertion ps (at most $limit)"
-    }
+    set skew [format %.1f [expr {[lindex $inner 1] - [lindex $inner 0]}]]
+    result [expr {$skew <= $top_skew_max}] "top clk $corner: skew of the registers off the ports $skew ps (at most $top_skew_max)"
+    result [expr {$mean <= $top_mean_max}] "top clk $corner: mean latency $mean ps (at most $top_mean_max)"
+    lassign $sram_lead_range lead_min lead_max
+    set lead_low [format %.1f [expr {$mean - [lindex $srams 1]}]]
+    set lead_high [format %.1f [expr {$mean - [lindex $srams 0]}]]
+    result [expr {$lead_low >= $lead_min && $lead_high <= $lead_max}] \
+      "top clk $corner: SRAM clock pins lead the mean by $lead_low to $lead_high ps ($lead_min to $lead_max)"
   }
+  foreach {side figures} [list input $inputs output $outputs] {
+    lassign $figures low high
+    result [expr {abs($low) <= $port_window && abs($high) <= $port_window}] \
+      "top clk $corner: $side port registers at $low to $high ps of the mean (within $port_window)"
+  }
+  lassign $tiles tile_low tile_high tile_mean
   set spread [format %.1f [expr {$tile_high - $tile_low}]]
   result [expr {$spread <= $tile_spread_max}] "top $corner: tiles' registers spread $spread ps (at most $tile_spread_max)"
   set offset [format %.1f [expr {$tile_mean - $mean}]]

@@ -77,7 +77,9 @@ ci:
 
 # Sign-off of every level from the committed files, outside CI
 # Each level is built to GDS and gets its whole sign-off run, the tile first, since the top's run needs the
-# tile's pass on the same GDS. The project's own checks on the routed levels follow.
+# tile's pass on the same GDS. The project's own checks on the routed levels follow. A release run gives
+# both levels' runs the release bars: make signoff SIGNOFF_FLAGS=--release.
+SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
   signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum check-slvt \
   check-reset-x

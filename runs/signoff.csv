@@ -17,17 +17,17 @@ fie_tile,wire_length_um,71619
 mocoa_fie,bench_cycles,11499
 mocoa_fie,bench_region_cycles,528
 mocoa_fie,bench_region_cycles_in_band,528
-mocoa_fie,cell_area_um2,5389.31
+mocoa_fie,cell_area_um2,5312.73
 mocoa_fie,core_area_um2,136348
 mocoa_fie,die_area_um2,136348
 mocoa_fie,excepted_endpoints,724
 mocoa_fie,exceptions,14
-mocoa_fie,hold_slack_ns,0.010999
+mocoa_fie,hold_slack_ns,0.011885
 mocoa_fie,max_delays_ns,0.943
 mocoa_fie,mpixel_per_s,514.155
 mocoa_fie,period_ns,0.943
-mocoa_fie,power_mw,188.227
-mocoa_fie,setup_slack_ns,0.054814
+mocoa_fie,power_mw,188.909
+mocoa_fie,setup_slack_ns,0.032402
 mocoa_fie,synth_cells,14878
-mocoa_fie,timed_endpoints,37878
-mocoa_fie,wire_length_um,898612
+mocoa_fie,timed_endpoints,38530
+mocoa_fie,wire_length_um,904102

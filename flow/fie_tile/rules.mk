@@ -181,7 +181,7 @@ $(FIE_TILE_BUILD)/reports/routed.png: $(FIE_TILE_BUILD)/10_fill.def flow/common/
 # Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
 signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_GDS) $(FIE_TILE_NETLIST)
 	@mkdir -p build/signoff
-	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) 2>&1 | tee build/signoff/fie_tile.log; \
+	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/fie_tile.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/fie_tile.log | grep -q '^SIGNOFF PASS'
 
 synth-fie_tile: $(FIE_TILE_NETLIST)

@@ -225,7 +225,7 @@ flat-timing-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spe
 # Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
 signoff-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/final.def
 	@mkdir -p build/signoff
-	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml 2>&1 | tee build/signoff/mocoa_fie.log; \
+	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/mocoa_fie.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/mocoa_fie.log | grep -q '^SIGNOFF PASS'
 
 # Picture of the placement

@@ -15,6 +15,7 @@ MOCOA_FIE_RTL := $(call design_files,design.json)
 include flow/fie_tile/rules.mk
 -include flow/mocoa_fie/rules.mk
 include flow/common/checks.mk
+include flow/handoff.mk
 
 SYNTH_BUILD := build/synth
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \

@@ -1,0 +1,109 @@
+# Hand-off set of the top for SoC integration, from the routed levels in the build folder
+# The set is read back at the end as the SoC team reads it, and then damaged on purpose, which must fail.
+
+HANDOFF_DIR ?= build/handoff
+HANDOFF_SET := $(HANDOFF_DIR)/set
+HANDOFF_LOGS := $(HANDOFF_DIR)/logs
+HANDOFF_CPUS ?= 0-3
+HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
+comma := ,
+HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),$(comma) working tree not clean)
+
+define handoff_copy
+	@mkdir -p $(@D)
+	cp $(or $(1),$<) $@
+endef
+
+# Routed top: GDS with the tiles merged, LEF, Liberty at each corner, netlist and parasitics
+HANDOFF_TOP := $(addprefix $(HANDOFF_SET)/mocoa_fie/,$(notdir $(MOCOA_FIE_VIEWS)))
+
+$(HANDOFF_TOP): $(HANDOFF_SET)/mocoa_fie/%: $(MOCOA_FIE_BUILD)/views/%
+	$(handoff_copy)
+
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.gds: $(MOCOA_FIE_BUILD)/mocoa_fie.gds
+	$(handoff_copy)
+
+# The fill stage writes the netlist with the DEF.
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.v: $(MOCOA_FIE_BUILD)/final.def
+	$(call handoff_copy,$(MOCOA_FIE_BUILD)/final.v)
+
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.spef: $(MOCOA_FIE_BUILD)/final.spef
+	$(handoff_copy)
+
+HANDOFF_TOP += $(addprefix $(HANDOFF_SET)/mocoa_fie/,mocoa_fie.gds mocoa_fie.v mocoa_fie.spef)
+
+# Stand-alone constraints, one file for each mode and corner
+# Each counts the port budgets from the clock pins with the registers' clock arrival at its corner, measured
+# on the routed tree with its parasitics by the timer that sign-off uses. The log lines give those arrivals.
+HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast, \
+  $(HANDOFF_SET)/mocoa_fie/mocoa_fie.$(mode).$(corner).sdc))
+
+$(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef \
+  $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(FIE_TILE_LEF) \
+  $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+	@mkdir -p $(@D) $(HANDOFF_LOGS)
+	@echo "handoff constraints $*"
+	@$(MOCOA_FIE_ENV) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
+	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" \
+	  $(HANDOFF_PIN) $(OPENROAD) -threads 4 -no_splash -exit $(MOCOA_FIE_FLOW)/handoff_sdc.tcl \
+	  > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc.$*.log; exit 1; }
+	@grep '^handoff' $(HANDOFF_LOGS)/sdc.$*.log
+
+# Tile: views for a rebuild at the top, and the slice-placement script with the project files it sources
+HANDOFF_TILE := $(addprefix $(HANDOFF_SET)/fie_tile/,fie_tile.gds fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib \
+  fie_tile_fast.lib fie_tile.v fie_tile.spef)
+
+$(HANDOFF_TILE): $(HANDOFF_SET)/fie_tile/%: $(FIE_TILE_BUILD)/views/%
+	$(handoff_copy)
+
+tcl_sources = $(wildcard $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:]]*\).*/\1/p' $(1)))
+HANDOFF_SLICE_FILES := $(FIE_TILE_FLOW)/slices.tcl $(call tcl_sources,$(FIE_TILE_FLOW)/slices.tcl)
+HANDOFF_SLICES := $(addprefix $(HANDOFF_SET)/fie_tile/,$(sort $(HANDOFF_SLICE_FILES) \
+  $(call tcl_sources,$(HANDOFF_SLICE_FILES))))
+
+$(HANDOFF_SLICES): $(HANDOFF_SET)/fie_tile/%: %
+	$(handoff_copy)
+
+# Manifest
+# It is written on every run, since the commit and the sign-off verdicts change without a file of the set.
+HANDOFF_FILES := $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_TILE) $(HANDOFF_SLICES)
+
+$(HANDOFF_SET)/manifest.txt: FORCE $(HANDOFF_FILES) scripts/check_handoff.py
+	$(HANDOFF_PIN) python3 scripts/check_handoff.py manifest $(HANDOFF_SET) $(HANDOFF_FILES)
+
+# Read-back, and its fault case on a damaged copy of the set
+HANDOFF_CHECK := $(HANDOFF_PIN) python3 scripts/check_handoff.py check
+HANDOFF_FAULT := $(HANDOFF_DIR)/fault
+HANDOFF_FAULT_MESSAGES := 'FAIL manifest: mocoa_fie has no SIGNOFF PASS' \
+  'FAIL manifest: fie_tile/fie_tile\.spef is listed but missing' \
+  'FAIL pins: apb_psel is output in mocoa_fie_typical\.lib and input in the netlist' \
+  'FAIL pins: mocoa_fie\.lef can.t be read' \
+  'FAIL sdc mocoa_fie\.shift\.typical\.sdc: warning while read: .*axi_rdata\[256\]' \
+  'FAIL sdc mocoa_fie\.func\.fast\.sdc: output ports? missing set_output_delay frame_done' \
+  'FAIL slack func slow: frame_start setup slack' \
+  'FAIL gds: HB1xp67_ASAP7_75t_R has [0-9]+ instances in the netlist and [0-9]+ in the GDS' \
+  'FAIL gds: tile cell fie_tile has no layout'
+
+define handoff_fault_case
+	@echo "handoff fault case"
+	@rm -rf $(HANDOFF_FAULT)
+	@$(HANDOFF_PIN) python3 tests/cases/handoff_faults.py $(HANDOFF_SET) $(HANDOFF_FAULT)/set
+	@! $(HANDOFF_CHECK) $(HANDOFF_FAULT)/set --work $(HANDOFF_FAULT)/check > $(HANDOFF_FAULT)/check.log 2>&1
+	@grep -E '^(FAIL|read-back)' $(HANDOFF_FAULT)/check.log
+	@for fault in $(HANDOFF_FAULT_MESSAGES); do \
+	  grep -qE "$$fault" $(HANDOFF_FAULT)/check.log || { echo "fault case: '$$fault' passed"; exit 1; }; \
+	done
+	@echo "handoff fault case: every damage failed the read-back"
+endef
+
+handoff: $(HANDOFF_SET)/manifest.txt
+	@echo "handoff read-back"
+	@$(HANDOFF_CHECK) $(HANDOFF_SET) --work $(HANDOFF_LOGS)/check > $(HANDOFF_LOGS)/check.log 2>&1; \
+	  status=$$?; grep -E '^(PASS|FAIL|read-back)' $(HANDOFF_LOGS)/check.log; exit $$status
+	$(handoff_fault_case)
+
+# The fault case alone, on a set already built
+handoff-faults: $(HANDOFF_SET)/manifest.txt
+	$(handoff_fault_case)
+
+.PHONY: handoff handoff-faults

@@ -1,13 +1,13 @@
 Mocoa-FIE design review
 =======================
 
-The plan was reviewed before any design work by engineers who had no part in
-it. They worked concrete cases through it (area and pin counts against the
-floorplan, timing budgets across boundaries and corners, the clock and power
-plans, and the design's own hazards) and reported only faults that they could
-show with a failing case. The plan was fixed, and the fixed plan is what the
-specification and the interface document describe. A second review of the
-fixed plan found four more cases, entered below as A to D.
+The plan was reviewed before design work began. Concrete cases were worked
+through it (area and pin counts against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards), and a fault was entered only where a failing case showed it. The
+plan was then fixed, and the fixed plan is what the specification and the
+interface document describe. A second review of the fixed plan found four more
+cases, entered below as A to D.
 
 Bench runs are named by their plusarg (for example ``+test=borders``). Every
 bench run named below passes, bit-exact against the reference model, in the
@@ -103,7 +103,8 @@ by the title of their run record, and make targets by name.
        west, the AXI pins run along the south edge under both, and pin
        channels and a band along the output SRAM pins are kept for hold
        delay cells. As built, the window array is 118.5 um wide and the AXI
-       pins run from x = 148.392 to 312.376 um.
+       pins run from x = 148.4 to 293.3 um (specification, section
+       Floorplan, Top).
      - The top placed with legal macros, the floorplan check passing on it
        and failing on its fault case, and a trial global route without
        overflow ("Top outline from the hardened tile"). The top routed with no
@@ -191,13 +192,13 @@ by the title of their run record, and make targets by name.
        accepted once per frame.
      - ``+test=starts``, passing
 
-The reviews also worked through the parts below and found them sound: the
-phase arithmetic (18-bit product, rounding, clamp, a blend that never exceeds
-1,023), the tie order, the window geometry and the separation of fill and
-read, the 272-bit broadcast and its latency of three stages, the output word
-layout and the 64-byte write bursts, the cell totals, the heights of tile rows
-and channels, the tile pin pitch, the port budgets, the fill rate within the
-544 cycles available, and 514 Mpixel/s at 528 cycles.
+The parts below were also worked through in the reviews, and no fault was
+found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend
+that never exceeds 1,023), the tie order, the window geometry and the
+separation of fill and read, the 272-bit broadcast and its latency of three
+stages, the output word layout and the 64-byte write bursts, the cell totals,
+the heights of tile rows and channels, the tile pin pitch, the port budgets,
+the fill rate within the 544 cycles available, and 514 Mpixel/s at 528 cycles.
 
 The testbench also found two faults of the RTL that no review had raised,
 and both were fixed. With both resets together shortly after a COMMIT write,

@@ -9,6 +9,69 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
+Pins
+----
+
+The macro is an L of 534.384 x 255.150 um whose northeast quarter (x from
+267.192, y from 127.575 um) is left to the display compositor's scaler. All
+725 signal pins lie on the south and west edges, and the north and east edges
+and the edges of the notch have none. On the south edge the pins stand in
+groups two tracks (0.096 um) apart.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 8 14 40
+
+   * - pins
+     - count
+     - edge, layer
+     - position (um)
+   * - AXI read channel (``axi_ar*``, ``axi_r*``)
+     - 303
+     - south, M5
+     - x = 148.4 to 229.6, under the window SRAMs
+   * - ``clk`` and ``rst_n``
+     - 2
+     - south, M5
+     - x = 230.028 and 230.22
+   * - AXI write channel (``axi_aw*``, ``axi_w*``, ``axi_b*``)
+     - 305
+     - south, M5
+     - x = 230.7 to 293.3
+   * - ``pclk``, ``presetn`` and the APB ports
+     - 83
+     - west, M4
+     - y = 2 to 125.6, facing the SW leg
+   * - ``frame_start``, ``frame_ready`` and ``frame_done``
+     - 3
+     - west, M4
+     - the same
+   * - ``scan_en``, ``scan_in[13:0]`` and ``scan_out[5:0]``
+     - 21
+     - west, M4
+     - the same
+   * - ``scan_out[13:6]``
+     - 8
+     - west, M4
+     - above the highest tile row, where the tile chains leave tile 15
+   * - ``VDD`` and ``VSS``
+     -
+     - M9
+     - straps every 10.8 um over the whole L
+
+The positions, the layers and the edge counts (610 south, 115 west) are
+derived in the specification (section Floorplan, Top), and the widths of the
+ports are given in the interface document (section Top ports). The macro
+routes signals on M2 to M7, and over the tiles on M7 only. Its power grid
+uses M8 and M9, and the SoC grid connects to the M9 straps (section Power and
+IR drop).
+
+The notch must stay free for the compositor. The macro's LEF gives the
+bounding box of the L as its SIZE, because the kit's technology LEF has no
+OVERLAP layer that could describe the L itself. Its obstructions cover the L
+only and leave the notch free on every layer, so the SoC floorplan must allow
+the compositor inside the macro's box.
+
 NoC bridge
 ----------
 
@@ -23,46 +86,83 @@ a 64-byte aligned address, so none crosses a 4 KB boundary.
 The bridge port must be reset by ``rst_n``, the engine's own reset, and must
 drop every transaction that is open when it is asserted. The engine drops its
 side at the same time, and after the reset neither side may answer a request
-from before it. The pin must be held low for at least 16 ``clk`` cycles (see
-the interface document, section Resets). The engine's valid and ready outputs
-can still show their old values at the second ``clk`` edge after the pin is
-first sampled low, so a handshake that the bridge completes there is one that
-both sides drop.
+from before it (section Resets and start-up).
 
 A response other than OKAY does not stop the engine. It sets RD_ERR or WR_ERR
 in STATUS, the frame completes, and software decides what to do with it.
 
-Display controller
-------------------
+Resets and start-up
+-------------------
 
-The display controller starts each frame with ``frame_start`` and waits for
-``frame_done``. It may raise ``frame_start`` at any time and hold it. A
-request is taken at the ``clk`` edge where both ``frame_start`` and
-``frame_ready`` are high, after which ``frame_ready`` is low until the frame
-has finished. A controller that wants one frame drops ``frame_start`` after
-that edge. One that keeps ``frame_start`` high gets one frame per
-``frame_ready`` pulse, each with its own ``frame_done``. A request while
-``frame_ready`` is low is ignored and not remembered, so the controller
-should never count a request that it has not seen accepted.
+Each clock domain has its own active-low reset pin, which may change at any
+time. The pin passes a two-stage synchronizer (``fie_reset_sync``) in its own
+domain and then resets every control register synchronously. Registers that
+hold only data have no reset. The tiles take the ``clk`` reset through the
+same branch registers as the broadcast. The minimum lengths below are counted
+in edges of the domain's own clock, so that clock must run while the pin is
+low.
 
-The three signals are on ``clk`` with a budget of 330 ps outside the block in
-each direction, and the controller must sit next to the west edge of the
-macro.
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
 
-Clocks
-------
+   * - pin
+     - domain
+     - held low for at least
+     - made up of
+   * - ``rst_n``
+     - ``clk``
+     - 16 ``clk`` cycles
+     - 2 synchronizer stages, up to 4 branch stages to the tiles, the tile's
+       own register of ``rst_n``, and 9 edges in which every tile clears its
+       registers up to ``px_valid``
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles
+     - 2 synchronizer stages and 2 edges with every ``pclk`` register in
+       reset
 
-``clk`` and ``pclk`` are asynchronous to each other and enter on their own
-pins. The port budgets of the interface document (section Port timing) count
-from the macro's registers, not from its clock pins. Each constraint file
-times a clock's ports against the register whose clock arrival lies nearest
-the mean of that clock's registers, so the SoC's clock must reach the NoC
-bridge, the display controller and the APB side about as late as it reaches
-the macro's registers. At SS that is a few hundred ps after the pin, and the
-limits on it are given in the specification (section Clock trees). The
-constraint files find that register on the layout with the sign-off
-command's SDC procedures (``/opt/signoff/sdc.tcl``), which they source, so an
-SoC run that reads them needs that file too.
+The lengths and the behaviour of the ports edge by edge are specified in the
+interface document (section Resets). Edge A0 is the first rising edge that
+samples the pin low and R0 the first that samples it high again. The domain
+acts on transfers at A0 and A1, resets its control registers at A2, acts on
+no input from A2 to R1, and runs again from R2. Its valid and ready outputs
+keep the values set at A1 through A2, are low from A3 to R2, and behave as in
+operation from R3 on (``frame_ready`` once a configuration is held). A
+handshake that the other side completes at A2 is dropped by the engine
+together with every open transaction, and the NoC bridge must drop it as
+well. An APB access whose setup phase is sampled before R2 waits with
+``apb_pready`` low, is taken at R2 and completes at R3.
+
+At power-up both pins are held low together, with both clocks running, for at
+least their minimum lengths. The engine then holds no configuration, and
+``frame_ready`` stays low until software has programmed and committed one
+(section Software sequence). A reset of one domain alone has the effects
+below (interface document, section Resets).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - reset
+     - what the engine does
+   * - ``rst_n`` alone
+     - The frame in progress stops without ``frame_done``, every open AXI
+       transaction is dropped, and what the window, the tiles and the output
+       SRAMs hold is discarded. The APB registers are untouched. The ``clk``
+       side asks the ``pclk`` side for the last committed configuration, and
+       if software has committed since the last ``presetn``, ``frame_ready``
+       rises within about 10 ``pclk`` cycles after the pin rises, without any
+       software action.
+   * - ``presetn`` alone
+     - Every APB register returns to 0, the last commit is forgotten, and a
+       commit handshake in progress is dropped. A frame in progress runs to
+       its end, and the ``clk`` side keeps its configuration for later
+       frames. A later ``rst_n`` alone leaves the engine without a
+       configuration until software commits again.
+   * - both
+     - The engine holds no configuration, and no ``frame_start`` is accepted
+       until a commit has completed.
 
 Software sequence
 -----------------
@@ -147,107 +247,573 @@ may be made while a frame runs, because it only takes effect at the next
 accepted start. A COMMIT written while COMMIT_BUSY is 1 gets PSLVERR and is
 ignored, and software must repeat it once the bit has cleared.
 
-After ``rst_n`` alone the engine fetches the last committed configuration
-again without software. After ``presetn`` the registers are 0 and software
-must program and commit them again before the next start.
+Frame handshake
+---------------
 
-Pins
+The display controller starts each frame with ``frame_start`` and waits for
+``frame_done``. It may raise ``frame_start`` at any time and hold it. A
+request is taken at the ``clk`` edge where both ``frame_start`` and
+``frame_ready`` are high, after which ``frame_ready`` is low until the frame
+has finished. A controller that wants one frame drops ``frame_start`` after
+that edge. One that keeps ``frame_start`` high gets one frame per
+``frame_ready`` pulse, each with its own ``frame_done``. A request while
+``frame_ready`` is low is ignored and not remembered, so the controller
+should never count a request that it has not seen accepted.
+
+The three signals are on ``clk`` with a budget of 330 ps outside the block in
+each direction, and the controller must sit next to the west edge of the
+macro.
+
+Clocks
+------
+
+``clk`` and ``pclk`` are asynchronous to each other and enter on their own
+pins. The port budgets of the interface document (section Port timing) count
+from the mean clock arrival at the macro's registers, not from its clock
+pins. The SoC's clock must therefore reach the NoC bridge, the display
+controller and the APB side about as late after the macro's clock pin as it
+reaches the macro's registers. The table gives that latency on the routed top
+at commit 9047792, as the mean over the registers of each clock with the
+SRAMs, the tiles and the clock gates left out. Early and late are the
+arrivals under the 5% derates of sign-off. Every figure counts from the
+clock's edge at the driving cell that the constraints put in front of the pin
+(a BUFx4), so it includes the few ps from that cell to the pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - corner
+     - ``clk``, mean (early, late)
+     - ``pclk``, mean (early, late)
+   * - SS
+     - 334.1 ps (310.0, 358.2)
+     - 214.5 ps (199.1, 229.9)
+   * - TT
+     - 255.8 ps (237.7, 274.0)
+     - 160.8 ps (149.5, 172.1)
+   * - FF
+     - 211.4 ps (196.7, 226.2)
+     - 130.5 ps (121.6, 139.4)
+
+The limits on these latencies are given in the specification (section Clock
+trees). The figures change with every new clock tree, so ``make handoff``
+measures them again on the routed top in the build folder and prints them in
+its log, on the lines that begin with ``handoff clock``.
+
+The project's own constraint files time each clock's ports against the
+register whose arrival lies nearest that mean. They find it on the layout with
+the sign-off command's SDC procedures (``/opt/signoff/sdc.tcl``), which they
+source. An SoC run has neither the procedures nor the macro's layout, so the
+SoC reads the handed-off constraints instead. These stand alone and count
+every port budget from the clock pins, with the reference register's arrival
+at their corner written in as a number (section Hand-off set).
+
+Scan
 ----
 
-.. list-table::
-   :header-rows: 1
-   :widths: 18 82
+``scan_en`` = 1 selects scan shift, in which ``clk`` and ``pclk`` each run at
+100 MHz from the tester. ``scan_en`` also drives the test enable of every
+clock gate, in the top and in the tiles, so every gated clock runs during
+shift. In functional operation ``scan_en`` must be 0, and ``scan_in`` is then
+ignored. The chains are stitched in the layout only, and the RTL ties every
+``scan_out`` to 0, so an SoC simulation on the RTL sees no chain.
 
-   * - edge
-     - pins
-   * - south
-     - all AXI ports, the read channel from x = 148.4 to 229.6 um and the
-       write channel from x = 230.7 to 293.3 um, with ``clk`` and ``rst_n``
-       between them
-   * - west
-     - ``pclk``, ``presetn``, the APB ports, ``frame_start``, ``frame_ready``,
-       ``frame_done``, ``scan_en``, ``scan_in`` and ``scan_out[5:0]`` from
-       y = 2 to 125.6 um, and ``scan_out[13:6]`` above the highest tile row
-   * - north, east and the notch edges
-     - none
-
-The macro is an L of 534.384 x 255.150 um whose northeast quarter (x from
-267.192, y from 127.575 um) is left to the display compositor's scaler. Pin
-positions and the outline are derived in the specification (section
-Floorplan). The macro routes signals up to M7, and its power grid uses M8 and
-M9, with the supply pins on M9, where the SoC grid connects.
-
-Hand-off views
---------------
+A bit shifted in at ``scan_in[i]`` appears at ``scan_out[i]`` after as many
+cycles of the chain's clock as the chain has flops, inverted where the table
+says so (interface document, section Scan).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 46 40
+   :widths: 24 8 12 10 46
 
-   * - view
+   * - chain (``scan_in`` to ``scan_out``)
+     - clock
+     - flops
+     - inverted
+     - flops in the chain
+   * - 0 to 3
+     - ``clk``
+     - 1,132 each
+     - no
+     - the top's own
+   * - 4
+     - ``clk``
+     - 1,130
+     - no
+     - the top's own
+   * - 5
+     - ``pclk``
+     - 428
+     - no
+     - the top's own
+   * - 6 to 10 (tile chains 0 to 4)
+     - ``clk``
+     - 5,133 each
+     - yes
+     - 5,120 in the tiles (320 in each) and 13 retiming flops of the top
+   * - 11 to 13 (tile chains 5 to 7)
+     - ``clk``
+     - 5,117 each
+     - yes
+     - 5,104 in the tiles (319 in each) and 13 retiming flops of the top
+
+The top's own chains stay within one clock tree each. Tile chain *k* enters
+at ``scan_in[6+k]``, passes tiles 0 to 15 in index order and leaves at
+``scan_out[6+k]``. In every tile it ends in a lockup latch, which releases its
+bit at the falling edge of ``clk`` and adds no cycle. The top puts a plain
+flop on ``clk`` on every hop between tiles longer than 100 um and one more
+after tile 15. Each flop passes its inverted output to the next, so the tile
+chains, with an odd number of flops, invert at the ports. The longest load
+takes 5,133 cycles, 51.33 us at 100 MHz.
+
+The chains of the routed top were traced from port to port and flushed with
+random bits in the simulator, and every chain returned its bits with no
+mismatch (run record "Scan shift flush of the placed tile and top", ``make
+scan-flush-mocoa_fie-routed``). The flush runs without cell delays, and hold
+on the scan hops is timed by sign-off in both modes (specification, section
+Scan). Repair may put an inverter on a hop, so the chains of a new layout
+must be traced again before patterns are written for it. Capture with
+``scan_en`` low was not simulated (the same record, section Not checked), and
+the RTL testbench never raises ``scan_en``.
+
+Power and IR drop
+-----------------
+
+The static IR drop may be at most 3% per rail, with 0.5% given to the tile and
+2.5% to the top, and the drops of the two levels add (specification, section
+IR drop). The figures are taken at 0.7 V on the sustained workload of the
+testbench (``+test=workload``). The top's grid carries the current of
+everything on it, so its analysis applies the power of each part at that
+part's own supply pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 18 44
+
+   * - part
+     - count
+     - power each
+     - source
+   * - ``fie_tile``
+     - 16
+     - 3.949 mW
+     - the tile's own run on the workload at TT (run records "First whole
+       sign-off of the routed tile" and "Top whole sign-off")
+   * - window SRAM, ``fakeram_256x64``
+     - 12
+     - 4 mW
+     - the requirement's figure, held in the locked limits (specification,
+       section IR drop, and run record "Top whole sign-off")
+   * - output SRAM, ``fakeram7_64x256``
+     - 2
+     - 6 mW
+     - the same
+   * - the top's own cells
+     - 36,381
+     - their activity on the workload
+     - run record "Top whole sign-off"
+
+The top's whole sign-off reports 188.2 mW for the macro on the workload at TT
+(run record "Top whole sign-off", fifth run).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 22 18 18 18
+
+   * - rail
+     - feed points
+     - drop in the top
+     - drop in the tile
+     - summed
+     - limit, top and summed
+   * - VDD
+     - 171
+     - 2.18% (15.2 mV)
+     - 0.46%
+     - 2.64%
+     - 2.5%, 3%
+   * - VSS
+     - 162
+     - 2.11%
+     - 0.43%
+     - 2.54%
+     - 2.5%, 3%
+
+The top's drops are from the run record "Top whole sign-off", the tile's from
+"First whole sign-off of the routed tile", and the sums from "Clock tree,
+summed IR drop and SLVT targets of the routed levels". The sum takes the
+tile's worst point to lie under the top's worst point, the worst case that
+can occur.
+
+The figures assume a bump plan of the project's own, since no real package is
+known. Each rail has a bump every 43.2 um in both directions, with VSS half a
+pitch off VDD, and each bump's 16 um pad feeds the M9 strap of its rail under
+it at three points. Bumps whose strap does not reach them, over the notch,
+are left out, which gives 171 feed points on VDD and 162 on VSS, 333 in all
+(run record "Top whole sign-off"). The points are listed in the ``[power]``
+table of the top's sign-off configuration (``signoff/mocoa_fie.toml``), written
+from the routed DEF by ``flow/mocoa_fie/bumps.py``.
+
+The grid under the bumps has M8 and M9 straps every 10.8 um over the whole L,
+the straps of the two rails 1 um apart. With the straps every 21.6 um the
+memory block's SRAMs dropped VDD by 3.23% (specification, section Floorplan,
+Top). If the SoC feeds the macro at fewer or more distant points, the top's
+drop will rise above these figures, and the analysis must be repeated with
+the SoC's own bump map.
+
+SRAMs
+-----
+
+The macro holds fourteen single-port SRAMs of two masters from the kit. The
+positions are lower left corners, R0 unless noted (specification, sections
+Memories and Floorplan, Top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 6 12 34 32
+
+   * - master
+     - count
+     - size (um)
+     - instances
+     - position (um)
+   * - ``fakeram_256x64``
+     - 12
+     - 16.72 x 42.0
+     - ``u_window.g_pair[p].u_a_even.u_ram``, ``u_a_odd``, ``u_b_even`` and
+       ``u_b_odd`` for *p* = 0 to 2, frame A in ``u_a_*`` and frame B in
+       ``u_b_*``
+     - Pairs 0, 1 and 2 at x = 148.392 and 169.722, 188.622 and 209.952,
+       228.852 and 250.182, with the even SRAM mirrored (MY). Frame B at
+       y = 17.280, frame A at y = 73.440.
+   * - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - ``u_output.u_sram_0.u_ram`` and ``u_output.u_sram_1.u_ram``
+     - x = 279.126, y = 12.960 and 73.440, with the pins facing west
+
+Both masters are abstracts of the kit, with a LEF view and a Liberty view at
+the typical corner only, and no layout. The macro's GDS therefore holds each
+as an empty cell of its LEF outline under the master's name, and the SoC must
+merge in the memories' layout under the same cell names and pins. DRC and LVS
+took the SRAMs as black boxes with their LEF pins (run record "Top whole
+sign-off", section Not checked). The window SRAMs block only M1 to M4, and the
+top's signals cross them on M5 to M7, so a memory layout that uses M5 or
+above there would need the top to be routed again.
+
+The Liberty views are characterized at 0.7 V and 25 C, with a clock-to-output
+of 218 ps that is derated by 10% to 240 ps at the slow corner, and setup and
+hold of 50 ps on every input (specification, section Memories). Every timing,
+power and IR figure of the top rests on these views or on the requirement's
+SRAM powers, and is an estimate. This covers the slack of every path into
+and out of the SRAMs, the 283 SRAM inputs that carry a hold delay cell
+(specification, section Cells), the SRAM powers of the table above, and the
+top's IR drop. Once the memories' own views are available, the top's timing,
+power and IR drop must be analysed again with them.
+
+Hand-off set
+------------
+
+The SoC integration team receives one folder, which ``make handoff`` builds
+from the routed levels in the build folder into ``build/handoff/set``
+(``HANDOFF_DIR`` moves it). Every file in it is a copy or is derived from the
+routed top when the target runs, and none is edited by hand.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
      - content
-     - make target, file
-   * - GDS
-     - the routed macro with its tiles merged in, and the routed tile on its
-       own
-     - ``gds-mocoa_fie``, ``build/mocoa_fie/mocoa_fie.gds``;
-       ``gds-fie_tile``, ``build/fie_tile/views/fie_tile.gds``
-   * - LEF
-     - outline, pins and obstructions of the macro, with the obstructions
-       on the L only, so the notch stays free; the same for the tile
-     - ``views-mocoa_fie``, ``build/mocoa_fie/views/mocoa_fie.lef``;
-       ``views-fie_tile``, ``build/fie_tile/views/fie_tile.lef``
-   * - Liberty
-     - timing models of the macro and of the tile at the slow, typical and
-       fast corners, each written in a session of its own from the
-       functional SDC without its driving cells
-     - ``views-mocoa_fie``, ``build/mocoa_fie/views/mocoa_fie_slow.lib``,
-       ``mocoa_fie_typical.lib`` and ``mocoa_fie_fast.lib``;
-       ``views-fie_tile``, ``build/fie_tile/views/fie_tile_slow.lib`` and
-       the same two
-   * - netlist
-     - the routed Verilog netlists without fill, tap and decap cells, the
-       top's with the tiles as instances of ``fie_tile``
-     - ``route-mocoa_fie``, ``build/mocoa_fie/final.v``;
-       ``route-fie_tile``, ``build/fie_tile/views/fie_tile.v``
-   * - SPEF
-     - extracted parasitics of the routed top and of the routed tile, which
-       flat timing reads into every tile copy
-     - ``route-mocoa_fie``, ``build/mocoa_fie/final.spef``;
-       ``route-fie_tile``, ``build/fie_tile/views/fie_tile.spef``
-   * - SDC
-     - the constraints of each level in each mode, func and shift
-     - ``constraints/mocoa_fie.func.sdc``, ``mocoa_fie.shift.sdc``,
-       ``fie_tile.func.sdc`` and ``fie_tile.shift.sdc``
-   * - slice-placement script
-     - the script that places the tile's sliced registers, for a rebuild of
-       the tile
-     - ``flow/fie_tile/slices.tcl``, run by ``place-fie_tile``
+   * - ``mocoa_fie/mocoa_fie.gds``
+     - the routed macro with its tiles merged in and the SRAMs as empty
+       cells
+   * - ``mocoa_fie/mocoa_fie.lef``
+     - outline, pins and obstructions of the macro (section Pins)
+   * - ``mocoa_fie/mocoa_fie_slow.lib``, ``mocoa_fie_typical.lib``,
+       ``mocoa_fie_fast.lib``
+     - timing models of the macro at SS, TT and FF
+   * - ``mocoa_fie/mocoa_fie.v``, ``mocoa_fie/mocoa_fie.spef``
+     - the routed netlist without fill, tap and decap cells, with the tiles
+       as instances of ``fie_tile``, and its extracted parasitics
+   * - ``mocoa_fie/mocoa_fie.func.slow.sdc`` and the five other files of
+       this form
+     - stand-alone constraints for each mode (func, shift) and corner (slow,
+       typical, fast)
+   * - ``fie_tile/fie_tile.gds``, ``fie_tile.lef``, ``fie_tile_slow.lib``,
+       ``fie_tile_typical.lib``, ``fie_tile_fast.lib``, ``fie_tile.v``,
+       ``fie_tile.spef``
+     - the tile's views, for a rebuild of the tile at the top and for flat
+       timing of the whole macro
+   * - ``fie_tile/flow/fie_tile/slices.tcl``
+     - the tile's slice-placement script, with the project files that it
+       sources under their own paths (``flow/common/platform.tcl`` and
+       ``flow/fie_tile/settings.tcl``)
+   * - ``manifest.txt``
+     - every other file with its size in bytes and SHA-256, the commit, and
+       the sign-off runs that the set belongs to
 
-The LEF's SIZE is the bounding box of the L, and the kit's technology LEF
-has no OVERLAP layer that could give the L itself. The SoC floorplan must
-therefore allow the compositor inside the macro's box, in the notch, which
-the obstructions leave free on every layer. The macro's Liberty leaves ``scan_en`` free, so
-that it holds the shift arcs as well, and the model leaves out the path
-exceptions with ``-through`` or ``-to``, which makes it tighter than the
+The macro's LEF and Liberty views come from ``views-mocoa_fie``, each corner
+in a session of its own, its GDS from ``gds-mocoa_fie`` and its netlist and
+parasitics from ``route-mocoa_fie``. The tile's views come from
+``views-fie_tile`` and ``gds-fie_tile``. The Liberty views leave ``scan_en``
+free, so that they hold the shift arcs as well, and they leave out the path
+exceptions with ``-through`` or ``-to``, which makes them tighter than the
 macro's own constraints on those paths.
 
-``make signoff`` rebuilds every level from a clean checkout, from synthesis to
-GDS, the tile first, since the top is built on the tile's views and its
-sign-off needs the tile's pass on the same GDS. It runs the whole sign-off of
-the tile and of the top, and the project's own checks on the routed levels:
-the equivalence of the routed tile with its RTL, the routed tile's slice and
+Manifest
+~~~~~~~~
+
+The manifest names the commit of the checkout and whether its working tree
+was clean. For each level it records the verdict line of the last whole
+sign-off run, which ``signoff-fie_tile`` and ``signoff-mocoa_fie`` leave in
+``build/signoff``, with the verdict and length of the run from its report. A
+level counts as signed off when the last line of its log is SIGNOFF PASS, the
+log was written by the run that left the report, the report says PASS, and
+every layout, view and constraint file that the run judged is still the
+same. A run started by hand, outside those targets, leaves an older log in
+place, which therefore does not count. Otherwise the manifest says what is missing, its
+last line says that the set is not for hand-off, and the target fails.
+
+Stand-alone constraints
+~~~~~~~~~~~~~~~~~~~~~~~
+
+We write the handed-off constraints from the project's constraint files, read
+on the routed netlist with its parasitics in OpenROAD, as sign-off reads
+them. They keep the clocks, the uncertainties and derates, the drivers and
+loads, the false paths and the maximum delays. They hold ``scan_en`` at the
+mode's value (0 in func, 1 in shift), which the project's files do only under
+sign-off, and they propagate the clocks. Only the port budgets change form.
+The project's files count them from the reference register that their SDC
+procedures find on the layout, and the handed-off files count them from the
+clock pins, with that register's arrival added to each input delay and taken
+from each output delay.
+
+The arrival differs by corner, so there is one file per mode and corner, and
+the SoC pairs each with the Liberty view of the same corner. SDC has no
+standard way to give one value per corner, and a virtual clock with a latency
+of its own would change how the ports relate to the macro's clocks, so we
+did not put the three corners into one file.
+
+The timer that signed the macro off takes the reference register's late
+arrival for a ``-max`` delay and its early arrival for a ``-min`` delay, for
+inputs and outputs alike, and the handed-off files do the same.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - project's budget D
+     - handed-off delay
+   * - input, ``-max``
+     - D + late arrival
+   * - input, ``-min``
+     - D + early arrival
+   * - output, ``-max``
+     - D - late arrival
+   * - output, ``-min``
+     - D - early arrival
+
+For example, the frame signals have 330 ps outside the block in each
+direction and 0 ps as their minimum. At SS in func mode the reference
+register of ``clk`` has its clock 310.5 ps early and 357.7 ps late, so
+``mocoa_fie.func.slow.sdc`` gives ``frame_start`` an input delay of 687.7 ps
+(``-max``) and 310.5 ps (``-min``), and ``frame_done`` an output delay of
+-27.7 ps (``-max``) and -310.5 ps (``-min``). The output delays are negative
+because the SoC register that captures ``frame_done`` has its clock later
+than the macro's pin. For outputs this is the sign-off timer's way and not
+the most pessimistic one. A timer that took the early arrival for an
+output's ``-max`` delay would leave the macro 47 ps less at SS.
+
+In shift mode the sign-off timer does not pass the rising clock edge through
+the clock gates while ``scan_en`` is held at 1. The registers behind the
+gates have no clock there, 2,444 on ``clk`` and 170 on ``pclk``, and their
+3,282 endpoints are not timed in that mode, under the project's constraints
+as under the handed-off ones. The shift files therefore take their reference
+from the other 3,606 and 296 registers, and their arrivals lie up to 4.6 ps
+from those of the func files.
+
+In func mode the reference register lies within 0.6 ps of the mean of the
+section Clocks. In shift mode the 296 ``pclk`` registers leave a wider gap,
+and the reference lies up to 1.7 ps from their mean. The files follow the
+register, as sign-off does.
+
+Read-back check
+~~~~~~~~~~~~~~~
+
+The last step of ``make handoff`` reads the set back as the SoC team would,
+with ``scripts/check_handoff.py``: the views and constraints in fresh
+OpenROAD sessions, one for each mode and corner, and the GDS with KLayout.
+The target fails if any part fails, and a part that can't run (a missing
+file, a view that can't be read, a session that stops) fails as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - part
+     - passes when
+   * - manifest
+     - every listed file is there as a copy with its size and SHA-256, no
+       other file is, and both levels are signed off
+   * - pins
+     - the LEF, the three Liberty views and the netlist's top module have
+       the same signal pins with the same directions, bus bits counted one
+       by one
+   * - sdc
+     - each handed-off file reads on the netlist, with the Liberty views of
+       the kit's cells, the SRAMs and the set's tile, without any warning,
+       and ``check_setup`` finds no port without a delay and no other gap
+       that the project's own constraints do not have
+   * - slack
+     - in each mode and at each corner, every port's worst setup and hold
+       slack on the routed netlist with its parasitics is within 1 ps of its
+       slack under the project's constraints
+   * - gds
+     - the top cell holds as many instances of each master as the netlist
+       does, and the 16 tile instances reference a tile cell with layout
+
+The slack part reads the project's constraint files and the sign-off
+command's SDC procedures, so it runs in the project and not at the SoC. On
+the routed top at commit 9047792 the slacks of all 725 ports agreed to
+within 0.01 ps in both modes and at all three corners.
+
+The fault case follows the clean read-back. It damages a copy of the set
+(``tests/cases/handoff_faults.py``) with a Liberty pin whose direction is
+flipped, a netlist without one of its instances, a LEF cut short, an SDC that
+names a port that does not exist, one without the output delays of
+``frame_done``, one with an input delay 5 ps off, the tile cell emptied in
+the GDS, the tile's parasitics deleted and the top's verdict taken out of the
+manifest. The read-back must fail on each with a message that names it, and
+the target checks every message. ``make handoff-faults`` runs the fault case
+alone on a set already built.
+
+Building and checking
+---------------------
+
+``make ci`` is the test command, and CI calls it through ``.ci/run`` after
+installing its packages. For both levels it checks the project against the
+locked limits, the RTL sources, the testbench, coverage and mutants with the
+sign-off command (``signoff run --only lock,design,bench,coverage,mutants``).
+It then runs the tile's flow through global placement with the tile's
+equivalence check against the RTL and its floorplan and scan check, the top's
+placement and floorplan check, the sign-off command's early check (``signoff
+run --early``) on each placed level, the four-state reset check, and the scan
+flush of both placed netlists. On a fresh clone with an empty HOME it took 9
+min 28 s at 91b4961 and 10 min 34 s at fbdb6f4.
+
+Outside CI, ``make signoff`` rebuilds every level from a clean checkout, from
+synthesis to GDS, the tile first, since the top is built on the tile's views
+and its sign-off needs the tile's pass on the same GDS. It runs the whole
+sign-off of the tile and of the top, each of which passes only on SIGNOFF
+PASS, and then the project's own checks on the routed levels. These are the
+equivalence of the routed tile with its RTL, the routed tile's slice and
 floorplan check, the scan flush of both routed netlists, flat timing of the
 whole macro, the clock tree targets, the summed IR drop, the SLVT share, and
-the four-state reset check on the RTL. Every step runs even when an earlier one fails,
-and the target fails if any of them does.
+the four-state reset check on the RTL. On a fresh clone of 91b4961 it passed
+all 11 steps in 52 min 22 s, with SIGNOFF PASS at both levels and every figure
+equal to the recorded ones (run record "Sign-off of every level from a clean
+checkout").
 
-The SRAMs are the kit's abstract fakeram_256x64 and fakeram7_64x256 macros,
-which have LEF and typical-only Liberty views but no layout. The GDS therefore
-holds them as empty cells of their LEF outline, and the SoC must merge in the
-memories' layout under the same names and pins. Timing figures that rest on
-their views are estimates.
+In both targets every step runs even when an earlier one fails, the last line
+counts the failures, and the target fails if any step does. Each step is also
+a make target of its own, and builds go to ``build/``, which is not committed.
 
-In scan shift, ``clk`` and ``pclk`` each run at 100 MHz from the tester with
-``scan_en`` = 1. The fourteen chains are listed in the interface document
-(section Scan).
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - step
+     - ``fie_tile``
+     - ``mocoa_fie``
+   * - synthesis
+     - ``synth-fie_tile``
+     - ``synth-mocoa_fie``
+   * - placement
+     - ``place-fie_tile``
+     - ``place-mocoa_fie``
+   * - clock trees
+     - within ``route-fie_tile``
+     - ``cts-mocoa_fie``
+   * - routing and extraction
+     - ``route-fie_tile``
+     - ``route-mocoa_fie``
+   * - GDS
+     - ``gds-fie_tile``
+     - ``gds-mocoa_fie``
+   * - LEF and Liberty
+     - ``views-fie_tile``
+     - ``views-mocoa_fie``
+   * - whole sign-off
+     - ``signoff-fie_tile``
+     - ``signoff-mocoa_fie``
+   * - bench, coverage and mutants
+     - ``bench-fie_tile``
+     - ``bench-mocoa_fie``
+   * - early check of the placed level
+     - ``early-fie_tile``
+     - ``early-mocoa_fie``
+   * - floorplan check
+     - ``check-fie_tile``, ``check-fie_tile-routed``
+     - ``check-mocoa_fie``
+   * - equivalence with the RTL
+     - ``equivalence-fie_tile``, ``equivalence-fie_tile-routed``
+     -
+   * - scan flush
+     - ``scan-flush-fie_tile``, ``scan-flush-fie_tile-routed``
+     - ``scan-flush-mocoa_fie``, ``scan-flush-mocoa_fie-routed``
+
+The checks of the whole macro are ``flat-timing-mocoa_fie``, ``check-clock``
+(clock tree targets), ``check-ir-sum`` (summed IR drop), ``check-slvt`` (SLVT
+share) and ``check-reset-x`` (four-state reset check). The four-state
+simulation of every bench run is ``make -f tools/sim.mk sim``.
+
+Sign-off figures
+----------------
+
+The figures are from each level's whole sign-off run, on extracted parasitics
+with 5% OCV, setup at SS and hold at FF. TNS is 0 wherever WNS is positive.
+The tile's column is from the run record "First whole sign-off of the routed
+tile" and the top's from the fifth run of the run record "Top whole
+sign-off". The area of the L is derived in the specification (section
+Floorplan, Top), and sign-off records the area of its box.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 30 36
+
+   * - figure
+     - ``fie_tile`` (d730a2e)
+     - ``mocoa_fie`` (04adb47)
+   * - func: setup WNS at SS, hold WNS at FF
+     - +25.6 ps, +11.0 ps
+     - +54.8 ps, +11.0 ps
+   * - shift: setup WNS at SS, hold WNS at FF
+     - +1,846 ps, +11.0 ps
+     - +103.3 ps, +11.0 ps
+   * - setup and hold TNS, both modes
+     - 0, 0
+     - 0, 0
+   * - DRC outside the stock classes, stock-class markers
+     - 0, 15,967
+     - 0, 180,054 (on 281 of 1,404 windows)
+   * - global route overflow, router markers
+     - 0, 0
+     - 0, 0
+   * - die, cell area
+     - 65.016 x 48.870 um, 1,924 um2
+     - L of 534.384 x 255.15 um (102,261 um2, a box of 136,348 um2), 5,389
+       um2 of the top's own cells
+   * - utilization
+     - 63.5%
+     - 49.9% of the top's free rows
+   * - power, workload at TT
+     - 3.95 mW
+     - 188.2 mW, each tile at its own run's 3.95 mW
+   * - static IR drop, VDD and VSS
+     - 0.46%, 0.43%
+     - 2.18%, 2.11%
+   * - whole run
+     - 15 min, 8 GB
+     - 36 min

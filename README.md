@@ -19,12 +19,10 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Both levels are signed off. The routed tile's whole sign-off run gave SIGNOFF PASS at d730a2e, and the
-routed top's at 04adb47, with the tile's pass behind it. `make signoff` repeated both from a clean
-checkout of 91b4961, with the same figures. The project's own checks pass on the routed
-levels: flat timing of the whole hierarchy, the scan flush of both levels, the clock tree, summed IR
-drop and SLVT targets, the tile's slice and floorplan check and its equivalence with the RTL, and the
-four-state reset check. Nothing stands in `signoff/pending` or `tb/pending`.
+Both levels are signed off. The routed tile's whole sign-off run gave SIGNOFF PASS at d730a2e and the
+routed top's at 04adb47, and `make signoff` repeated both from a clean checkout of 91b4961 with the same
+figures (integration notes, section Sign-off figures). The project's own checks on the routed levels
+pass, and nothing stands in `signoff/pending` or `tb/pending`.
 
 RTL freeze: the RTL is frozen as it stands at 4402c34, its last change (the tile store's entries as
 registers of their own, which the sign-off RTL check called for). The freeze holds from cb7beca, from
@@ -60,69 +58,31 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile |
 | sign-off, top | SIGNOFF PASS | SIGNOFF PASS | 04adb47, Top whole sign-off |
 
-## Sign-off figures by level
-
-From each level's whole sign-off run, on extracted parasitics with 5% OCV, setup at SS and hold at FF.
-TNS is 0 wherever WNS is positive.
-
-| figure | fie_tile (d730a2e) | mocoa_fie (04adb47) |
-|---|---|---|
-| func: setup WNS at SS, hold WNS at FF | +25.6 ps, +11.0 ps | +54.8 ps, +11.0 ps |
-| shift: setup WNS at SS, hold WNS at FF | +4,833 ps, +11.0 ps | +103.3 ps, +11.0 ps |
-| setup and hold TNS, both modes | 0, 0 | 0, 0 |
-| DRC outside the stock classes, stock-class markers | 0, 15,967 | 0, 180,054 (on 281 of 1,404 windows) |
-| global route overflow, router markers | 0, 0 | 0, 0 |
-| die, cell area | 65.016 x 48.870 um, 1,924 um2 | L of 534.384 x 255.15 um (136,348 um2), 5,389 um2 of the top's own cells |
-| utilization | 63.5% | 49.9% of the top's free rows |
-| power, workload at TT | 3.95 mW | 188.2 mW, each tile at its own run's 3.95 mW |
-| static IR drop, VDD and VSS | 0.46%, 0.43% | 2.18%, 2.11% |
-| whole run | 15 min, 8 GB | 36 min |
-
 ## What is open
 
-- Hold at the top had only +2.2 ps at FF until the route stage repaired it to 10 ps on the extracted
-  wires, which took 1,634 more delay cells (6,635 in all) and 11.6 ps of setup.
-- The top's routed cell count (36,381) is over the 28,000 ceiling of its own logic, which sign-off's size
-  check applies to the synthesized netlist (14,878). The rest is scan, clock trees, port and repair
-  buffers, and hold delay cells.
-- The SRAMs are the kit's fakeram abstracts: typical-only timing views derated by 10%, and no layout,
-  so they are black boxes to DRC and LVS and empty cells in the GDS. Every top figure that they touch is
-  an estimate.
-- The DRC deck ran on 281 of the top's 1,404 windows, as sign-off draws them. The kit has no antenna
-  rules and no LVS deck, so LVS traced metal and vias to the cells' pins.
-- The bump plan for the top's IR analysis (bumps 43.2 um apart, three feed points on the M9 strap under
-  each pad) is the project's own assumption, and the SRAM powers are the requirement's figures.
-- The RTL bench never raises `scan_en`. Scan shift is covered by the flush of both levels' netlists,
-  which runs without cell delays, and by sign-off's timing of the shift mode.
-- Mutant survivor: `drain_index == k` stuck at 1 in one store entry's clear, reasoned equivalent from the
-  region schedule in the bench record.
-- The macro's LEF has the bounding box as its SIZE, since the kit has no OVERLAP layer; the
-  obstructions follow the L (integration notes, Hand-off views).
+- Hold at the top was repaired from +2.2 ps to 10 ps at the route stage, with 1,634 more delay cells
+  (6,635 in all) and 11.6 ps less setup slack.
+- The top's 36,381 routed cells exceed the 28,000 ceiling that sign-off applies to its synthesized
+  netlist (14,878), because scan, clock trees, buffers and hold cells come on top.
+- The SRAMs are the kit's fakeram abstracts with typical-only timing and no layout, so they are black
+  boxes to DRC and LVS, empty cells in the GDS, and every top figure that they touch is an estimate.
+- DRC ran on 281 of the top's 1,404 windows, and the kit has no antenna rules and no LVS deck, so LVS
+  traced only metal and vias to the cells' pins.
+- The bump plan of the top's IR analysis (bumps 43.2 um apart, three feed points under each pad) is the
+  project's own assumption, and the SRAM powers are the requirement's figures.
+- The RTL bench never raises `scan_en`, so scan shift is covered only by the netlist flush of both
+  levels, which runs without cell delays, and by sign-off's timing of the shift mode.
+- One mutant survives (`drain_index == k` stuck at 1 in one store entry's clear), reasoned equivalent
+  from the region schedule in the bench record.
+- The macro's LEF has the bounding box as its SIZE, since the kit has no OVERLAP layer, and only its
+  obstructions follow the L (integration notes, section Pins).
 
 ## Running it
 
-The test command is `make ci`, which `.ci/run` calls after installing its packages. It runs, for both
-levels, `signoff run --only lock,design,bench,coverage,mutants`; the tile's flow through global
-placement with its equivalence check against the RTL and its floorplan and scan check; the top's
-placement and floorplan check; `signoff run --early` on each placed level; the four-state reset check;
-and the scan flush of both placed netlists. On a fresh clone with an empty HOME it took 9 min 28 s at
-91b4961 and 10 min 34 s at fbdb6f4.
-
-`make signoff` rebuilds every level from a clean checkout to GDS, runs the whole sign-off of the tile
-and then of the top (each target passes only on SIGNOFF PASS), and then the project's own checks on the
-routed levels: the routed tile's equivalence, slice and floorplan check, the scan flush of both routed
-levels, flat timing, the clock tree, summed IR drop and SLVT targets, and the four-state reset check.
-Every step runs, and the last line counts the failures. It is not part of CI. On a fresh clone of
-91b4961 it passed all 11 steps in 52 min, with SIGNOFF PASS at both levels and every figure equal to the
-recorded ones (run record "Sign-off of every level from a clean checkout").
-
-Single steps are make targets of their own: `synth-fie_tile`, `place-fie_tile`, `route-fie_tile`,
-`gds-fie_tile`, `views-fie_tile`, `signoff-fie_tile`, `place-mocoa_fie`, `cts-mocoa_fie`,
-`route-mocoa_fie`, `gds-mocoa_fie`, `views-mocoa_fie`, `signoff-mocoa_fie`, `flat-timing-mocoa_fie`,
-`check-clock`, `check-ir-sum`, `check-slvt`. The hand-off views (GDS, LEF, Liberty at three corners,
-netlists, SPEF and SDC) and the targets that build them are listed in the integration notes. The
-four-state simulation of every bench run is `make -f tools/sim.mk sim`. Builds go to `build/`, which is
-not committed.
+The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds and signs off
+every level from a clean checkout, and `make handoff` collects the files for SoC integration. Both run
+outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
+the integration notes (section Building and checking).
 
 ## Tools the project needs
 

@@ -1,9 +1,9 @@
 # Tiles and SRAMs on the register tree, by hand
 # Each tile and SRAM clock pin has a buffer of its own. Every round feeds each such buffer from the net of
 # the ungated clk tree within reach, or its own, whose driver brings it closest to its aim: a tile's
-# registers (its pin and the delay of its own tree, from its view) tile_lead before the registers' mean
-# arrival, and an SRAM's clock pin sram_lead before it. The stage sets tile_table, tile_lead, sram_lead and
-# feed_reach, and brings the timing up to date between rounds.
+# registers (its pin and the delay of its own tree, from its view) at the registers' mean arrival, and an
+# SRAM's clock pin sram_lead before it. The stage sets tile_table, sram_lead and feed_reach, and brings the
+# timing up to date between rounds.
 
 source [file dirname [info script]]/clock_views.tcl
 
@@ -55,7 +55,7 @@ proc feed_macro_clocks {} {
     set master [[$macro getMaster] getName]
     if {$master eq "fie_tile"} {
       set pin [get_pins [$macro getName]/clk]
-      set aim [expr {$mean - $::tile_lead - [interpolate $::tile_table [get_property $pin slew_max_rise]]}]
+      set aim [expr {$mean - [interpolate $::tile_table [get_property $pin slew_max_rise]]}]
     } elseif {[string match fakeram* $master]} {
       set pin [get_pins [$macro getName]/clk]
       set aim [expr {$mean - $::sram_lead}]

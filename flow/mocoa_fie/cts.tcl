@@ -103,7 +103,6 @@ estimate_parasitics -placement
 # shared tree net gave 166 ps of slew, so each SRAM gets a buffer of its own.
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
-set tile_lead 0.0
 set feed_reach 40.0
 set count 0
 foreach sram $srams {

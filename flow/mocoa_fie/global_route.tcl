@@ -30,7 +30,6 @@ source [file dirname [info script]]/clock_feed.tcl
 source tools/mocoa_fie_hooks.tcl
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
-set tile_lead 0.0
 set feed_reach 40.0
 for {set round 0} {$round < 3} {incr round} {
   global_route -start_incremental

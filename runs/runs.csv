@@ -19,3 +19,6 @@ mocoa_fie-flat,mocoa_fie,flat timing,0.0136,0,0.0116,,,,216365,e205a9e,mocoa_fie
 mocoa_fie-signoff-hold10,mocoa_fie,sign-off,0.0548,0,0.0110,0,0,5389,36381,04adb47,mocoa_fie-signoff.rst
 fie_tile-signoff-clean-checkout,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,91b4961,signoff-clean.rst
 mocoa_fie-signoff-clean-checkout,mocoa_fie,sign-off,0.0548,0,0.0110,0,0,5389,36381,91b4961,signoff-clean.rst
+mocoa_fie-route-leaf-scan,mocoa_fie,routing,0.0258,0,0.0126,0,0,5313,33820,9047792,mocoa_fie-clock.rst
+mocoa_fie-signoff-leaf-scan,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,9047792,mocoa_fie-clock.rst
+mocoa_fie-flat-leaf-scan,mocoa_fie,flat timing,0.0136,0,0.0116,,,,,9047792,mocoa_fie-clock.rst

@@ -410,12 +410,12 @@ part's own supply pins.
      - 6 mW
      - the same
    * - the top's own cells
-     - 36,381
+     - 33,820
      - their activity on the workload
-     - run record "Top whole sign-off"
+     - run record "Top clock tree closure"
 
-The top's whole sign-off reports 188.2 mW for the macro on the workload at TT
-(run record "Top whole sign-off", fifth run).
+The top's whole sign-off reports 188.9 mW for the macro on the workload at TT
+(run record "Top clock tree closure").
 
 .. list-table::
    :header-rows: 1
@@ -429,20 +429,20 @@ The top's whole sign-off reports 188.2 mW for the macro on the workload at TT
      - limit, top and summed
    * - VDD
      - 171
-     - 2.18% (15.2 mV)
+     - 2.22% (15.5 mV)
      - 0.46%
-     - 2.64%
+     - 2.68%
      - 2.5%, 3%
    * - VSS
      - 162
-     - 2.11%
+     - 2.24% (15.7 mV)
      - 0.43%
-     - 2.54%
+     - 2.66%
      - 2.5%, 3%
 
-The top's drops are from the run record "Top whole sign-off", the tile's from
-"First whole sign-off of the routed tile", and the sums from "Clock tree,
-summed IR drop and SLVT targets of the routed levels". The sum takes the
+The top's drops and the sums are from the run record "Top clock tree
+closure", the tile's from "First whole sign-off of the routed tile". The sums
+are made by ``make check-ir-sum``. The sum takes the
 tile's worst point to lie under the top's worst point, the worst case that
 can occur.
 
@@ -714,7 +714,13 @@ whole macro, the clock tree targets, the summed IR drop, the SLVT share, and
 the four-state reset check on the RTL. On a fresh clone of 91b4961 it passed
 all 11 steps in 52 min 22 s, with SIGNOFF PASS at both levels and every figure
 equal to the recorded ones (run record "Sign-off of every level from a clean
-checkout").
+checkout"). ``make signoff SIGNOFF_FLAGS=--release`` gives both whole runs the
+sign-off command's release bars, under which nothing may be open and the
+figures must equal the recorded ones.
+
+``make handoff`` then builds the hand-off set from the routed levels and reads
+it back (section Hand-off set). It fails unless both levels' sign-off logs in
+``build/signoff/`` end in SIGNOFF PASS and come from the runs behind the set.
 
 In both targets every step runs even when an earlier one fails, the last line
 counts the failures, and the target fails if any step does. Each step is also
@@ -775,8 +781,7 @@ Sign-off figures
 The figures are from each level's whole sign-off run, on extracted parasitics
 with 5% OCV, setup at SS and hold at FF. TNS is 0 wherever WNS is positive.
 The tile's column is from the run record "First whole sign-off of the routed
-tile" and the top's from the fifth run of the run record "Top whole
-sign-off". The area of the L is derived in the specification (section
+tile" and the top's from the run record "Top clock tree closure". The area of the L is derived in the specification (section
 Floorplan, Top), and sign-off records the area of its box.
 
 .. list-table::
@@ -785,35 +790,35 @@ Floorplan, Top), and sign-off records the area of its box.
 
    * - figure
      - ``fie_tile`` (d730a2e)
-     - ``mocoa_fie`` (04adb47)
+     - ``mocoa_fie`` (layout of 9047792)
    * - func: setup WNS at SS, hold WNS at FF
      - +25.6 ps, +11.0 ps
-     - +54.8 ps, +11.0 ps
+     - +32.4 ps, +11.9 ps
    * - shift: setup WNS at SS, hold WNS at FF
      - +1,846 ps, +11.0 ps
-     - +103.3 ps, +11.0 ps
+     - +151.4 ps, +11.9 ps
    * - setup and hold TNS, both modes
      - 0, 0
      - 0, 0
    * - DRC outside the stock classes, stock-class markers
      - 0, 15,967
-     - 0, 180,054 (on 281 of 1,404 windows)
+     - 0, 179,318 (on 281 of 1,404 windows)
    * - global route overflow, router markers
      - 0, 0
      - 0, 0
    * - die, cell area
      - 65.016 x 48.870 um, 1,924 um2
-     - L of 534.384 x 255.15 um (102,261 um2, a box of 136,348 um2), 5,389
+     - L of 534.384 x 255.15 um (102,261 um2, a box of 136,348 um2), 5,313
        um2 of the top's own cells
    * - utilization
      - 63.5%
      - 49.9% of the top's free rows
    * - power, workload at TT
      - 3.95 mW
-     - 188.2 mW, each tile at its own run's 3.95 mW
+     - 188.9 mW, each tile at its own run's 3.95 mW
    * - static IR drop, VDD and VSS
      - 0.46%, 0.43%
-     - 2.18%, 2.11%
+     - 2.22%, 2.24%
    * - whole run
      - 15 min, 8 GB
-     - 36 min
+     - 15 min

@@ -1267,11 +1267,15 @@ tap and decap cells are not in these netlists. The check was seen to fail on
 its fault case.
 
 The plan's hold delay cells at the SRAM inputs, about 4,000, were not needed,
-because the SRAM clocks lead the registers (section Clock trees). With hold
-repaired to 2 ps, 28 SRAM inputs took delay cells. Repaired to 10 ps, the
-routed top has 6,635 delay cells, one each on 283 of the 1,416 SRAM inputs,
-and most of the rest on the scan hops (2,772) and on flop data inputs (1,555)
-(run record "Top clock trees and routing").
+because the SRAM clocks lead the registers (section Clock trees). Repaired to
+10 ps on the extracted wires, the routed top first had 6,635 delay cells,
+2,862 of them on scan hops (run record "Top clock trees and routing"). With
+the chains stitched in clock-leaf order and the output registers clocked
+late, it has 3,156: 1,194 on logic between the top's registers, 882 on the
+tile pins, 689 on input ports (601 of them on the AXI read data), 303 on SRAM
+inputs, 66 on output ports and 22 on scan hops. The top's routed cells number
+33,820, and 3,838 of them (11.3%) are SLVT, 5.6% over the whole macro (run
+record "Top clock tree closure").
 
 Tile count
 ----------

@@ -19,9 +19,11 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Both levels are signed off. The routed tile's whole sign-off run gave SIGNOFF PASS at d730a2e and the
-routed top's at 04adb47, and `make signoff` repeated both from a clean checkout of 91b4961 with the same
-figures (integration notes, section Sign-off figures). The project's own checks on the routed levels
+Both levels are signed off. The routed tile's whole sign-off run gave SIGNOFF PASS at d730a2e, and again
+on its current GDS. The top's clock tree was then closed at its causes: its scan chains are stitched in
+clock-leaf order with lockup latches and its output registers clocked late, which halved its hold delay
+cells, and its routed layout of 9047792 gave SIGNOFF PASS (run record "Top clock tree closure";
+integration notes, section Sign-off figures). The project's own checks on the routed levels
 pass, and nothing stands in `signoff/pending` or `tb/pending`.
 
 RTL freeze: the RTL is frozen as it stands at 4402c34, its last change (the tile store's entries as
@@ -41,28 +43,32 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20 | 91b4961, same record (CI draw) |
 | line and branch coverage | 90% | 100% and 100% at both levels | 91b4961, same record (CI run) |
 | cells per tile | about 22,000 (at most 44,000) | 9,880 synthesized, 11,249 routed | 84ce44c, First synthesis of the tile and the top; d730a2e, First whole sign-off of the routed tile |
-| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 36,381 routed with scan, trees and 6,635 hold cells | 04adb47, Top whole sign-off |
-| tile count | 12 to 16 | 16, about 216,000 routed cells in all | specification, Tile count; Clock tree, summed IR drop and SLVT targets of the routed levels |
+| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells | 9047792, Top clock tree closure |
+| tile count | 12 to 16 | 16, 213,804 routed cells in all | specification, Tile count; 9047792, Top clock tree closure |
 | tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps | d730a2e, First whole sign-off of the routed tile |
-| top setup at SS, hold at FF | 0 ps or better | +54.8 ps, +11.0 ps | 04adb47, Top whole sign-off |
-| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps, +11.6 ps, both inside the tiles | e205a9e, Flat timing of the routed hierarchy |
-| clock slew at TT | at most 60 ps | tile 28.7 ps, top 38.2 ps | d730a2e; 04adb47 |
-| clock skew and insertion | specification, section Clock trees | tile skew 11.3 ps, insertion 149.3 ps; top clk skew 118.0 ps, insertion 443.4 ps; tiles 5.6 ps from the top's mean | e205a9e, Clock tree, summed IR drop and SLVT targets of the routed levels |
+| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps (shift +151.4 ps, +11.9 ps) | 9047792, Top clock tree closure |
+| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps, +11.6 ps, both inside the tiles | 9047792, Top clock tree closure |
+| clock slew at TT | at most 60 ps | tile 28.7 ps, top 38.7 ps | d730a2e; 9047792 |
+| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 58.0 ps (at most 60), mean latency 357.3 ps (at most 400), port registers within 40.1 ps of the mean, tiles 8.1 ps after it | 9047792, Top clock tree closure |
+| hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths | 9047792, Top clock tree closure |
 | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d730a2e, First whole sign-off of the routed tile |
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
-| SLVT share | at most 32% of cells | tile 4.5%, top 8.7%, macro 5.2% (routed) | e205a9e, Clock tree, summed IR drop and SLVT targets of the routed levels |
+| SLVT share | at most 32% of cells | tile 4.5%, top 11.3%, macro 5.6% (routed) | 9047792, Top clock tree closure |
 | static IR drop, tile | 0.5% per rail | VDD 0.46%, VSS 0.43% | d730a2e, First whole sign-off of the routed tile |
-| static IR drop, top | 2.5% per rail | VDD 2.18%, VSS 2.11% | 04adb47, Top whole sign-off |
-| static IR drop, tile and top summed | 3% per rail | VDD 2.64%, VSS 2.54% | 04adb47, Clock tree, summed IR drop and SLVT targets of the routed levels |
-| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 04adb47 |
+| static IR drop, top | 2.5% per rail | VDD 2.22%, VSS 2.24% | 9047792, Top clock tree closure |
+| static IR drop, tile and top summed | 3% per rail | VDD 2.68%, VSS 2.66% | 9047792, Top clock tree closure |
+| DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 9047792 |
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS | 04adb47, Top whole sign-off |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS | 9047792, Top clock tree closure |
 
 ## What is open
 
-- Hold at the top was repaired from +2.2 ps to 10 ps at the route stage, with 1,634 more delay cells
-  (6,635 in all) and 11.6 ps less setup slack.
-- The top's 36,381 routed cells exceed the 28,000 ceiling that sign-off applies to its synthesized
+- The top has 3,156 hold delay cells against an aim of 2,000. Most hold against the OCV of clock paths
+  of 300 to 400 ps that they do not share, on logic, the tile pins and the AXI read data inputs.
+- A designed clock trunk did not beat the tree builder's tree in four versions, and input port registers
+  and tiles could not be clocked early enough to pay (run record "Top clock tree closure").
+- The top's skew of the registers off the ports, 58.0 ps, is within 2 ps of its 60 ps target.
+- The top's 33,820 routed cells exceed the 28,000 ceiling that sign-off applies to its synthesized
   netlist (14,878), because scan, clock trees, buffers and hold cells come on top.
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and no layout, so they are black
   boxes to DRC and LVS, empty cells in the GDS, and every top figure that they touch is an estimate.

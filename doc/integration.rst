@@ -273,7 +273,7 @@ from the mean clock arrival at the macro's registers, not from its clock
 pins. The SoC's clock must therefore reach the NoC bridge, the display
 controller and the APB side about as late after the macro's clock pin as it
 reaches the macro's registers. The table gives that latency on the routed top
-at commit 9047792, as the mean over the registers of each clock with the
+of release 1.0 (52ec239, the layout of 9047792), as the mean over the registers of each clock with the
 SRAMs, the tiles and the clock gates left out. Early and late are the
 arrivals under the 5% derates of sign-off. Every figure counts from the
 clock's edge at the driving cell that the constraints put in front of the pin
@@ -676,8 +676,9 @@ file, a view that can't be read, a session that stops) fails as well.
 
 The slack part reads the project's constraint files and the sign-off
 command's SDC procedures, so it runs in the project and not at the SoC. On
-the routed top at commit 9047792 the slacks of all 725 ports agreed to
-within 0.01 ps in both modes and at all three corners.
+the routed top of release 1.0 (52ec239) the slacks of all 725 ports agreed to
+within 0.001 ps in both modes and at all three corners (run record "Release
+1.0 from a clean checkout").
 
 The fault case follows the clean read-back. It damages a copy of the set
 (``tests/cases/handoff_faults.py``) with a Liberty pin whose direction is
@@ -781,8 +782,11 @@ Sign-off figures
 The figures are from each level's whole sign-off run, on extracted parasitics
 with 5% OCV, setup at SS and hold at FF. TNS is 0 wherever WNS is positive.
 The tile's column is from the run record "First whole sign-off of the routed
-tile" and the top's from the run record "Top clock tree closure". The area of the L is derived in the specification (section
-Floorplan, Top), and sign-off records the area of its box.
+tile" and the top's from the run record "Top clock tree closure". The release
+run of 52ec239 gave the same figures at both levels under the release bars
+(run record "Release 1.0 from a clean checkout"). The area of the L is derived
+in the specification (section Floorplan, Top), and sign-off records the area
+of its box.
 
 .. list-table::
    :header-rows: 1

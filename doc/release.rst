@@ -1,0 +1,118 @@
+Mocoa-FIE release 1.0
+=====================
+
+Release 1.0 of Mocoa-FIE is commit 52ec239. It holds the RTL of the engine, frozen at 4402c34, its
+testbench, the constraints of each mode, the layout flows of the tile ``fie_tile`` and the top
+``mocoa_fie``, the sign-off configuration of both levels, and the documents: the specification, the
+interface document, the design-review table and the integration notes. The hard macro ``mocoa_fie`` is an
+L of 534.384 x 255.150 um with sixteen tiles and fourteen SRAMs, signed off at 1.06 GHz (0.943 ns at
+SS, 0.63 V, 100 C).
+
+From a clean checkout of 52ec239, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt both levels from
+synthesis to GDS, ran both whole sign-off runs under the release bars and the project's own checks on the
+routed levels, and ``make handoff`` built and read back the hand-off set (run record "Release 1.0 from a
+clean checkout").
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - level
+     - verdict of ``signoff run --release``
+     - run record
+   * - ``fie_tile``
+     - SIGNOFF PASS, 28 checks passed
+     - Release 1.0 from a clean checkout
+   * - ``mocoa_fie``
+     - SIGNOFF PASS, 30 checks passed
+     - Release 1.0 from a clean checkout
+
+Nothing stands in ``signoff/pending`` or ``tb/pending``, and the release bars opened no item that the
+ordinary runs had passed.
+
+Targets and results
+-------------------
+
+The figures are those of the release run, which equal the recorded ones in ``runs/signoff.csv``. Every
+timing, power and IR figure of the top rests on the SRAMs' typical-only views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - target
+     - specification
+     - release 1.0
+   * - region rate without memory stalls
+     - a region every 528 cycles
+     - 528 cycles, 514 Mpixel/s
+   * - output against the reference model
+     - bit-exact in every bench run
+     - 11 of 11 runs bit-exact
+   * - tile setup at SS, hold at FF
+     - 0 ps or better
+     - +25.6 ps, +11.0 ps (shift +1,846 ps, +11.0 ps)
+   * - top setup at SS, hold at FF
+     - 0 ps or better
+     - +32.4 ps, +11.9 ps (shift +151.4 ps, +11.9 ps)
+   * - flat timing of the whole macro
+     - 0 ps or better
+     - +13.6 ps at SS, +11.6 ps at FF
+   * - clock slew at TT
+     - at most 60 ps
+     - tile 28.7 ps, top 38.7 ps
+   * - top clock targets (specification, section Clock targets)
+     - each met
+     - skew off the ports 58.0 ps (at most 60), port registers within 40.1 ps
+       of the mean (47), mean latency 357.3 ps (400)
+   * - static IR drop, top and summed
+     - 2.5% and 3% per rail
+     - top 2.22% and 2.24%, summed 2.68% and 2.66%
+   * - SLVT share
+     - at most 32%
+     - tile 4.5%, top 11.3%, macro 5.6%
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - 0 outside the stock classes, LVS clean, at both levels
+   * - power at TT on the workload
+     - none set
+     - tile 3.95 mW, macro 188.9 mW
+
+Hand-off set
+------------
+
+``make handoff`` writes the set to ``build/handoff/set``: the macro's GDS with the tiles merged, LEF,
+Liberty at SS, TT and FF, routed netlist and SPEF, stand-alone constraints for each mode and corner, the
+tile's views, and the tile's slice-placement script with the files that it sources. The manifest lists
+each file with its size and SHA-256, the commit and both sign-off verdicts. The set is described in the
+integration notes (section Hand-off set).
+
+What is open or limited
+-----------------------
+
+- The SRAMs are the kit's fakeram abstracts, with typical-only timing views and no layout. They are black
+  boxes to DRC and LVS and empty cells in the GDS, which the SoC must merge (integration notes, section
+  SRAMs), and every figure of the top that they touch is an estimate.
+- The top has 3,156 hold delay cells against an aim of 2,000. Most hold against the OCV of clock paths of
+  300 to 400 ps that their ends do not share (run record "Top clock tree closure").
+- The top's clock tree is the tree builder's, with the tiles, SRAMs and output port registers put on
+  their aims by hand. A designed trunk was tried in four versions and not carried on, and input port
+  registers and tiles could not be clocked early enough to pay (same record).
+- The skew of the top's registers off the ports, 58.0 ps, lies 2 ps under its target.
+- The top's 33,820 routed cells exceed the 28,000 that the sign-off size check applies to its
+  synthesized netlist (14,878), because scan, clock trees, repair buffers and hold cells come on top.
+- The DRC deck ran on 281 of the top's 1,404 windows. The kit has no antenna rules and no LVS deck, so
+  LVS traced metal and vias to the cells' pins.
+- The bump plan of the top's IR analysis is the project's own, and the SRAM powers are the requirement's
+  figures. An SoC bump map needs the analysis again.
+- The RTL testbench never raises ``scan_en``. Scan shift is covered by the flush of both levels'
+  netlists, which runs without cell delays, and by sign-off's timing of the shift mode.
+- One mutant survives (``drain_index == k`` stuck at 1 in one store entry's clear), reasoned equivalent
+  from the region schedule.
+- The macro's LEF gives the bounding box as its SIZE, since the kit has no OVERLAP layer; its obstructions
+  follow the L.
+- In the shift mode, OpenROAD's timer, which the hand-off read-back uses, passes no rising clock edge
+  through a clock gate whose enable is held, so it leaves the registers behind the gates without a clock.

@@ -14,8 +14,13 @@ set_timing_derate -late 1.05
 
 # Scan enable
 # Sign-off holds scan_en high in this mode. The flow leaves it free and closes both modes with one SDC.
+# The value is set on the loads of scan_en, not on the port, and the clock gates' test pins are left out.
+# With SE held at 1, the timer takes the gate's condition for a gated-on clock as true and drops the arc
+# without a condition, which is the only one that passes a rising edge in the kit's view of the gate. Every
+# register behind a gate would then go unclocked. A free SE pin passes the clock as in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
 }
 
 # Drivers and loads

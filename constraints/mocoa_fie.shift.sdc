@@ -17,8 +17,18 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 
 # Scan enable
 # Sign-off holds scan_en high in this mode. The flow leaves it free and closes both modes with one SDC.
+# The value is set on the loads of scan_en, not on the port, and the clock gates' test pins are left out.
+# With SE held at 1, the timer takes the gate's condition for a gated-on clock as true and drops the arc
+# without a condition, which is the only one that passes a rising edge in the kit's view of the gate. Every
+# register behind a gate would then go unclocked. A free SE pin passes the clock as in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set_case_analysis 1 [get_ports scan_en]
+  set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  set_case_analysis 1 [get_pins g_tile*/scan_en]
+  # The commit gate runs on pclk, so scan_en, a tester input on clk, would reach its free SE pin as a
+  # crossing. scan_en does not change while this mode holds, so the gate's setup and hold checks on SE are
+  # disabled here.
+  set_disable_timing -from CLK -to SE [get_cells u_cfg_cdc.u_commit_gate.u_icg]
 }
 
 # Drivers and loads

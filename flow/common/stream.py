@@ -52,5 +52,10 @@ for cell in merged.each_cell():
 if errors:
     sys.exit(1)
 
-merged.write(gds)
+# The GDS dates are written as zeros. With the time of writing in them, every new stream of the same DEF had
+# other bytes than the GDS whose SHA-256 sum sign-off recorded.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+merged.write(gds, save_options)
 print(f"stream: wrote {gds} with {sum(1 for _ in merged.each_cell())} cells")

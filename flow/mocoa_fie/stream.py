@@ -64,5 +64,10 @@ for cell in layout.each_cell():
 if errors:
     sys.exit(1)
 
-layout.write(gds)
+# The GDS dates are written as zeros. With the time of writing in them, every new stream of the same DEF had
+# other bytes than the GDS whose SHA-256 sum sign-off recorded.
+save_options = pya.SaveLayoutOptions()
+save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
+layout.write(gds, save_options)
 print(f"stream: wrote {gds} with {layout.cells()} cells, empty SRAMs {', '.join(sorted(black_boxes))}")

@@ -6,8 +6,6 @@ HANDOFF_SET := $(HANDOFF_DIR)/set
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CPUS ?= 0-3
 HANDOFF_PIN := taskset -c $(HANDOFF_CPUS)
-comma := ,
-HANDOFF_COMMIT = $(shell git rev-parse --short HEAD)$(if $(shell git status --porcelain),$(comma) working tree not clean)
 
 define handoff_copy
 	@mkdir -p $(@D)
@@ -38,13 +36,17 @@ HANDOFF_TOP += $(addprefix $(HANDOFF_SET)/mocoa_fie/,mocoa_fie.gds mocoa_fie.v m
 HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast, \
   $(HANDOFF_SET)/mocoa_fie/mocoa_fie.$(mode).$(corner).sdc))
 
-$(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef \
+# The files are remade when the content of their inputs changes, not when the routed top is written again alike.
+$(HANDOFF_DIR)/sdc.stamp: FORCE $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef \
   $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(FIE_TILE_LEF) \
   $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+	$(content_stamp)
+
+$(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(HANDOFF_DIR)/sdc.stamp
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff constraints $*"
 	@$(MOCOA_FIE_ENV) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
-	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc HANDOFF_COMMIT="$(HANDOFF_COMMIT)" \
+	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc \
 	  $(HANDOFF_PIN) $(OPENROAD) -threads 4 -no_splash -exit $(MOCOA_FIE_FLOW)/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc.$*.log; exit 1; }
 	@grep '^handoff' $(HANDOFF_LOGS)/sdc.$*.log
@@ -80,6 +82,7 @@ HANDOFF_FAULT_MESSAGES := 'FAIL manifest: mocoa_fie has no SIGNOFF PASS' \
   'FAIL pins: mocoa_fie\.lef can.t be read' \
   'FAIL sdc mocoa_fie\.shift\.typical\.sdc: warning while read: .*axi_rdata\[256\]' \
   'FAIL sdc mocoa_fie\.func\.fast\.sdc: output ports? missing set_output_delay frame_done' \
+  'FAIL sdc mocoa_fie\.shift\.fast\.sdc: unconstrained endpoints ' \
   'FAIL slack func slow: frame_start setup slack' \
   'FAIL gds: HB1xp67_ASAP7_75t_R has [0-9]+ instances in the netlist and [0-9]+ in the GDS' \
   'FAIL gds: tile cell fie_tile has no layout'

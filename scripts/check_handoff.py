@@ -381,21 +381,19 @@ def check_constraints(arguments, results, mode, corner, handed, project):
             failures.append("the session did not read the file to its end")
         if window is not None:
             failures += [f"warning while read: {line}" for line in window if re.search("warning", line, re.I)]
-    # A port without a delay is a fault. Other gaps, such as endpoints that a mode's case analysis leaves
-    # unclocked, are faults only where the project's own constraints have none.
+    # Every gap is a fault, in the handed-off file and in the project's own constraints alike: a port without
+    # a delay, an endpoint that no clock reaches, an unclocked register.
     theirs, error = project
-    ours_gaps, their_gaps = gaps(lines or []), gaps(theirs or [])
     if theirs is None:
-        failures.append(f"can't compare its gaps with the project's: {error}")
-    listed = {section for section, item in ours_gaps if item}
-    for (section, item) in sorted(ours_gaps):
-        if (item or section not in listed) and ("missing" in section or (section, item) not in their_gaps):
-            failures.append(f"{section} {item}".strip())
-    shared = collections.Counter(section for section, item in ours_gaps if item)
+        failures.append(f"can't read the project's constraints for comparison: {error}")
+    for source, session in (("", lines), ("with the project's constraints: ", theirs)):
+        found = gaps(session or [])
+        listed = {section for section, item in found if item}
+        failures += [f"{source}{section} {item}".strip() for section, item in sorted(found)
+                     if item or section not in listed]
     commands = sum(1 for line in text.splitlines() if line.strip() and not line.startswith("#"))
     results.check(part, failures, f"{commands} commands read on the netlist with every name matched and no warning, "
-                  "every port constrained" + "".join(f"; {count} {section}, as with the project's constraints"
-                                                     for section, count in shared.items()))
+                  "every port constrained and every endpoint timed, here and with the project's constraints")
 
     part = f"slack {mode} {corner}"
     if lines is None or theirs is None:

@@ -1,8 +1,7 @@
 # Stand-alone constraints of the routed top for the SoC, one mode and corner a session
 # The session times the routed netlist on its parasitics in OpenROAD, as sign-off does. The router's own timer
-# would give other figures: in scan shift it passes the rising clock edge through the clock gates, which
-# OpenROAD's does not, so it draws another reference register, and it times a -max output delay from the
-# reference's early arrival.
+# counts a -max output delay from the reference register's early arrival, with the shared tree's pessimism
+# given back, and a -min one from its late arrival, so its output slacks come out 10 to 46 ps tighter.
 
 set platform $::env(PLATFORM_DIR)
 set results $::env(MOCOA_FIE_RESULTS)
@@ -10,7 +9,6 @@ set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set out $::env(HANDOFF_SDC)
 set written $::env(HANDOFF_WRITTEN_SDC)
-set commit $::env(HANDOFF_COMMIT)
 
 # The LEFs tell the SRAMs and the tiles for blocks, which the constraint files leave out of the mean.
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -161,7 +159,7 @@ if {!$rewritten} {
 
 # Stand-alone file
 set channel [open $out w]
-puts $channel "# mocoa_fie, mode $mode, $corner corner: constraints of the routed top at commit $commit (ps, fF)"
+puts $channel "# mocoa_fie, mode $mode, $corner corner: constraints of the routed top (ps, fF)"
 puts $channel "# Port delays count from the clock pins. The interface budgets count from the registers' mean clock"
 puts $channel "# arrival, taken at the register nearest it, whose arrival this file adds to input delays and takes"
 puts $channel "# from output delays, late for -max and early for -min:"

@@ -37,6 +37,11 @@ def drop_output_delays(text):
     return re.sub(r"set_output_delay .*\[get_ports \{frame_done\}\]\n", "", text)
 
 
+def hold_scan_enable(text):
+    """Scan enable held at the port, as the constraints once had it: the clock gates then pass no rising edge."""
+    return text + "set_case_analysis 1 [get_ports {scan_en}]\n"
+
+
 def empty_tile(path):
     import klayout.db as db
     layout = db.Layout()
@@ -60,13 +65,15 @@ def main():
          lambda text: text + "set_input_delay 100.000 -clock [get_clocks {clk}] -max [get_ports {axi_rdata[256]}]\n")
     edit(os.path.join(top, "mocoa_fie.func.slow.sdc"), raise_input_delay)
     edit(os.path.join(top, "mocoa_fie.func.fast.sdc"), drop_output_delays)
+    edit(os.path.join(top, "mocoa_fie.shift.fast.sdc"), hold_scan_enable)
     edit(os.path.join(top, "mocoa_fie.lef"), lambda text: text[:len(text) // 2])
     empty_tile(os.path.join(top, "mocoa_fie.gds"))
 
     # The manifest takes the damaged files as they are, so that only the checks of their content can fail them.
     # It loses the top's verdict, and the tile's parasitics go.
     damaged = {f"mocoa_fie/{name}" for name in ("mocoa_fie_typical.lib", "mocoa_fie.v", "mocoa_fie.shift.typical.sdc",
-                                                "mocoa_fie.func.slow.sdc", "mocoa_fie.func.fast.sdc", "mocoa_fie.lef",
+                                                "mocoa_fie.func.slow.sdc", "mocoa_fie.func.fast.sdc", "mocoa_fie.shift.fast.sdc",
+                                                "mocoa_fie.lef",
                                                 "mocoa_fie.gds")}
     manifest = os.path.join(copy, check_handoff.MANIFEST)
     lines = []

@@ -27,9 +27,31 @@ proc rail_drops {path} {
   return $drops
 }
 
+# The top's run counts each tile with its own run's power only where its levels check passed, which needs the
+# tile's whole run on the same GDS. Otherwise the tiles count as nothing, and the top's drop reads low.
+proc levels_passed {path} {
+  set channel [open $path]
+  set report [json::json2dict [read $channel]]
+  close $channel
+  if {![dict exists $report checks levels status]} {
+    return "no levels check"
+  }
+  set status [dict get $report checks levels status]
+  if {$status ne "pass"} {
+    set reasons [lmap item [dict get $report checks levels items] { dict get $item text }]
+    return "levels check $status: [join $reasons {; }]"
+  }
+  return ""
+}
+
 set tile [rail_drops $tile_report]
 set top [rail_drops $top_report]
 set failures 0
+set levels [levels_passed $top_report]
+if {$levels ne ""} {
+  puts "FAIL top: its drop leaves out the tiles' power, $levels"
+  incr failures
+}
 foreach rail {VDD VSS} {
   if {![dict exists $tile $rail] || ![dict exists $top $rail]} {
     puts "FAIL $rail: drop missing (tile [dict keys $tile], top [dict keys $top])"

@@ -82,7 +82,7 @@ ci:
 # both levels' runs the release bars: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
-  signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum check-slvt \
+  signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum ir-sram-estimate check-slvt \
   check-reset-x
 
 signoff:

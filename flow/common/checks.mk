@@ -181,17 +181,32 @@ check-clock: $(FIE_TILE_BUILD)/reports/clock.txt $(MOCOA_FIE_BUILD)/reports/cloc
 	  $(MOCOA_FIE_BUILD)/reports/clock_final.txt, \
 	  tclsh scripts/check_clock.tcl tests/cases/clock_faults_tile.txt tests/cases/clock_faults_top.txt)
 
-# It reads both levels' whole sign-off runs, so it follows them.
+# It reads both levels' whole sign-off runs, so it follows them. Its second fault case is a top run whose
+# levels check failed, where the tiles' power is left out.
 check-ir-sum: scripts/check_ir_sum.tcl
 	@mkdir -p $(CHECKS_BUILD)
 	$(call target_check,ir_sum,tclsh scripts/check_ir_sum.tcl build/signoff/fie_tile/report.json \
 	  build/signoff/mocoa_fie/report.json, \
 	  tclsh scripts/check_ir_sum.tcl tests/cases/ir_faults/tile.json tests/cases/ir_faults/top.json)
+	$(call target_check,ir_sum_levels,true, \
+	  tclsh scripts/check_ir_sum.tcl tests/cases/ir_faults/tile.json tests/cases/ir_faults/top_levels.json)
+
+# The top's static drop with each SRAM counted once, at the specification's power, beside sign-off's count of
+# Liberty power plus that figure. It reads the top's and the tile's whole sign-off runs.
+ir-sram-estimate: scripts/ir_sram_estimate.tcl
+	@mkdir -p $(CHECKS_BUILD)/ir_estimate
+	@for rail in VDD VSS; do \
+	  IR_RAIL=$$rail IR_RUN=build/signoff/mocoa_fie IR_BLOCK_RUNS=build/signoff/fie_tile \
+	  IR_CONFIG=signoff/mocoa_fie.toml IR_OUT=$(CHECKS_BUILD)/ir_estimate \
+	  $(OPENROAD) -no_splash -no_init -threads 4 -exit scripts/ir_sram_estimate.tcl \
+	  > $(CHECKS_BUILD)/ir_estimate/$$rail.log 2>&1 || { tail -20 $(CHECKS_BUILD)/ir_estimate/$$rail.log; exit 1; }; \
+	  grep '^IR_ESTIMATE' $(CHECKS_BUILD)/ir_estimate/$$rail.log; \
+	done
 
 check-slvt: $(FIE_TILE_SPEF) $(MOCOA_FIE_BUILD)/final.def scripts/check_slvt.tcl
 	@mkdir -p $(CHECKS_BUILD)
 	$(call target_check,slvt,tclsh scripts/check_slvt.tcl build/fie_tile/views/fie_tile.v $(MOCOA_FIE_BUILD)/final.v, \
 	  tclsh scripts/check_slvt.tcl tests/cases/slvt_faults_tile.v tests/cases/slvt_faults_top.v)
 
-.PHONY: check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie scan-flush-mocoa_fie-routed \
+.PHONY: ir-sram-estimate check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie scan-flush-mocoa_fie-routed \
   check-clock check-ir-sum check-slvt

@@ -12,7 +12,7 @@ fie_tile,period_ns,0.943
 fie_tile,power_mw,3.94935
 fie_tile,setup_slack_ns,0.025601
 fie_tile,synth_cells,9880
-fie_tile,timed_endpoints,10388
+fie_tile,timed_endpoints,10420
 fie_tile,wire_length_um,71619
 mocoa_fie,bench_cycles,11499
 mocoa_fie,bench_region_cycles,528
@@ -21,7 +21,7 @@ mocoa_fie,cell_area_um2,5312.73
 mocoa_fie,core_area_um2,136348
 mocoa_fie,die_area_um2,136348
 mocoa_fie,excepted_endpoints,724
-mocoa_fie,exceptions,14
+mocoa_fie,exceptions,16
 mocoa_fie,hold_slack_ns,0.011885
 mocoa_fie,max_delays_ns,0.943
 mocoa_fie,mpixel_per_s,514.155
@@ -29,5 +29,5 @@ mocoa_fie,period_ns,0.943
 mocoa_fie,power_mw,188.909
 mocoa_fie,setup_slack_ns,0.032402
 mocoa_fie,synth_cells,14878
-mocoa_fie,timed_endpoints,38530
+mocoa_fie,timed_endpoints,38545
 mocoa_fie,wire_length_um,904102

@@ -414,8 +414,87 @@ part's own supply pins.
      - their activity on the workload
      - run record "Top clock tree closure"
 
-The top's whole sign-off reports 188.9 mW for the macro on the workload at TT
-(run record "Top clock tree closure").
+The top's whole sign-off reports 188.9 mW for the macro on the workload at TT,
+the only corner at which it measures power. The parts below add up to that
+figure (run record "Release 1.0.1 from a clean checkout"). The clock network
+is the top's clock buffers and gates, with the wires they drive, and the
+clock-pin power of its registers, which was measured in a second session with
+every other register pin held still.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - internal and switching
+     - leakage
+     - total
+   * - 16 tiles, each at its own run's 3.949 mW
+     - 62.99 mW
+     - 0.20 mW
+     - 63.19 mW
+   * - 14 SRAMs, power of their Liberty views
+     - 40.18 mW
+     - 1.81 mW
+     - 41.98 mW
+   * - 14 SRAMs, the specification's figures (12 x 4 mW + 2 x 6 mW)
+     -
+     -
+     - 60.00 mW
+   * - the top's clock network (498 buffers, 16 gates, 6,516 register
+       clock pins)
+     - 7.86 mW
+     - 0.00 mW
+     - 7.87 mW
+   * - the top's registers, other pins
+     - 1.37 mW
+     - 0.01 mW
+     - 1.37 mW
+   * - the top's other cells (logic, repair buffers and hold delay cells)
+     - 14.43 mW
+     - 0.07 mW
+     - 14.50 mW
+   * - total
+     - 126.82 mW
+     - 2.09 mW
+     - 188.91 mW
+
+Sign-off counts each SRAM twice. It applies the specification's power for an
+active SRAM, which already covers the whole memory, and adds the power that
+the SRAM's Liberty view gives it on the workload. That view charges 1.345 pJ
+to every clock edge, 2.85 mW an SRAM whether it is read or not, and 3.0 mW
+with its leakage and outputs. Counted once, at the specification's figures,
+the macro draws 146.9 mW, and the sign-off figure is 42.0 mW above it. The
+same power goes to both rails in the IR analysis. The drop falls less than
+the power, because the worst points are clock buffers in the logic area,
+which the SRAMs' current reaches only in part. At the SRAMs' own pins the
+drop falls by about 40%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - rail
+     - top, as signed off
+     - top, each SRAM counted once
+     - summed with the tile, counted once
+   * - VDD
+     - 2.22% (15.5 mV)
+     - 2.07% (14.5 mV)
+     - 2.53%
+   * - VSS
+     - 2.24% (15.7 mV)
+     - 2.08% (14.5 mV)
+     - 2.50%
+
+The drops counted once come from ``make ir-sram-estimate``
+(``scripts/ir_sram_estimate.tcl``). It solves the top's grid in OpenROAD on
+the signed-off run's layout, feed points and instance powers, once as
+sign-off counts the SRAMs, which gives sign-off's figures at every node, and
+once with each SRAM at the specification's figure alone. The locked limits
+and the signed-off figures stay as they are, and the sign-off figures are
+therefore pessimistic by 0.16 points of drop on each rail.
+
 
 .. list-table::
    :header-rows: 1
@@ -583,8 +662,10 @@ We write the handed-off constraints from the project's constraint files, read
 on the routed netlist with its parasitics in OpenROAD, as sign-off reads
 them. They keep the clocks, the uncertainties and derates, the drivers and
 loads, the false paths and the maximum delays. They hold ``scan_en`` at the
-mode's value (0 in func, 1 in shift), which the project's files do only under
-sign-off, and they propagate the clocks. Only the port budgets change form.
+mode's value, which the project's files do only under sign-off, and they
+propagate the clocks. In func ``scan_en`` is held at 0 on its port. In shift
+it is held at 1 on its loads, as described below. Only the port budgets change
+form.
 The project's files count them from the reference register that their SDC
 procedures find on the layout, and the handed-off files count them from the
 clock pins, with that register's arrival added to each input delay and taken
@@ -626,18 +707,90 @@ than the macro's pin. For outputs this is the sign-off timer's way and not
 the most pessimistic one. A timer that took the early arrival for an
 output's ``-max`` delay would leave the macro 47 ps less at SS.
 
-In shift mode the sign-off timer does not pass the rising clock edge through
-the clock gates while ``scan_en`` is held at 1. The registers behind the
-gates have no clock there, 2,444 on ``clk`` and 170 on ``pclk``, and their
-3,282 endpoints are not timed in that mode, under the project's constraints
-as under the handed-off ones. The shift files therefore take their reference
-from the other 3,606 and 296 registers, and their arrivals lie up to 4.6 ps
-from those of the func files.
+In shift mode ``scan_en`` is held at 1 on the select pins of the scan flops
+and on the tiles' ``scan_en`` pins, and not on its port, so that the test
+enables of the clock gates stay free. The kit's clock gate (ICG) gives its
+rising clock arc only as an arc without a condition, beside a falling arc
+whose condition is ENA or SE. With 1 on SE that condition is true, OpenSTA
+disables the arc without a condition, and the gate passes no rising edge.
+Release 1.0 held ``scan_en`` on the port, and OpenROAD then left 3,282
+endpoints of the top (the registers behind its 16 gates) and 1,504 of the
+tile untimed in shift, under the project's files and the handed-off ones
+alike. Sign-off timed them with either form (run record "Release 1.0.1 from
+a clean checkout"). A free SE pin passes the clock as in func mode, and every
+endpoint is now timed in both modes at every corner. The read-back of the set
+fails on any untimed endpoint, with the handed-off files and with the
+project's.
 
-In func mode the reference register lies within 0.6 ps of the mean of the
-section Clocks. In shift mode the 296 ``pclk`` registers leave a wider gap,
-and the reference lies up to 1.7 ps from their mean. The files follow the
-register, as sign-off does.
+One gate, the commit gate of the configuration crossing, runs on ``pclk``, so
+``scan_en``, a tester input on ``clk``, reaches its SE pin as a crossing.
+``scan_en`` does not change during shift, and the gate's setup and hold checks
+on SE are disabled in the shift files (``set_disable_timing -from CLK -to SE``
+on ``u_cfg_cdc.u_commit_gate.u_icg``). The fifteen gates on ``clk`` keep their
+SE checks against the tester's 3 ns.
+
+In both modes the reference register lies within 0.6 ps of the mean of the
+section Clocks, and the shift files give the same arrivals as the func files.
+The files follow the register, as sign-off does.
+
+Output delays in the router's own report
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The router's final report of the top gives every output less slack than
+sign-off: 9.8 to 46.1 ps less setup slack at SS (median 40.3 ps, and about
+18 ps on the APB outputs and ``frame_done``), and up to 29.1 ps less hold
+slack at FF (median 20.7 ps). Both read the same constraint files, with
+``-reference_pin`` on each port delay, and the two timers read that option
+differently. Sign-off's timer counts a ``-max`` output delay from the
+reference register's late arrival and a ``-min`` one from its early arrival.
+The router's timer treats the reference as a capturing clock path. For setup
+it takes the early arrival and gives back the pessimism of the part of the
+tree that the launching register shares with the reference (CRPR), and for
+hold it takes the late arrival less that. The path from
+``u_wr_mgr.g_lane[3].wdata_q[9]`` to ``axi_wdata[105]`` at SS shows the terms.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - term
+     - sign-off
+     - router
+     - router less sign-off
+   * - reference register
+     - ``u_seq.read_address_q[6]``
+     - ``u_wr_mgr.aw_column_q[6]``
+     - -1.2 ps
+   * - its arrival, as taken
+     - late, 360.6 ps
+     - early, 309.6 ps
+     - -47.7 ps
+   * - CRPR
+     - 0
+     - 10.7 ps
+     - +10.7 ps
+   * - parasitics and delay calculation
+     - sign-off's extraction
+     - the flow's
+     - -2.9 ps
+   * - output delay, uncertainty
+     - 470 ps, 28 ps
+     - 470 ps, 28 ps
+     - 0
+   * - slack
+     - 228.4 ps
+     - 187.3 ps
+     - -41.2 ps
+
+The handed-off files reproduce sign-off's figures. They are written in
+OpenROAD, the timer that signed the macro off, which takes the late arrival
+for ``-max`` and the early one for ``-min``. With the arrival written into
+each delay, no reference pin is left for another timer to read its own way. On
+the handed-off SPEF their port slacks equal those of the project's files
+within 0.001 ps on all 380 outputs, at SS setup and FF hold. Against
+sign-off's own run they differ only by the extraction, by a median of 3.0 ps
+at SS setup and 0.8 ps at FF hold. The handed-off SPEF is the flow's, which
+gives the vias no resistance, where sign-off sets them before it extracts.
 
 Read-back check
 ~~~~~~~~~~~~~~~
@@ -772,8 +925,10 @@ a make target of its own, and builds go to ``build/``, which is not committed.
      - ``scan-flush-mocoa_fie``, ``scan-flush-mocoa_fie-routed``
 
 The checks of the whole macro are ``flat-timing-mocoa_fie``, ``check-clock``
-(clock tree targets), ``check-ir-sum`` (summed IR drop), ``check-slvt`` (SLVT
-share) and ``check-reset-x`` (four-state reset check). The four-state
+(clock tree targets), ``check-ir-sum`` (summed IR drop, which also fails a
+top run whose levels check did not pass), ``ir-sram-estimate`` (the top's
+drop with each SRAM counted once, section Power and IR drop), ``check-slvt``
+(SLVT share) and ``check-reset-x`` (four-state reset check). The four-state
 simulation of every bench run is ``make -f tools/sim.mk sim``.
 
 Sign-off figures

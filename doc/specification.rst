@@ -453,7 +453,13 @@ Resets).
 There are two modes. In func, ``scan_en`` is 0. In shift, ``scan_en`` is 1 and
 ``clk`` and ``pclk`` each run at 100 MHz from the tester. All flops are scan
 flops with synchronous resets, and the clock gates are ICGs whose test enable
-is ``scan_en``.
+is ``scan_en``. The shift constraints hold ``scan_en`` at 1 on the scan flops'
+select pins and the tiles' ``scan_en`` pins, and leave the gates' test
+enables free. In the kit's view of the ICG only the arc without a condition
+passes a rising clock edge, and the timer disables that arc when SE or ENA is
+held at 1, which would leave every register behind a gate untimed in shift.
+The one gate on ``pclk`` has its checks on SE disabled in shift, because
+``scan_en`` reaches it from ``clk`` and does not change while the mode holds.
 
 Scan
 ~~~~
@@ -1197,9 +1203,23 @@ tiles' power comes from the sustained workload run of the testbench, and the
 top's IR analysis applies each tile's power at that tile's supply pins.
 Without the tiles the top's figure would leave out most of the current.
 
+Sign-off adds to each SRAM's 4 mW or 6 mW the power of its Liberty view on the
+workload, about 3 mW, which is almost all the clock energy of the view. The
+requirement's figure already stands for the whole active SRAM, so the SRAMs
+count twice. The top's 188.9 mW at TT is therefore 42.0 mW (22%) above the
+146.9 mW that the SRAMs counted once give, and its drops of 2.22% (VDD) and
+2.24% (VSS) are 0.16 points above the 2.07% and 2.08% that the same grid gives
+with each SRAM at the requirement's figure alone (``make ir-sram-estimate``,
+run record "Release 1.0.1 from a clean checkout"). The drop falls less than
+the power, because the worst points are clock buffers in the logic area. The
+budgets and the locked limits are kept as they are, and the signed-off drops
+are pessimistic by that much.
+
 The sum is checked per rail by ``scripts/check_ir_sum.tcl``
 (``make check-ir-sum``), which runs after both whole sign-off runs. It adds
-each level's worst drop from its own run and fails above 3%. The sum takes the
+each level's worst drop from its own run and fails above 3%. It also fails
+when the top's run did not pass its levels check, since the top's run then
+counts the tiles at no power and its drop reads low. The sum takes the
 tile's worst point to lie under the top's worst point, the worst case that can
 occur. The check was seen to fail on its fault case. The tile reads 0.46% on
 VDD and 0.43% on VSS (run record "First whole sign-off of the routed tile").

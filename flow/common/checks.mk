@@ -203,10 +203,14 @@ ir-sram-estimate: scripts/ir_sram_estimate.tcl
 	  grep '^IR_ESTIMATE' $(CHECKS_BUILD)/ir_estimate/$$rail.log; \
 	done
 
+# The top's power by part, from both levels' whole sign-off runs
+power-parts: scripts/power_parts.py
+	python3 scripts/power_parts.py build/signoff/mocoa_fie build/signoff/fie_tile signoff/mocoa_fie.limits.toml
+
 check-slvt: $(FIE_TILE_SPEF) $(MOCOA_FIE_BUILD)/final.def scripts/check_slvt.tcl
 	@mkdir -p $(CHECKS_BUILD)
 	$(call target_check,slvt,tclsh scripts/check_slvt.tcl build/fie_tile/views/fie_tile.v $(MOCOA_FIE_BUILD)/final.v, \
 	  tclsh scripts/check_slvt.tcl tests/cases/slvt_faults_tile.v tests/cases/slvt_faults_top.v)
 
-.PHONY: ir-sram-estimate check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie scan-flush-mocoa_fie-routed \
+.PHONY: ir-sram-estimate power-parts check-reset-x scan-flush-fie_tile scan-flush-fie_tile-routed scan-flush-mocoa_fie scan-flush-mocoa_fie-routed \
   check-clock check-ir-sum check-slvt

@@ -415,49 +415,41 @@ part's own supply pins.
      - run record "Top clock tree closure"
 
 The top's whole sign-off reports 188.9 mW for the macro on the workload at TT,
-the only corner at which it measures power. The parts below add up to that
-figure (run record "Release 1.0.1 from a clean checkout"). The clock network
-is the top's clock buffers and gates, with the wires they drive, and the
-clock-pin power of its registers, which was measured in a second session with
-every other register pin held still.
+the only corner at which it measures power, and the same power loads both
+rails in its IR analysis. ``make power-parts`` (``scripts/power_parts.py``)
+splits it from the run's reports (run record "Release 1.0.1 from a clean
+checkout"). The clock tree cells are the top's clock buffers and gates, with
+the wires that they drive. The registers' own clock pins count with the
+registers.
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 18 18 18
+   :widths: 60 20 20
 
    * - part
-     - internal and switching
-     - leakage
-     - total
+     - power
+     - share
    * - 16 tiles, each at its own run's 3.949 mW
-     - 62.99 mW
-     - 0.20 mW
      - 63.19 mW
+     - 33%
    * - 14 SRAMs, power of their Liberty views
-     - 40.18 mW
-     - 1.81 mW
      - 41.98 mW
+     - 22%
    * - 14 SRAMs, the specification's figures (12 x 4 mW + 2 x 6 mW)
-     -
-     -
      - 60.00 mW
-   * - the top's clock network (498 buffers, 16 gates, 6,516 register
-       clock pins)
-     - 7.86 mW
-     - 0.00 mW
-     - 7.87 mW
-   * - the top's registers, other pins
-     - 1.37 mW
-     - 0.01 mW
-     - 1.37 mW
+     - 32%
+   * - the top's clock tree cells
+     - 3.12 mW
+     - 2%
+   * - the top's registers
+     - 6.12 mW
+     - 3%
    * - the top's other cells (logic, repair buffers and hold delay cells)
-     - 14.43 mW
-     - 0.07 mW
      - 14.50 mW
+     - 8%
    * - total
-     - 126.82 mW
-     - 2.09 mW
      - 188.91 mW
+     -
 
 Sign-off counts each SRAM twice. It applies the specification's power for an
 active SRAM, which already covers the whole memory, and adds the power that
@@ -465,10 +457,8 @@ the SRAM's Liberty view gives it on the workload. That view charges 1.345 pJ
 to every clock edge, 2.85 mW an SRAM whether it is read or not, and 3.0 mW
 with its leakage and outputs. Counted once, at the specification's figures,
 the macro draws 146.9 mW, and the sign-off figure is 42.0 mW above it. The
-same power goes to both rails in the IR analysis. The drop falls less than
-the power, because the worst points are clock buffers in the logic area,
-which the SRAMs' current reaches only in part. At the SRAMs' own pins the
-drop falls by about 40%.
+drop falls less than the power, because the worst points are clock buffers
+in the logic area, which the SRAMs' current reaches only in part.
 
 .. list-table::
    :header-rows: 1
@@ -938,8 +928,9 @@ The figures are from each level's whole sign-off run, on extracted parasitics
 with 5% OCV, setup at SS and hold at FF. TNS is 0 wherever WNS is positive.
 The tile's column is from the run record "First whole sign-off of the routed
 tile" and the top's from the run record "Top clock tree closure". The release
-run of 52ec239 gave the same figures at both levels under the release bars
-(run record "Release 1.0 from a clean checkout"). The area of the L is derived
+runs of 52ec239 and of c14a67b gave the same figures at both levels under the
+release bars (run records "Release 1.0 from a clean checkout" and "Release
+1.0.1 from a clean checkout"). The area of the L is derived
 in the specification (section Floorplan, Top), and sign-off records the area
 of its box.
 

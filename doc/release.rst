@@ -1,5 +1,74 @@
-Mocoa-FIE release 1.0
-=====================
+Mocoa-FIE release notes
+=======================
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 of Mocoa-FIE is commit c14a67b. It closes faults of the 1.0 hand-off that an SoC team
+would meet first. The RTL is unchanged, and make rebuilt both layouts as in release 1.0, cell for cell,
+with the same timing, power and IR figures (run record "Release 1.0.1 from a clean checkout").
+
+What changed
+~~~~~~~~~~~~
+
+- Scan shift is timed at every register. The shift constraints hold ``scan_en`` at 1 on the scan flops'
+  select pins and the tiles' ``scan_en`` pins, where release 1.0 held it on the port. With the clock
+  gates' test enables held at 1, OpenSTA drops the only arc of the kit's gate that passes a rising edge,
+  and OpenROAD left 3,282 endpoints of the top and 1,504 of the tile untimed in shift. Both are now 0 at
+  every corner. The one gate on ``pclk`` has its checks on SE disabled in shift, since ``scan_en``
+  reaches it from ``clk`` and holds during shift. Sign-off gave the same slacks as before.
+- The hand-off read-back fails on any untimed endpoint or other constraint gap, with the handed-off files
+  and with the project's, in every mode and corner. Its fault case gained a shift file that holds
+  ``scan_en`` on the port, which fails it.
+- GDS files are written without dates, so two streams of one database are byte-identical, and the
+  handed-off constraint files no longer name the commit. A GDS streamed again after sign-off therefore
+  keeps the sum that sign-off recorded, which the levels check and the manifest rely on. The top's power
+  once read 125.6 mW in a run whose levels check had failed after such a stream, because the tiles then
+  counted at no power. The summed IR check now fails a top run whose levels check did not pass.
+- The integration notes give the top's power by part and the drop with each SRAM counted once. Sign-off
+  counts the SRAMs' Liberty power (42.0 mW) on top of the specification's 60 mW, so its 188.9 mW and its
+  drops of 2.22% and 2.24% are pessimistic. Counted once, the macro draws 146.9 mW and the top's drops
+  are 2.07% and 2.08% (``make ir-sram-estimate``). The locked limits and the signed-off figures are kept.
+- The integration notes explain why the router's own report gives outputs up to 46 ps less slack than
+  sign-off, and state that the handed-off constraints reproduce sign-off's figures.
+- The README and the run record name the top's closest path that carries function in func mode, +57.0
+  ps at SS, beside sign-off's closest, a scan path between tiles at +32.4 ps.
+
+Verdicts
+~~~~~~~~
+
+From a clean checkout of c14a67b, ``make signoff SIGNOFF_FLAGS=--release`` passed 12 of 12 steps and
+``make handoff`` built the set of 23 files and read it back clean, 15 of 15 parts (run record "Release
+1.0.1 from a clean checkout").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - level
+     - verdict of ``signoff run --release``
+     - run record
+   * - ``fie_tile``
+     - SIGNOFF PASS, 28 checks passed
+     - Release 1.0.1 from a clean checkout
+   * - ``mocoa_fie``
+     - SIGNOFF PASS, 30 checks passed
+     - Release 1.0.1 from a clean checkout
+
+The figures of release 1.0 below stand unchanged. Sign-off's closest paths of the top in func mode are
+scan paths (+32.4 ps at SS between tiles, +11.9 ps at FF into a scan input). The closest paths that carry
+function have +57.0 ps at SS, from the broadcast into ``g_tile[15]``, and +17.0 ps at FF, into an output
+SRAM. Flat timing gives +148.2 ps at SS in shift, and +13.6 ps in func.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0 below stands, except the untimed endpoints in shift, which are closed.
+In addition, the handed-off SPEF is the flow's extraction, which gives the vias no resistance, and its
+port slacks lie a few ps from sign-off's (median 3.0 ps at SS setup).
+
+Release 1.0
+-----------
 
 Release 1.0 of Mocoa-FIE is commit 52ec239. It holds the RTL of the engine, frozen at 4402c34, its
 testbench, the constraints of each mode, the layout flows of the tile ``fie_tile`` and the top
@@ -14,7 +83,7 @@ routed levels, and ``make handoff`` built and read back the hand-off set (run re
 clean checkout").
 
 Verdicts
---------
+~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -34,7 +103,7 @@ Nothing stands in ``signoff/pending`` or ``tb/pending``, and the release bars op
 ordinary runs had passed.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 The figures are those of the release run, which equal the recorded ones in ``runs/signoff.csv``. Every
 timing, power and IR figure of the top rests on the SRAMs' typical-only views and is an estimate.
@@ -82,7 +151,7 @@ timing, power and IR figure of the top rests on the SRAMs' typical-only views an
      - tile 3.95 mW, macro 188.9 mW
 
 Hand-off set
-------------
+~~~~~~~~~~~~
 
 ``make handoff`` writes the set to ``build/handoff/set``: the macro's GDS with the tiles merged, LEF,
 Liberty at SS, TT and FF, routed netlist and SPEF, stand-alone constraints for each mode and corner, the
@@ -91,7 +160,7 @@ each file with its size and SHA-256, the commit and both sign-off verdicts. The 
 integration notes (section Hand-off set).
 
 What is open or limited
------------------------
+~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs are the kit's fakeram abstracts, with typical-only timing views and no layout. They are black
   boxes to DRC and LVS and empty cells in the GDS, which the SoC must merge (integration notes, section

@@ -24,3 +24,5 @@ mocoa_fie-signoff-leaf-scan,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,90
 mocoa_fie-flat-leaf-scan,mocoa_fie,flat timing,0.0136,0,0.0116,,,,,9047792,mocoa_fie-clock.rst
 fie_tile-release-1.0,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,52ec239,release-1.0.rst
 mocoa_fie-release-1.0,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,52ec239,release-1.0.rst
+fie_tile-release-1.0.1,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,c14a67b,release-1.0.1.rst
+mocoa_fie-release-1.0.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,c14a67b,release-1.0.1.rst

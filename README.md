@@ -19,13 +19,15 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.0 is commit 52ec239. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` gave
-SIGNOFF PASS at both levels under the release bars, with every own check passing, and `make handoff`
-built the hand-off set of 23 files and read it back clean (run record "Release 1.0 from a clean
-checkout"). The release notes (`doc/release.rst`) list what it contains and what is open. The top's
-clock tree was closed at its causes before the release: its scan chains are stitched in clock-leaf order
-with lockup latches and its output registers clocked late, which halved its hold delay cells (run record
-"Top clock tree closure"). Nothing stands in `signoff/pending` or `tb/pending`.
+Release 1.0.1 is commit c14a67b. It keeps the RTL and the layouts of release 1.0 (52ec239) and closes
+faults of its hand-off: scan shift is now timed at every register in OpenROAD as in sign-off, the GDS and
+constraint writers give the same bytes for one database, the hand-off read-back fails on any untimed
+endpoint, and the integration notes give the power by part with the SRAMs' double count in sign-off's
+figure. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both
+levels under the release bars, with every own check passing, and `make handoff` built the hand-off set
+and read it back clean (run record "Release 1.0.1 from a clean checkout"). The release notes
+(`doc/release.rst`) list what changed and what is open. Nothing stands in `signoff/pending` or
+`tb/pending`.
 
 RTL freeze: the RTL is frozen as it stands at 4402c34, its last change (the tile store's entries as
 registers of their own, which the sign-off RTL check called for). The freeze holds from cb7beca, from
@@ -46,21 +48,22 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | cells per tile | about 22,000 (at most 44,000) | 9,880 synthesized, 11,249 routed | 84ce44c, First synthesis of the tile and the top; d730a2e, First whole sign-off of the routed tile |
 | cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells | 9047792, Top clock tree closure |
 | tile count | 12 to 16 | 16, 213,804 routed cells in all | specification, Tile count; 9047792, Top clock tree closure |
-| tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps | d730a2e, First whole sign-off of the routed tile; 52ec239, Release 1.0 from a clean checkout |
-| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps (shift +151.4 ps, +11.9 ps) | 52ec239, Release 1.0 from a clean checkout |
-| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps, +11.6 ps, both inside the tiles | 52ec239, Release 1.0 from a clean checkout |
+| tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps | d730a2e, First whole sign-off of the routed tile; c14a67b, Release 1.0.1 from a clean checkout |
+| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +151.4 ps, +11.9 ps) | c14a67b, Release 1.0.1 from a clean checkout |
+| top setup at SS, hold at FF, paths that carry function | 0 ps or better | +57.0 ps (broadcast into a tile), +17.0 ps (into an output SRAM) | c14a67b, same record |
+| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps inside the tiles (shift +148.2 ps, on a reset input), +11.6 ps inside the tiles | c14a67b, Release 1.0.1 from a clean checkout |
 | clock slew at TT | at most 60 ps | tile 28.7 ps, top 38.7 ps | d730a2e; 9047792 |
-| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 58.0 ps (at most 60), mean latency 357.3 ps (at most 400), port registers within 40.1 ps of the mean, tiles 8.1 ps after it | 52ec239, Release 1.0 from a clean checkout |
+| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 58.0 ps (at most 60), mean latency 357.3 ps (at most 400), port registers within 40.1 ps of the mean, tiles 8.1 ps after it | c14a67b, Release 1.0.1 from a clean checkout |
 | hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths | 9047792, Top clock tree closure |
 | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d730a2e, First whole sign-off of the routed tile |
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
-| SLVT share | at most 32% of cells | tile 4.5%, top 11.3%, macro 5.6% (routed) | 52ec239, Release 1.0 from a clean checkout |
+| SLVT share | at most 32% of cells | tile 4.5%, top 11.3%, macro 5.6% (routed) | c14a67b, Release 1.0.1 from a clean checkout |
 | static IR drop, tile | 0.5% per rail | VDD 0.46%, VSS 0.43% | d730a2e, First whole sign-off of the routed tile |
-| static IR drop, top | 2.5% per rail | VDD 2.22%, VSS 2.24% | 52ec239, Release 1.0 from a clean checkout |
-| static IR drop, tile and top summed | 3% per rail | VDD 2.68%, VSS 2.66% | 52ec239, Release 1.0 from a clean checkout |
+| static IR drop, top | 2.5% per rail | VDD 2.22%, VSS 2.24%; 2.07% and 2.08% with each SRAM counted once | c14a67b, Release 1.0.1 from a clean checkout |
+| static IR drop, tile and top summed | 3% per rail | VDD 2.68%, VSS 2.66% | c14a67b, Release 1.0.1 from a clean checkout |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 9047792 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile; 52ec239, Release 1.0 from a clean checkout |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS | 52ec239, Release 1.0 from a clean checkout |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile; c14a67b, Release 1.0.1 from a clean checkout |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS | c14a67b, Release 1.0.1 from a clean checkout |
 
 ## What is open
 
@@ -81,6 +84,11 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   levels, which runs without cell delays, and by sign-off's timing of the shift mode.
 - One mutant survives (`drain_index == k` stuck at 1 in one store entry's clear), reasoned equivalent
   from the region schedule in the bench record.
+- The handed-off SPEF is the flow's extraction, which gives the vias no resistance, so its port slacks lie
+  a few ps from sign-off's (median 3.0 ps at SS setup; integration notes, section Hand-off set).
+- Sign-off's power and IR figures count each SRAM twice, its Liberty power on top of the specification's
+  figure, and are pessimistic by 42.0 mW and 0.16 points of drop (integration notes, section Power and IR
+  drop). The locked limits are kept.
 - The macro's LEF has the bounding box as its SIZE, since the kit has no OVERLAP layer, and only its
   obstructions follow the L (integration notes, section Pins).
 

@@ -15,6 +15,11 @@ MOCOA_FIE_RTL := $(call design_files,design.json)
 include flow/fie_tile/rules.mk
 -include flow/mocoa_fie/rules.mk
 include flow/common/checks.mk
+include eco/rules.mk
+
+# The hand-off set of release 1.1 is made from the ECO'd top and its sign-off run.
+HANDOFF_TOP_BUILD := $(ECO_LAYOUT)
+HANDOFF_TOP_RUN := mocoa_fie-eco
 include flow/handoff.mk
 
 SYNTH_BUILD := build/synth
@@ -71,21 +76,31 @@ endef
 
 # Continuous integration
 CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile \
-  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie
+  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie \
+  bench-mocoa_fie-eco check-reset-x-eco
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Sign-off of every level from the committed files, outside CI
-# Each level is built to GDS and gets its whole sign-off run, the tile first, since the top's run needs the
-# tile's pass on the same GDS. The project's own checks on the routed levels follow. A release run gives
-# both levels' runs the release bars: make signoff SIGNOFF_FLAGS=--release.
+# Sign-off of release 1.1 from the committed files, outside CI
+# The tile is built to GDS and gets its whole sign-off run first, since the top's run needs the tile's pass on
+# the same GDS. The released top is rebuilt as release 1.0.1 built it and must equal it, and the ECO then takes
+# it to the top of release 1.1, which gets its whole sign-off run and the project's own checks. A release run
+# gives both levels' runs the release bars: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
+  check-release-1.0.1 signoff-mocoa_fie-eco flat-timing-mocoa_fie-eco scan-flush-mocoa_fie-eco check-clock-eco \
+  check-ir-sum-eco ir-sram-estimate-eco check-slvt-eco check-reset-x-eco
+
+# Sign-off of release 1.0.1 as it was run for that release, on the released top
+SIGNOFF_1_0_1_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
   signoff-mocoa_fie flat-timing-mocoa_fie scan-flush-mocoa_fie-routed check-clock check-ir-sum ir-sram-estimate check-slvt \
   check-reset-x
+
+signoff-1.0.1:
+	$(call run_steps,$(SIGNOFF_1_0_1_STEPS))
 
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff
+.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-1.0.1

@@ -2,6 +2,10 @@
 # The set is read back at the end as the SoC team reads it, and then damaged on purpose, which must fail.
 
 HANDOFF_DIR ?= build/handoff
+# The routed top of the set and its sign-off run: the released top's, unless the Makefile names another
+HANDOFF_TOP_BUILD ?= $(MOCOA_FIE_BUILD)
+HANDOFF_TOP_RUN ?= mocoa_fie
+HANDOFF_LEVELS := --levels $(HANDOFF_TOP_RUN) fie_tile
 HANDOFF_SET := $(HANDOFF_DIR)/set
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CPUS ?= 0-3
@@ -15,17 +19,17 @@ endef
 # Routed top: GDS with the tiles merged, LEF, Liberty at each corner, netlist and parasitics
 HANDOFF_TOP := $(addprefix $(HANDOFF_SET)/mocoa_fie/,$(notdir $(MOCOA_FIE_VIEWS)))
 
-$(HANDOFF_TOP): $(HANDOFF_SET)/mocoa_fie/%: $(MOCOA_FIE_BUILD)/views/%
+$(HANDOFF_TOP): $(HANDOFF_SET)/mocoa_fie/%: $(HANDOFF_TOP_BUILD)/views/%
 	$(handoff_copy)
 
-$(HANDOFF_SET)/mocoa_fie/mocoa_fie.gds: $(MOCOA_FIE_BUILD)/mocoa_fie.gds
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.gds: $(HANDOFF_TOP_BUILD)/mocoa_fie.gds
 	$(handoff_copy)
 
 # The fill stage writes the netlist with the DEF.
-$(HANDOFF_SET)/mocoa_fie/mocoa_fie.v: $(MOCOA_FIE_BUILD)/final.def
-	$(call handoff_copy,$(MOCOA_FIE_BUILD)/final.v)
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.v: $(HANDOFF_TOP_BUILD)/final.def
+	$(call handoff_copy,$(HANDOFF_TOP_BUILD)/final.v)
 
-$(HANDOFF_SET)/mocoa_fie/mocoa_fie.spef: $(MOCOA_FIE_BUILD)/final.spef
+$(HANDOFF_SET)/mocoa_fie/mocoa_fie.spef: $(HANDOFF_TOP_BUILD)/final.spef
 	$(handoff_copy)
 
 HANDOFF_TOP += $(addprefix $(HANDOFF_SET)/mocoa_fie/,mocoa_fie.gds mocoa_fie.v mocoa_fie.spef)
@@ -37,7 +41,7 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast, \
   $(HANDOFF_SET)/mocoa_fie/mocoa_fie.$(mode).$(corner).sdc))
 
 # The files are remade when the content of their inputs changes, not when the routed top is written again alike.
-$(HANDOFF_DIR)/sdc.stamp: FORCE $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef \
+$(HANDOFF_DIR)/sdc.stamp: FORCE $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.spef \
   $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(FIE_TILE_LEF) \
   $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
 	$(content_stamp)
@@ -45,7 +49,7 @@ $(HANDOFF_DIR)/sdc.stamp: FORCE $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/
 $(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(HANDOFF_DIR)/sdc.stamp
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff constraints $*"
-	@$(MOCOA_FIE_ENV) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
+	@$(MOCOA_FIE_ENV) MOCOA_FIE_RESULTS=$(HANDOFF_TOP_BUILD) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
 	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc \
 	  $(HANDOFF_PIN) $(OPENROAD) -threads 4 -no_splash -exit $(MOCOA_FIE_FLOW)/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc.$*.log; exit 1; }
@@ -71,12 +75,12 @@ $(HANDOFF_SLICES): $(HANDOFF_SET)/fie_tile/%: %
 HANDOFF_FILES := $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_TILE) $(HANDOFF_SLICES)
 
 $(HANDOFF_SET)/manifest.txt: FORCE $(HANDOFF_FILES) scripts/check_handoff.py
-	$(HANDOFF_PIN) python3 scripts/check_handoff.py manifest $(HANDOFF_SET) $(HANDOFF_FILES)
+	$(HANDOFF_PIN) python3 scripts/check_handoff.py manifest $(HANDOFF_LEVELS) $(HANDOFF_SET) $(HANDOFF_FILES)
 
 # Read-back, and its fault case on a damaged copy of the set
-HANDOFF_CHECK := $(HANDOFF_PIN) python3 scripts/check_handoff.py check
+HANDOFF_CHECK := $(HANDOFF_PIN) python3 scripts/check_handoff.py check $(HANDOFF_LEVELS)
 HANDOFF_FAULT := $(HANDOFF_DIR)/fault
-HANDOFF_FAULT_MESSAGES := 'FAIL manifest: mocoa_fie has no SIGNOFF PASS' \
+HANDOFF_FAULT_MESSAGES := 'FAIL manifest: $(HANDOFF_TOP_RUN) has no SIGNOFF PASS' \
   'FAIL manifest: fie_tile/fie_tile\.spef is listed but missing' \
   'FAIL pins: apb_psel is output in mocoa_fie_typical\.lib and input in the netlist' \
   'FAIL pins: mocoa_fie\.lef can.t be read' \

@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 MANIFEST = "manifest.txt"
-LEVELS = ("mocoa_fie", "fie_tile")
+LEVELS = ("mocoa_fie", "fie_tile")  # the sign-off runs behind the set, unless --levels names others
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 REQUIRED = (
@@ -128,7 +128,7 @@ def write_manifest(arguments):
 
     lines = ["# Mocoa-FIE hand-off set for SoC integration", f"commit: {commit}, {tree}", f"written: {now}", ""]
     missing = []
-    for level in LEVELS:
+    for level in arguments.levels:
         verdict, run, problems = signoff_state(arguments.signoff, level)
         lines.append(f"signoff {level}: {verdict}")
         if run:
@@ -182,7 +182,7 @@ class Results:
             print(f"PASS {part}: {summary}", flush=True)
 
 
-def check_manifest(root, results):
+def check_manifest(root, results, levels):
     part = "manifest"
     path = os.path.join(root, MANIFEST)
     try:
@@ -216,7 +216,7 @@ def check_manifest(root, results):
 
     if not commit:
         failures.append("no commit")
-    for level in LEVELS:
+    for level in levels:
         if not verdicts.get(level, "").startswith(f"SIGNOFF PASS {level}") or problems[level]:
             reasons = problems[level] or [f"verdict {verdicts.get(level, 'not recorded')}"]
             failures.append(f"{level} has no SIGNOFF PASS behind this set: {'; '.join(reasons)}")
@@ -240,7 +240,7 @@ def check_manifest(root, results):
         failures.append(f"the total ({total[1]} files, {total[2]} bytes) does not add up")
     size = sum(size for size, _ in listed.values())
     results.check(part, failures, f"{len(listed)} files, {size} bytes, as listed, commit {commit}; "
-                  f"{' and '.join(LEVELS)} signed off")
+                  f"{' and '.join(levels)} signed off")
 
 
 def lef_pins(path):
@@ -492,7 +492,7 @@ def check_set(arguments):
     arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
     results = Results()
-    check_manifest(arguments.set, results)
+    check_manifest(arguments.set, results, arguments.levels)
 
     # Sessions, a few at a time
     jobs = {"pins": {"HANDOFF_CHECK_JOB": "pins", "HANDOFF_CHECK_CORNER": "slow"}}
@@ -529,6 +529,7 @@ def main():
     manifest.add_argument("set")
     manifest.add_argument("files", nargs="+", help="the files of the set")
     manifest.add_argument("--signoff", default="build/signoff", help="folder of the sign-off logs and runs")
+    manifest.add_argument("--levels", nargs="+", default=LEVELS, help="the sign-off runs behind the set")
     check = commands.add_parser("check", help="read a set back")
     check.add_argument("set")
     check.add_argument("--work", required=True, help="folder for the session logs")
@@ -536,6 +537,7 @@ def main():
     check.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     check.add_argument("--openroad", default="openroad")
     check.add_argument("--jobs", type=int, default=4)
+    check.add_argument("--levels", nargs="+", default=LEVELS, help="the sign-off runs behind the set")
     arguments = parser.parse_args()
     return write_manifest(arguments) if arguments.command == "manifest" else check_set(arguments)
 

@@ -85,8 +85,8 @@ def main():
             elif line.startswith("total: "):
                 files = [entry.split(" ") for entry in lines if entry.startswith("file: ")]
                 line = f"total: {len(files)} files, {sum(int(entry[1]) for entry in files)} bytes"
-            elif line.startswith("signoff mocoa_fie: "):
-                line = "signoff mocoa_fie: missing"
+            elif match := re.match(r"signoff (mocoa_fie\S*): ", line):
+                line = f"signoff {match[1]}: missing"
             lines.append(line)
     with open(manifest, "w") as stream:
         stream.write("\n".join(lines) + "\n")

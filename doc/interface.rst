@@ -517,6 +517,12 @@ what was last written to their fields.
      - 15:0
      - RW
      - Depth threshold *T*.
+   * - 0x03C
+     - HOLES
+     - 24:0
+     - RO
+     - Number of hole pixels (``0x8000_0000``) that the last completed frame
+       wrote.
 
 The STATUS bits other than COMMIT_BUSY are flags of the ``clk`` side seen
 through two-flop synchronizers, so a read shows them up to three ``pclk``
@@ -528,6 +534,14 @@ The register file captures ``apb_prdata`` and ``apb_pslverr`` in the setup
 phase. A write takes effect at the end of its access phase, and a read in the
 access that follows sees it.
 
+HOLES is new in release 1.1. It counts the hole pixels in the W beats of one
+frame, from the accepted ``frame_start`` to ``frame_done``, and holds the
+count of the previous frame while a frame runs. A read whose setup phase is
+sampled at the 5th rising edge of ``pclk`` after ``frame_done`` rises, or
+later, returns the new count, and an earlier read returns the old or the new
+one. All 25 bits change at one ``pclk`` edge, so a read never returns a mix of
+the two. What the resets do to HOLES is given in `One domain alone`_.
+
 APB error responses
 ~~~~~~~~~~~~~~~~~~~
 
@@ -535,7 +549,7 @@ An access completes with ``apb_pslverr`` = 1 and has no effect in these cases:
 
 * any address that is not in the table, including addresses whose bits 1:0
   are not 0 (a read returns 0),
-* a write to STATUS,
+* a write to STATUS or to HOLES,
 * a write to CTRL with bit 0 set while COMMIT_BUSY is 1 (the commit is
   ignored, see `Configuration and commit`_).
 
@@ -706,6 +720,15 @@ Where requests meet
    * - ``rst_n`` while bursts are open
      - Every open read and write is dropped by the engine and, because it is
        reset by the same pin, by the NoC bridge. See `Resets`_.
+   * - APB read of HOLES as a frame ends
+     - The read returns the count of the previous frame or of the frame that
+       has just ended, never a mix of their bits. If its setup phase is
+       sampled at the 5th rising ``pclk`` edge after ``frame_done`` rises, or
+       later, it returns the new count.
+   * - Reset within 5 ``pclk`` cycles after ``frame_done``
+     - After ``rst_n`` alone, HOLES holds the count of either the previous
+       frame or the frame that has just ended. A reset that includes
+       ``presetn`` leaves it at 0, as for any other ``presetn``.
 
 Resets
 ------
@@ -786,18 +809,26 @@ with a level that crosses to ``pclk``. If software has committed since the
 last ``presetn`` and no handshake is in progress, the ``pclk`` side runs the
 handshake again with the commit register's contents, and COMMIT_BUSY is 1
 while it does. ``frame_ready`` rises when the ``clk`` side has taken it, within about 10
-``pclk`` cycles after the pin rises. The APB registers are untouched.
+``pclk`` cycles after the pin rises. The APB registers are untouched, so
+HOLES keeps the count of the last frame that completed before the reset. The
+count of the stopped frame is discarded.
 
 ``presetn`` alone returns every APB register to 0, forgets that a commit was
 made, and drops a request in progress. The commit register holds data only
 and is not reset, so the ``clk`` side ends with either its previous complete
 configuration or the complete new one, never a mix. A frame in progress runs
 to the end, and the ``clk`` side keeps its configuration for later frames.
+HOLES reads 0 until the count of a frame that ends after the release has
+arrived. A frame that ends while ``presetn`` is low is not reported, and
+neither may be one that ends within three ``clk`` cycles after the pin rises.
+A frame that runs through the reset and ends later is reported with its whole
+count.
 After ``presetn`` alone, a later ``rst_n`` alone leaves the engine without a
 configuration until software commits again.
 
 Both resets together leave the engine without a configuration, and a
-``frame_start`` is not accepted until a commit has completed.
+``frame_start`` is not accepted until a commit has completed. HOLES reads 0
+until a frame completes.
 
 Scan
 ----

@@ -421,6 +421,114 @@ handshake, its status bits and the frame protocol are specified in the
 interface document (sections Configuration and commit, Frame protocol and
 Resets).
 
+Hole count
+~~~~~~~~~~
+
+The HOLES register tells the display software how many pixels of the last
+frame neither source reached, and the software tunes THRESHOLD from it. HOLES
+is new in release 1.1. The count is kept by ``fie_holes`` (instance
+``u_holes`` in ``mocoa_fie``) and read through ``fie_apb_regs``. It is 25 bits
+wide, so that it holds the largest frame, 256 x 256 regions of 256 pixels or
+16,777,216 (2^24) pixels.
+
+The count is taken on the write channel at the top's pins. In every ``clk``
+cycle the eight pixels of ``axi_wdata`` are compared with ``0x8000_0000`` and
+the eight flags are registered. A separate register records whether the beat
+was sent (``axi_wvalid`` and ``axi_wready`` both high), and in the next cycle
+the flags of a sent beat are added to the count. Because ``axi_wready``
+arrives late in the cycle (section Budgets), the handshake is registered on
+its own, which keeps that pin on a single flop. The count is cleared when a
+``frame_start`` is accepted, so it holds only the pixels of the frame's own W
+beats. ``frame_done`` comes after the frame's last write response, at least
+three cycles after its last beat was counted, so the count is complete by
+then.
+
+At ``frame_done`` the ``clk`` side copies the count into a holding register
+(``last_q``) and raises a request (``req_q``). The request crosses to
+``pclk`` through a two-stage synchronizer. On the rising edge of the
+synchronized request the ``pclk`` side loads HOLES (``holes_q``) from the
+holding register and raises an acknowledge (``ack_q``), which crosses back
+through a two-stage synchronizer. The ``clk`` side then drops the request,
+and ``pclk`` drops the acknowledge. This is the four-phase handshake of the
+configuration commit, run in the other direction. The holding register
+changes only at a ``frame_done`` while the handshake is idle, or while the
+``pclk`` side is in reset, so it is stable whenever ``pclk`` samples it.
+HOLES takes all 25 bits at one ``pclk`` edge, and a read returns either the
+old or the new count, never a mix of their bits.
+
+The handshake takes under 10 ``pclk`` cycles plus a few ``clk`` cycles, and a
+frame takes at least 528 ``clk`` cycles per region, so a frame never ends
+while the previous count is still crossing. An assertion in ``fie_holes``
+checks this at every ``frame_done``. The sign-off crossing check takes
+``u_holes.req_q`` and ``u_holes.ack_q`` as synchronizers, and
+``u_holes.last_q`` as data qualified by the synchronized request, which is
+held while the request is high. ``presetn`` reaches the ``clk`` side through
+the reset crossing, as it does for the configuration handshake.
+
+The table counts the edges from ``frame_done`` to the first read that sees
+the new count. A read captures its data in the setup phase, so it returns the
+value that HOLES held just before the edge that samples its setup phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - edge
+     - what happens
+   * - ``clk`` edge that samples ``frame_done`` high
+     - ``last_q`` takes the count and ``req_q`` rises, one ``clk`` cycle
+       after ``frame_done`` rose
+   * - 1st ``pclk`` edge after it
+     - the request enters the synchronizer's first stage
+   * - 2nd
+     - the request enters the second stage
+   * - 3rd
+     - ``holes_q`` takes the new count. A read whose setup phase is sampled
+       here still returns the old count.
+   * - 4th
+     - a read whose setup phase is sampled here returns the new count
+
+We allow one more edge, for a request that rises too close to a ``pclk`` edge
+for the first stage to settle. Counting from the rise of ``frame_done`` costs
+no further edge. A ``pclk`` edge that falls in the ``clk`` cycle before the
+request rises is followed 10 ns later by one that takes the request cleanly.
+So a read whose setup phase is sampled at the 5th rising ``pclk`` edge after
+``frame_done`` rises, or later, returns the new count, and an earlier read
+returns the old or the new one.
+
+The resets act on HOLES as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - reset
+     - HOLES and the reason
+   * - both
+     - Reads 0 until a frame completes. ``presetn`` clears ``holes_q``, and
+       ``rst_n`` clears the count and the request.
+   * - ``presetn`` alone
+     - Reads 0 until the count of a frame that ends after the release lands.
+       The ``clk`` side sees ``presetn`` through its own two-stage
+       synchronizer and withdraws its request while the ``pclk`` side is in
+       reset, since that side can neither take a count nor acknowledge it.
+       So a frame that ends while ``presetn`` is low is not reported. The
+       release also reaches the ``clk`` side two or three ``clk`` cycles late,
+       and a frame that ends within that time is not reported either. A frame
+       that runs through the reset goes on, and its count, which lives on the
+       ``clk`` side, lands whole if the frame ends after the release.
+   * - ``rst_n`` alone
+     - Keeps its value, the count of the last frame that completed before the
+       reset, because ``holes_q`` is on ``pclk``. The frame in progress is
+       stopped without ``frame_done``, so its partial count is never sent,
+       and the reset clears it.
+   * - any, within 5 ``pclk`` cycles after ``frame_done``
+     - With ``rst_n`` alone, HOLES may hold the old or the new count, since
+       the reset can cut the handshake before or after ``pclk`` has loaded
+       it. It is never a mix, because ``last_q`` holds data only and does not
+       change during the reset. A reset that includes ``presetn`` leaves 0, as
+       above.
+
 Clocks, resets and modes
 ------------------------
 
@@ -433,15 +541,17 @@ Clocks, resets and modes
      - drives
    * - ``clk``
      - 0.943 ns
-     - both AXI4 managers, the sideband, the sequencer, all SRAMs and the tiles
+     - both AXI4 managers, the sideband, the sequencer, the hole counter, all
+       SRAMs and the tiles
    * - ``pclk``
      - 10 ns
-     - the APB registers and the ``pclk`` half of the configuration crossing
+     - the APB registers and the ``pclk`` halves of the configuration and
+       hole count crossings
 
-``clk`` and ``pclk`` are asynchronous. Only the configuration handshake and
-the status synchronizers cross between them, and each crossing is a level
-through a two-flop synchronizer (``fie_sync``) or data held stable by that
-handshake.
+``clk`` and ``pclk`` are asynchronous. Only the configuration handshake, the
+hole count handshake and the status synchronizers cross between them, and each
+crossing is a level through a two-flop synchronizer (``fie_sync``) or data held
+stable by its handshake.
 
 Each reset passes a two-stage synchronizer (``fie_reset_sync``) in its own
 domain and then acts synchronously on every control register. Registers that
@@ -1312,3 +1422,156 @@ Throughput scales with the tile count. 16 tiles make 256 pixels per 528
 cycles (514 Mpixel/s), and 12 tiles would make 192 (386 Mpixel/s). A 12-tile
 engine would also need regions of 16 x 12 pixels, frame heights programmed in
 12-row units and its own output mapping. It is not built.
+
+ECO of release 1.1
+------------------
+
+Release 1.1 adds HOLES (section Hole count) as a functional ECO on the routed
+top of release 1.0.1. The tile, the top's released sources and its layout
+stages are unchanged, so make still rebuilds release 1.0.1 exactly
+(``make check-release-1.0.1`` compares both levels' layouts with the sums of
+that release). The RTL, model and testbench changes are the patch
+``eco/holes.patch``, which make applies to a copy of the released sources in
+``build/eco/tree``. That copy is synthesized as the released top is, and its
+netlist is the ECO's.
+
+Netlist
+~~~~~~~
+
+The synthesized netlist has no scan, so a target netlist is made from it
+first (``eco/target.tcl``). Every register of the released top keeps the
+master that the layout gave it, the lockup latches and the tile chain
+retiming flops come back under their names, and every scan pin is wired to
+the source that it has in the released top, read from the routed database
+(``eco/scan_view.tcl``). New flops become SDFH flops with their scan input
+open. Combinational cells and nets are renamed, so that only registers,
+clock gates, latches and blocks pair with the layout by name. Three
+registers that synthesis named after another cell kind take their released
+names.
+
+The router's netlist step then brings the target into the routed top. It
+keeps every cell whose function still serves and builds the fan-in cones of
+the new and changed registers. With the target of the released RTL it changes
+nothing, which shows that the target reproduces the released netlist. With
+the patched RTL it plans:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - change
+     - count
+   * - cells added
+     - 470, of them 92 flops: 64 on ``clk`` (8 flags, the sent flag, 25
+       count, 25 holding, the request, and two synchronizers of two stages)
+       and 28 on ``pclk`` (25 HOLES, the acknowledge and one synchronizer)
+   * - cells removed
+     - 59, the released read multiplexer of PRDATA and PSLVERR
+   * - nets whose pins change
+     - 931, among them the 256 ``axi_wdata`` nets that the comparators load
+
+Placement
+~~~~~~~~~
+
+Every released cell is locked, and only fill gives way. Left beside their
+logic, the hole count's cells went into the channel between the first two
+tile rows, which the released wires already fill, and a trial route left
+4,898 violations there. The new cells are therefore placed in three boxes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 35 45
+
+   * - cells
+     - box (um)
+     - why
+   * - ``clk`` side of the count
+     - x 292 to 340, y 0.5 to 11.4
+     - the strip below tile 2, beside the ``wdata`` pin registers, at 8 to
+       28% use
+   * - ``pclk`` side
+     - x 95 to 140, y 0.5 to 11.4
+     - the strip below tile 1, under the APB registers, at 3 to 7% use
+   * - read multiplexer
+     - the middle 80% of the removed cells' spread (about x 156 to 173,
+       y 62 to 67)
+     - beside the configuration registers that it reads, so that only its
+       outputs cross the junction of the tile channel and the gap beside
+       tile 1
+   
+A cell belongs to a box when it feeds that box's registers. The netlist
+step's own inverters join the box of most new cells on their nets. Within its
+box a cell is drawn thirty times to the mean place of the pins on its nets,
+and the legalizer then takes it to the nearest free site. With the read
+multiplexer west of that junction a trial route left 33 violations there,
+and none once it took the removed cells' place.
+
+Clocks and scan
+~~~~~~~~~~~~~~~
+
+Each new flop goes onto the nearest leaf of the register tree of its clock,
+with at most four new flops on one leaf. The nets of the port registers, the
+tiles and the SRAMs are balanced to other latencies and are not used. The
+tree is not rebuilt, so the skew of the registers off the ports must stay
+within its 60 ps (section Clock targets).
+
+The 64 ``clk`` flops join chain 1 as one run, between two released flops on
+one leaf, and the 28 ``pclk`` flops join chain 5 the same way, each run in
+nearest-neighbour order. Chain 1 grows from 1,132 to 1,196 flops and chain 5
+from 428 to 456. No chain ends on a synchronizer's first stage.
+
+Routing, repair and fill
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The changed nets are routed incrementally with the released top's layers
+(signals M2 to M7, clocks M4 to M7). The released wires are kept, and the
+global router gets no track reserve, since those wires already stand where
+the detailed router put them. Repair then works on the extracted wires with
+every released cell locked and kept (``dont_touch``), so that only the ECO's
+cells are sized and moved. Hold is repaired to 10 ps, as in the released top,
+and setup to 20 ps, so that a released net that gained a load gets a buffer in
+front of that load. Fill is laid again over the free sites.
+
+Timing plan
+~~~~~~~~~~~
+
+The new paths are short. The comparators take the ``wdata`` pin registers to
+the flags in one cycle, the count adds at most 8 to 25 bits, and the
+crossing to ``pclk`` is bounded to one ``clk`` period like the configuration
+crossing. ``axi_wready`` gains one flop load beside the released write
+manager's. Each path must meet setup at SS and hold at FF by the router's
+timer after repair, in both modes, before sign-off runs.
+
+Frozen check and goals
+~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration (``signoff/mocoa_fie-eco.toml``)
+with the same locked limits. Its frozen check starts from the routed top of
+release 1.0.1 and keeps the ports, pin shapes, pin order, outline and the
+place of every released cell. The 59 removed cells are listed as the
+exception, with the reason that the new multiplexer replaces them. The goals
+on the check's figures come from the plan above:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 15 60
+
+   * - figure
+     - at most
+     - from
+   * - cells added
+     - 800
+     - 470 from the netlist step and up to 330 repair and hold cells
+   * - cells removed
+     - 59
+     - the released multiplexer
+   * - cells moved
+     - 0
+     - every released cell locked
+   * - cells resized
+     - 0
+     - every released cell kept
+   * - nets rerouted
+     - 2,000
+     - the 931 nets whose pins change and about as many released nets that
+       the router moves aside

@@ -31,3 +31,20 @@ mocoa_fie,setup_slack_ns,0.032402
 mocoa_fie,synth_cells,14878
 mocoa_fie,timed_endpoints,38545
 mocoa_fie,wire_length_um,904102
+mocoa_fie-eco,bench_cycles,11499
+mocoa_fie-eco,bench_region_cycles,528
+mocoa_fie-eco,bench_region_cycles_in_band,528
+mocoa_fie-eco,cell_area_um2,5387.57
+mocoa_fie-eco,core_area_um2,136348
+mocoa_fie-eco,die_area_um2,136348
+mocoa_fie-eco,excepted_endpoints,840
+mocoa_fie-eco,exceptions,16
+mocoa_fie-eco,hold_slack_ns,0.011885
+mocoa_fie-eco,max_delays_ns,0.943
+mocoa_fie-eco,mpixel_per_s,514.155
+mocoa_fie-eco,period_ns,0.943
+mocoa_fie-eco,power_mw,188.974
+mocoa_fie-eco,setup_slack_ns,0.0324
+mocoa_fie-eco,synth_cells,15345
+mocoa_fie-eco,timed_endpoints,38913
+mocoa_fie-eco,wire_length_um,921627

@@ -9,6 +9,26 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one read-only register, HOLES at ``0x03C``, which counts the
+hole pixels of the last completed frame (interface document, section APB
+registers). It was made as an ECO on the routed top of release 1.0.1, and the
+tile is unchanged. For the SoC:
+
+* The pins, their order and shapes, the outline and the LEF's obstructions are
+  those of release 1.0.1. The frozen check of sign-off compared them with the
+  released top and found no change.
+* The GDS, netlist, SPEF and the Liberty views of the top are new and must
+  replace those of release 1.0.1. The port timing changes by a few ps at most
+  (section Hand-off set).
+* Software may read HOLES after ``frame_done``. Release 1.0.1 answered a read
+  of ``0x03C`` with PSLVERR, as an unmapped address, and now returns the count
+  without an error. A write still gets PSLVERR, as a write to STATUS does.
+* Scan chains 1 and 5 are longer (section Scan), so test patterns of release
+  1.0.1 do not apply.
+
 Pins
 ----
 
@@ -332,11 +352,16 @@ says so (interface document, section Scan).
      - flops
      - inverted
      - flops in the chain
-   * - 0 to 3
+   * - 0, 2 and 3
      - ``clk``
      - 1,132 each
      - no
      - the top's own
+   * - 1
+     - ``clk``
+     - 1,196
+     - no
+     - the top's own, with the 64 ``clk`` flops of the hole count (release 1.1)
    * - 4
      - ``clk``
      - 1,130
@@ -344,9 +369,9 @@ says so (interface document, section Scan).
      - the top's own
    * - 5
      - ``pclk``
-     - 428
+     - 456
      - no
-     - the top's own
+     - the top's own, with the 28 ``pclk`` flops of the hole count (release 1.1)
    * - 6 to 10 (tile chains 0 to 4)
      - ``clk``
      - 5,133 each
@@ -370,7 +395,9 @@ takes 5,133 cycles, 51.33 us at 100 MHz.
 The chains of the routed top were traced from port to port and flushed with
 random bits in the simulator, and every chain returned its bits with no
 mismatch (run record "Scan shift flush of the placed tile and top", ``make
-scan-flush-mocoa_fie-routed``). The flush runs without cell delays, and hold
+scan-flush-mocoa_fie-routed``). The ECO'd top of release 1.1 was flushed the
+same way (``make scan-flush-mocoa_fie-eco``, run record "ECO of release 1.1 on
+the routed top"). The flush runs without cell delays, and hold
 on the scan hops is timed by sign-off in both modes (specification, section
 Scan). Repair may put an inverter on a hop, so the chains of a new layout
 must be traced again before patterns are written for it. Capture with

@@ -5,7 +5,7 @@ HANDOFF_DIR ?= build/handoff
 # The routed top of the set and its sign-off run: the released top's, unless the Makefile names another
 HANDOFF_TOP_BUILD ?= $(MOCOA_FIE_BUILD)
 HANDOFF_TOP_RUN ?= mocoa_fie
-HANDOFF_LEVELS := --levels $(HANDOFF_TOP_RUN) fie_tile
+HANDOFF_LEVELS := --level $(HANDOFF_TOP_RUN) --level fie_tile
 HANDOFF_SET := $(HANDOFF_DIR)/set
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CPUS ?= 0-3

@@ -13,7 +13,7 @@ import subprocess
 import sys
 
 MANIFEST = "manifest.txt"
-LEVELS = ("mocoa_fie", "fie_tile")  # the sign-off runs behind the set, unless --levels names others
+LEVELS = ("mocoa_fie", "fie_tile")  # the sign-off runs behind the set, unless --level names others
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 REQUIRED = (
@@ -529,7 +529,7 @@ def main():
     manifest.add_argument("set")
     manifest.add_argument("files", nargs="+", help="the files of the set")
     manifest.add_argument("--signoff", default="build/signoff", help="folder of the sign-off logs and runs")
-    manifest.add_argument("--levels", nargs="+", default=LEVELS, help="the sign-off runs behind the set")
+    manifest.add_argument("--level", dest="levels", action="append", help="a sign-off run behind the set (repeat)")
     check = commands.add_parser("check", help="read a set back")
     check.add_argument("set")
     check.add_argument("--work", required=True, help="folder for the session logs")
@@ -537,8 +537,9 @@ def main():
     check.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     check.add_argument("--openroad", default="openroad")
     check.add_argument("--jobs", type=int, default=4)
-    check.add_argument("--levels", nargs="+", default=LEVELS, help="the sign-off runs behind the set")
+    check.add_argument("--level", dest="levels", action="append", help="a sign-off run behind the set (repeat)")
     arguments = parser.parse_args()
+    arguments.levels = arguments.levels or list(LEVELS)
     return write_manifest(arguments) if arguments.command == "manifest" else check_set(arguments)
 
 

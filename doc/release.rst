@@ -1,6 +1,82 @@
 Mocoa-FIE release notes
 =======================
 
+Release 1.1
+-----------
+
+Release 1.1 of Mocoa-FIE is commit f216e7b. It adds one read-only register, HOLES at ``0x03C``, which
+reports the number of hole pixels that the last completed frame wrote, so that the display software can
+tune THRESHOLD without reading the frame back (interface document, section APB registers). It was made as
+a functional ECO on the routed top of release 1.0.1. The tile, the released sources and the released
+layout stages are unchanged, and make still rebuilds release 1.0.1 exactly.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, model and bench: the patch ``eco/holes.patch`` adds ``fie_holes`` (the count of each frame's hole
+  pixels and its four-phase crossing to ``pclk``), the HOLES read and its refused write, the model's count,
+  and the bench's checks of HOLES after every frame, across the update and after each reset. make applies
+  it to a copy of the released sources in the build.
+- Layout: the ECO stage (``eco/*.tcl``) brought the patched netlist into the routed top of 1.0.1 with
+  every released cell held in place: 680 cells added (92 flops), the 59 cells of the old read multiplexer
+  removed, none moved or resized, 1,843 nets rerouted. The new flops joined scan chains 1 and 5
+  (specification, section ECO of release 1.1; run record "ECO of release 1.1 on the routed top").
+- Sign-off: the ECO'd top has its own configuration (``signoff/mocoa_fie-eco.toml``) with the same locked
+  limits, a frozen check against the released top and goals on its figures. ``make signoff`` signs off
+  the tile and the ECO'd top, and ``make handoff`` builds the set from the ECO'd top.
+- For the SoC: pins, outline and LEF unchanged; new GDS, netlist, SPEF and Liberty views; chains 1 and 5
+  longer; a read of ``0x03C`` no longer gets PSLVERR (integration notes, section Release 1.1).
+
+Verdicts
+~~~~~~~~
+
+From a clean checkout of 6a83e9f, ``make signoff SIGNOFF_FLAGS=--release`` passed 13 of 13 steps in 73
+min 48 s, with SIGNOFF PASS for ``fie_tile`` (28 checks) and ``mocoa_fie-eco`` (31 checks, the frozen
+check and the ECO's goals among them). ``make handoff`` first failed on an argument fault of the
+read-back script, fixed at f216e7b, which touches no sign-off input. At f216e7b, in the same build,
+it built the set of 23 files and read it back clean, 15 of 15 parts, and its fault case failed on every
+damage (run record "Release 1.1 from a clean checkout").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure of the top
+     - release 1.0.1
+     - release 1.1
+   * - sign-off, func, setup SS and hold FF
+     - +32.4 ps, +11.9 ps
+     - +32.4 ps, +11.9 ps
+   * - sign-off, shift, setup SS and hold FF
+     - +151.4 ps, +11.9 ps
+     - +101.3 ps, +11.9 ps
+   * - flat timing, func, setup SS and hold FF
+     - +13.6 ps, +11.6 ps
+     - +13.6 ps, +11.6 ps
+   * - skew of the registers off the ports
+     - 58.0 ps
+     - 55.9 ps
+   * - clock slew, sign-off's worst pin
+     - 38.7 ps
+     - 56.1 ps
+   * - routed cells, SLVT share
+     - 33,820, 11.3%
+     - 34,441, 11.4%
+   * - power at TT
+     - 188.91 mW
+     - 188.97 mW
+   * - static IR drop, VDD and VSS, and summed with the tile
+     - 2.22%, 2.24%; 2.68%, 2.66%
+     - 2.24%, 2.23%; 2.70%, 2.66%
+
+What stays open
+~~~~~~~~~~~~~~~
+
+Everything listed for release 1.0.1 stands. In addition, the sign-off and the hand-off of this release ran
+at two commits (6a83e9f and f216e7b) in one build; a clean run of both at f216e7b was not made. No case
+drives the count above 6,299, so bits 13 to 24 are covered by sign-off's equivalence and RTL checks and
+not by the bench. The worst clock pin of the top is a new flop, at 56.1 ps against the 60 ps target.
+
 Release 1.0.1
 -------------
 

@@ -26,3 +26,6 @@ fie_tile-release-1.0,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,52ec239,re
 mocoa_fie-release-1.0,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,52ec239,release-1.0.rst
 fie_tile-release-1.0.1,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,c14a67b,release-1.0.1.rst
 mocoa_fie-release-1.0.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5313,33820,c14a67b,release-1.0.1.rst
+mocoa_fie-eco-1.1,mocoa_fie,eco,0.0258,0,0.0126,0,0,5388,34441,f04e4b7,mocoa_fie-eco.rst
+fie_tile-release-1.1,fie_tile,sign-off,0.0256,0,0.0110,0,0,1924,11249,6a83e9f,release-1.1.rst
+mocoa_fie-release-1.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5388,34441,6a83e9f,release-1.1.rst

@@ -11,7 +11,9 @@ The block is one ASAP7 hard macro at 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C): a
 holding 12 window SRAMs, 2 output SRAMs and sixteen instances of one hardened tile, `fie_tile`. Each tile
 computes a 4 x 4 block of every 16 x 16 output region.
 
-![routed top](runs/mocoa_fie-routed.png)
+![routed top of release 1.1](runs/mocoa_fie-eco-routed.png)
+
+![the ECO's cells of release 1.1](runs/mocoa_fie-eco-cells.png)
 
 The specification, the interface, the design-review table and the integration notes are in `doc/`.
 Run records are in `runs/`, with the table of runs in `runs/runs.csv` and the recorded sign-off figures
@@ -19,20 +21,21 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.0.1 is commit c14a67b. It keeps the RTL and the layouts of release 1.0 (52ec239) and closes
-faults of its hand-off: scan shift is now timed at every register in OpenROAD as in sign-off, the GDS and
-constraint writers give the same bytes for one database, the hand-off read-back fails on any untimed
-endpoint, and the integration notes give the power by part with the SRAMs' double count in sign-off's
-figure. From a clean checkout of it, `make signoff SIGNOFF_FLAGS=--release` gave SIGNOFF PASS at both
-levels under the release bars, with every own check passing, and `make handoff` built the hand-off set
-and read it back clean (run record "Release 1.0.1 from a clean checkout"). The release notes
-(`doc/release.rst`) list what changed and what is open. Nothing stands in `signoff/pending` or
-`tb/pending`.
+Release 1.1 is commit f216e7b. It adds the read-only HOLES register (0x03C), the hole pixel count of the
+last completed frame, as a functional ECO on the routed top of release 1.0.1. The RTL, model and bench
+changes are the patch `eco/holes.patch`, and the ECO stage (`eco/`) brings the patched netlist into the
+released layout with every released cell in place. From a clean checkout of 6a83e9f,
+`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0.1's layouts unchanged and gave SIGNOFF PASS
+for the tile and the ECO'd top (`mocoa_fie-eco`, with its frozen check and goals) under the release bars,
+with every own check passing. `make handoff` built the set of 1.1 and read it back clean at f216e7b,
+whose change from 6a83e9f mends a fault in the read-back script's arguments that the release run found
+(run records "ECO of release 1.1 on the routed top" and "Release 1.1 from a clean checkout"). The release
+notes (`doc/release.rst`) list what changed and what is open. Release 1.0.1 (c14a67b) stays buildable by
+`make signoff-1.0.1`. Nothing stands in `signoff/pending` or `tb/pending`.
 
-RTL freeze: the RTL is frozen as it stands at 4402c34, its last change (the tile store's entries as
-registers of their own, which the sign-off RTL check called for). The freeze holds from cb7beca, from
-which CI runs coverage with the bench of each level. Since then an RTL change needs a reason from a
-report, a review or a failing test, and none has been made.
+RTL freeze: the released RTL is frozen as it stands at 4402c34. The only RTL change since, the HOLES
+register of release 1.1, was asked for as a new function and is carried by `eco/holes.patch`, so the
+released files are untouched.
 
 ## Targets and measured results
 
@@ -42,31 +45,39 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | sustained rate without memory stalls | a region every 528 cycles | 528 cycles, band changes included; 514 Mpixel/s | 471f3f0, Top-level testbench and mutants on the RTL |
-| output bit-exact against the reference model | every bench run | 11 of 11 runs pass | 471f3f0, same record |
-| mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20 | 91b4961, same record (CI draw) |
-| line and branch coverage | 90% | 100% and 100% at both levels | 91b4961, same record (CI run) |
+| output bit-exact against the reference model | every bench run | 11 of 11 runs pass, released and patched, HOLES compared after every frame | 471f3f0, same record; 6a83e9f, Release 1.1 from a clean checkout |
+| mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20; patched top 30/30 and 19/20 | 91b4961, same record (CI draw); 6a83e9f, Release 1.1 from a clean checkout |
+| line and branch coverage | 90% | 100% and 100% at both levels and on the patched top | 91b4961, same record (CI run); 6a83e9f, Release 1.1 from a clean checkout |
 | cells per tile | about 22,000 (at most 44,000) | 9,880 synthesized, 11,249 routed | 84ce44c, First synthesis of the tile and the top; d730a2e, First whole sign-off of the routed tile |
-| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells | 9047792, Top clock tree closure |
+| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells; release 1.1: 15,345 synthesized, 34,441 routed | 9047792, Top clock tree closure; 6a83e9f, Release 1.1 from a clean checkout |
 | tile count | 12 to 16 | 16, 213,804 routed cells in all | specification, Tile count; 9047792, Top clock tree closure |
 | tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps | d730a2e, First whole sign-off of the routed tile; c14a67b, Release 1.0.1 from a clean checkout |
-| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +151.4 ps, +11.9 ps) | c14a67b, Release 1.0.1 from a clean checkout |
-| top setup at SS, hold at FF, paths that carry function | 0 ps or better | +57.0 ps (broadcast into a tile), +17.0 ps (into an output SRAM) | c14a67b, same record |
-| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps inside the tiles (shift +148.2 ps, on a reset input), +11.6 ps inside the tiles | c14a67b, Release 1.0.1 from a clean checkout |
-| clock slew at TT | at most 60 ps | tile 28.7 ps, top 38.7 ps | d730a2e; 9047792 |
-| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 58.0 ps (at most 60), mean latency 357.3 ps (at most 400), port registers within 40.1 ps of the mean, tiles 8.1 ps after it | c14a67b, Release 1.0.1 from a clean checkout |
-| hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths | 9047792, Top clock tree closure |
+| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +101.3 ps, +11.9 ps; release 1.0.1 +151.4 ps in shift) | 6a83e9f, Release 1.1 from a clean checkout |
+| top setup at SS, hold at FF, paths that carry function | 0 ps or better | +57.0 ps (broadcast into a tile), +17.0 ps (into an output SRAM), release 1.0.1, not measured again for 1.1 | c14a67b, Release 1.0.1 from a clean checkout |
+| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps inside the tiles (shift +98.3 ps), +11.6 ps inside the tiles | 6a83e9f, Release 1.1 from a clean checkout |
+| clock slew at TT | at most 60 ps | tile 28.7 ps, top 56.1 ps at a new flop (38.7 ps in release 1.0.1) | d730a2e; 6a83e9f, Release 1.1 from a clean checkout |
+| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 55.9 ps (at most 60), mean latency 358.1 ps (at most 400), port registers within 39.5 ps of the mean, tiles 7.3 ps after it | 6a83e9f, Release 1.1 from a clean checkout |
+| hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths; the ECO added 134 | 9047792, Top clock tree closure |
 | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d730a2e, First whole sign-off of the routed tile |
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
-| SLVT share | at most 32% of cells | tile 4.5%, top 11.3%, macro 5.6% (routed) | c14a67b, Release 1.0.1 from a clean checkout |
+| SLVT share | at most 32% of cells | tile 4.5%, top 11.4%, macro 5.6% (routed) | 6a83e9f, Release 1.1 from a clean checkout |
 | static IR drop, tile | 0.5% per rail | VDD 0.46%, VSS 0.43% | d730a2e, First whole sign-off of the routed tile |
-| static IR drop, top | 2.5% per rail | VDD 2.22%, VSS 2.24%; 2.07% and 2.08% with each SRAM counted once | c14a67b, Release 1.0.1 from a clean checkout |
-| static IR drop, tile and top summed | 3% per rail | VDD 2.68%, VSS 2.66% | c14a67b, Release 1.0.1 from a clean checkout |
+| static IR drop, top | 2.5% per rail | VDD 2.24%, VSS 2.23%; 2.08% and 2.07% with each SRAM counted once | 6a83e9f, Release 1.1 from a clean checkout |
+| static IR drop, tile and top summed | 3% per rail | VDD 2.70%, VSS 2.66% | 6a83e9f, Release 1.1 from a clean checkout |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 9047792 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile; c14a67b, Release 1.0.1 from a clean checkout |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS | c14a67b, Release 1.0.1 from a clean checkout |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile; 6a83e9f, Release 1.1 from a clean checkout |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-eco`, release bars) | 6a83e9f, Release 1.1 from a clean checkout |
+| ECO of release 1.1: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 800, 59, 0, 0, 2,000 | 680, 59, 0, 0, 1,843; frozen check 6 of 6 | 6a83e9f, Release 1.1 from a clean checkout; ECO of release 1.1 on the routed top |
 
 ## What is open
 
+- The sign-off of release 1.1 ran at 6a83e9f and its hand-off at f216e7b, in one build, after the release
+  run found a fault in the read-back script's arguments. The commits differ in no sign-off input, but a
+  clean run of both at f216e7b was not made.
+- No bench case drives the hole count above 6,299, so bits 13 to 24 of HOLES rest on sign-off's
+  equivalence and RTL checks and the adder's structure. A reset within 5 `pclk` cycles after `frame_done`
+  is not tested.
+- The top's worst clock pin is a new flop of the ECO, at 56.1 ps against the 60 ps target.
 - The top has 3,156 hold delay cells against an aim of 2,000. Most hold against the OCV of clock paths
   of 300 to 400 ps that they do not share, on logic, the tile pins and the AXI read data inputs.
 - A designed clock trunk did not beat the tree builder's tree in four versions, and input port registers
@@ -95,8 +106,8 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 ## Running it
 
 The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds and signs off
-every level from a clean checkout, and `make handoff` collects the files for SoC integration. Both run
-outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
+the tile and the ECO'd top of release 1.1 from a clean checkout, and `make handoff` collects the files
+for SoC integration. Both run outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
 the integration notes (section Building and checking).
 
 ## Tools the project needs

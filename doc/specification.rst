@@ -1575,3 +1575,256 @@ on the check's figures come from the plan above:
      - 2,000
      - the 931 nets whose pins change and about as many released nets that
        the router moves aside
+
+Spare cells and REVISION of release 1.2
+---------------------------------------
+
+Neither level of releases 1.0.1 and 1.1 holds a spare cell, so a fault found
+after the base layers are made would need a new base. Release 1.2 adds spare
+cells to the tile and to the top, and a REVISION register that tells the
+software which metal revision it runs on. Later fixes can then be made on the
+metal and via masks alone. Both are an all-layer ECO on the routed layouts of
+release 1.1: the tile, which 1.1 left as it was, and the ECO'd top. Make still
+rebuilds releases 1.0.1 and 1.1 exactly, and checks them against the sums of
+their layouts.
+
+Kinds and counts
+~~~~~~~~~~~~~~~~
+
+Spares come in clusters of 20 cells, the same at both levels. The kinds are
+those that a metal fix of this design would need, in the drive strengths that
+synthesis uses, so that a fix behaves like the logic around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - kind
+     - cell
+     - count
+     - use in a fix
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - gating, decode
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - gating, decode
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+     - polarity, a multiplexer's select
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_R``, ``OAI21x1_ASAP7_75t_R``
+     - 1 each
+     - set and clear terms of a held flag
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_R``, ``OAI22x1_ASAP7_75t_R``
+     - 1 each
+     - two-term selects
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_R``
+     - 1
+     - compares, a count bit
+   * - ``ao22``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - a 2:1 multiplexer with an ``inv`` on the select (the kit has no
+       multiplexer cell)
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_R``
+     - 2
+     - a long wire or a load split
+   * - ``delay``
+     - ``HB1xp67_ASAP7_75t_R``
+     - 2
+     - hold on a new path, since a metal fix cannot add a hold cell
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+     - a new register bit, the scan flop that the design uses
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - the cluster's own input ties, and a constant for a fix
+
+The flops are a tenth of each cluster. The counts per level are set by where
+the clusters must stand (next section) and by the share of the level's routed
+standard cells (fill, decap and tap cells left out), which must lie between 1%
+and 2%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 20 20
+
+   * - level
+     - clusters
+     - spare cells
+     - spare flops
+     - share of the routed cells
+   * - ``fie_tile``
+     - 8
+     - 160
+     - 16
+     - 1.42% of 11,249
+   * - ``mocoa_fie``
+     - 33
+     - 660
+     - 66
+     - 1.92% of 34,441
+
+Distance to a spare flop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A fix that needs a new register takes a spare flop and wires it to the logic
+that it serves, so every register of a level must have a cluster with a flop
+within reach. We give the wire between a register and the spare a tenth of
+the period at 1.06 GHz (94 ps at the slow corner), which leaves the rest of
+the cycle to the fix's logic, the flop and the clock's margins. Driven by the
+spare flop's output or an x1 spare gate, which give about 6.6 ps per fF at
+the slow corner, a wire of 0.173 fF and 32.3 ohm per um (the platform's
+signal estimate) reaches 70 um in 94 ps. A fix's route at the top goes round
+tiles and SRAMs and through busy channels, so we allow half as much again for
+detours. The limit is therefore 47 um, measured from a register to the
+nearest spare flop in Manhattan distance, at both levels.
+
+The sites are chosen by ``eco/spare_sites.py`` from the routed layouts of
+release 1.1, and written with each cluster's kinds and counts to
+``eco/spares.json``, which the script generates and the project commits.
+
+* The tile has no macros and its logic fills the core, so its clusters stand
+  on a regular grid of 4 x 2, at pitches of 16.3 um and 24.4 um. The farthest
+  register is 20.1 um from a site.
+* At the top the logic lies in the channels and strips between the tiles and
+  SRAMs. A site may stand on a 5 um grid inside the die, at least 2 um from
+  every tile and SRAM, and in a 10 um square whose released wiring uses less
+  than 35% of the M2 to M7 tracks. The squares above that share are the
+  channels that the top's routes need, such as the junction of the channel
+  between the first two tile rows and the gap beside tile 1. From these
+  candidates the script takes, one at a time, the site that serves the most
+  registers not yet within 42 um of a site, until every register is served.
+  This gives 33 sites, and the 5 um left to the limit allow for the
+  legalizer, which moves each cell to the nearest free site. No cluster stands
+  over a tile or an SRAM.
+
+How spares are held
+~~~~~~~~~~~~~~~~~~~
+
+Every spare input is tied through a tie cell of its cluster, and every spare
+output is left open. The second input of each ``nand2`` goes to the cluster's
+``tiehi``, and all other inputs to its ``tielo``, so that no gate has a
+floating input and each tie has at least two loads. The flops' ``CLK``,
+``D``, ``SI`` and ``SE`` pins are tied low, and the flops are on no scan
+chain. Each spare is named ``spare_cNN_KIND_n`` (for example
+``spare_c07_flop_2``), with NN the cluster's number in the site list, and keeps
+that name through any later fix. The spares and their tie nets are
+``dont_touch`` during the ECO's repair, so that repair neither sizes nor
+buffers them. The own checks on the routed tile exempt spare flops from the
+scan and chain counts by their name alone.
+
+A later fix uses a spare by cutting its inputs from the tie net and wiring it
+to its new nets. A tie keeps its cell only while one of its pins is on a net,
+so a fix must leave at least one spare input on every tie net. With two to forty
+loads on each cluster tie, that is normally the case.
+
+A new register reaches its clock, scan enable and chain on metal alone:
+
+* Clock: the flop's ``CLK`` pin is cut from the tie and wired to the nearest
+  ungated leaf of the register tree of its clock, with at most four new loads
+  on one leaf, as the ECO of release 1.1 did. The tree is not rebuilt, so the
+  fix's sign-off must show the skew off the ports still within 60 ps.
+* Scan enable: ``SE`` goes onto the enable net of the nearest released scan
+  flop, again with at most four new loads a net.
+* Scan chain: the chain hop between two released flops on one leaf near the
+  cluster is cut, and the spare joins between them (launch ``QN`` to the
+  spare's ``SI``, the spare's ``QN`` to the capture's ``SI``). The SDFH flop
+  has only ``QN``, so the chain's polarity from there inverts, which the scan
+  flush follows from the netlist.
+
+REVISION
+~~~~~~~~
+
+REVISION (interface document, section Registers) is read-only at 0x008 and
+holds the release's major, minor and patch numbers in bits 23:16, 15:8 and
+7:0, so release 1.2 reads 0x0001_0200. In the RTL the value comes from the
+module ``fie_revision`` (instance ``u_revision``). The ECO's synthesis takes
+that module as a black box, so the read multiplexer keeps an input for every
+bit, and the ECO puts tie cells in its place.
+
+Each bit ``k`` has two tie cells side by side, ``u_revision.hi_k``
+(``TIEHIx1_ASAP7_75t_R``) and ``u_revision.lo_k`` (``TIELOx1_ASAP7_75t_R``).
+Each drives a net of its own, and no two ties share a net. The tie that
+matches the bit's value also drives the bit's input of the read multiplexer.
+Each of the 48 ties drives one spare input of the two clusters nearest the
+register file, which would otherwise be on the cluster's own ``tielo``. A
+metal fix that flips bit ``k`` moves the multiplexer's pin from one tie net to
+the other. Both ties keep their spare load, so no cell is added or removed,
+and sign-off's frozen check, which counts a cell while one of its signal pins
+is on a net, sees the same cells.
+
+The ECO stages
+~~~~~~~~~~~~~~
+
+Each level has a scripted stage, as release 1.1 has for the top. Every
+released cell is locked in place.
+
+* Tile: fill gives way at the eight sites, the spares are placed at their
+  site by the legalizer, their tie nets are routed incrementally, and fill and
+  extraction follow. The tile's views (LEF, Liberty at the three corners, each
+  written in a session of its own, and GDS) are written again from this
+  layout, and the top of release 1.2 uses them.
+* Top: the netlist step brings in the REVISION read logic, with the 24 used
+  ties taken from the synthesized netlist. Its new cells take the place of the
+  read multiplexer cells that they replace, as in release 1.1. The 24 other
+  ties and the 33 clusters are then added, the changed nets are routed
+  incrementally, and the new read logic is repaired with every released cell,
+  spare and tie locked and kept. Fill and extraction follow.
+
+Targets
+~~~~~~~
+
+Each level has its own sign-off configuration, with the same locked limits
+and a frozen check whose start is that level's routed layout of release 1.1.
+It keeps the ports, pin shapes, pin order, outline and the place of every
+released cell, and the top lists the replaced multiplexer cells as its
+exception. The goals on the check's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 16 46
+
+   * - figure
+     - ``fie_tile``
+     - ``mocoa_fie``
+     - from
+   * - cells added
+     - 160
+     - 900
+     - the spares, and at the top 48 ties, the REVISION read logic (up to
+       about 80 cells) and up to 100 repair cells
+   * - cells removed
+     - 0
+     - 100
+     - the read multiplexer cells that the new one replaces (59 in 1.1)
+   * - cells moved, resized
+     - 0
+     - 0
+     - every released cell locked and kept
+   * - nets rerouted
+     - 200
+     - 1,000
+     - 16 tie nets in the tile; at the top 66 cluster tie nets, 48 REVISION
+       nets and about 150 nets of the read logic, and as many released nets
+       again that the router moves aside (1.1 rerouted 1,843 for 931)
+
+The spares switch nothing, so timing, power and IR drop should stay at the
+figures of release 1.1: the tile at +25.6 ps setup and +11.0 ps hold, the top
+at +32.4 ps and +11.9 ps in func, within a few ps, the skew off the ports at
+55.9 ps, since no clock net changes, and IR drop at 0.46% in the tile and
+2.24% at the top. The spares are RVT, so the SLVT share falls slightly, to
+4.4% in the tile and 11.2% at the top. An own check on each routed level
+(``scripts/check_spares.py``) counts the spares by kind against
+``eco/spares.json``, measures every register's distance to the nearest spare
+flop against the 47 um limit, and checks how the spares and the REVISION ties
+are held.

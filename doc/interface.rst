@@ -413,114 +413,152 @@ How the output is computed from the records is given in the specification
 APB registers
 -------------
 
-Addresses are byte addresses on ``apb_paddr``. Every field resets to 0 on
-``presetn``. Bits not listed read 0 and ignore writes. RW registers read back
-what was last written to their fields.
+Addresses are byte addresses on ``apb_paddr``. The reset column gives the
+value that ``presetn`` leaves in a field. Bits not listed read 0 and ignore
+writes. RW registers read back what was last written to their fields.
 
 .. list-table::
    :header-rows: 1
-   :widths: 9 14 10 8 59
+   :widths: 9 13 8 8 8 54
 
    * - address
      - register
      - bits
      - access
+     - reset
      - field
    * - 0x000
      - CTRL
      - 0
      - W
+     - 0
      - COMMIT. Writing 1 copies the programmed configuration to the ``clk``
        side. Reads 0.
    * - 0x004
      - STATUS
      - 0
      - RO
+     - 0
      - COMMIT_BUSY. A commit is crossing to ``clk``.
    * - 
      - 
      - 1
      - RO
+     - 0
      - CFG_VALID. The ``clk`` side holds a valid configuration.
    * - 
      - 
      - 2
      - RO
+     - 0
      - FRAME_BUSY. A frame is in progress.
    * - 
      - 
      - 3
      - RO
+     - 0
      - RD_ERR. A read response of the current or last frame was not OKAY.
    * - 
      - 
      - 4
      - RO
+     - 0
      - WR_ERR. A write response of the current or last frame was not OKAY.
+   * - 0x008
+     - REVISION
+     - 23:16
+     - RO
+     - 0x01
+     - MAJOR. Major release number.
+   * - 
+     - 
+     - 15:8
+     - RO
+     - 0x02
+     - MINOR. Minor release number.
+   * - 
+     - 
+     - 7:0
+     - RO
+     - 0x00
+     - PATCH. Patch release number.
    * - 0x010
      - SRC_A_LO
      - 31:6
      - RW
+     - 0
      - Bits 31:6 of the base address of frame A. Bits 5:0 read 0.
    * - 0x014
      - SRC_A_HI
      - 7:0
      - RW
+     - 0
      - Bits 39:32 of the base address of frame A.
    * - 0x018
      - SRC_B_LO
      - 31:6
      - RW
+     - 0
      - Bits 31:6 of the base address of frame B.
    * - 0x01C
      - SRC_B_HI
      - 7:0
      - RW
+     - 0
      - Bits 39:32 of the base address of frame B.
    * - 0x020
      - DST_LO
      - 31:6
      - RW
+     - 0
      - Bits 31:6 of the base address of the output frame.
    * - 0x024
      - DST_HI
      - 7:0
      - RW
+     - 0
      - Bits 39:32 of the base address of the output frame.
    * - 0x028
      - SRC_STRIDE
      - 19:6
      - RW
+     - 0
      - Line stride of frames A and B in bytes.
    * - 0x02C
      - DST_STRIDE
      - 19:6
      - RW
+     - 0
      - Line stride of the output frame in bytes.
    * - 0x030
      - SIZE
      - 7:0
      - RW
+     - 0
      - W - 1, the frame width in regions minus one.
    * - 
      - 
      - 23:16
      - RW
+     - 0
      - H - 1, the frame height in regions minus one.
    * - 0x034
      - PHASE
      - 7:0
      - RW
+     - 0
      - Phase *p*, 0 for frame A, up to 255.
    * - 0x038
      - THRESHOLD
      - 15:0
      - RW
+     - 0
      - Depth threshold *T*.
    * - 0x03C
      - HOLES
      - 24:0
      - RO
+     - 0
      - Number of hole pixels (``0x8000_0000``) that the last completed frame
        wrote.
 
@@ -542,6 +580,14 @@ later, returns the new count, and an earlier read returns the old or the new
 one. All 25 bits change at one ``pclk`` edge, so a read never returns a mix of
 the two. What the resets do to HOLES is given in `One domain alone`_.
 
+REVISION is new in release 1.2. It holds the release number of the design,
+so release 1.2 reads ``0x0001_0200`` and software can tell the releases apart.
+Before release 1.2, 0x008 is unmapped, and a read there returns 0 with
+``apb_pslverr`` = 1. The number is not kept in flops. Each bit comes from a
+tie cell in the layout, which a later metal-only release can swap for the
+other polarity to give a new number. The value is therefore a constant that
+neither ``rst_n`` nor ``presetn`` changes.
+
 APB error responses
 ~~~~~~~~~~~~~~~~~~~
 
@@ -549,7 +595,7 @@ An access completes with ``apb_pslverr`` = 1 and has no effect in these cases:
 
 * any address that is not in the table, including addresses whose bits 1:0
   are not 0 (a read returns 0),
-* a write to STATUS or to HOLES,
+* a write to STATUS, REVISION or HOLES,
 * a write to CTRL with bit 0 set while COMMIT_BUSY is 1 (the commit is
   ignored, see `Configuration and commit`_).
 
@@ -811,24 +857,30 @@ handshake again with the commit register's contents, and COMMIT_BUSY is 1
 while it does. ``frame_ready`` rises when the ``clk`` side has taken it, within about 10
 ``pclk`` cycles after the pin rises. The APB registers are untouched, so
 HOLES keeps the count of the last frame that completed before the reset. The
-count of the stopped frame is discarded.
+count of the stopped frame is discarded. APB accesses complete as usual
+during and after ``rst_n``, and REVISION reads ``0x0001_0200`` throughout.
 
-``presetn`` alone returns every APB register to 0, forgets that a commit was
-made, and drops a request in progress. The commit register holds data only
-and is not reset, so the ``clk`` side ends with either its previous complete
-configuration or the complete new one, never a mix. A frame in progress runs
-to the end, and the ``clk`` side keeps its configuration for later frames.
+``presetn`` alone returns every APB register except REVISION to 0, forgets
+that a commit was made, and drops a request in progress. The commit register
+holds data only and is not reset, so the ``clk`` side ends with either its
+previous complete configuration or the complete new one, never a mix. A frame
+in progress runs to the end, and the ``clk`` side keeps its configuration for
+later frames.
 HOLES reads 0 until the count of a frame that ends after the release has
 arrived. A frame that ends while ``presetn`` is low is not reported, and
 neither may be one that ends within three ``clk`` cycles after the pin rises.
 A frame that runs through the reset and ends later is reported with its whole
 count.
+REVISION is a constant and is not reset. A read of it that starts while the
+register file is held in reset waits like any other access (see
+`Ports during reset`_) and returns ``0x0001_0200`` when it completes, as does
+every later read.
 After ``presetn`` alone, a later ``rst_n`` alone leaves the engine without a
 configuration until software commits again.
 
 Both resets together leave the engine without a configuration, and a
 ``frame_start`` is not accepted until a commit has completed. HOLES reads 0
-until a frame completes.
+until a frame completes. REVISION reads as after ``presetn`` alone.
 
 Scan
 ----

@@ -167,7 +167,8 @@ verdict macros [expr {$macros == 0 && ![llength $turned]}] "$macros macros, none
 
 # Scan
 # The enable may pass the buffers, delay cells and inverter pairs that repair put on scan_en. The lockup
-# latches are judged with the chains below.
+# latches are judged with the chains below. Spare flops (spare_c*) have every input on a tie and belong to no
+# chain, so they are left out here by name and only counted.
 proc driven_by_port {net port} {
   set inverted 0
   for {set depth 0} {$depth < 24} {incr depth} {
@@ -198,9 +199,12 @@ set plain {}
 set loose {}
 set latches {}
 set scan_flops {}
+set spare_flops 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^DFF} $master]} {
+  if {[string match spare_c* [$inst getName]]} {
+    incr spare_flops [regexp {^(DFF|SDF)} $master]
+  } elseif {[regexp {^DFF} $master]} {
     lappend plain [$inst getName]
   } elseif {[regexp {^(DHL|DLL)} $master]} {
     lappend latches $inst
@@ -211,8 +215,11 @@ foreach inst [$block getInsts] {
     }
   }
 }
-verdict scan [expr {[llength $scan_flops] && ![llength $plain] && ![llength $loose]}] \
-  "[llength $scan_flops] scan flops, [llength $plain] plain flops, [llength $loose] enables off scan_en"
+set detail "[llength $scan_flops] scan flops, [llength $plain] plain flops, [llength $loose] enables off scan_en"
+if {$spare_flops} {
+  append detail ", $spare_flops spare flops left out"
+}
+verdict scan [expr {[llength $scan_flops] && ![llength $plain] && ![llength $loose]}] $detail
 
 # Scan chains
 # Each chain is traced from scan_in[k] to scan_out[k]. At every step exactly one scan input or lockup
@@ -322,9 +329,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
           [expr {double($wire) / $dbu}]]
 }
 
-set unchained [expr {[llength $scan_flops] - [dict size $chained]}]
+set unchained 0
+foreach inst $scan_flops {
+  incr unchained [expr {![dict exists $chained $inst]}]
+}
 if {$unchained} {
   lappend faults "$unchained scan flops on no chain"
+}
+set chained_spares [lsearch -all -inline [lmap inst [dict keys $chained] { $inst getName }] spare_c*]
+if {[llength $chained_spares]} {
+  lappend faults "spare flops on a chain: [lrange $chained_spares 0 2]"
 }
 set strays {}
 foreach latch $latches {

@@ -169,18 +169,33 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $table
 
-# Every scan flop must be on a chain, or the flush would not see it.
+# Every scan flop must be on a chain, or the flush would not see it. Spare flops (spare_c*) are on no
+# chain, since their inputs are tied off, and are left out by name.
 set scan_flops 0
 set chained 0
+set spare_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-    incr chained [dict exists $visited [$inst getName]]
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
   }
+  if {[string match spare_c* [$inst getName]]} {
+    incr spare_flops
+    continue
+  }
+  incr scan_flops
+  incr chained [dict exists $visited [$inst getName]]
 }
-puts "$chained of $scan_flops scan flops on the chains"
+set summary "$chained of $scan_flops scan flops on the chains"
+if {$spare_flops} {
+  append summary ", $spare_flops spare flops left out"
+}
+puts $summary
 if {$chained < $scan_flops} {
   lappend faults "[expr {$scan_flops - $chained}] scan flops on no chain"
+}
+set chained_spares [lsearch -all -inline [dict keys $visited] spare_c*]
+if {[llength $chained_spares]} {
+  lappend faults "spare flops on a chain: [lrange $chained_spares 0 2]"
 }
 
 if {[llength $faults]} {

@@ -31,7 +31,12 @@ with open(def_path) as stream:
 units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
 corners = re.findall(r"\( (\S+) (\S+) \)", re.search(r"DIEAREA (.*?);", text)[1])
 outline = [(float(x) / units, float(y) / units) for x, y in corners]
+if len(outline) == 2:
+    (x0, y0), (x1, y1) = outline
+    outline = [(x0, y0), (x1, y0), (x1, y1), (x0, y1)]
 die = [0.0, 0.0, max(x for x, _ in outline), max(y for _, y in outline)]
+# A small die, such as the tile's, is drawn larger.
+SCALE = max(SCALE, int(800 / die[2]))
 places = {}
 for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) .*?\+ (?:PLACED|FIXED) \( (\S+) (\S+) \)", text, re.M):
     places[name] = (master, float(x) / units, float(y) / units)
@@ -70,7 +75,10 @@ for name in eco:
     key = name.replace("\\", "")
     place = places.get(name) or places.get(key) or places.get(name.replace("[", "\\[").replace("]", "\\]"))
     if place:
-        fill(place[1] - 0.6, place[2] - 0.6, place[1] + 1.2, place[2] + 1.2, (220, 0, 0))
+        # The REVISION ties of release 1.2 are blue.
+        color = (0, 60, 220) if key.startswith("u_revision") else (220, 0, 0)
+        size = 0.6 if SCALE > 2 else 1.2
+        fill(place[1] - size / 2, place[2] - size / 2, place[1] + size, place[2] + size, color)
         shown += 1
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 image = image[::-1]

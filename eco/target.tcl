@@ -15,6 +15,9 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 read_lef $::env(FIE_TILE_LEF)
+if {[info exists ::env(ECO_BLOCK_LEF)]} {
+  read_lef $::env(ECO_BLOCK_LEF)
+}
 read_verilog $::env(ECO_NETLIST)
 link_design mocoa_fie
 
@@ -156,10 +159,11 @@ foreach inst [$block getInsts] {
 }
 
 # Unique names for combinational cells and their nets
+# The REVISION block of release 1.2 keeps its name, so that the ECO stage finds it.
 set renamed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $released_names $name] || [$inst getName] in $new_flops} {
+  if {[dict exists $released_names $name] || [$inst getName] in $new_flops || [string match u_revision* $name]} {
     continue
   }
   if {[regexp {^(SDFH|DFF|DLL|ICG)} [[$inst getMaster] getName]]} {

@@ -5,7 +5,11 @@ HANDOFF_DIR ?= build/handoff
 # The routed top of the set and its sign-off run: the released top's, unless the Makefile names another
 HANDOFF_TOP_BUILD ?= $(MOCOA_FIE_BUILD)
 HANDOFF_TOP_RUN ?= mocoa_fie
-HANDOFF_LEVELS := --level $(HANDOFF_TOP_RUN) --level fie_tile
+HANDOFF_TILE_BUILD ?= $(FIE_TILE_BUILD)
+HANDOFF_TILE_RUN ?= fie_tile
+HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_TILE_BUILD)/views/,fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib \
+  fie_tile_fast.lib)
+HANDOFF_LEVELS := --level $(HANDOFF_TOP_RUN) --level $(HANDOFF_TILE_RUN)
 HANDOFF_SET := $(HANDOFF_DIR)/set
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 HANDOFF_CPUS ?= 0-3
@@ -42,14 +46,14 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast, \
 
 # The files are remade when the content of their inputs changes, not when the routed top is written again alike.
 $(HANDOFF_DIR)/sdc.stamp: FORCE $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.spef \
-  $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(FIE_TILE_LEF) \
-  $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+  $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(HANDOFF_TILE_VIEWS)
 	$(content_stamp)
 
 $(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(HANDOFF_DIR)/sdc.stamp
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff constraints $*"
-	@$(MOCOA_FIE_ENV) MOCOA_FIE_RESULTS=$(HANDOFF_TOP_BUILD) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
+	@$(MOCOA_FIE_ENV) FIE_TILE_LEF=$(HANDOFF_TILE_BUILD)/views/fie_tile.lef \
+	  FIE_TILE_LIB=$(HANDOFF_TILE_BUILD)/views/fie_tile_slow.lib MOCOA_FIE_RESULTS=$(HANDOFF_TOP_BUILD) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
 	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc \
 	  $(HANDOFF_PIN) $(OPENROAD) -threads 4 -no_splash -exit $(MOCOA_FIE_FLOW)/handoff_sdc.tcl \
 	  > $(HANDOFF_LOGS)/sdc.$*.log 2>&1 || { tail -20 $(HANDOFF_LOGS)/sdc.$*.log; exit 1; }
@@ -59,7 +63,7 @@ $(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(HANDOFF_DIR)/sdc.sta
 HANDOFF_TILE := $(addprefix $(HANDOFF_SET)/fie_tile/,fie_tile.gds fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib \
   fie_tile_fast.lib fie_tile.v fie_tile.spef)
 
-$(HANDOFF_TILE): $(HANDOFF_SET)/fie_tile/%: $(FIE_TILE_BUILD)/views/%
+$(HANDOFF_TILE): $(HANDOFF_SET)/fie_tile/%: $(HANDOFF_TILE_BUILD)/views/%
 	$(handoff_copy)
 
 tcl_sources = $(wildcard $(shell sed -n 's/^[[:space:]]*source[[:space:]]\{1,\}\([^[:space:]]*\).*/\1/p' $(1)))

@@ -152,7 +152,8 @@ foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match clkbuf* [$inst getName]]} {
     incr tree_cells
-  } elseif {[string match HB* $master]} {
+  } elseif {[string match HB* $master] && ![string match spare_c* [$inst getName]]} {
+    # Spare delay cells of release 1.2 drive nothing and are not counted.
     dict incr classes [delay_class $inst]
   }
 }

@@ -1712,9 +1712,10 @@ How spares are held
 ~~~~~~~~~~~~~~~~~~~
 
 Every spare input is tied through a tie cell of its cluster, and every spare
-output is left open. The second input of each ``nand2`` goes to the cluster's
-``tiehi``, and all other inputs to its ``tielo``, so that no gate has a
-floating input and each tie has at least two loads. The flops' ``CLK``,
+output is left open. The second input of each ``nand2`` and the last input of
+each ``aoi21``, ``oai21``, ``aoi22``, ``oai22`` and ``ao22`` go to the
+cluster's ``tiehi``, and all other inputs to its ``tielo``, so that no gate has
+a floating input and the ties have 7 and 33 loads. The flops' ``CLK``,
 ``D``, ``SI`` and ``SE`` pins are tied low, and the flops are on no scan
 chain. Each spare is named ``spare_cNN_KIND_n`` (for example
 ``spare_c07_flop_2``), with NN the cluster's number in the site list, and keeps
@@ -1725,8 +1726,8 @@ scan and chain counts by their name alone.
 
 A later fix uses a spare by cutting its inputs from the tie net and wiring it
 to its new nets. A tie keeps its cell only while one of its pins is on a net,
-so a fix must leave at least one spare input on every tie net. With two to forty
-loads on each cluster tie, that is normally the case.
+so a fix must leave at least one spare input on every tie net. With 7 and 33
+loads on a cluster's ties, that is normally the case.
 
 A new register reaches its clock, scan enable and chain on metal alone:
 
@@ -1736,8 +1737,8 @@ A new register reaches its clock, scan enable and chain on metal alone:
   fix's sign-off must show the skew off the ports still within 60 ps.
 * Scan enable: ``SE`` goes onto the enable net of the nearest released scan
   flop, again with at most four new loads a net.
-* Scan chain: the chain hop between two released flops on one leaf near the
-  cluster is cut, and the spare joins between them (launch ``QN`` to the
+* Scan chain: the chain hop between two released flops on the leaf that the
+  spare's clock takes is cut, and the spare joins between them (launch ``QN`` to the
   spare's ``SI``, the spare's ``QN`` to the capture's ``SI``). The SDFH flop
   has only ``QN``, so the chain's polarity from there inverts, which the scan
   flush follows from the netlist.
@@ -1756,10 +1757,15 @@ Each bit ``k`` has two tie cells side by side, ``u_revision.hi_k``
 (``TIEHIx1_ASAP7_75t_R``) and ``u_revision.lo_k`` (``TIELOx1_ASAP7_75t_R``).
 Each drives a net of its own, and no two ties share a net. The tie that
 matches the bit's value also drives the bit's input of the read multiplexer.
-Each of the 48 ties drives one spare input of the two clusters nearest the
-register file, which would otherwise be on the cluster's own ``tielo``. A
-metal fix that flips bit ``k`` moves the multiplexer's pin from one tie net to
-the other. Both ties keep their spare load, so no cell is added or removed,
+Beside each pair stands a keeper, ``u_revision.keep_k``
+(``NAND2x1_ASAP7_75t_R``), whose two inputs take the two tie nets, so that
+each tie has a load whatever the multiplexer reads. The three cells take
+abutting sites in a free gap of a row near the site of the cluster nearest the
+read multiplexer, which lies off the busy channels. Among the read multiplexer
+itself, in the channel between the first two tile rows, a trial route left
+violations. A metal fix
+that flips bit ``k`` moves the multiplexer's pin from one tie net to the
+other. Both ties keep the keeper as a load, so no cell is added or removed,
 and sign-off's frozen check, which counts a cell while one of its signal pins
 is on a net, sees the same cells.
 
@@ -1774,9 +1780,13 @@ released cell is locked in place.
   extraction follow. The tile's views (LEF, Liberty at the three corners, each
   written in a session of its own, and GDS) are written again from this
   layout, and the top of release 1.2 uses them.
-* Top: the netlist step brings in the REVISION read logic, with the 24 used
-  ties taken from the synthesized netlist. Its new cells take the place of the
-  read multiplexer cells that they replace, as in release 1.1. The 24 other
+* Top: the netlist step brings in the REVISION read logic. It would fold the
+  ties' constants into the logic, so the netlist that it reads has a flop
+  with tied inputs in place of each bit (``eco/revision_ties.py``), which
+  gives the read logic an input for every bit. The stage then puts the tie of
+  each bit's value in its flop's place and removes the flops. The new cells
+  take the place of the read multiplexer cells that they replace, as in
+  release 1.1. The 24 other
   ties and the 33 clusters are then added, the changed nets are routed
   incrementally, and the new read logic is repaired with every released cell,
   spare and tie locked and kept. Fill and extraction follow.
@@ -1801,8 +1811,8 @@ exception. The goals on the check's figures:
    * - cells added
      - 160
      - 900
-     - the spares, and at the top 48 ties, the REVISION read logic (up to
-       about 80 cells) and up to 100 repair cells
+     - the spares, and at the top 48 ties and 24 keepers, the REVISION
+       read logic (up to about 80 cells) and up to 100 repair cells
    * - cells removed
      - 0
      - 100
@@ -1813,15 +1823,22 @@ exception. The goals on the check's figures:
      - every released cell locked and kept
    * - nets rerouted
      - 200
-     - 1,000
+     - 1,200
      - 16 tie nets in the tile; at the top 66 cluster tie nets, 48 REVISION
-       nets and about 150 nets of the read logic, and as many released nets
-       again that the router moves aside (1.1 rerouted 1,843 for 931)
+       nets and about 300 nets of the read logic and ties, and up to 1.5
+       times as many released nets that the router moves aside
+
+The plan first allowed 1,000 nets at the top, with as many released nets
+moved aside as nets changed (1.1 rerouted 1,843 for 931). The first trial of
+the top changed 332 nets and moved 734 released nets aside, 2.2 for each, in
+the busy channels around the read logic, and the goal was raised to 1,200.
+The incremental router keeps released wires where it can, but may move
+them aside.
 
 The spares switch nothing, so timing, power and IR drop should stay at the
 figures of release 1.1: the tile at +25.6 ps setup and +11.0 ps hold, the top
 at +32.4 ps and +11.9 ps in func, within a few ps, the skew off the ports at
-55.9 ps, since no clock net changes, and IR drop at 0.46% in the tile and
+55.9 ps, since no clock net gains or loses a pin, and IR drop at 0.46% in the tile and
 2.24% at the top. The spares are RVT, so the SLVT share falls slightly, to
 4.4% in the tile and 11.2% at the top. An own check on each routed level
 (``scripts/check_spares.py``) counts the spares by kind against

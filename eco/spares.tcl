@@ -226,14 +226,13 @@ foreach site $spare_sites {
 puts "spares: [llength $spares] spare cells in [expr {[llength $clusters] / 3}] clusters"
 
 # REVISION ties
-# Each bit has both polarities side by side, each on a net of its own. The netlist gives the tie of the
-# bit's value, on the read logic's net; the other is made here. Bits 0 to 11 stand at the cluster nearest the
-# read logic and bits 12 to 23 at the next, where each tie takes one spare input in place of the cluster's
-# own tielo.
+# Each bit has both polarities side by side, each on a net of its own, and a keeper: a NAND2 whose inputs take
+# both nets, so that each tie keeps a load when a metal fix moves the read logic's pin from one net to the
+# other. The netlist step gave the tie of the bit's value, on the read logic's net; the other and the keeper are
+# made here. Each group of three takes abutting sites in a free gap of a row, and is locked while the legalizer
+# spreads the other new cells.
 set revision_ties {}
-set revision_loads [dict create]
 if {$top} {
-  set revision [expr {$::env(ECO_REVISION)}]
   set sum_x 0
   set sum_y 0
   foreach inst $logic_cells {
@@ -241,37 +240,32 @@ if {$top} {
     incr sum_x $x
     incr sum_y $y
   }
-  set logic_middle [list [expr {$sum_x / [llength $logic_cells]}] [expr {$sum_y / [llength $logic_cells]}]]
-  set ranked {}
-  foreach {prefix site cells} $clusters {
-    lassign $site site_x site_y
-    set span [expr {abs($site_x * $dbu - [lindex $logic_middle 0]) + abs($site_y * $dbu - [lindex $logic_middle 1])}]
-    lappend ranked [list $span $prefix]
-  }
-  set nearest [lmap entry [lrange [lsort -real -index 0 $ranked] 0 1] {lindex $entry 1}]
-  puts "spares: REVISION ties at clusters [join $nearest {, }]"
+  set logic_x [expr {$sum_x / [llength $logic_cells]}]
+  set logic_y [expr {$sum_y / [llength $logic_cells]}]
 
-  # Each pair takes two abutting sites in a free gap of a row near its cluster, and is locked while the
-  # legalizer spreads the other new cells. The gaps are read from the locked cells, blocks and SRAMs within
-  # 10 um of the two sites.
-  set reach [expr {round(10 * $dbu)}]
-  set windows {}
-  foreach cluster $nearest {
-    set site [lindex $clusters [expr {[lsearch -exact $clusters $cluster] + 1}]]
-    lappend windows [expr {round([lindex $site 0] * $dbu)}] [expr {round([lindex $site 1] * $dbu)}]
+  # The groups stand at the site of the cluster nearest the read logic, which lies off the busy channels, since
+  # among the read logic they left a trial route with violations.
+  set nearest {}
+  foreach {prefix site cells} $clusters {
+    set site_x [expr {round([lindex $site 0] * $dbu)}]
+    set site_y [expr {round([lindex $site 1] * $dbu)}]
+    set span [expr {abs($site_x - $logic_x) + abs($site_y - $logic_y)}]
+    if {$nearest eq "" || $span < [lindex $nearest 0]} {
+      set nearest [list $span $prefix $site_x $site_y]
+    }
   }
+  lassign $nearest span revision_cluster x y
+  puts "spares: REVISION ties and keepers at the site of $revision_cluster"
+  set reach [expr {round(10 * $dbu)}]
   set occupied {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {LOCKED FIRM FIXED COVER}} {
       continue
     }
     set box [$inst getBBox]
-    foreach {window_x window_y} $windows {
-      if {[$box xMax] > $window_x - 2 * $reach && [$box xMin] < $window_x + 2 * $reach &&
-          [$box yMax] > $window_y - 2 * $reach && [$box yMin] < $window_y + 2 * $reach} {
-        lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        break
-      }
+    if {[$box xMax] > $x - 2 * $reach && [$box xMin] < $x + 2 * $reach &&
+        [$box yMax] > $y - 2 * $reach && [$box yMin] < $y + 2 * $reach} {
+      lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
     }
   }
   set rows {}
@@ -281,7 +275,9 @@ if {$top} {
     lappend rows [list $row_y $row_x [expr {$row_x + [$row getSiteCount] * $site_width}] $site_width \
       [[$row getSite] getHeight] [$row getOrient]]
   }
-  proc pair_spot {x y width} {
+
+  # The free gap of a row within 10 um that lies nearest to the point and holds the width
+  proc free_spot {x y width} {
     global rows occupied reach
     set best {}
     foreach row $rows {
@@ -301,12 +297,10 @@ if {$top} {
       set start [expr {$row_x0 + (($start - $row_x0 + $site_width - 1) / $site_width) * $site_width}]
       foreach gap [concat $taken [list [list [expr {min($row_x1, $x + $reach)}] 0]]] {
         lassign $gap gap_end next
+        set gap_end [expr {min($gap_end, $row_x1, $x + $reach)}]
         if {$gap_end - $start >= $width} {
           set spot [expr {min(max($x, $start), $gap_end - $width)}]
-          set spot [expr {$row_x0 + (($spot - $row_x0) / $site_width) * $site_width}]
-          if {$spot < $start} {
-            set spot $start
-          }
+          set spot [expr {max($start, $row_x0 + (($spot - $row_x0) / $site_width) * $site_width)}]
           set span [expr {abs($spot - $x) + abs($row_y - $y)}]
           if {$best eq "" || $span < [lindex $best 0]} {
             set best [list $span $spot $row_y $orient]
@@ -317,10 +311,11 @@ if {$top} {
       }
     }
     if {$best eq ""} {
-      error "spares: no free pair of sites within 10 um of [expr {$x}] [expr {$y}]"
+      error "spares: no free gap of [expr {$width}] within 10 um of $x $y"
     }
     return [lrange $best 1 end]
   }
+
   for {set bit 0} {$bit < 24} {incr bit} {
     set value [expr {($revision >> $bit) & 1}]
     set used [expr {$value ? "hi" : "lo"}]
@@ -330,45 +325,39 @@ if {$top} {
       error "spares: the netlist has no tie u_revision.${used}_$bit"
     }
     [[$tie findITerm [expr {$value ? "H" : "L"}]] getNet] rename u_revision.value_${used}_$bit
-    set cluster [lindex $nearest [expr {$bit / 12}]]
-    set site [lindex $clusters [expr {[lsearch -exact $clusters $cluster] + 1}]]
-    set x [expr {round([lindex $site 0] * $dbu)}]
-    set y [expr {round([lindex $site 1] * $dbu)}]
     set pair [made u_revision.${other}_$bit [expr {$value ? "TIELOx1_ASAP7_75t_R" : "TIEHIx1_ASAP7_75t_R"}] $x $y]
     tie_net u_revision.value_${other}_$bit $pair [expr {$value ? "L" : "H"}]
-    set tie_width [[$tie getMaster] getWidth]
-    lassign [pair_spot $x $y [expr {$tie_width + [[$pair getMaster] getWidth]}]] spot row_y orient
-    foreach inst [list $tie $pair] offset [list 0 $tie_width] {
+    set keeper [made u_revision.keep_$bit NAND2x1_ASAP7_75t_R $x $y]
+    [$keeper findITerm A] connect [$block findNet u_revision.value_hi_$bit]
+    [$keeper findITerm B] connect [$block findNet u_revision.value_lo_$bit]
+    set group [list $tie $pair $keeper]
+    set width 0
+    foreach inst $group {
+      incr width [[$inst getMaster] getWidth]
+    }
+    lassign [free_spot $x $y $width] spot row_y orient
+    foreach inst $group {
       $inst setOrient $orient
-      $inst setLocation [expr {$spot + $offset}] $row_y
+      $inst setLocation $spot $row_y
       $inst setPlacementStatus LOCKED
+      incr spot [[$inst getMaster] getWidth]
       set box [$inst getBBox]
       lappend occupied [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    }
-    foreach inst [list $tie $pair] {
       lappend revision_ties $inst
-      foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} {
-          dict lappend revision_loads $cluster [$iterm getNet]
-        }
-      }
     }
   }
 }
 
 # Tie wiring
-# The second input of each nand2 goes to the cluster's tiehi and every other input, flops' clock and scan
-# pins included, to its tielo. At the REVISION clusters the first inputs in cluster order take the REVISION
-# ties' nets instead.
+# The second input of each nand2, the last input of each aoi, oai and ao22 gate go to the cluster's tiehi, and
+# every other input, flops' clock and scan pins included, to its tielo. Each tie then has several loads, so that
+# a fix that takes some of the gates leaves it a load.
+set high_pins {nand2 B aoi21 A2 oai21 A2 aoi22 B2 oai22 B2 ao22 B2}
 set tie_nets 0
 foreach {prefix site cells} $clusters {
   set low [tie_net ${prefix}_lo [dict get $cells tielo] L]
   set high [tie_net ${prefix}_hi [dict get $cells tiehi] H]
   incr tie_nets 2
-  set extra {}
-  if {[dict exists $revision_loads $prefix]} {
-    set extra [dict get $revision_loads $prefix]
-  }
   foreach {kind inst} $cells {
     if {$kind in {tielo tiehi}} {
       continue
@@ -377,22 +366,15 @@ foreach {prefix site cells} $clusters {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set pin [[$iterm getMTerm] getName]
-      if {$kind eq "nand2" && $pin eq "B"} {
+      if {[dict exists $high_pins $kind] && [[$iterm getMTerm] getName] eq [dict get $high_pins $kind]} {
         $iterm connect $high
-      } elseif {[llength $extra] && $kind ne "flop"} {
-        $iterm connect [lindex $extra 0]
-        set extra [lrange $extra 1 end]
       } else {
         $iterm connect $low
       }
     }
   }
-  if {[llength $extra]} {
-    error "spares: cluster $prefix has too few spare inputs for the REVISION ties"
-  }
 }
-puts "spares: $tie_nets cluster tie nets, [llength $revision_ties] REVISION ties"
+puts "spares: $tie_nets cluster tie nets, [llength $revision_ties] REVISION ties and keepers"
 
 detailed_placement
 check_placement

@@ -347,13 +347,25 @@ def check_pins(arguments, results, session):
     return masters
 
 
+SPARE_FLOP_PIN = re.compile(r"spare_c\d\d_flop_\d+/\w+")
+
+
 def gaps(lines):
-    """check_setup's findings as (kind, object), with the counts taken out of the kind."""
+    """check_setup's findings as (kind, object), with the counts taken out of the kind.
+
+    The spare flops of release 1.2 have their clock pins tied low until a fix uses them, so they are unclocked
+    by design. Their pins are left out, and so is a kind that holds nothing else."""
     found = set()
+    spare_kinds = set()
     for line in lines:
         if match := re.fullmatch(r"gap \{(.*)\} ?(.*)", line):
-            found.add((re.sub(r"^There (are|is) \d+ ", "", match[1]).rstrip("."), match[2]))
-    return found
+            kind = re.sub(r"^There (are|is) \d+ ", "", match[1]).rstrip(".")
+            if SPARE_FLOP_PIN.fullmatch(match[2]):
+                spare_kinds.add(kind)
+            else:
+                found.add((kind, match[2]))
+    listed = {kind for kind, item in found if item}
+    return {(kind, item) for kind, item in found if item or kind not in spare_kinds or kind in listed}
 
 
 def check_constraints(arguments, results, mode, corner, handed, project):

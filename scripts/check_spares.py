@@ -413,7 +413,8 @@ def check_revision(report, value, components, nets, masters, spares, direction):
                 continue
             drivers = [instance for instance, pin in nets[net] if direction(instance, pin) == "OUTPUT"]
             loads = [instance for instance, pin in nets[net] if direction(instance, pin) == "INPUT"]
-            logic = [instance for instance in loads if instance not in spares]
+            logic = [instance for instance in loads
+                     if instance not in spares and instance.replace("\\", "") != f"u_revision.keep_{bit}"]
             if drivers != [name]:
                 problems.append(f"bit {bit}: {net} of {name} has the drivers {' '.join(drivers)}")
             if not loads:
@@ -423,7 +424,7 @@ def check_revision(report, value, components, nets, masters, spares, direction):
             elif polarity != wanted and logic:
                 problems.append(f"bit {bit}: {name} does not match the value {value:#08x} but drives {logic[0]}")
     detail = (f"{REVISION_BITS} bits of {value:#08x} from tie pairs, each matching tie drives the read logic and "
-              f"the other only spares")
+              f"the other only spares or the bit's keeper")
     report.verdict("revision", not problems, plural(len(problems), "problem") if problems else detail)
     report.detail("revision", problems, limit=24)
 

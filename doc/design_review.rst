@@ -192,6 +192,150 @@ by the title of their run record, and make targets by name.
        accepted once per frame.
      - ``+test=starts``, passing
 
+Release 1.2
+-----------
+
+The plan of release 1.2 (specification, section Spare cells and REVISION of
+release 1.2) was reviewed before its layout runs, and rows E to G are its
+findings. A second review, by an engineer who did not write the plan, worked
+through the plan and a trial layout of it with the first metal fix (sticky
+bus error flags, section Spare cells and REVISION of release 1.2) drawn as an
+edit of its DEF, and gave rows H to T. Run titles name run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E
+     - A REVISION bit moved between tie cells by a metal fix would add or
+       remove a cell in sign-off's frozen count, since a cell counts only
+       while one of its signal pins is on a net.
+     - serious
+     - Both polarities stand beside each bit, each tie on a net of its own
+       with a load that no fix takes (row H).
+     - ``make check-spares`` (REVISION rules and their fault cases) on 1.2;
+       1.2.1's frozen check with all four cell goals at 0
+   * - F
+     - The spare flops are on no chain, so the routed tile's slice and scan
+       check and the scan trace fail unless they are exempt.
+     - serious
+     - Flops named ``spare_c*`` are exempt by name from the scan and chain
+       counts, and nowhere else.
+     - ``make check-fie_tile-spares-routed``; the fault cases of
+       ``make check-spares``, where a real flop left off a chain and spare
+       flops renamed out of the pattern still fail
+   * - G
+     - The top bits of the hole count and the whole handshake window had no
+       test: no case counted above 6,299 holes, and no reset fell within 5
+       ``pclk`` cycles of ``frame_done``.
+     - serious
+     - Unit bench of the hole counter: frames of 2^24 - 1 and 2^24 holes,
+       HOLES read at every ``pclk`` edge, and each reset alone and both at
+       every cycle from ``frame_done`` until the ``clk`` side sees the
+       acknowledge fall.
+     - ``make holes-benches``, with three fault cases that must fail
+   * - H
+     - In the trial the 48 REVISION ties drove the gate inputs of the two
+       clusters nearest the register file (c14 and c17), the very gates the
+       first fix needs. The fix drawn on the DEF freed 9 ties, which would
+       count as removed.
+     - serious
+     - Each bit has a keeper (``u_revision.keep_k``, a NAND2 on both tie
+       nets) beside its ties, so no spare input carries a REVISION tie.
+     - ``make check-spares`` (each tie keeps a load; a keeper is not a
+       spare); the run record of 1.2
+   * - I
+     - Every cluster's ``tiehi`` had only the two ``nand2`` inputs as loads,
+       so a fix that uses both ``nand2`` frees it.
+     - minor
+     - The last input of each AOI, OAI and ``ao22`` also goes to ``tiehi``
+       (7 loads; ``tielo`` has 33).
+     - ``make check-spares`` (every tie net has a load)
+   * - J
+     - The spare checks decide by name, so a layout of 1.2.1 with a used spare
+       flop on a chain fails them (the chained-spare fault case shows it).
+     - serious for 1.2.1
+     - Left for 1.2.1, whose plan must count a spare flop whose clock pin is
+       off its tie as a register that must be on a chain. Release 1.2 keeps
+       the exemption by name that its plan asks for.
+     - open, for 1.2.1
+   * - K
+     - The spare flops are unclocked registers for the timer, and the
+       hand-off read-back counts every unclocked register as a gap.
+     - serious
+     - The read-back leaves out unclocked pins of flops named
+       ``spare_c*_flop_*`` only. Any other unclocked register still fails.
+     - ``make handoff`` on the set of 1.2
+   * - L
+     - The plan said the skew stays since no clock net changes, but the
+       incremental route moved the wires of a few clock nets aside (11 in the
+       trial, 8 in the layout of 1.2).
+     - minor
+     - Wording corrected: no clock net gains or loses a pin. The skew is
+       measured again.
+     - ``make check-clock-spares``: 55.9 ps off the ports, as in 1.1
+   * - M
+     - Some clusters lie far from a clock leaf (c03's flops 40.6 um from the
+       nearest ungated ``clk`` leaf), and a branch that long would make the
+       new flop about 12 ps late against 2 to 4 ps of skew margin.
+     - minor
+     - Not changed in 1.2. A fix that needs a flop near c03 to c05 must take
+       it from another cluster or check the skew. The cluster by the APB
+       registers (c14) is 4 to 6 um from an ungated ``pclk`` leaf.
+     - the clock check of each fix
+   * - N
+     - The plan did not say that the cut chain hop must be on the leaf that
+       the spare's clock takes, and a hop across leaves puts their skew on
+       the scan hold, which only two delay spares can mend.
+     - minor
+     - Specification corrected.
+     - the scan flush and shift hold of each fix
+   * - O
+     - The first fix only just fits one cluster (flop, NOR2, OAI, NAND2 and
+       INV per bit, and a write strobe, since STATUS writes are refused
+       today).
+     - minor
+     - The fix may use c14 and c17 together. Its gate-level plan comes first
+       in 1.2.1.
+     - 1.2.1's plan
+   * - P
+     - The spare check accepted REVISION ties up to 1 um apart in a row, with
+       room for another cell between them.
+     - minor
+     - The ties must stand within 0.2 um, centre to centre (they abut).
+     - ``make check-spares`` fault case with bit 3's ties four sites apart
+   * - Q
+     - The nets of the matching REVISION ties had no names that a later fix
+       could find (``eco_net_*`` in the trial).
+     - minor
+     - Every tie net is named ``u_revision.value_hi_k`` or
+       ``u_revision.value_lo_k``.
+     - the DEF of 1.2 (48 such nets)
+   * - R
+     - Release 1.2's sign-off keeps placement only, and 1.2.1 must keep the
+       base layers, run without fill and repair, and list its used flops for
+       the clock tree check.
+     - minor
+     - For 1.2.1's plan, as its requirement asks.
+     - open, for 1.2.1
+   * - S
+     - The spare shares in the plan are taken on the routed cells of 1.1,
+       the check's on the layout of 1.2, spares included.
+     - none
+     - Both lie within 1% to 2%. The run record gives the check's figures.
+     - ``make check-spares``
+   * - T
+     - The netlist step's read logic holds fractional-drive cells (31
+       INVxp33, one NOR2xp33) that the flow's repair does not use.
+     - minor
+     - Left: sign-off judges them as any cell, and they time.
+     - the sign-off of 1.2
+
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend
 that never exceeds 1,023), the tie order, the window geometry and the

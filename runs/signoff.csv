@@ -14,6 +14,21 @@ fie_tile,setup_slack_ns,0.025601
 fie_tile,synth_cells,9880
 fie_tile,timed_endpoints,10420
 fie_tile,wire_length_um,71619
+fie_tile-spares,bench_cycles,11499
+fie_tile-spares,bench_region_cycles,528
+fie_tile-spares,bench_region_cycles_in_band,528
+fie_tile-spares,cell_area_um2,1942.73
+fie_tile-spares,core_area_um2,3055.5
+fie_tile-spares,die_area_um2,3177.33
+fie_tile-spares,excepted_endpoints,0
+fie_tile-spares,exceptions,2
+fie_tile-spares,hold_slack_ns,0.010988
+fie_tile-spares,period_ns,0.943
+fie_tile-spares,power_mw,3.94953
+fie_tile-spares,setup_slack_ns,0.024157
+fie_tile-spares,synth_cells,9880
+fie_tile-spares,timed_endpoints,10420
+fie_tile-spares,wire_length_um,71735.4
 mocoa_fie,bench_cycles,11499
 mocoa_fie,bench_region_cycles,528
 mocoa_fie,bench_region_cycles_in_band,528
@@ -48,3 +63,20 @@ mocoa_fie-eco,setup_slack_ns,0.0324
 mocoa_fie-eco,synth_cells,15345
 mocoa_fie-eco,timed_endpoints,38913
 mocoa_fie-eco,wire_length_um,921627
+mocoa_fie-spares,bench_cycles,11499
+mocoa_fie-spares,bench_region_cycles,528
+mocoa_fie-spares,bench_region_cycles_in_band,528
+mocoa_fie-spares,cell_area_um2,5476.57
+mocoa_fie-spares,core_area_um2,136348
+mocoa_fie-spares,die_area_um2,136348
+mocoa_fie-spares,excepted_endpoints,840
+mocoa_fie-spares,exceptions,16
+mocoa_fie-spares,hold_slack_ns,0.011885
+mocoa_fie-spares,max_delays_ns,0.943
+mocoa_fie-spares,mpixel_per_s,514.155
+mocoa_fie-spares,period_ns,0.943
+mocoa_fie-spares,power_mw,188.955
+mocoa_fie-spares,setup_slack_ns,0.0324
+mocoa_fie-spares,synth_cells,15352
+mocoa_fie-spares,timed_endpoints,38913
+mocoa_fie-spares,wire_length_um,924873

@@ -16,7 +16,7 @@ FLOP_SHARE = 0.1
 CLUSTER_RADIUS = 10.0
 REVISION_BITS = 24
 # Ties of one REVISION bit stand in the same row with at most this much between their centres
-PAIR_SPACING = 1.0
+PAIR_SPACING = 0.2
 
 
 class InputError(Exception):

@@ -128,6 +128,12 @@ def revision_polarity(text, level):
     return add_pin(text, net, "u_revision.lo_5", "H")
 
 
+def revision_apart(text, level):
+    """REVISION bit 3's ties four sites apart in their row, so they no longer stand side by side."""
+    x, y = placement(text, "u_revision.hi_3")
+    return move(text, "u_revision.hi_3", x + 216, y)
+
+
 def chain_hop(text):
     """The first net in which a released flop's QN drives the SI of the next, with the flop's own SI net."""
     masters = components(text)
@@ -176,7 +182,7 @@ def truncated(text, level):
 
 CASES = {
     "fie_tile": [renamed_flops, moved_spare, open_input, merged_ties, unchained_flop, chained_spare, truncated],
-    "mocoa_fie": [renamed_flops, moved_spare, open_input, merged_ties, revision_polarity],
+    "mocoa_fie": [renamed_flops, moved_spare, open_input, merged_ties, revision_polarity, revision_apart],
 }
 
 

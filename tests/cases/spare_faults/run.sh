@@ -93,6 +93,8 @@ expect mocoa_fie_moved_spare fail "FAIL macros: spare_c05_xor2_1 over" check_spa
 expect fie_tile_chained_spare fail "FAIL holding: spare_c04_flop_1 QN drives" check_spares fie_tile $T/chained_spare.def
 expect mocoa_fie_revision_polarity fail "FAIL revision: bit 5: u_revision.lo_5 is a TIEHI" \
   check_spares mocoa_fie $M/revision_polarity.def --revision $REVISION
+expect mocoa_fie_revision_apart fail "FAIL revision: bit 3: the ties stand" \
+  check_spares mocoa_fie $M/revision_apart.def --revision $REVISION
 expect mocoa_fie_revision_value fail "FAIL revision: bit 0: u_revision.hi_0 matches" \
   check_spares mocoa_fie "$OUT/mocoa_fie.def" --revision 0x010201
 expect mocoa_fie_no_revision fail "FAIL revision: bit 0: no u_revision.hi_0" \

@@ -17,8 +17,13 @@ proc eco_finish_edits {route_options rules} {
   follow_edits -detailed -route_args $route_options -extract_args [list -ext_model_file $rules -exact]
 }
 
-# Setup and hold repair on extracted wires, routing and extracting each round again
-proc eco_repair_routed {route_options rules setup_margin hold_margin} {
+# Setup and hold repair on extracted wires, routing and extracting each round again. A slew margin, in percent
+# of each limit, has the repair mend slews that lie just under the limits by its own timer.
+proc eco_repair_routed {route_options rules setup_margin hold_margin {slew_margin 0}} {
+  set design_args {}
+  if {$slew_margin > 0} {
+    set design_args [list -design_args [list -slew_margin $slew_margin]]
+  }
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin -route_args $route_options \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] {*}$design_args
 }

@@ -332,9 +332,13 @@ edit of its DEF, and gave rows H to T. Run titles name run records.
    * - T
      - The netlist step's read logic holds fractional-drive cells (31
        INVxp33, one NOR2xp33) that the flow's repair does not use.
-     - minor
-     - Left: sign-off judges them as any cell, and they time.
-     - the sign-off of 1.2
+     - serious
+     - First left, since they timed. The first release run then failed
+       sign-off's slew limit by 7 ps at one such inverter on a 24 um wire,
+       which the router's timer had under the limit. The stage now gives
+       each the x1 cell of its kind, and the repair keeps a slew margin of
+       10%.
+     - the electrical check of the sign-off of 1.2
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

@@ -1786,7 +1786,9 @@ released cell is locked in place.
   gives the read logic an input for every bit. The stage then puts the tie of
   each bit's value in its flop's place and removes the flops. The new cells
   take the place of the read multiplexer cells that they replace, as in
-  release 1.1. The 24 other
+  release 1.1. The netlist step takes fractional drives, which the flow
+  bars, so each gets the x1 cell of its kind, and the repair keeps a slew
+  margin of 10% of the limit. The 24 other
   ties and the 33 clusters are then added, the changed nets are routed
   incrementally, and the new read logic is repaired with every released cell,
   spare and tie locked and kept. Fill and extraction follow.

@@ -56,7 +56,10 @@ eco_slack "before repair"
 set route_options {-bottom_routing_layer M2 -top_routing_layer M7}
 # Setup is repaired to 20 ps, so that a released net that gained a load of the ECO gets a buffer in front of
 # that load, since the released cells on it may not be sized.
-eco_repair_routed $route_options $rules 20 10
+# Release 1.2 keeps a slew margin, since sign-off found a slew of its read logic 7 ps over the limit that the
+# router's timer had under it.
+set slew_margin [expr {[info exists ::env(ECO_SLEW_MARGIN)] ? $::env(ECO_SLEW_MARGIN) : 0}]
+eco_repair_routed $route_options $rules 20 10 $slew_margin
 detailed_route {*}$route_options -output_drc $reports/eco_route_drc.rpt -verbose 1
 extract_parasitics -ext_model_file $rules
 eco_slack "after repair"

@@ -118,7 +118,7 @@ $(SPARES_SYNTH)/mocoa_fie_holders.v: $(SPARES_SYNTH)/mocoa_fie.v eco/revision_ti
 SPARES_TOP_SETTINGS := ECO_START_DB=$(ECO_LAYOUT)/final.odb ECO_NETLIST=$(SPARES_SYNTH)/mocoa_fie_holders.v \
   ECO_TARGET=$(SPARES_TOP)/target.v ECO_SDC=constraints/mocoa_fie.func.sdc FIE_TILE_LEF=$(SPARES_TILE_LEF) \
   FIE_TILE_LIB=$(SPARES_TILE_LIB) ECO_LEVEL=mocoa_fie ECO_PLAN=$(SPARES_TOP)/spare_plan.tcl \
-  ECO_REVISION=$(SPARES_REVISION)
+  ECO_REVISION=$(SPARES_REVISION) ECO_SLEW_MARGIN=10
 
 $(SPARES_TOP)/spare_plan.tcl: $(SPARES_PLAN) eco/spare_plan.py
 	@mkdir -p $(@D)

@@ -128,6 +128,20 @@ if {$top} {
   }
   puts "spares: netlist step changed the pins of $changed_nets nets, added [llength $logic_cells] cells and\
     removed [llength $removed_names]"
+
+  # The netlist step takes fractional drives, which the flow bars, and one such inverter broke sign-off's slew
+  # limit on a long wire. Each takes the x1 cell of its kind.
+  set swapped 0
+  foreach inst $logic_cells {
+    if {[regexp {^([A-Z0-9]+)xp\d+_(ASAP7_75t_\w+)$} [[$inst getMaster] getName] -> kind tail]} {
+      set stronger [$db findMaster ${kind}x1_$tail]
+      if {$stronger ne "NULL"} {
+        $inst swapMaster $stronger
+        incr swapped
+      }
+    }
+  }
+  puts "spares: $swapped cells of the netlist step take x1 drives"
   if {[llength $removed_names] == 0} {
     error "spares: the netlist step removed no cell, so the read logic has no place"
   }

@@ -22,7 +22,13 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # without a condition, which is the only one that passes a rising edge in the kit's view of the gate. Every
 # register behind a gate would then go unclocked. A free SE pin passes the clock as in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  set scan_flops [get_cells -filter "ref_name =~ SDF*" *]
+  # Spare flops keep SE tied low until a fix uses them.
+  set scan_flops {}
+  foreach flop [get_cells -filter "ref_name =~ SDF*" *] {
+    if {![string match spare_c* [get_full_name $flop]]} {
+      lappend scan_flops $flop
+    }
+  }
   set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
   set_case_analysis 1 [get_pins g_tile*/scan_en]
   # The commit gate runs on pclk, so scan_en, a tester input on clk, would reach its free SE pin as a

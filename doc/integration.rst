@@ -9,6 +9,101 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
+Release 1.2
+-----------
+
+Release 1.2 adds spare cells to both levels and one read-only register,
+REVISION at ``0x008``, which reads 0x0001_0200 (interface document, section
+APB registers). Both are an all-layer ECO on the routed layouts of release
+1.1, every released cell in place, so that later fixes can be made on the
+metal and via masks alone (specification, section Spare cells and REVISION
+of release 1.2). For the SoC:
+
+* The pins, their order and shapes, and the outlines of both levels are those
+  of release 1.1, as the frozen checks of sign-off found. The LEFs of both
+  levels equal those of release 1.1, comment lines aside.
+* The GDS, netlist, SPEF and the three Liberty views changed at both levels
+  and must replace those of 1.1. The spares switch nothing, and sign-off's
+  worst slacks of the top are those of 1.1 (run record "Release 1.2 from a
+  clean checkout"). The Liberty views were not compared arc by arc with
+  those of 1.1.
+* Software may read REVISION at any time. Release 1.1 answered a read of
+  ``0x008`` with PSLVERR, as an unmapped address. A write still gets PSLVERR.
+* The scan chains are those of release 1.1. The spare flops are on no chain.
+* The spare flops' clock pins are tied low, so the SoC's timer reports them
+  as unclocked registers (16 in each tile, 66 in the top). They hold no state
+  that matters, and the hand-off read-back leaves out these pins alone.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds clusters of 20 spare cells, named ``spare_cNN_KIND_n``
+(NN the cluster, n from 1). A tile copy's spares lie under the tile's
+instance, for example ``g_tile[3].u_tile/spare_c05_flop_1`` in a flat view.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 34 8
+
+   * - kind
+     - cell
+     - per cluster
+   * - ``nand2``, ``nor2``
+     - ``NAND2x1_ASAP7_75t_R``, ``NOR2x1_ASAP7_75t_R``
+     - 2 each
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 2
+   * - ``aoi21``, ``oai21``, ``aoi22``, ``oai22``
+     - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``, ``OAI22x1`` (``_ASAP7_75t_R``)
+     - 1 each
+   * - ``xor2``, ``ao22``
+     - ``XOR2x1_ASAP7_75t_R``, ``AO22x1_ASAP7_75t_R``
+     - 1 each
+   * - ``buf``, ``delay``
+     - ``BUFx2_ASAP7_75t_R``, ``HB1xp67_ASAP7_75t_R``
+     - 2 each
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2
+   * - ``tielo``, ``tiehi``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+
+Every spare input is on its cluster's tie net (``spare_cNN_lo`` or
+``spare_cNN_hi``) and every output is open. The tile has 8 clusters, 160
+cells, and the top 33 clusters, 660 cells. The centres of the clusters, in um
+from the level's origin, are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - level
+     - clusters
+   * - ``fie_tile``
+     - c01 (8.1, 12.1), c02 (24.5, 12.1), c03 (41.1, 12.6), c04 (56.8, 12.4),
+       c05 (7.9, 36.5), c06 (24.6, 36.9), c07 (41.0, 36.9), c08 (56.9, 36.8)
+   * - ``mocoa_fie``
+     - c01 (2.7, 247.7), c02 (12.5, 67.6), c03 (27.6, 2.6), c04 (47.7,
+       127.6), c05 (62.7, 247.7), c06 (72.6, 62.6), c07 (72.6, 82.6), c08
+       (72.6, 182.6), c09 (92.7, 67.7), c10 (102.6, 7.6), c11 (107.6, 7.6),
+       c12 (112.6, 127.6), c13 (147.6, 187.7), c14 (167.6, 57.3), c15 (182.7,
+       7.6), c16 (187.6, 118.2), c17 (192.5, 67.6), c18 (192.2, 118.5), c19
+       (207.5, 47.6), c20 (217.6, 247.6), c21 (227.7, 172.7), c22 (252.6,
+       7.3), c23 (257.6, 207.7), c24 (262.5, 127.6), c25 (267.5, 67.5), c26
+       (302.6, 123.8), c27 (322.6, 2.6), c28 (332.7, 67.6), c29 (377.6, 7.7),
+       c30 (382.6, 77.6), c31 (387.6, 77.6), c32 (412.7, 7.6), c33 (457.5,
+       67.6)
+
+Every register lies within 47 um of a spare flop (20.3 um at most in the
+tile, 43.0 um at the top). The REVISION ties ``u_revision.hi_k`` and
+``u_revision.lo_k`` and their keepers ``u_revision.keep_k`` stand beside
+cluster c14, on the nets ``u_revision.value_hi_k`` and
+``u_revision.value_lo_k``. The place of every spare is listed by the ECO in
+``build/r12/fie_tile/reports/spares.txt`` and
+``build/r12/mocoa_fie/reports/spares.txt``.
+
 Release 1.1
 -----------
 
@@ -618,9 +713,10 @@ Hand-off set
 The SoC integration team receives one folder, which ``make handoff`` builds
 from the routed levels in the build folder into ``build/handoff/set``
 (``HANDOFF_DIR`` moves it). Every file in it is a copy or is derived from the
-routed top when the target runs, and none is edited by hand. Since release 1.1
-the top's files come from the ECO'd top (``build/eco/mocoa_fie``), and the
-manifest requires the SIGNOFF PASS of its run, ``mocoa_fie-eco``.
+routed top when the target runs, and none is edited by hand. Since release 1.2
+the files come from both levels of 1.2 (``build/r12/fie_tile`` and
+``build/r12/mocoa_fie``), and the manifest requires the SIGNOFF PASS of their
+runs, ``fie_tile-spares`` and ``mocoa_fie-spares``.
 
 .. list-table::
    :header-rows: 1
@@ -906,10 +1002,25 @@ project's own checks on the ECO'd top instead of the released one
 the patched design's bench, coverage and mutants (``bench-mocoa_fie-eco``) and
 its reset check. The steps of release 1.0.1 stay as ``make signoff-1.0.1``.
 From a clean checkout of release 1.1 the 13 steps passed in 73 min 48 s (run
-record "Release 1.1 from a clean checkout").
+record "Release 1.1 from a clean checkout"). Those steps stay as
+``make signoff-1.1``.
 
-``make handoff`` then builds the hand-off set from the tile and the ECO'd top
-and reads it back (section Hand-off set). It fails unless both levels' sign-off logs in
+Since release 1.2, ``make signoff`` checks that the layouts of releases 1.0.1
+and 1.1 are rebuilt unchanged (``check-release-1.0.1``,
+``check-release-1.1``), applies the ECO of 1.2 to both levels
+(``make spares-fie_tile spares-mocoa_fie``), and runs the whole sign-off and
+the project's own checks on both levels of 1.2: ``signoff-fie_tile-spares``,
+``check-fie_tile-spares-routed``, ``scan-flush-fie_tile-spares``,
+``signoff-mocoa_fie-spares``, ``flat-timing-mocoa_fie-spares``,
+``scan-flush-mocoa_fie-spares``, ``check-spares``, ``check-clock-spares``,
+``check-ir-sum-spares``, ``ir-sram-estimate-spares``, ``check-slvt-spares``,
+``check-reset-x-spares`` and ``holes-benches``. CI adds the bench, coverage
+and mutants of the design of 1.2 (``bench-mocoa_fie-spares``), its reset check
+and the hole counter's unit benches. From a clean checkout of release 1.2 the
+15 steps passed in 108 min (run record "Release 1.2 from a clean checkout").
+
+``make handoff`` then builds the hand-off set from both levels of 1.2 and
+reads it back (section Hand-off set). It fails unless both levels' sign-off logs in
 ``build/signoff/`` end in SIGNOFF PASS and come from the runs behind the set.
 
 In both targets every step runs even when an earlier one fails, the last line

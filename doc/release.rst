@@ -1,6 +1,102 @@
 Mocoa-FIE release notes
 =======================
 
+Release 1.2
+-----------
+
+Release 1.2 of Mocoa-FIE is commit 23220d0. It adds spare cells to the tile and the top, so that faults
+found after the base layers are made can be fixed on the metal and via masks alone, and the read-only
+REVISION register at ``0x008``, which reads 0x0001_0200 and tells software which metal revision it runs on
+(interface document, section APB registers). Both were made as an all-layer ECO on the routed layouts of
+release 1.1, every released cell in place. Make still rebuilds releases 1.0.1 and 1.1 exactly.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, model and bench: the patch ``eco/revision.patch``, applied on top of ``eco/holes.patch``, adds
+  ``fie_revision`` and the REVISION read with its refused write, the model's value in every case, and the
+  bench's checks in every run. The unit bench of the hole counter runs frames of 2^24 - 1 and 2^24 holes and
+  sweeps each reset over the whole handshake (``make holes-benches``). The four-state reset check reads HOLES
+  and REVISION.
+- Spares: clusters of 20 cells (NAND2, NOR2, INV, AOI21, OAI21, AOI22, OAI22, XOR2, AO22, BUF, HB1 delay
+  cells, two SDFH scan flops and a tie of each polarity), 8 in the tile (160 cells) and 33 at the top (660),
+  placed so that every register lies within 47 um of a spare flop (specification, section Spare cells and
+  REVISION of release 1.2; integration notes, section Release 1.2).
+- REVISION: each bit is a TIEHI and a TIELO side by side with a keeper NAND2 on both, so a metal fix flips a
+  bit by moving one pin.
+- Layout: the ECO stages (``eco/spares.mk``) added the spares to the tile and wrote its views again, and
+  brought the REVISION logic and the spares into the top of 1.1 (run record "ECO of release 1.2 on both
+  levels").
+- Sign-off: each level has its own configuration (``signoff/fie_tile-spares.toml``,
+  ``signoff/mocoa_fie-spares.toml``) with the same locked limits, a frozen check against its layout of 1.1
+  and goals from the plan. ``make signoff`` signs off both levels of 1.2, and ``make signoff-1.1`` keeps the
+  steps of release 1.1.
+- Constraints: the shift constraints hold SE at 1 on the scan flops only, since the spare flops' SE is tied
+  low.
+- For the SoC: pins, outlines and LEFs unchanged; new GDS, netlists, SPEF and Liberty views at both levels;
+  scan chains as in 1.1; a read of ``0x008`` no longer gets PSLVERR; the spare flops are unclocked registers.
+
+Verdicts
+~~~~~~~~
+
+From a clean checkout of 23220d0, ``make signoff SIGNOFF_FLAGS=--release`` passed 15 of 15 steps in 108
+min. It found the layouts of releases 1.0.1 and 1.1 rebuilt unchanged, and gave SIGNOFF PASS for
+``fie_tile-spares`` (29 checks) and ``mocoa_fie-spares`` (31 checks), each with its frozen check and the
+ECO's goals. ``make handoff`` then built the set of 1.2 at the same commit and read it back clean (run
+record "Release 1.2 from a clean checkout").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - tile, setup SS and hold FF
+     - +25.6 ps, +11.0 ps
+     - +24.2 ps, +11.0 ps
+   * - top, func, setup SS and hold FF
+     - +32.4 ps, +11.9 ps
+     - +32.4 ps, +11.9 ps
+   * - top, shift, setup SS and hold FF
+     - +101.3 ps, +11.9 ps
+     - +102.4 ps, +11.9 ps
+   * - flat timing, func, setup SS and hold FF
+     - +13.6 ps, +11.6 ps
+     - +13.0 ps, +11.7 ps
+   * - skew of the registers off the ports
+     - 55.9 ps
+     - 55.9 ps
+   * - clock slew, sign-off's worst pin
+     - 56.1 ps
+     - 56.4 ps
+   * - power at TT, IR drop of the top, summed IR drop
+     - 188.97 mW, 2.24%, 2.70%
+     - 188.96 mW, 2.23%, 2.70%
+   * - SLVT share, top and macro
+     - 11.4%, 5.6%
+     - 11.1%, 5.5%
+   * - spares, tile and top
+     - none
+     - 160 (1.40%) and 660 (1.87%), every register within 47 um of a spare flop (20.3 and 43.0 um)
+   * - ECO's cells added, removed, moved, resized; nets rerouted
+     - top: 680, 59, 0, 0; 1,843
+     - tile: 160, 0, 0, 0; 37. Top: 872, 11, 0, 0; 1,085
+
+What is open
+~~~~~~~~~~~~
+
+- The first fix on metal alone, release 1.2.1, will need the spare checks to count a used spare flop as a
+  register that must be on a chain (design review, row J), a frozen check that keeps the base layers (row R),
+  and a clock check of the leaf that a new flop takes (row M).
+- The nets-rerouted goal of the top was raised from 1,000 to 1,200 after the second trial, which moved 734
+  released nets aside for 332 that changed.
+- The first release run at c7b9b2a failed sign-off's slew limit by 7 ps at a weak inverter of the REVISION
+  read logic, and its hand-off read-back failed on the shift constraints' hold of the spares' tied SE pins.
+  Both were mended at a6dd681 and 23220d0 and the release run was made again from a clean checkout.
+- Open items of release 1.1 that 1.2 leaves: the top's worst clock pin at 56.1 ps against 60 ps, the
+  closest functional paths not measured again, and the hold delay cells over their aim.
+
 Release 1.1
 -----------
 

@@ -11,9 +11,11 @@ The block is one ASAP7 hard macro at 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C): a
 holding 12 window SRAMs, 2 output SRAMs and sixteen instances of one hardened tile, `fie_tile`. Each tile
 computes a 4 x 4 block of every 16 x 16 output region.
 
-![routed top of release 1.1](runs/mocoa_fie-eco-routed.png)
+![routed top of release 1.2](runs/mocoa_fie-spares-routed.png)
 
-![the ECO's cells of release 1.1](runs/mocoa_fie-eco-cells.png)
+![spare cells (red) and REVISION ties (blue) of release 1.2 at the top](runs/mocoa_fie-spares.png)
+
+![spare cells of release 1.2 in the tile](runs/fie_tile-spares.png)
 
 The specification, the interface, the design-review table and the integration notes are in `doc/`.
 Run records are in `runs/`, with the table of runs in `runs/runs.csv` and the recorded sign-off figures
@@ -21,21 +23,23 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.1 is commit f216e7b. It adds the read-only HOLES register (0x03C), the hole pixel count of the
-last completed frame, as a functional ECO on the routed top of release 1.0.1. The RTL, model and bench
-changes are the patch `eco/holes.patch`, and the ECO stage (`eco/`) brings the patched netlist into the
-released layout with every released cell in place. From a clean checkout of 6a83e9f,
-`make signoff SIGNOFF_FLAGS=--release` rebuilt release 1.0.1's layouts unchanged and gave SIGNOFF PASS
-for the tile and the ECO'd top (`mocoa_fie-eco`, with its frozen check and goals) under the release bars,
-with every own check passing. `make handoff` built the set of 1.1 and read it back clean at f216e7b,
-whose change from 6a83e9f mends a fault in the read-back script's arguments that the release run found
-(run records "ECO of release 1.1 on the routed top" and "Release 1.1 from a clean checkout"). The release
-notes (`doc/release.rst`) list what changed and what is open. Release 1.0.1 (c14a67b) stays buildable by
-`make signoff-1.0.1`. Nothing stands in `signoff/pending` or `tb/pending`.
+Release 1.2 is commit 23220d0. It adds spare cells to both levels (8 clusters of 20 cells in the tile, 33 at
+the top, every register within 47 um of a spare flop), so that later fixes can be made on metal alone, and
+the read-only REVISION register (0x008, reading 0x0001_0200), each bit a pair of tie cells that a metal fix
+can swap. Both are an all-layer ECO on the routed layouts of release 1.1. The RTL, model and bench changes
+are the patch `eco/revision.patch` on top of `eco/holes.patch`, and the stages are in `eco/spares.mk`.
+From a clean checkout of 23220d0, `make signoff SIGNOFF_FLAGS=--release` rebuilt the layouts of releases
+1.0.1 and 1.1 unchanged and gave SIGNOFF PASS for both levels of 1.2 (`fie_tile-spares`,
+`mocoa_fie-spares`, each with its frozen check and goals) under the release bars, with every own check
+passing, and `make handoff` built the set of 1.2 and read it back clean at the same commit (run records
+"ECO of release 1.2 on both levels" and "Release 1.2 from a clean checkout"). The release notes
+(`doc/release.rst`) list what changed and what is open. Release 1.1 (f216e7b) stays buildable by
+`make signoff-1.1`, and release 1.0.1 (c14a67b) by `make signoff-1.0.1`. Nothing stands in
+`signoff/pending` or `tb/pending`.
 
-RTL freeze: the released RTL is frozen as it stands at 4402c34. The only RTL change since, the HOLES
-register of release 1.1, was asked for as a new function and is carried by `eco/holes.patch`, so the
-released files are untouched.
+RTL freeze: the released RTL is frozen as it stands at 4402c34. The only RTL changes since, the HOLES
+register of release 1.1 and the REVISION register of release 1.2, were asked for as new functions and are
+carried by `eco/holes.patch` and `eco/revision.patch`, so the released files are untouched.
 
 ## Targets and measured results
 
@@ -45,39 +49,50 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | target | specification | measured | commit, run |
 |---|---|---|---|
 | sustained rate without memory stalls | a region every 528 cycles | 528 cycles, band changes included; 514 Mpixel/s | 471f3f0, Top-level testbench and mutants on the RTL |
-| output bit-exact against the reference model | every bench run | 11 of 11 runs pass, released and patched, HOLES compared after every frame | 471f3f0, same record; 6a83e9f, Release 1.1 from a clean checkout |
-| mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20; patched top 30/30 and 19/20 | 91b4961, same record (CI draw); 6a83e9f, Release 1.1 from a clean checkout |
-| line and branch coverage | 90% | 100% and 100% at both levels and on the patched top | 91b4961, same record (CI run); 6a83e9f, Release 1.1 from a clean checkout |
+| output bit-exact against the reference model | every bench run | 11 of 11 runs pass, released and patched, HOLES compared after every frame, REVISION read in every run | 471f3f0, same record; 23220d0, Release 1.2 from a clean checkout |
+| mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20; patched tops of 1.1 and 1.2 30/30 and 19/20 | 91b4961, same record (CI draw); 6a83e9f, Release 1.1 from a clean checkout; 23220d0, Release 1.2 from a clean checkout |
+| line and branch coverage | 90% | 100% and 100% at both levels and on the patched tops | 91b4961, same record (CI run); 23220d0, Release 1.2 from a clean checkout |
 | cells per tile | about 22,000 (at most 44,000) | 9,880 synthesized, 11,249 routed | 84ce44c, First synthesis of the tile and the top; d730a2e, First whole sign-off of the routed tile |
-| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells; release 1.1: 15,345 synthesized, 34,441 routed | 9047792, Top clock tree closure; 6a83e9f, Release 1.1 from a clean checkout |
+| cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells; release 1.1: 15,345 synthesized, 34,441 routed; release 1.2: 15,352 synthesized, 35,302 routed with 660 spares | 9047792, Top clock tree closure; 23220d0, Release 1.2 from a clean checkout |
 | tile count | 12 to 16 | 16, 213,804 routed cells in all | specification, Tile count; 9047792, Top clock tree closure |
-| tile setup at SS, hold at FF | 0 ps or better | +25.6 ps, +11.0 ps | d730a2e, First whole sign-off of the routed tile; c14a67b, Release 1.0.1 from a clean checkout |
-| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +101.3 ps, +11.9 ps; release 1.0.1 +151.4 ps in shift) | 6a83e9f, Release 1.1 from a clean checkout |
+| tile setup at SS, hold at FF | 0 ps or better | +24.2 ps, +11.0 ps with the spares (+25.6 ps, +11.0 ps before) | 23220d0, Release 1.2 from a clean checkout; d730a2e, First whole sign-off of the routed tile |
+| top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +102.4 ps, +11.9 ps) | 23220d0, Release 1.2 from a clean checkout |
 | top setup at SS, hold at FF, paths that carry function | 0 ps or better | +57.0 ps (broadcast into a tile), +17.0 ps (into an output SRAM), release 1.0.1, not measured again for 1.1 | c14a67b, Release 1.0.1 from a clean checkout |
-| flat timing, setup at SS, hold at FF | 0 ps or better | +13.6 ps inside the tiles (shift +98.3 ps), +11.6 ps inside the tiles | 6a83e9f, Release 1.1 from a clean checkout |
-| clock slew at TT | at most 60 ps | tile 28.7 ps, top 56.1 ps at a new flop (38.7 ps in release 1.0.1) | d730a2e; 6a83e9f, Release 1.1 from a clean checkout |
-| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 55.9 ps (at most 60), mean latency 358.1 ps (at most 400), port registers within 39.5 ps of the mean, tiles 7.3 ps after it | 6a83e9f, Release 1.1 from a clean checkout |
+| flat timing, setup at SS, hold at FF | 0 ps or better | +13.0 ps inside the tiles (shift +99.2 ps), +11.7 ps inside the tiles | 23220d0, Release 1.2 from a clean checkout |
+| clock slew at TT | at most 60 ps | tile 28.7 ps, top 56.4 ps at a flop of release 1.1 (38.7 ps in release 1.0.1) | 23220d0, Release 1.2 from a clean checkout |
+| clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 55.9 ps (at most 60), mean latency 358.2 ps (at most 400), port registers within 39.5 ps of the mean, tiles 7.3 ps after it | 23220d0, Release 1.2 from a clean checkout |
 | hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths; the ECO added 134 | 9047792, Top clock tree closure |
 | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d730a2e, First whole sign-off of the routed tile |
 | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
-| SLVT share | at most 32% of cells | tile 4.5%, top 11.4%, macro 5.6% (routed) | 6a83e9f, Release 1.1 from a clean checkout |
+| SLVT share | at most 32% of cells | tile 4.5%, top 11.1%, macro 5.5% (routed, spares included) | 23220d0, Release 1.2 from a clean checkout |
 | static IR drop, tile | 0.5% per rail | VDD 0.46%, VSS 0.43% | d730a2e, First whole sign-off of the routed tile |
-| static IR drop, top | 2.5% per rail | VDD 2.24%, VSS 2.23%; 2.08% and 2.07% with each SRAM counted once | 6a83e9f, Release 1.1 from a clean checkout |
-| static IR drop, tile and top summed | 3% per rail | VDD 2.70%, VSS 2.66% | 6a83e9f, Release 1.1 from a clean checkout |
+| static IR drop, top | 2.5% per rail | VDD 2.23%, VSS 2.23%; 2.08% and 2.07% with each SRAM counted once | 23220d0, Release 1.2 from a clean checkout |
+| static IR drop, tile and top summed | 3% per rail | VDD 2.70%, VSS 2.66% | 23220d0, Release 1.2 from a clean checkout |
 | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 9047792 |
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS | d730a2e, First whole sign-off of the routed tile; 6a83e9f, Release 1.1 from a clean checkout |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-eco`, release bars) | 6a83e9f, Release 1.1 from a clean checkout |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (`fie_tile-spares`, release bars) | 23220d0, Release 1.2 from a clean checkout |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-spares`, release bars) | 23220d0, Release 1.2 from a clean checkout |
 | ECO of release 1.1: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 800, 59, 0, 0, 2,000 | 680, 59, 0, 0, 1,843; frozen check 6 of 6 | 6a83e9f, Release 1.1 from a clean checkout; ECO of release 1.1 on the routed top |
+| spare cells, share of routed cells | 1% to 2% of each level, flops at least a tenth | tile 160 (1.40%), 16 flops; top 660 (1.87%), 66 flops | 23220d0, Release 1.2 from a clean checkout |
+| register to the nearest spare flop | at most 47 um (specification, section Spare cells and REVISION of release 1.2) | tile 20.3 um, top 43.0 um | 23220d0, Release 1.2 from a clean checkout |
+| ECO of release 1.2, tile: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 160, 0, 0, 0, 200 | 160, 0, 0, 0, 37; frozen check 5 of 5 | 23220d0, Release 1.2 from a clean checkout |
+| ECO of release 1.2, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 900, 100, 0, 0, 1,200 (first 1,000) | 872, 11, 0, 0, 1,085; frozen check 6 of 6 | 23220d0, Release 1.2 from a clean checkout; ECO of release 1.2 on both levels |
 
 ## What is open
 
-- The sign-off of release 1.1 ran at 6a83e9f and its hand-off at f216e7b, in one build, after the release
-  run found a fault in the read-back script's arguments. The commits differ in no sign-off input, but a
-  clean run of both at f216e7b was not made.
-- No bench case drives the hole count above 6,299, so bits 13 to 24 of HOLES rest on sign-off's
-  equivalence and RTL checks and the adder's structure. A reset within 5 `pclk` cycles after `frame_done`
-  is not tested.
-- The top's worst clock pin is a new flop of the ECO, at 56.1 ps against the 60 ps target.
+- The spare checks identify spare flops by name. A layout of 1.2.1 in which a fix has put a spare flop on
+  a chain fails them until they count a used spare flop as a register (design review, row J). 1.2.1 also
+  needs a frozen check that keeps the base layers (row R), and a fix's new flop must be checked against
+  the skew margin where its cluster lies far from a clock leaf (row M).
+- The nets-rerouted goal of the top of 1.2 was raised from the plan's 1,000 to 1,200 after the second
+  trial moved 734 released nets aside for 332 that changed; the release run rerouted 1,085.
+- The first release run of 1.2, at c7b9b2a, failed sign-off's slew limit by 7 ps and its read-back on the
+  shift constraints; both were mended before the release run at 23220d0 (run record "Release 1.2 from a
+  clean checkout").
+- The hole counter's top bits and resets within 5 `pclk` cycles of `frame_done` are covered by the unit
+  bench of `fie_holes` and its reset sweep, not through the whole top.
+- The top's worst clock pin is a flop of the ECO of 1.1, at 56.4 ps against the 60 ps target.
+- The closest functional paths of the top (+57.0 ps and +17.0 ps in release 1.0.1) were not measured
+  again for 1.1 or 1.2.
 - The top has 3,156 hold delay cells against an aim of 2,000. Most hold against the OCV of clock paths
   of 300 to 400 ps that they do not share, on logic, the tile pins and the AXI read data inputs.
 - A designed clock trunk did not beat the tree builder's tree in four versions, and input port registers
@@ -105,8 +120,8 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 
 ## Running it
 
-The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds and signs off
-the tile and the ECO'd top of release 1.1 from a clean checkout, and `make handoff` collects the files
+The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds releases 1.0.1 and
+1.1 and signs off both levels of release 1.2 from a clean checkout, and `make handoff` collects the files
 for SoC integration. Both run outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
 the integration notes (section Building and checking).
 

@@ -455,15 +455,19 @@ writes. RW registers read back what was last written to their fields.
    * - 
      - 
      - 3
-     - RO
+     - W1C
      - 0
-     - RD_ERR. A read response of the current or last frame was not OKAY.
+     - RD_ERR. A read response was not OKAY since the bit was last cleared.
+       Writing 1 clears it (release 1.2.1; before, RO and cleared by
+       ``frame_start``).
    * - 
      - 
      - 4
-     - RO
+     - W1C
      - 0
-     - WR_ERR. A write response of the current or last frame was not OKAY.
+     - WR_ERR. A write response was not OKAY since the bit was last cleared.
+       Writing 1 clears it (release 1.2.1; before, RO and cleared by
+       ``frame_start``).
    * - 0x008
      - REVISION
      - 23:16
@@ -480,8 +484,8 @@ writes. RW registers read back what was last written to their fields.
      - 
      - 7:0
      - RO
-     - 0x00
-     - PATCH. Patch release number.
+     - 0x01
+     - PATCH. Patch release number (0x00 in release 1.2).
    * - 0x010
      - SRC_A_LO
      - 31:6
@@ -566,7 +570,7 @@ The STATUS bits other than COMMIT_BUSY are flags of the ``clk`` side seen
 through two-flop synchronizers, so a read shows them up to three ``pclk``
 cycles late. COMMIT_BUSY is 1 from the COMMIT write until the handshake to
 ``clk`` has completed, and it reads 1 in every access that follows the write
-until then. RD_ERR and WR_ERR are cleared when a ``frame_start`` is accepted.
+until then. RD_ERR and WR_ERR are held, as `Bus error flags`_ describes.
 
 The register file captures ``apb_prdata`` and ``apb_pslverr`` in the setup
 phase. A write takes effect at the end of its access phase, and a read in the
@@ -581,12 +585,56 @@ one. All 25 bits change at one ``pclk`` edge, so a read never returns a mix of
 the two. What the resets do to HOLES is given in `One domain alone`_.
 
 REVISION is new in release 1.2. It holds the release number of the design,
-so release 1.2 reads ``0x0001_0200`` and software can tell the releases apart.
+so release 1.2 reads ``0x0001_0200``, release 1.2.1 reads ``0x0001_0201``, and
+software can tell the releases apart.
 Before release 1.2, 0x008 is unmapped, and a read there returns 0 with
 ``apb_pslverr`` = 1. The number is not kept in flops. Each bit comes from a
 tie cell in the layout, which a later metal-only release can swap for the
 other polarity to give a new number. The value is therefore a constant that
 neither ``rst_n`` nor ``presetn`` changes.
+
+Bus error flags
+~~~~~~~~~~~~~~~
+
+The ``clk`` side keeps one flag for each AXI direction. A read response other
+than OKAY sets its read flag, and a write response other than OKAY its write
+flag, one ``clk`` cycle after the response is taken at the pins. Each ``clk``
+flag stays set until the next ``frame_start`` is accepted, and falls two
+``clk`` cycles after that. Each crosses to ``pclk`` through a two-flop
+synchronizer. From release 1.2.1, STATUS.RD_ERR and STATUS.WR_ERR are flags of
+the register file that follow the synchronized flags up and then hold:
+
+* A bit is set at each ``pclk`` edge at which its synchronized ``clk`` flag is
+  high, and otherwise keeps its value until a write to STATUS with a 1 in that
+  bit takes effect (at the end of its access phase), or until ``presetn``.
+  So an error is held across any number of later clean frames.
+* A write to STATUS completes without ``apb_pslverr``. It clears each of
+  RD_ERR and WR_ERR that it writes with 1, leaves those that it writes with 0,
+  and ignores its other bits.
+* An error always wins: a clearing write has no effect on a bit while that
+  bit's synchronized ``clk`` flag is high, and an error that reaches the
+  register file in the same ``pclk`` cycle as a clearing write leaves the bit
+  set.
+* While the frame that raised an error is still the last frame, that is,
+  until the next ``frame_start`` is accepted, the ``clk`` flag is high, and a
+  clearing write leaves the bit at 1. A clear takes effect once the ``clk``
+  flag has fallen and its fall has passed the synchronizer: a clearing write
+  whose access phase ends at the 5th rising ``pclk`` edge after the ``clk``
+  edge that accepts the next ``frame_start``, or later, clears the bit, unless
+  an error of the new frame has arrived by then.
+* Latency: a read whose setup phase is sampled at the 5th rising ``pclk`` edge
+  after the ``clk`` edge at which the flag rises, or later, shows the bit. An
+  earlier read may or may not. Release 1.2 showed it one ``pclk`` edge
+  earlier, since the read took the synchronizer's output itself.
+
+A bit therefore reads 1 if an error occurred since its last effective clear.
+Software that reads STATUS after each ``frame_done`` and clears what it saw
+should clear after the next ``frame_start`` has been accepted, for instance
+once FRAME_BUSY reads 1 and a further 5 ``pclk`` cycles have passed; a clear
+written before then, while the frame with the error is still the last, leaves
+the bit set, and the next read reports it again. Software that reads STATUS
+less often than once a frame sees every error that occurred since its last
+clear. What the resets do to the bits is given in `One domain alone`_.
 
 APB error responses
 ~~~~~~~~~~~~~~~~~~~
@@ -595,11 +643,13 @@ An access completes with ``apb_pslverr`` = 1 and has no effect in these cases:
 
 * any address that is not in the table, including addresses whose bits 1:0
   are not 0 (a read returns 0),
-* a write to STATUS, REVISION or HOLES,
+* a write to REVISION or HOLES (and, before release 1.2.1, to STATUS),
 * a write to CTRL with bit 0 set while COMMIT_BUSY is 1 (the commit is
   ignored, see `Configuration and commit`_).
 
-A write to CTRL with bit 0 clear is accepted and does nothing.
+A write to CTRL with bit 0 clear is accepted and does nothing. From release
+1.2.1 a write to STATUS is accepted and clears the error bits written with 1
+(`Bus error flags`_).
 
 Configuration and commit
 ------------------------
@@ -713,8 +763,9 @@ Without stalls a region takes 528 cycles.
 
 A read response other than OKAY sets STATUS.RD_ERR and a write response other
 than OKAY sets STATUS.WR_ERR. The engine uses the read data as received, does
-not retry, and finishes the frame normally with ``frame_done``. The flags stay
-set until the next ``frame_start`` is accepted.
+not retry, and finishes the frame normally with ``frame_done``. From release
+1.2.1 the bits stay set until software writes 1 to them (`Bus error flags`_);
+before, they were cleared when the next ``frame_start`` was accepted.
 
 Where requests meet
 -------------------
@@ -762,7 +813,21 @@ Where requests meet
        Each frame ends with its own ``frame_done``.
    * - AXI response other than OKAY
      - RD_ERR or WR_ERR is set, the data is used as received, the frame
-       completes and ``frame_done`` pulses.
+       completes and ``frame_done`` pulses. The bit holds until it is cleared.
+   * - Write of 1 to RD_ERR or WR_ERR as an error arrives (release 1.2.1)
+     - The error wins. If the synchronized ``clk`` flag is high in the
+       ``pclk`` cycle at whose end the write takes effect, the bit stays 1;
+       otherwise it is cleared and the error sets it again at the next
+       ``pclk`` edge at which the synchronized flag is high. No error is
+       lost either way.
+   * - Write of 1 to RD_ERR or WR_ERR as a frame starts (release 1.2.1)
+     - The ``clk`` flag of the last frame falls two ``clk`` cycles after the
+       ``frame_start`` is accepted and passes its synchronizer in two or
+       three ``pclk`` cycles. A clearing write that takes effect at the 5th
+       rising ``pclk`` edge after the accepting ``clk`` edge or later clears
+       the bit; one that takes effect earlier may leave it set, and the
+       next read reports the old error again. An error of the new frame
+       sets the bit again in either case.
    * - ``rst_n`` while bursts are open
      - Every open read and write is dropped by the engine and, because it is
        reset by the same pin, by the NoC bridge. See `Resets`_.
@@ -856,9 +921,14 @@ last ``presetn`` and no handshake is in progress, the ``pclk`` side runs the
 handshake again with the commit register's contents, and COMMIT_BUSY is 1
 while it does. ``frame_ready`` rises when the ``clk`` side has taken it, within about 10
 ``pclk`` cycles after the pin rises. The APB registers are untouched, so
-HOLES keeps the count of the last frame that completed before the reset. The
+HOLES keeps the count of the last frame that completed before the reset, and
+RD_ERR and WR_ERR keep what they hold: an error seen before the reset stays
+until software clears it, while the ``clk`` flags fall with the reset, so an
+error of the stopped frame that had not yet crossed may be lost, and a clear
+after the reset takes effect at once. The
 count of the stopped frame is discarded. APB accesses complete as usual
-during and after ``rst_n``, and REVISION reads ``0x0001_0200`` throughout.
+during and after ``rst_n``, and REVISION reads ``0x0001_0201`` throughout
+(``0x0001_0200`` in release 1.2).
 
 ``presetn`` alone returns every APB register except REVISION to 0, forgets
 that a commit was made, and drops a request in progress. The commit register
@@ -866,6 +936,10 @@ holds data only and is not reset, so the ``clk`` side ends with either its
 previous complete configuration or the complete new one, never a mix. A frame
 in progress runs to the end, and the ``clk`` side keeps its configuration for
 later frames.
+RD_ERR and WR_ERR read 0 while the register file is held in reset. From the
+first ``pclk`` edge after it leaves reset, each is set again if its ``clk``
+flag is still high, that is, if the last frame, or the one in progress, had
+such an error, so ``presetn`` alone does not hide an error of the last frame.
 HOLES reads 0 until the count of a frame that ends after the release has
 arrived. A frame that ends while ``presetn`` is low is not reported, and
 neither may be one that ends within three ``clk`` cycles after the pin rises.
@@ -873,14 +947,16 @@ A frame that runs through the reset and ends later is reported with its whole
 count.
 REVISION is a constant and is not reset. A read of it that starts while the
 register file is held in reset waits like any other access (see
-`Ports during reset`_) and returns ``0x0001_0200`` when it completes, as does
-every later read.
+`Ports during reset`_) and returns ``0x0001_0201`` (release 1.2:
+``0x0001_0200``) when it completes, as does every later read.
 After ``presetn`` alone, a later ``rst_n`` alone leaves the engine without a
 configuration until software commits again.
 
 Both resets together leave the engine without a configuration, and a
 ``frame_start`` is not accepted until a commit has completed. HOLES reads 0
-until a frame completes. REVISION reads as after ``presetn`` alone.
+until a frame completes. RD_ERR and WR_ERR read 0 until a new error occurs,
+since both flags of each pair are reset. REVISION reads as after ``presetn``
+alone.
 
 Scan
 ----

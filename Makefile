@@ -17,10 +17,11 @@ include flow/fie_tile/rules.mk
 include flow/common/checks.mk
 include eco/rules.mk
 include eco/spares.mk
+include eco/metal.mk
 
 # The hand-off set of release 1.2 is made from both levels of 1.2 and their sign-off runs.
-HANDOFF_TOP_BUILD := $(SPARES_TOP)
-HANDOFF_TOP_RUN := mocoa_fie-spares
+HANDOFF_TOP_BUILD := $(METAL_TOP)
+HANDOFF_TOP_RUN := mocoa_fie-metal
 HANDOFF_TILE_BUILD := $(SPARES_TILE)
 HANDOFF_TILE_RUN := fie_tile-spares
 include flow/handoff.mk
@@ -80,22 +81,32 @@ endef
 # Continuous integration
 CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile \
   place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie \
-  bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches
+  bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches \
+  bench-mocoa_fie-metal check-reset-x-metal sticky-benches
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Sign-off of release 1.2 from the committed files, outside CI
-# The tile and the released top are rebuilt as release 1.0.1 built them and must equal it, and the ECO of 1.1 must
-# give the top of 1.1 again. The ECO of 1.2 then adds the spares to both levels and REVISION to the top. The tile
-# of 1.2 gets its whole sign-off run first, since the top's run needs the tile's pass on the same GDS, and then
-# the top of 1.2 with the project's own checks. A release run gives both levels' runs the release bars:
+# Sign-off of release 1.2.1 from the committed files, outside CI
+# The released tile and top are rebuilt as release 1.0.1 built them and must equal it, the ECO of 1.1 must give
+# the top of 1.1 again, and the ECO of 1.2 both levels of 1.2. The tile of 1.2 gets its whole sign-off run first,
+# since the top's run needs the tile's pass on the same GDS. The metal-only fix of 1.2.1 then rewires the top of
+# 1.2, which gets its run and the project's own checks. A release run gives both levels' runs the release bars:
 # make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \
+SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 signoff-fie_tile-spares \
+  check-fie_tile-spares-routed scan-flush-fie_tile-spares signoff-mocoa_fie-metal flat-timing-mocoa_fie-metal \
+  scan-flush-mocoa_fie-metal check-spares-metal check-clock-metal check-ir-sum-metal ir-sram-estimate-metal \
+  check-slvt-metal check-reset-x-metal sticky-benches
+
+# Sign-off of release 1.2 as it was run for that release
+SIGNOFF_1_2_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \
   scan-flush-fie_tile-spares signoff-mocoa_fie-spares flat-timing-mocoa_fie-spares scan-flush-mocoa_fie-spares \
   check-spares check-clock-spares check-ir-sum-spares ir-sram-estimate-spares check-slvt-spares check-reset-x-spares \
   holes-benches
+
+signoff-1.2:
+	$(call run_steps,$(SIGNOFF_1_2_STEPS))
 
 # Sign-off of release 1.1 as it was run for that release, on the ECO'd top
 SIGNOFF_1_1_STEPS := signoff-fie_tile equivalence-fie_tile-routed check-fie_tile-routed scan-flush-fie_tile-routed \
@@ -116,4 +127,4 @@ signoff-1.0.1:
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-1.0.1 signoff-1.1
+.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-1.0.1 signoff-1.1 signoff-1.2

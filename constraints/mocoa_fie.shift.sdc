@@ -22,10 +22,10 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x64 */fake
 # without a condition, which is the only one that passes a rising edge in the kit's view of the gate. Every
 # register behind a gate would then go unclocked. A free SE pin passes the clock as in functional mode.
 if {[info exists ::env(SIGNOFF_MODE)]} {
-  # Spare flops keep SE tied low until a fix uses them.
+  # Spare flops keep SE on their cluster's low tie until a fix uses them.
   set scan_flops {}
   foreach flop [get_cells -filter "ref_name =~ SDF*" *] {
-    if {![string match spare_c* [get_full_name $flop]]} {
+    if {![string match spare_c*_lo [get_full_name [get_nets -of_objects [get_pins [get_full_name $flop]/SE]]]]} {
       lappend scan_flops $flop
     }
   }

@@ -262,8 +262,11 @@ edit of its DEF, and gave rows H to T. Run titles name run records.
      - serious for 1.2.1
      - Left for 1.2.1, whose plan must count a spare flop whose clock pin is
        off its tie as a register that must be on a chain. Release 1.2 keeps
-       the exemption by name that its plan asks for.
-     - open, for 1.2.1
+       the exemption by name that its plan asks for. In 1.2.1 the scan trace
+       exempts a spare flop only while its clock is on its cluster's tie, the
+       shift constraints hold SE at 1 on every flop whose SE is off the tie,
+       and the spare check counts used flops as registers.
+     - the scan flush and spare check of 1.2.1
    * - K
      - The spare flops are unclocked registers for the timer, and the
        hand-off read-back counts every unclocked register as a gap.
@@ -321,8 +324,10 @@ edit of its DEF, and gave rows H to T. Run titles name run records.
        base layers, run without fill and repair, and list its used flops for
        the clock tree check.
      - minor
-     - For 1.2.1's plan, as its requirement asks.
-     - open, for 1.2.1
+     - 1.2.1 keeps base layers and the masks V6 to M9, and has no fill or
+       repair stage. The clock check takes every register on the tree, the
+       used flops included, without a list.
+     - the frozen check and the clock check of 1.2.1
    * - S
      - The spare shares in the plan are taken on the routed cells of 1.1,
        the check's on the layout of 1.2, spares included.
@@ -339,6 +344,149 @@ edit of its DEF, and gave rows H to T. Run titles name run records.
        each the x1 cell of its kind, and the repair keeps a slew margin of
        10%.
      - the electrical check of the sign-off of 1.2
+
+Release 1.2.1
+-------------
+
+The plan of release 1.2.1 (specification, section Release 1.2.1: held bus
+error flags) was reviewed before it was laid out, and rows U and V are its
+findings. Rows W to Z came from the route trials of the plan. An engineer who
+did not write the plan then reviewed it with a trial layout and gave rows AA
+to AL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 8 30 22
+
+   * - no.
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - U
+     - A tie cell moved or freed by the fix would count as added or removed.
+     - serious
+     - The fix moves pins only. Every tie keeps a load: the cluster's high
+       tie keeps two, its low tie nine, and REVISION bit 0 swaps the pins of
+       its two ties, each of which keeps the keeper.
+     - the frozen check of 1.2.1, with all four cell goals at 0
+   * - V
+     - An incremental route would move released wires and the clock trunks,
+       changing more masks and the skew off the ports.
+     - serious
+     - Every net that the fix leaves alone is held as fixed shapes in a
+       scratch copy, and only the changed nets' routes are spliced into the
+       DEF of 1.2.
+     - the frozen check with V6 to M9 under layers, the mask comparison, and
+       the clock check of 1.2.1
+   * - W
+     - The global router does not see the held wiring, which is all special
+       in the scratch copy, so its guides lead through the busiest channels.
+     - minor
+     - The detailed router leaves the guides where it must. Guides of the
+       whole pin box on every layer gave the same result.
+     - the route trials
+   * - X
+     - Routed whole, a released net that gained a pin in the register file
+       (write data, reset, index) had to cross the band of held wiring at
+       x = 156 to 160 um, and M2 to M4 and M2 to M5 left 24 to 36 shorts.
+     - serious
+     - Taps from a kept pin in place of whole reroutes, and M6 for the fix's
+       eastward nets.
+     - the stage's router violation check
+   * - Y
+     - A tie from the cluster for the refusal's STATUS term needed a 17 um
+       route into the densest part of the register file.
+     - minor
+     - The term's second input takes the inverted decode beside it instead.
+     - the equivalence check of 1.2.1
+   * - Z
+     - Clearing the held flags from a level cannot tell a clear of the last
+       frame's error from one of the running frame.
+     - minor
+     - An edge detector could lose an error; the level cannot. The clear rule
+       is given in the interface document, and the bench checks it at every
+       ``pclk`` edge from -1 to 8 after the flag rises.
+     - ``+test=errors``
+   * - AA
+     - The scratch copy left each anchor's own via out and the splice put it
+       back, so the router ran REVISION bit 0's low net over the via of its
+       high net on the keeper: the two ties shorted, and no check of the
+       stage saw it.
+     - serious
+     - The anchor's via stays among the held shapes, the stage fails on any
+       router violation but a tap's short onto its own net, and the router's
+       rule check compares the DEF of 1.2.1 with that of 1.2. The short is
+       that check's fault case.
+     - ``make check-drc-metal``; the stage's violation check
+   * - AB
+     - The sign-off configuration held V5 and M6 frozen, which the fix routes.
+     - serious
+     - The list starts at V6.
+     - the frozen check of 1.2.1
+   * - AC
+     - The route step passed with router violations left.
+     - serious
+     - As row AA.
+     - the stage's violation check
+   * - AD
+     - The finish stage's path reports named no pin and would have stopped.
+     - minor
+     - The pattern takes the spares' pins.
+     - the finish stage
+   * - AE
+     - Measured to the spare flops that the fix leaves, 7 registers lie
+       beyond the 47 um reach.
+     - minor
+     - Accepted and stated in the specification; the spare check holds the
+       plan's limit to the flops as placed and reports the rest.
+     - the spare check of 1.2.1 (its note line)
+   * - AF
+     - A tap that lands on its anchor's via repeats it, which the router's
+       check reports as a cut short.
+     - minor
+     - The splice leaves out a tap via that repeats one of its net.
+     - ``make check-drc-metal``
+   * - AG
+     - The spare flops' clock is a plain branch from a flop's clock pin,
+       outside the built tree, so they are clocked a little late, and the
+       scan hop into them is timed with that.
+     - minor
+     - Timed by sign-off in both modes; the clock report gives their latency.
+     - the slack and clock checks of 1.2.1
+   * - AH
+     - The specification's timing text undercounted the gates of the longest
+       new path and claimed no skew from other leaves.
+     - minor
+     - Corrected: five gates, three other leaves within 27 ps.
+     - the slack check of 1.2.1
+   * - AI
+     - The mask comparison passed whatever changed.
+     - serious
+     - It fails where a mask outside the plan's layers changed, with a fault
+       case that narrows the layers to M2 to M4.
+     - the stage's mask report
+   * - AJ
+     - The refusal's STATUS term is removed by a contradiction, which pulses
+       briefly when the address leaves STATUS and leaves untestable faults.
+     - remark
+     - Both loads are flops that never sample the pulse. Stated in the
+       specification.
+     - the equivalence check of 1.2.1
+   * - AK
+     - The interface document's chain lengths, the REVISION flip of 1.2 and
+       the tie loads of c14 were out of date or unclear.
+     - remark
+     - Corrected in the interface document and the specification.
+     - none
+   * - AL
+     - The checks tell a used spare flop from a free one by different pins
+       (SE for the shift constraints, CLK for the scan trace), and the spare
+       check does not look at a used spare's inputs.
+     - remark
+     - Each pin is moved off the tie by the plan, so both agree on 1.2.1; the
+       scan flush and the equivalence check cover a used spare's inputs.
+     - the scan flush and equivalence check of 1.2.1
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

@@ -977,9 +977,14 @@ chain has flops, inverted where the table says so.
      - flops
      - inverted
      - flops in the chain
-   * - 0 to 3
+   * - 0, 2 and 3
      - ``clk``
      - 1,132 each
+     - no
+     - the top's own
+   * - 1
+     - ``clk``
+     - 1,196 (1,132 before release 1.1)
      - no
      - the top's own
    * - 4
@@ -989,7 +994,7 @@ chain has flops, inverted where the table says so.
      - the top's own
    * - 5
      - ``pclk``
-     - 428
+     - 458 (428 before release 1.1, 456 in releases 1.1 and 1.2)
      - no
      - the top's own
    * - 6 to 10 (tile chains 0 to 4)

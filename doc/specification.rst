@@ -1847,3 +1847,231 @@ at +32.4 ps and +11.9 ps in func, within a few ps, the skew off the ports at
 ``eco/spares.json``, measures every register's distance to the nearest spare
 flop against the 47 um limit, and checks how the spares and the REVISION ties
 are held.
+
+Release 1.2.1: held bus error flags
+-----------------------------------
+
+In release 1.2, STATUS.RD_ERR and STATUS.WR_ERR show the synchronized error
+flags of the ``clk`` side, which fall when the next ``frame_start`` is
+accepted, so software that reads STATUS less often than once a frame can miss
+a bus error. Release 1.2.1 holds both bits in the register file until software
+writes 1 to them. The base layers of release 1.2 are made, so the change is a
+metal-only ECO on the routed top of release 1.2, built from its spare cells.
+The tile does not change. REVISION reads ``0x0001_0201``.
+
+Function
+~~~~~~~~
+
+The behaviour seen at the ports is given in the interface document (sections
+APB registers, Bus error flags, APB error responses, Where requests meet and
+One domain alone). In the register file each bit is a flop, set at every
+``pclk`` edge at which its synchronized ``clk`` flag is high and cleared by a
+write to STATUS with a 1 in that bit, ``presetn`` clearing it too:
+
+.. code-block:: text
+
+   held_next = rst_n & (flag_sync | (held & ~(status_write & write_data[k])))
+   status_write = write_now & (write_index == STATUS)
+
+We keep the ``clk`` side as it is. Its flag stays high from the first error of
+a frame until the next ``frame_start`` is accepted, so the held bit follows it
+without edge detection. A bit set from a level cannot lose an error, however
+short the gap between two frames' flags: an edge detector in ``pclk`` would
+miss the fall and rise of a flag that lie closer together than the
+synchronizer's two cycles, which happens when the first response of the next
+frame is an error and the memory answers within 20 ns. The price is that a
+clear has no effect while the frame with the error is still the last frame.
+The interface document gives the rule for software and the exact cycles.
+
+The STATUS term of the write refusal is dropped, so a STATUS write completes
+without PSLVERR, reaches ``write_q`` and clears through ``status_write``.
+Writes to REVISION and HOLES are still refused.
+
+No crossing changes. The two flags cross through the same two-flop
+synchronizers as before (``u_rd_mgr.rd_error_q`` and ``u_wr_mgr.wr_error_q``
+in the sign-off configuration's synchroniser crossing), and the held flops
+take the synchronizers' outputs in ``pclk`` only. ``rst_n`` resets the
+``clk`` flags and leaves the held bits, and ``presetn`` resets the held bits
+and leaves the ``clk`` flags, so after ``presetn`` alone a bit whose ``clk``
+flag is still high is set again in the first cycle after the reset.
+
+The RTL, model and bench changes are ``eco/sticky.patch``, applied after the
+patches of releases 1.1 and 1.2.
+
+Plan of the metal-only ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The logic needs two flops and ten gates. Cluster ``c14`` at (167.5, 57.5) is
+the cluster nearest the register file and holds them all. The gates are
+chosen from the cluster's kinds so that its two inverters suffice and no
+released cell is sized.
+The flops hold the flags true, so their QN gives the inverted level that each
+read multiplexer input already takes. The plan is ``eco/metal_plan.json``,
+which lists every pin that moves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 58
+
+   * - spare
+     - kind
+     - function
+   * - ``spare_c14_nand2_1``
+     - ``nand2``
+     - write in its access phase (``_10109_``) and index bits 1:0 = 01
+       (``_10196_``)
+   * - ``spare_c14_nand2_2``
+     - ``nand2``
+     - index bits 3:2 = 00, from the index flops' QN (``_05923_``,
+       ``_05924_``)
+   * - ``spare_c14_nor2_1``
+     - ``nor2``
+     - ``status_write``, the write to STATUS
+   * - ``spare_c14_aoi21_1``
+     - ``aoi21``
+     - RD_ERR kept: not reset and not cleared (write data bit 3,
+       ``net160025``; reset ``net148341``)
+   * - ``spare_c14_inv_1``
+     - ``inv``
+     - RD_ERR clear or reset
+   * - ``spare_c14_nor2_2``
+     - ``nor2``
+     - RD_ERR set: not reset and the synchronized flag (from its QN,
+       ``_05997_``)
+   * - ``spare_c14_inv_2``
+     - ``inv``
+     - RD_ERR set, inverted
+   * - ``spare_c14_oai21_1``
+     - ``oai21``
+     - next RD_ERR
+   * - ``spare_c14_flop_1``
+     - ``flop``
+     - RD_ERR; its QN replaces the synchronizer's QN at the read
+       multiplexer's inverter ``eco171584``
+   * - ``spare_c14_ao22_1``
+     - ``ao22``
+     - WR_ERR clear or reset (write data bit 4, ``net160029``; its last
+       input stays on the cluster's high tie)
+   * - ``spare_c14_oai22_1``
+     - ``oai22``
+     - next WR_ERR, from the synchronizer's QN (``_05998_``)
+   * - ``spare_c14_flop_2``
+     - ``flop``
+     - WR_ERR; its QN replaces the synchronizer's QN at the read
+       multiplexer's input ``eco_cell_2222/B3``
+
+The refusal's STATUS term is the first input pair of ``_25143_`` (an
+``AO221``), both inputs on the STATUS decode ``net171548``. Its second input
+moves to ``_09950_``, the inverted decode that feeds ``net171548`` through an
+inverter and a hold buffer (``HB1``) and lies 0.4 um away, so the pair gives
+``st & ~st = 0``. The term can pulse for the inverter's and buffer's delay
+when the address leaves STATUS, which both loads (``write_q`` and
+``pslverr_q``, each a flop) never sample, and its stuck-at faults cannot be
+tested, as in any redundant logic. A tie from the cluster would have needed a 17 um route into
+the densest part of the register file, and the first trials left shorts
+there. Bit 0 of REVISION flips by swapping the
+two tie pins of its pair: the high tie's pin moves onto
+``u_revision.value_lo_0``, which keeps its wiring to the read logic, and the
+low tie's pin onto ``u_revision.value_hi_0``, which then joins only the low
+tie and the keeper. Both ties and the keeper keep a load, and the net names of
+bit 0 stay, so ``u_revision.value_lo_0`` is the one that carries 1.
+
+Both flops take ``clknet_leaf_14_pclk``, the leaf of the synchronizers' second
+stages and of the index flops that launch into them, so the new paths see no
+skew of the ``pclk`` tree, and the leaf gains two loads. Their scan enable is
+``net163022``, the enable net of the register file flops beside them (two new
+loads). They join chain 5, the ``pclk`` chain, between
+``u_apb_regs.config_q[34]`` and ``u_apb_regs.config_q[96]``, both on the same
+leaf: ``config_q[34]`` QN to ``spare_c14_flop_1/SI``, its QN to
+``spare_c14_flop_2/SI``, and its QN to ``config_q[96]/SI``. Chain 5 grows from
+456 to 458 flops, and its polarity from ``config_q[96]`` on is inverted twice
+more.
+
+Every instance keeps its name and at least one connected signal pin: the
+cluster's high tie keeps the unused ``aoi22``'s input and the ``ao22``'s last
+input, the low tie keeps the inputs of the cluster's unused ``xor2``,
+``aoi22``, buffers and delay cells, and no released cell loses its last pin.
+
+Nets and masks
+~~~~~~~~~~~~~~
+
+30 nets change: 12 new nets of the fix and 18 released nets that gain or lose
+pins (listed by the stage). Each is wired by one of three rules, which
+``eco/metal_route.py`` applies:
+
+* A new net is routed whole.
+* A released net keeps its wiring. The vias onto pins that it lost are
+  removed with the branch that they leave dangling, as far as that lies on
+  the fix's routing layers (M2 to M6), and the pins that it gained are
+  reached by a net of their own (a tap) that ends on one of its kept pins
+  (the anchor): the nearest one with a via of its own, or one that the plan
+  names where the nearest pin's access is taken. The anchor's via stays
+  among the held shapes, so the router keeps clear of it or lands on it, and
+  a short between a tap and its own net is the only violation that the stage
+  accepts from the router, since the splice joins them.
+* A released net that loses a pin without a via of its own (a flop pin on
+  M2, which a wire crosses) is routed whole, which the stage allows only if
+  all its wiring lies on the fix's layers. This is the cluster's low tie
+  ``spare_c14_lo``.
+* Every other net is held: in a scratch copy of the layout it becomes a
+  special net whose wires are fixed shapes, so the router can neither move
+  nor reroute it. The routed nets are then spliced into the DEF of release
+  1.2 by ``eco/metal_splice.py``, and all other text stays as it was.
+
+The first trials routed on M2 to M4 and on M2 to M5 and left 24 to 36 shorts
+in the band of register file wiring at x = 156 to 160 um, between the read
+logic and the cluster, which the eastward nets must cross on horizontal
+tracks. M6 gives them the next horizontal layer, and taps in place of whole
+reroutes keep the released wiring of the register file where it is. So the masks that may change
+are M1 to M6 and the vias V1 to V5; V6, M7, V7, M8, V8 and M9 must stay as in
+release 1.2, and sign-off's frozen check holds them under ``layers``. The
+stage reports the shapes added and removed on each mask
+(``eco/mask_diff.py``), and fails where a mask outside these changed. The
+router's rule check runs on the DEF of 1.2 and on that of 1.2.1, and the fix
+may add no violation of any type on any layer (``make check-drc-metal``),
+which covers the shapes that the router did not see in the scratch copy.
+
+Timing and hold
+~~~~~~~~~~~~~~~
+
+Every new path runs on ``pclk`` (10 ns) and crosses at most five new gates
+(the RD_ERR clear: ``nand2``, ``nor2``, ``aoi21``, ``inv`` and ``oai21``)
+and the longest new nets, ``rd_error_held_n`` and ``wr_error_held_n`` at
+about 39 and 28 um, about 0.4 ns at the slow corner, so setup is not in
+question. Hold is: the flops share their leaf with the synchronizers and
+index flops that launch into them, while ``write_q`` (leaf 16), the write
+data (leaf 3) and the reset (leaf 5) launch from other leaves of the ``pclk``
+tree, whose registers lie within 27 ps of each other at the fast corner. The
+shortest new path (a held flop's QN through one gate back to its own D) has
+the flop's clock-to-QN of at least 33 ps and a gate at the fast corner,
+against a hold time under 10 ps, and the paths from other leaves have three
+gates or more. The flops' clock is a branch of the leaf from the clock pin of
+``config_q[36]``, about 19 um of plain wire outside the built tree, so they
+are clocked a few ps after that flop; the clock report gives their
+latency. The scan hops
+``config_q[34]`` to ``spare_c14_flop_1`` and between the two flops are
+direct wires on one leaf, as every released hop on a leaf is. Should a path
+miss hold, the cluster's two ``HB1`` delay cells and two buffers are the
+remedy, put in by a move of pins in the plan, since no cell may be added,
+moved or resized. The fix adds no repair stage.
+
+Targets
+~~~~~~~
+
+The top of 1.2.1 has its own sign-off configuration,
+``signoff/mocoa_fie-metal.toml``, with the same locked limits and a frozen
+check whose start is the routed top of release 1.2. It keeps ports, pin
+shapes, pin order, outline and base layers (the same cells in the same places,
+fill included), and holds the masks V6 to M9 under ``layers``. Its goals are
+0 cells added, removed, moved and resized, and at most 30 nets rerouted, the
+plan's count, which leaves no room for a hold fix or a neighbour moved
+aside: either would need a new plan. The
+skew off the ports must stay within 60 ps, and flat timing, the scan flush
+with the new chain length, the clock, IR drop and SLVT checks run on the top
+of 1.2.1. The own spare check counts the fix's spares as used and its flops as
+registers. It holds the 47 um reach of the plan to the spare flops as placed,
+and reports the reach to the 64 flops that the fix leaves. Measured so, 7
+registers beside the register file and the first broadcast branch lie up to
+49.9 um from a free spare flop, beyond the limit, which release 1.2.1 accepts:
+a later fix that needs a register there takes a flop from ``c17`` or ``c09``
+and must check its wire.

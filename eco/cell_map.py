@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
-"""Map of the ECO'd top: the die, the tiles and SRAMs in grey, the ECO's cells in red, as a PNG.
+"""Map of the ECO'd top: the die, the tiles and SRAMs in grey, the ECO's cells in red, as a PNG. With --used and
+a metal fix's plan, the spares that the fix takes are drawn larger, in green.
 
-Usage: python3 eco/cell_map.py DEF ECO_CELLS OUT.png LEF...
+Usage: python3 eco/cell_map.py DEF ECO_CELLS OUT.png LEF... [--used PLAN]
 """
 
 import re
@@ -9,11 +10,20 @@ import struct
 import sys
 import zlib
 
+import json
+
 import numpy
 
 SCALE = 2  # pixels per micron
 
-def_path, cells_path, out_path, *lefs = sys.argv[1:]
+arguments = sys.argv[1:]
+used = set()
+if "--used" in arguments:
+    position = arguments.index("--used")
+    with open(arguments[position + 1]) as stream:
+        used = {move[0] for move in json.load(stream)["moves"] if move[0].startswith("spare_")}
+    del arguments[position:position + 2]
+def_path, cells_path, out_path, *lefs = arguments
 
 sizes = {}
 for lef in lefs:
@@ -78,8 +88,15 @@ for name in eco:
         # The REVISION ties of release 1.2 are blue.
         color = (0, 60, 220) if key.startswith("u_revision") else (220, 0, 0)
         size = 0.6 if SCALE > 2 else 1.2
+        if key in used:
+            continue
         fill(place[1] - size / 2, place[2] - size / 2, place[1] + size, place[2] + size, color)
         shown += 1
+# Used spares last, so that they stand out of their cluster
+for name in sorted(used):
+    place = places.get(name)
+    if place:
+        fill(place[1] - 1.5, place[2] - 1.5, place[1] + 2.0, place[2] + 2.0, (0, 170, 0))
 image[0, :] = image[-1, :] = image[:, 0] = image[:, -1] = (0, 0, 0)
 image = image[::-1]
 

@@ -203,7 +203,17 @@ def is_routed_cell(master, masters):
     return not master.startswith(("FILLER", "DECAP", "TAPCELL"))
 
 
-def check(level, plan, components, nets, masters, revision):
+def used_spares(fix, spares):
+    """Spares that a metal fix takes: those whose pins it moves, and the ties whose nets gain a pin"""
+    used = {instance.replace("\\", "") for instance, _, _ in fix["moves"]} & set(spares)
+    for _, _, net in fix["moves"]:
+        match = re.fullmatch(r"spare_c(\d\d)_(lo|hi)", net)
+        if match:
+            used.add(f"spare_c{match.group(1)}_tie{match.group(2)}_1")
+    return used
+
+
+def check(level, plan, components, nets, masters, revision, fix=None):
     report = Report(level)
     if level not in plan.get("levels", {}):
         raise InputError(f"the plan has no level {level}")
@@ -263,10 +273,21 @@ def check(level, plan, components, nets, masters, revision):
                    f"{' '.join(unplaced[:3])}")
     placed = {name: spare for name, spare in spares.items() if components[name]["location"] is not None}
 
+    # A metal fix's spares keep their names and places, and a spare flop that it takes counts as a register
+    used = used_spares(fix, spares) if fix else set()
+    unknown = sorted({instance for instance, _, _ in fix["moves"] if instance.startswith("spare_")} - set(spares)) \
+        if fix else []
+    if fix:
+        report.verdict("used", not unknown, f"{len(used)} spares taken by the fix: {' '.join(sorted(used))}"
+                       + (f"; not spares of the plan: {' '.join(unknown)}" if unknown else ""))
+
     # Register reach
+    # The limit is the plan's, for the spare flops as placed. After a fix, the reach of the flops that it left
+    # is reported beside it, since a later fix can only take those.
     flop_centres = [centre(components[name], masters) for name in flops if name in placed]
     registers = [(name, centre(c, masters)) for name, c in components.items()
-                 if REGISTER.match(c["master"]) and name not in spares and c["location"] is not None]
+                 if REGISTER.match(c["master"]) and (name not in spares or name in used)
+                 and c["location"] is not None]
     if not registers or not flop_centres:
         report.verdict("reach", False, f"{len(registers)} registers, {len(flop_centres)} placed spare flops")
     else:
@@ -277,6 +298,14 @@ def check(level, plan, components, nets, masters, revision):
                        f"{len(registers)} registers, farthest {register.replace(chr(92), '')} at {farthest:.1f} um "
                        f"from a spare flop, "
                        f"{over} over {limit:g} um")
+        if used:
+            left = [centre(components[name], masters) for name in flops if name in placed and name not in used]
+            distances = [(min(manhattan(point, flop) for flop in left), name) for name, point in registers]
+            farthest, register = max(distances)
+            over = sorted((distance, name) for distance, name in distances if distance > limit)
+            report.line(f"NOTE reach left: {len(left)} spare flops left by the fix, farthest register "
+                        f"{register.replace(chr(92), '')} at {farthest:.1f} um, {len(over)} over {limit:g} um"
+                        + (f": {' '.join(name.replace(chr(92), '') for _, name in over[:8])}" if over else ""))
 
     # Macros and cluster spread
     macro_boxes = [(name, box(c, masters)) for name, c in components.items()
@@ -332,6 +361,8 @@ def check(level, plan, components, nets, masters, revision):
     problems = []
     inputs = 0
     for name, (cluster, kind, _) in sorted(spares.items()):
+        if name in used:
+            continue
         pins = masters[components[name]["master"]]["pins"]
         for pin, info in sorted(pins.items()):
             if info["use"] in ("POWER", "GROUND"):
@@ -366,7 +397,7 @@ def check(level, plan, components, nets, masters, revision):
         if not loads:
             problems.append(f"tie net {net} has no load")
     detail = (f"{inputs} spare inputs on tie nets, spare outputs open but the ties', {len(tie_nets)} tie nets "
-              f"with one driver and a load")
+              f"with one driver and a load" + (f", {len(used)} used spares left out" if used else ""))
     report.verdict("holding", not problems, plural(len(problems), "problem") if problems else detail)
     report.detail("holding", problems)
 
@@ -436,6 +467,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--lef", nargs="+", action="extend", required=True)
     parser.add_argument("--revision", type=lambda text: int(text, 0))
+    parser.add_argument("--fix", help="plan of a metal-only fix, whose spares are checked as used")
     arguments = parser.parse_args()
     report = Report(arguments.level)
     try:
@@ -450,7 +482,14 @@ def main():
         design, components, nets = read_def(arguments.def_file)
         if design != arguments.level:
             raise InputError(f"{arguments.def_file} holds {design}, not {arguments.level}")
-        failures = check(arguments.level, plan, components, nets, masters, arguments.revision)
+        fix = None
+        if arguments.fix:
+            try:
+                with open(arguments.fix) as fix_file:
+                    fix = json.load(fix_file)
+            except (OSError, ValueError) as error:
+                raise InputError(f"cannot read the fix {arguments.fix}: {error}")
+        failures = check(arguments.level, plan, components, nets, masters, arguments.revision, fix)
     except Exception as error:
         kind = "" if isinstance(error, InputError) else f"{type(error).__name__} "
         report.line(f"FAIL input: {kind}{error}")

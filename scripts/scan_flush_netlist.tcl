@@ -169,17 +169,22 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 close $table
 
-# Every scan flop must be on a chain, or the flush would not see it. Spare flops (spare_c*) are on no
-# chain, since their inputs are tied off, and are left out by name.
+# Every scan flop must be on a chain, or the flush would not see it. Spare flops (spare_c*) whose clock is still
+# on their cluster's low tie are on no chain and are left out. A spare flop that a metal fix has clocked is a
+# register like any other and must be on a chain.
 set scan_flops 0
 set chained 0
 set spare_flops 0
+set unused_spares [dict create]
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} {
     continue
   }
-  if {[string match spare_c* [$inst getName]]} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {[string match spare_c* [$inst getName]] && $clock_net ne "NULL"
+      && [string match spare_c*_lo [$clock_net getName]]} {
     incr spare_flops
+    dict set unused_spares [$inst getName] 1
     continue
   }
   incr scan_flops
@@ -193,7 +198,9 @@ puts $summary
 if {$chained < $scan_flops} {
   lappend faults "[expr {$scan_flops - $chained}] scan flops on no chain"
 }
-set chained_spares [lsearch -all -inline [dict keys $visited] spare_c*]
+set chained_spares [lmap name [dict keys $visited] {
+  expr {[dict exists $unused_spares $name] ? $name : [continue]}
+}]
 if {[llength $chained_spares]} {
   lappend faults "spare flops on a chain: [lrange $chained_spares 0 2]"
 }

@@ -1961,15 +1961,15 @@ which lists every pin that moves.
        multiplexer's input ``eco_cell_2222/B3``
 
 The refusal's STATUS term is the first input pair of ``_25143_`` (an
-``AO221``), both inputs on the STATUS decode ``net171548``. Its second input
-moves to ``_09950_``, the inverted decode that feeds ``net171548`` through an
-inverter and a hold buffer (``HB1``) and lies 0.4 um away, so the pair gives
-``st & ~st = 0``. The term can pulse for the inverter's and buffer's delay
-when the address leaves STATUS, which both loads (``write_q`` and
-``pslverr_q``, each a flop) never sample, and its stuck-at faults cannot be
-tested, as in any redundant logic. A tie from the cluster would have needed a 17 um route into
-the densest part of the register file, and the first trials left shorts
-there. Bit 0 of REVISION flips by swapping the
+``AO221``), both inputs on the STATUS decode ``net171548``, which joins them
+with one M2 wire across both pins. Both inputs move to the cluster's low tie
+``spare_c14_lo``, so the term is 0 and ``net171548`` loses its branch onto
+the cell. Moving one input only, onto the inverted decode ``_09950_`` beside
+it (``st & ~st``), left the other input's wire over the moved pin, and no
+trial route reached that pin without a violation. Nor did the tie on M2 to
+M6, since its wire ended too close to that of ``_09951_`` on the cell's B1
+input. With M1 open to the router and ``_09951_`` routed again, the tie
+reaches both pins clean. Bit 0 of REVISION flips by swapping the
 two tie pins of its pair: the high tie's pin moves onto
 ``u_revision.value_lo_0``, which keeps its wiring to the read logic, and the
 low tie's pin onto ``u_revision.value_hi_0``, which then joins only the low
@@ -1995,41 +1995,52 @@ input, the low tie keeps the inputs of the cluster's unused ``xor2``,
 Nets and masks
 ~~~~~~~~~~~~~~
 
-30 nets change: 12 new nets of the fix and 18 released nets that gain or lose
-pins (listed by the stage). Each is wired by one of three rules, which
-``eco/metal_route.py`` applies:
+31 nets change: 12 new nets of the fix, 17 released nets that gain or lose
+pins (listed by the stage), and two released neighbours that are routed again
+to make room: ``_09951_`` beside ``_25143_``, and ``eco_net171518``, whose
+M4 wire the tie's route otherwise passed within the end-of-line keep-out. The
+stage (``eco/metal_route.py``, ``eco/metal_edit.py``, the router's script
+``eco/metal_route.tcl`` and ``eco/metal_splice.py``) wires them by these
+rules:
 
-* A new net is routed whole.
+* A new net, and a neighbour that the plan names, is routed whole.
 * A released net keeps its wiring. The vias onto pins that it lost are
   removed with the branch that they leave dangling, as far as that lies on
-  the fix's routing layers (M2 to M6), and the pins that it gained are
-  reached by a net of their own (a tap) that ends on one of its kept pins
-  (the anchor): the nearest one with a via of its own, or one that the plan
-  names where the nearest pin's access is taken. The anchor's via stays
-  among the held shapes, so the router keeps clear of it or lands on it, and
-  a short between a tap and its own net is the only violation that the stage
-  accepts from the router, since the splice joins them.
+  the fix's routing layers (M1 to M6), so that the pin is free for its new
+  net. The pins that it gained are reached by a net of their own (a tap)
+  that lands on a straight piece of its kept wire near them, at least 0.3 um
+  long and preferably on M4 to M6, where tracks are freer. The router takes
+  the middle of that piece as a pin of the tap, and its two ends, 0.1 um
+  each, as held shapes. A pin of the released net is a poor landing: the
+  held metal around it, its own via included, leaves the router no access.
 * A released net that loses a pin without a via of its own (a flop pin on
   M2, which a wire crosses) is routed whole, which the stage allows only if
   all its wiring lies on the fix's layers. This is the cluster's low tie
-  ``spare_c14_lo``.
+  ``spare_c14_lo``. A kept net of which too little is left to land on is
+  routed whole in the same way (``u_revision.value_hi_0``).
 * Every other net is held: in a scratch copy of the layout it becomes a
   special net whose wires are fixed shapes, so the router can neither move
   nor reroute it. The routed nets are then spliced into the DEF of release
-  1.2 by ``eco/metal_splice.py``, and all other text stays as it was.
+  1.2, and all other text stays as it was.
 
-The first trials routed on M2 to M4 and on M2 to M5 and left 24 to 36 shorts
-in the band of register file wiring at x = 156 to 160 um, between the read
-logic and the cluster, which the eastward nets must cross on horizontal
-tracks. M6 gives them the next horizontal layer, and taps in place of whole
-reroutes keep the released wiring of the register file where it is. So the masks that may change
-are M1 to M6 and the vias V1 to V5; V6, M7, V7, M8, V8 and M9 must stay as in
-release 1.2, and sign-off's frozen check holds them under ``layers``. The
-stage reports the shapes added and removed on each mask
-(``eco/mask_diff.py``), and fails where a mask outside these changed. The
-router's rule check runs on the DEF of 1.2 and on that of 1.2.1, and the fix
-may add no violation of any type on any layer (``make check-drc-metal``),
-which covers the shapes that the router did not see in the scratch copy.
+The stage fails on any violation that the router leaves on the fix's nets,
+except one between a tap and its own net at the tap's landing, where the
+final layout has one continuous wire. The router also reports some 38,800
+violations among the held nets alone, which come from their wiring being
+special in the scratch copy and are not in the layout: the rule check of the
+final DEF against that of release 1.2 judges them (``make check-drc-metal``),
+and the fix may add no violation of any type on any layer there.
+
+The first trials routed on M2 to M4 and on M2 to M5, with whole reroutes and
+taps onto pins, and left 24 to 36 shorts in the band of register file wiring
+at x = 156 to 160 um, between the read logic and the cluster, which the
+eastward nets must cross on horizontal tracks. M6 gives them the next
+horizontal layer, and taps that land on wire keep the released wiring of the
+register file where it is. M1 serves only the two inputs of ``_25143_``. So
+the masks that may change are M1 to M6 and the vias V1 to V5; V6, M7, V7, M8,
+V8 and M9 must stay as in release 1.2, and sign-off's frozen check holds them
+under ``layers``. The stage reports the shapes added and removed on each mask
+(``eco/mask_diff.py``), and fails where a mask outside these changed.
 
 Timing and hold
 ~~~~~~~~~~~~~~~
@@ -2045,10 +2056,9 @@ tree, whose registers lie within 27 ps of each other at the fast corner. The
 shortest new path (a held flop's QN through one gate back to its own D) has
 the flop's clock-to-QN of at least 33 ps and a gate at the fast corner,
 against a hold time under 10 ps, and the paths from other leaves have three
-gates or more. The flops' clock is a branch of the leaf from the clock pin of
-``config_q[36]``, about 19 um of plain wire outside the built tree, so they
-are clocked a few ps after that flop; the clock report gives their
-latency. The scan hops
+gates or more. The flops' clock is a tap of the leaf, plain wire from a piece
+of the leaf's M5 wiring outside the built tree, so they are clocked a few ps
+after the leaf's other flops; the clock report gives their latency. The scan hops
 ``config_q[34]`` to ``spare_c14_flop_1`` and between the two flops are
 direct wires on one leaf, as every released hop on a leaf is. Should a path
 miss hold, the cluster's two ``HB1`` delay cells and two buffers are the
@@ -2063,7 +2073,7 @@ The top of 1.2.1 has its own sign-off configuration,
 check whose start is the routed top of release 1.2. It keeps ports, pin
 shapes, pin order, outline and base layers (the same cells in the same places,
 fill included), and holds the masks V6 to M9 under ``layers``. Its goals are
-0 cells added, removed, moved and resized, and at most 30 nets rerouted, the
+0 cells added, removed, moved and resized, and at most 31 nets rerouted, the
 plan's count, which leaves no room for a hold fix or a neighbour moved
 aside: either would need a new plan. The
 skew off the ports must stay within 60 ps, and flat timing, the scan flush

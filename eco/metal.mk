@@ -43,12 +43,15 @@ $(METAL_SYNTH)/mocoa_fie.v: $(METAL_SYNTH)/synth.stamp
 $(METAL_SYNTH)/mocoa_fie_ties.v: $(METAL_SYNTH)/mocoa_fie.v eco/revision_ties.py
 	python3 eco/revision_ties.py ties $< $@ $(METAL_REVISION)
 
-# The fix: the plan's pin moves on the routed top of 1.2, the changed nets routed with every other net held,
-# spliced into the start's DEF. Each step runs in OpenROAD's Python on the top's pinned cores.
-METAL_ROUTE_ENV := ECO_PLAN=$(METAL_PLAN) ECO_LEFS="$(METAL_LEFS)" ECO_OUT=$(METAL_ROUTE) THREADS=4
+# The fix: the plan's pin moves on the routed top of 1.2, then a scratch copy in which only the changed nets are
+# to be routed and every other net is held as fixed shapes, routed by the router, checked for violations on the
+# fix's nets and spliced into the start's DEF. The plan and scratch steps run in OpenROAD's Python.
+METAL_ROUTE_ENV := ECO_PLAN=$(METAL_PLAN) ECO_LEFS="$(METAL_LEFS)" ECO_OUT=$(METAL_ROUTE)
+metal_route_layers = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["route_layers"]))' \
+  $(METAL_PLAN))
 
 $(METAL_ROUTE)/route.stamp: FORCE $(SPARES_TOP)/final.def $(METAL_PLAN) eco/metal_route.py eco/metal_edit.py \
-  eco/metal_splice.py eco/defnets.py $(SPARES_TILE_LEF)
+  eco/metal_route.tcl eco/route_violations.py eco/metal_splice.py eco/defnets.py $(SPARES_TILE_LEF)
 	$(content_stamp)
 
 $(METAL_TOP)/final.def: $(METAL_ROUTE)/route.stamp
@@ -60,13 +63,15 @@ $(METAL_TOP)/final.def: $(METAL_ROUTE)/route.stamp
 	@grep '^metal' $(METAL_TOP)/logs/plan.log
 	python3 eco/metal_edit.py $(SPARES_TOP)/final.def $(METAL_ROUTE)/edits.json $(METAL_PLAN) \
 	  $(METAL_ROUTE)/edited.def | tee $(METAL_TOP)/logs/edit.log
-	@echo "r121 mocoa_fie route"
-	@$(METAL_ROUTE_ENV) ECO_STEP=route ECO_DEF=$(METAL_ROUTE)/edited.def \
-	  /usr/bin/time -f "route %e s %M kB" -o $(METAL_TOP)/logs/route.time taskset -c $(MOCOA_FIE_CPUS) \
-	  $(OPENROAD) -python -no_splash -exit eco/metal_route.py > $(METAL_TOP)/logs/route.log 2>&1 \
-	  || { tail -20 $(METAL_TOP)/logs/route.log; exit 1; }
-	@cat $(METAL_TOP)/logs/route.time
-	@grep '^metal\|DRT-0199' $(METAL_TOP)/logs/route.log | tail -n 2
+	@$(METAL_ROUTE_ENV) ECO_STEP=scratch ECO_DEF=$(METAL_ROUTE)/edited.def taskset -c $(MOCOA_FIE_CPUS) \
+	  $(OPENROAD) -python -no_splash -exit eco/metal_route.py > $(METAL_TOP)/logs/scratch.log 2>&1 \
+	  || { tail -20 $(METAL_TOP)/logs/scratch.log; exit 1; }
+	@grep '^metal' $(METAL_TOP)/logs/scratch.log
+	$(call spares_stage,$(METAL_TOP),route,ECO_OUT=$(METAL_ROUTE) ECO_ROUTE_LAYERS="$(metal_route_layers)" \
+	  FIE_TILE_LEF=$(SPARES_TILE_LEF),eco/metal_route.tcl)
+	python3 eco/route_violations.py $(METAL_ROUTE)/route_drc.rpt $(METAL_ROUTE)/route_nets.txt \
+	  $(METAL_ROUTE)/landings.json | tee $(METAL_TOP)/logs/violations.log | grep -v '^route violation' ; \
+	  test $${PIPESTATUS[0]} -eq 0 || { grep '^route violation' $(METAL_TOP)/logs/violations.log | head; exit 1; }
 	python3 eco/metal_splice.py $(METAL_ROUTE)/edited.def $(METAL_ROUTE)/scratch_routed.def \
 	  $(METAL_ROUTE)/edits.json $@ | tee $(METAL_TOP)/logs/splice.log
 
@@ -165,7 +170,12 @@ check-drc-metal: $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt eco
 
 .PHONY: check-drc-metal
 
-metal-mocoa_fie: check-drc-metal $(METAL_TOP)/mocoa_fie.gds $(METAL_TOP)/reports/routed.png $(METAL_TOP)/reports/final_timing.txt \
+# The fix's nets around the used spares, by layer
+$(METAL_TOP)/reports/metal_map.png: $(METAL_TOP)/final.def eco/metal_map.py $(METAL_PLAN)
+	python3 eco/metal_map.py $< $(METAL_ROUTE)/edits.json $(METAL_PLAN) $@ \
+	  $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+
+metal-mocoa_fie: check-drc-metal $(METAL_TOP)/reports/metal_map.png $(METAL_TOP)/mocoa_fie.gds $(METAL_TOP)/reports/routed.png $(METAL_TOP)/reports/final_timing.txt \
   $(METAL_TOP)/reports/clock_final.txt $(METAL_TOP)/reports/spares.png $(METAL_TOP)/reports/masks.txt
 
 signoff-mocoa_fie-metal: $(METAL_TOP)/mocoa_fie.gds $(METAL_TOP)/final.def $(METAL_SYNTH)/mocoa_fie_ties.v \

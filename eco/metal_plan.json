@@ -1,8 +1,9 @@
 {
   "generated_by": "written by hand from the specification, section Release 1.2.1: held bus error flags",
   "release": "1.2.1",
-  "route_layers": ["M2", "M3", "M4", "M5", "M6"],
-  "route_iterations": 64,
+  "route_layers": ["M1", "M2", "M3", "M4", "M5", "M6"],
+  "landing_weights": {"M2": 3000, "M3": 1500},
+  "reroute": ["_09951_", "eco_net171518"],
   "moves": [
     ["spare_c14_nand2_1", "A", "_10109_"],
     ["spare_c14_nand2_1", "B", "_10196_"],
@@ -13,7 +14,6 @@
     ["spare_c14_nor2_1", "A", "u_apb_regs.status_write_a_n"],
     ["spare_c14_nor2_1", "B", "u_apb_regs.status_write_b_n"],
     ["spare_c14_nor2_1", "Y", "u_apb_regs.status_write"],
-
     ["spare_c14_ao22_1", "A1", "u_apb_regs.status_write"],
     ["spare_c14_ao22_1", "A2", "net160029"],
     ["spare_c14_ao22_1", "B1", "net148341"],
@@ -29,7 +29,6 @@
     ["spare_c14_flop_2", "SI", "u_apb_regs.rd_error_held_n"],
     ["spare_c14_flop_2", "QN", "u_apb_regs.wr_error_held_n"],
     ["eco_cell_2222", "B3", "u_apb_regs.wr_error_held_n"],
-
     ["spare_c14_aoi21_1", "A1", "u_apb_regs.status_write"],
     ["spare_c14_aoi21_1", "A2", "net160025"],
     ["spare_c14_aoi21_1", "B", "net148341"],
@@ -51,9 +50,9 @@
     ["spare_c14_flop_1", "SI", "_00173_"],
     ["spare_c14_flop_1", "QN", "u_apb_regs.rd_error_held_n"],
     ["eco171584", "A", "u_apb_regs.rd_error_held_n"],
-
     ["u_apb_regs.config_q[96]$_DFFE_PP_", "SI", "u_apb_regs.wr_error_held_n"],
-    ["_25143_", "A2", "_09950_"],
+    ["_25143_", "A1", "spare_c14_lo"],
+    ["_25143_", "A2", "spare_c14_lo"],
     ["u_revision.hi_0", "H", "u_revision.value_lo_0"],
     ["u_revision.lo_0", "L", "u_revision.value_hi_0"]
   ]

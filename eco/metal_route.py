@@ -1,8 +1,9 @@
 # Metal-only ECO on a routed top, in two steps run by OpenROAD's Python
 #   ECO_STEP=plan: applies the plan's pin moves to the start DEF and decides how each changed net is wired
 #     (edits.json, which eco/metal_edit.py turns into the edited DEF)
-#   ECO_STEP=route: routes only the changed nets of the edited DEF, with every other net held as fixed wiring
-# Settings: ECO_STEP, ECO_DEF, ECO_PLAN, ECO_LEFS (space-separated), ECO_OUT, THREADS
+#   ECO_STEP=scratch: writes the scratch copy of the edited DEF that the router takes (eco/metal_route.tcl),
+#     in which only the fix's nets are to be routed and every other net is special, with its wiring as fixed shapes
+# Settings: ECO_STEP, ECO_DEF, ECO_PLAN, ECO_LEFS (space-separated), ECO_OUT
 
 import json
 import os
@@ -16,7 +17,6 @@ step = os.environ["ECO_STEP"]
 def_file = os.environ["ECO_DEF"]
 plan = json.load(open(os.environ["ECO_PLAN"]))
 out = os.environ["ECO_OUT"]
-threads = int(os.environ.get("THREADS", "4"))
 route_layers = plan["route_layers"]
 os.makedirs(out, exist_ok=True)
 
@@ -160,7 +160,7 @@ def plan_step():
         touched[net.getName()] = (pins_of(net), True)
 
     # How each changed net is wired. A released net keeps its wiring, loses the vias onto the pins that left it,
-    # and reaches the pins that it gained through a net of its own that ends on its nearest kept pin (the anchor).
+    # and reaches the pins that it gained through a net of its own (a tap) that lands on its kept wire.
     allowed = set(route_layers) | {"M1"}
     edits = {}
     for name, (before, had_wire) in touched.items():
@@ -190,12 +190,7 @@ def plan_step():
         kept = [(layer.getName(), (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
                 for iterm in net.getITerms() for layer, rect in iterm.getGeometries()]
         edits[name] = {"mode": mode, "layers": sorted(layers), "lost": lost, "gained": gained, "cut": [],
-                       "anchor": None, "anchor_vias": [], "pins": sorted(after), "kept_shapes": kept}
-
-    iterms_by_name = {}
-    for name in edits:
-        for iterm in block.findNet(name).getITerms():
-            iterms_by_name[pin_name(iterm)] = iterm
+                       "pins": sorted(after), "kept_shapes": kept}
 
     # Vias onto lost pins
     for name, edit in edits.items():
@@ -207,44 +202,14 @@ def plan_step():
                 sys.exit(f"metal: no via of {name} found on its lost pin {pin[0]}/{pin[1]}")
             edit["cut"] += vias
 
-    # Anchors of the kept nets that gained pins: the nearest pin with a via of its own, unless the plan names one
-    # whose access is freer
-    for name, edit in edits.items():
-        if edit["mode"] != "keep" or not edit["gained"]:
-            continue
-        net = block.findNet(name)
-        gained_boxes = [iterms_by_name[pin].getBBox() for pin in edit["gained"]]
-        cx = sum((box.xMin() + box.xMax()) // 2 for box in gained_boxes) / len(gained_boxes)
-        cy = sum((box.yMin() + box.yMax()) // 2 for box in gained_boxes) / len(gained_boxes)
-        best = None
-        chosen = plan.get("anchors", {}).get(name)
-        for iterm in net.getITerms():
-            if pin_name(iterm) in edit["gained"] or not pin_boxes(iterm):
-                continue
-            if chosen and pin_name(iterm) != (escaped(chosen[0]), chosen[1]) and pin_name(iterm) != tuple(chosen):
-                continue
-            vias = pin_vias(net, iterm)
-            if not vias:
-                continue
-            box = iterm.getBBox()
-            distance = abs((box.xMin() + box.xMax()) / 2 - cx) + abs((box.yMin() + box.yMax()) / 2 - cy)
-            if best is None or distance < best[0]:
-                best = (distance, iterm, vias)
-        if best is None:
-            sys.exit(f"metal: {name} has no pin to anchor its new pins")
-        edit["anchor"] = pin_name(best[1])
-        edit["anchor_vias"] = best[2]
-        edit["anchor_um"] = round(best[0] / 1000.0, 2)
-
-
     json.dump({"edits": edits, "created": created}, open(f"{out}/edits.json", "w"), indent=1)
     for name, edit in sorted(edits.items()):
         print(f"metal net {name}: {edit['mode']}, layers {','.join(edit['layers']) or '-'}, lost {len(edit['lost'])}, "
-              f"gained {len(edit['gained'])}, cut {len(edit['cut'])}, anchor {edit['anchor']}")
+              f"gained {len(edit['gained'])}, cut {len(edit['cut'])}")
     print(f"metal: {len(edits)} changed nets, {len(created)} new")
 
 # Scratch: every net outside the fix becomes special with its wiring as fixed shapes, so that the router keeps
-# it exactly; so does each kept net, without the vias onto pins that it lost or onto its anchor.
+# it exactly; so does each kept net, whose pruned wiring the edited DEF holds.
 def add_special(swire, shape):
     if shape.isVia():
         x, y = via_center(shape)
@@ -253,10 +218,57 @@ def add_special(swire, shape):
         odb.dbSBox_create(swire, shape.layer, *shape.box, "NONE")
 
 
-def route_step():
+LANDING_MIN = 300
+LANDING_END = 100
+LANDING_WEIGHTS = {layer: weight for layer, weight in plan.get("landing_weights", {}).items()}
+
+
+class Piece:
+    """A rectangle of held wire, shaped as a wire shape"""
+
+    def __init__(self, layer, box):
+        self.via = None
+        self.layer = layer
+        self.box = box
+
+    def isVia(self):
+        return False
+
+
+def landing_segment(net, boxes):
+    """The straight wire piece of a net on the fix's layers nearest to the new pins' centre, at least LANDING_MIN
+    long. Returns its layer name, its box, the middle given to the tap and the ends kept as held shapes."""
+    cx = sum((box.xMin() + box.xMax()) / 2 for box in boxes) / len(boxes)
+    cy = sum((box.yMin() + box.yMax()) / 2 for box in boxes) / len(boxes)
+    best = None
+    for shape in wire_shapes(net.getWire()):
+        if shape.isVia() or shape.layer.getName() not in route_layers:
+            continue
+        x0, y0, x1, y1 = shape.box
+        if max(x1 - x0, y1 - y0) < LANDING_MIN:
+            continue
+        if x1 - x0 >= y1 - y0:
+            middle = (x0 + LANDING_END, y0, x1 - LANDING_END, y1)
+            ends = [(x0, y0, x0 + LANDING_END, y1), (x1 - LANDING_END, y0, x1, y1)]
+        else:
+            middle = (x0, y0 + LANDING_END, x1, y1 - LANDING_END)
+            ends = [(x0, y0, x1, y0 + LANDING_END), (x0, y1 - LANDING_END, x1, y1)]
+        px = min(max(cx, middle[0]), middle[2])
+        py = min(max(cy, middle[1]), middle[3])
+        # Nearest first, but a short piece, or one low among the pins, is taken only if it is far nearer
+        distance = abs(px - cx) + abs(py - cy) + LANDING_WEIGHTS.get(shape.layer.getName(), 0) \
+            + 5 * max(0, 2 * LANDING_MIN - max(x1 - x0, y1 - y0))
+        if best is None or distance < best[0]:
+            best = (distance, shape.layer.getName(), shape.box, middle, [Piece(shape.layer, end) for end in ends])
+    return None if best is None else best[1:]
+
+
+def scratch_step():
     """The edited DEF has the final pins, the kept nets' pruned wiring and no wiring on the nets to route"""
     edits = json.load(open(f"{out}/edits.json"))["edits"]
     route_nets = []
+    taps = {}
+    whole = []
     for net in list(block.getNets()):
         name = net.getName()
         if net.isSpecial():
@@ -268,93 +280,67 @@ def route_step():
             route_nets.append(name)
             continue
         landing = None
+        if edit is not None and edit["gained"] and net.getWire() is not None \
+                and landing_segment(net, [find_inst(i).findITerm(p).getBBox() for i, p in edit["gained"]]) is None \
+                and routing_layer_names(net) <= set(route_layers) | {"M1"}:
+            # What pruning left of the net is too short to land on: the net is routed again whole
+            odb.dbWire_destroy(net.getWire())
+            route_nets.append(name)
+            whole.append(name)
+            continue
         if edit is not None and edit["gained"]:
             tap = odb.dbNet_create(block, name + "__eco_tap")
             tap.setSigType(net.getSigType())
+            boxes = []
             for inst_name, pin in edit["gained"]:
                 iterm = find_inst(inst_name).findITerm(pin)
+                boxes.append(iterm.getBBox())
                 iterm.disconnect()
                 iterm.connect(tap)
             route_nets.append(tap.getName())
-            landing = tuple(edit["anchor_vias"][0][:2])
-        # The tap ends on the upper pad of its anchor's via, given to the router as a pin of the tap's own, so
-        # that it neither shares the anchor pin's access nor touches its net's held shapes. The final layout
-        # keeps the via, and the tap's wire joins its pad.
+            landing = landing_segment(net, boxes)
+            if landing is None:
+                sys.exit(f"metal: {name} has no wire segment of {LANDING_MIN} dbu or more on the fix's layers")
+            taps[name] = landing
+        # The tap ends on a straight piece of its net's kept wire near its new pins, which the router gets as a
+        # pin of the tap's own; the piece's ends stay among the held shapes. The final layout keeps the whole
+        # wire, and the tap's route joins it there.
         wire = net.getWire()
         if wire is not None:
-            swire = odb.dbSWire_create(net, "ROUTED")
+            swire = None
             for shape in wire_shapes(wire):
-                if landing is not None and shape.isVia() and via_center(shape) == landing:
-                    upper = shape.via.getTopLayer()
-                    for box in shape.via.getBoxes():
-                        if box.getTechLayer() is not None and box.getTechLayer().getName() == upper.getName():
-                            bterm = odb.dbBTerm_create(tap, name + "__eco_tap_pad")
-                            bterm.setSigType(net.getSigType())
-                            bpin = odb.dbBPin_create(bterm)
-                            odb.dbBox_create(bpin, upper, landing[0] + box.xMin(), landing[1] + box.yMin(),
-                                             landing[0] + box.xMax(), landing[1] + box.yMax())
-                            bpin.setPlacementStatus("FIRM")
+                pieces = [shape]
+                if landing is not None and not shape.isVia() and shape.box == landing[1]:
+                    pieces = landing[3]
+                    bterm = odb.dbBTerm_create(tap, name + "__eco_tap_landing")
+                    bterm.setSigType(net.getSigType())
+                    bpin = odb.dbBPin_create(bterm)
+                    odb.dbBox_create(bpin, shape.layer, *landing[2])
+                    bpin.setPlacementStatus("FIRM")
                     landing = None
-                    continue
-                add_special(swire, shape)
+                for piece in pieces:
+                    if swire is None:
+                        swire = odb.dbSWire_create(net, "ROUTED")
+                    add_special(swire, piece)
             odb.dbWire_destroy(wire)
             if landing is not None:
-                sys.exit(f"metal: no via of {name} at its anchor {landing}")
+                sys.exit(f"metal: the landing of {name} was not found again")
         net.setSpecial()
-    print(f"metal: routing {len(route_nets)} nets: {' '.join(route_nets)}")
-
-    tcl = design.evalTclString
-    tcl(f"set_thread_count {threads}")
-    tcl(f"set_routing_layers -signal {route_layers[0]}-{route_layers[-1]}")
-    margin = plan.get("guide_margin_um")
-    if margin is None:
-        tcl(f"global_route -guide_file {out}/route.guide -allow_congestion -verbose")
-    else:
-        # The global router does not see the held wiring, which is all special, and leads the nets through the
-        # busiest channels. Each net is given instead the box around its pins, widened by the margin, on every
-        # layer of the fix, so that the detailed router finds its own way round the held wires.
-        grow = int(margin * block.getDbUnitsPerMicron())
-        with open(f"{out}/route.guide", "w") as guides:
-            for name in route_nets:
-                boxes = [iterm.getBBox() for iterm in block.findNet(name).getITerms()]
-                x0 = min(box.xMin() for box in boxes) - grow
-                y0 = min(box.yMin() for box in boxes) - grow
-                x1 = max(box.xMax() for box in boxes) + grow
-                y1 = max(box.yMax() for box in boxes) + grow
-                guides.write(f"{name}\n(\n")
-                for layer in ["M1"] + route_layers:
-                    guides.write(f"{x0} {y0} {x1} {y1} {layer}\n")
-                guides.write(")\n")
-        tcl(f"read_guides {out}/route.guide")
-    tcl(f"detailed_route -output_drc {out}/route_drc.rpt -droute_end_iter {plan['route_iterations']} -verbose 1")
-    tcl(f"write_def {out}/scratch_routed.def")
-
-    unrouted = [name for name in route_nets if block.findNet(name).getWire() is None]
-    if unrouted:
-        sys.exit(f"metal: nets left without wiring: {' '.join(unrouted)}")
-
-    # Every violation that the router left fails the step, but a short between a tap and its own net
-    real = []
-    joined = 0
-    with open(f"{out}/route_drc.rpt") as report:
-        text = report.read()
-    for kind, sources in re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n", text):
-        nets = sorted(re.findall(r"net:(\S+)", sources))
-        if kind.strip() == "Short" and len(nets) == 2 and nets[1] == nets[0] + "__eco_tap":
-            joined += 1
-        else:
-            real.append(f"{kind.strip()} {' '.join(sources.split())}")
-    print(f"metal: {len(real)} router violations, {joined} shorts of a tap onto its own net")
-    for line in real:
-        print(f"metal violation: {line}")
-    if real:
-        sys.exit("metal: the route left violations")
-    print("metal: routed")
+    print(f"metal: {len(route_nets)} nets to route: {' '.join(route_nets)}")
+    for name, landing in sorted(taps.items()):
+        print(f"metal tap {name}: lands on {landing[0]} {landing[2]}")
+    with open(f"{out}/route_nets.txt", "w") as names:
+        names.write("\n".join(route_nets) + "\n")
+    json.dump(whole, open(f"{out}/whole.json", "w"))
+    json.dump({name: [landing[0], landing[2]] for name, landing in taps.items()}, open(f"{out}/landings.json", "w"))
+    design.evalTclString(f"write_def {out}/scratch.def")
+    print("metal: scratch written")
 
 
 if step == "plan":
     plan_step()
-elif step == "route":
-    route_step()
+elif step == "scratch":
+    scratch_step()
+
 else:
     sys.exit(f"metal: unknown step {step}")

@@ -23,13 +23,16 @@ def main():
     entries, order = split_entries(text[match.end():end + 1])
     scratch_match, scratch_end = nets_section(scratch)
     routed, _ = split_entries(scratch[scratch_match.end():scratch_end + 1])
+    # Kept nets that the route step routed again whole, since too little of their wiring was left to land on
+    whole = json.load(open(os.path.join(os.path.dirname(edits_json), "whole.json")))
 
     report = []
     for name, edit in sorted(edits.items()):
         pins = [tuple(pin) for pin in edit["pins"]]
         properties = properties_of(entries[name])
-        elements = wiring_of(entries[name])
-        source = name if edit["mode"] in ("new", "reroute") else name + "__eco_tap" if edit["gained"] else None
+        elements = [] if name in whole else wiring_of(entries[name])
+        source = name if edit["mode"] in ("new", "reroute") or name in whole else \
+            name + "__eco_tap" if edit["gained"] else None
         added = []
         if source is not None:
             added = wiring_of(routed.get(source, ""))

@@ -30,7 +30,7 @@ keep = ["ports", "pins", "pin_order", "outline", "base_layers"]
 layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 
 # The plan (specification, section Release 1.2.1: held bus error flags): no cell added, removed, moved or
-# resized; the 30 nets that change, 12 of them new
+# resized; the 31 nets that change: 12 new, 17 released ones that gain or lose pins and 2 neighbours routed again
 [[goal]]
 figure = "cells_added"
 max = 0
@@ -49,7 +49,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 30
+max = 31
 
 [[mode]]
 name = "func"

@@ -161,12 +161,16 @@ $(METAL_CHECKS)/drc_final.rpt: $(METAL_TOP)/final.def eco/metal_drc.tcl
 	  || { tail -20 $(METAL_CHECKS)/drc_final.log; exit 1; }
 	@test -f $@ || touch $@
 
-# The fault case adds the short between REVISION bit 0's nets that an early trial of the fix made
+# The fault cases: the short between REVISION bit 0's nets that an early trial of the fix made, and a router
+# report with a tap's own landing, a violation among held nets and one on the fix's tie, which must fail
 check-drc-metal: $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt eco/drc_compare.py
 	python3 eco/drc_compare.py $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt | tail -n 4
 	@! python3 eco/drc_compare.py tests/cases/drc_faults/start.rpt tests/cases/drc_faults/final.rpt \
 	  > $(METAL_CHECKS)/drc_fault.log
 	@grep 'DRC FAIL' $(METAL_CHECKS)/drc_fault.log
+	@! python3 eco/route_violations.py $(addprefix tests/cases/route_faults/,route_drc.rpt route_nets.txt landings.json) \
+	  > $(METAL_CHECKS)/route_fault.log
+	@grep 'ROUTE FAIL' $(METAL_CHECKS)/route_fault.log
 
 .PHONY: check-drc-metal
 

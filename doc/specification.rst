@@ -1976,16 +1976,20 @@ low tie's pin onto ``u_revision.value_hi_0``, which then joins only the low
 tie and the keeper. Both ties and the keeper keep a load, and the net names of
 bit 0 stay, so ``u_revision.value_lo_0`` is the one that carries 1.
 
-Both flops take ``clknet_leaf_14_pclk``, the leaf of the synchronizers' second
-stages and of the index flops that launch into them, so the new paths see no
-skew of the ``pclk`` tree, and the leaf gains two loads. Their scan enable is
-``net163022``, the enable net of the register file flops beside them (two new
-loads). They join chain 5, the ``pclk`` chain, between
-``u_apb_regs.config_q[34]`` and ``u_apb_regs.config_q[96]``, both on the same
-leaf: ``config_q[34]`` QN to ``spare_c14_flop_1/SI``, its QN to
-``spare_c14_flop_2/SI``, and its QN to ``config_q[96]/SI``. Chain 5 grows from
-456 to 458 flops, and its polarity from ``config_q[96]`` on is inverted twice
-more.
+Both flops take ``clknet_leaf_22_pclk``, the ungated ``pclk`` leaf whose
+buffer stands 9 um from the cluster, and the leaf gains two loads. A first
+layout put them on ``clknet_leaf_14_pclk``, the leaf of the synchronizers and
+index flops that launch into them, but that leaf runs 76 um down to the hole
+count's registers, and the tap to the cluster raised its worst clock pin's
+slew at the typical corner from 51.7 to 59.1 ps by the router's timer, within
+a few ps of sign-off's 60 ps limit. On leaf 22 it stays at 51.8 ps. Their
+scan enable is ``net163030``, the enable net of the register file flops on
+that leaf (two new loads). They join chain 5, the ``pclk`` chain, between
+``u_apb_regs.config_q[82]`` and ``u_apb_regs.config_q[28]``, both on leaf 22:
+``config_q[82]`` QN to ``spare_c14_flop_1/SI``, its QN to
+``spare_c14_flop_2/SI``, and its QN to ``config_q[28]/SI``. Chain 5 grows from
+456 to 458 flops, and its polarity from ``config_q[28]`` on is inverted twice
+more, so the chain stays non-inverting.
 
 Every instance keeps its name and at least one connected signal pin: the
 cluster's high tie keeps the unused ``aoi22``'s input and the ``ao22``'s last
@@ -2023,6 +2027,15 @@ rules:
   nor reroute it. The routed nets are then spliced into the DEF of release
   1.2, and all other text stays as it was.
 
+The router does not judge end-of-line and corner spacing against special
+wiring, and pruning can leave a kept wire with a new line end. So the rule
+check of the final DEF against that of 1.2 is the stage's gate for these.
+Trials with the scan hop between ``config_q[71]`` and ``config_q[81]`` left a
+corner-spacing fault at a pruned end of ``_00104_``, and with the hop used now
+an end-of-line fault of the ``_05997_`` tap's M6 wire, which a keep-out that
+the plan gives to the router (``keepouts``, 0.23 by 0.15 um on M6 at (157.1,
+60.1)) removes.
+
 The stage fails on any violation that the router leaves on the fix's nets,
 except one between a tap and its own net at the tap's landing, where the
 final layout has one continuous wire. The router also reports some 38,800
@@ -2049,17 +2062,17 @@ Every new path runs on ``pclk`` (10 ns) and crosses at most five new gates
 (the RD_ERR clear: ``nand2``, ``nor2``, ``aoi21``, ``inv`` and ``oai21``)
 and the longest new nets, ``rd_error_held_n`` and ``wr_error_held_n`` at
 about 39 and 28 um, about 0.4 ns at the slow corner, so setup is not in
-question. Hold is: the flops share their leaf with the synchronizers and
-index flops that launch into them, while ``write_q`` (leaf 16), the write
-data (leaf 3) and the reset (leaf 5) launch from other leaves of the ``pclk``
-tree, whose registers lie within 27 ps of each other at the fast corner. The
+question. Hold is: the synchronizers and index flops (leaf 14), ``write_q``
+(leaf 16), the write data (leaf 3) and the reset (leaf 5) launch from other
+leaves of the ``pclk`` tree than the flops' leaf 22, and the tree's registers
+lie within 27 ps of each other at the fast corner. The
 shortest new path (a held flop's QN through one gate back to its own D) has
 the flop's clock-to-QN of at least 33 ps and a gate at the fast corner,
 against a hold time under 10 ps, and the paths from other leaves have three
 gates or more. The flops' clock is a tap of the leaf, plain wire from a piece
-of the leaf's M5 wiring outside the built tree, so they are clocked a few ps
-after the leaf's other flops; the clock report gives their latency. The scan hops
-``config_q[34]`` to ``spare_c14_flop_1`` and between the two flops are
+of the leaf's wiring outside the built tree, so they are clocked a few ps
+after the leaf's other flops; the clock report gives their latency. The scan
+hops ``config_q[82]`` to ``spare_c14_flop_1`` and between the two flops are
 direct wires on one leaf, as every released hop on a leaf is. Should a path
 miss hold, the cluster's two ``HB1`` delay cells and two buffers are the
 remedy, put in by a move of pins in the plan, since no cell may be added,

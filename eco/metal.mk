@@ -61,7 +61,7 @@ $(METAL_TOP)/final.def: $(METAL_ROUTE)/route.stamp
 	  $(OPENROAD) -python -no_splash -exit eco/metal_route.py > $(METAL_TOP)/logs/plan.log 2>&1 \
 	  || { tail -20 $(METAL_TOP)/logs/plan.log; exit 1; }
 	@grep '^metal' $(METAL_TOP)/logs/plan.log
-	python3 eco/metal_edit.py $(SPARES_TOP)/final.def $(METAL_ROUTE)/edits.json $(METAL_PLAN) \
+	set -o pipefail; python3 eco/metal_edit.py $(SPARES_TOP)/final.def $(METAL_ROUTE)/edits.json $(METAL_PLAN) \
 	  $(METAL_ROUTE)/edited.def | tee $(METAL_TOP)/logs/edit.log
 	@$(METAL_ROUTE_ENV) ECO_STEP=scratch ECO_DEF=$(METAL_ROUTE)/edited.def taskset -c $(MOCOA_FIE_CPUS) \
 	  $(OPENROAD) -python -no_splash -exit eco/metal_route.py > $(METAL_TOP)/logs/scratch.log 2>&1 \
@@ -72,7 +72,7 @@ $(METAL_TOP)/final.def: $(METAL_ROUTE)/route.stamp
 	python3 eco/route_violations.py $(METAL_ROUTE)/route_drc.rpt $(METAL_ROUTE)/route_nets.txt \
 	  $(METAL_ROUTE)/landings.json | tee $(METAL_TOP)/logs/violations.log | grep -v '^route violation' ; \
 	  test $${PIPESTATUS[0]} -eq 0 || { grep '^route violation' $(METAL_TOP)/logs/violations.log | head; exit 1; }
-	python3 eco/metal_splice.py $(METAL_ROUTE)/edited.def $(METAL_ROUTE)/scratch_routed.def \
+	set -o pipefail; python3 eco/metal_splice.py $(METAL_ROUTE)/edited.def $(METAL_ROUTE)/scratch_routed.def \
 	  $(METAL_ROUTE)/edits.json $@ | tee $(METAL_TOP)/logs/splice.log
 
 # Database, netlist, parasitics, timing before any repair and the router's rule check
@@ -109,7 +109,7 @@ $(METAL_TOP)/reports/final_timing.txt: $(METAL_TOP)/final.odb $(MOCOA_FIE_FLOW)/
   constraints/mocoa_fie.func.sdc constraints/mocoa_fie.shift.sdc
 	$(call mocoa_fie_stage,final_func,env MOCOA_FIE_MODE=func $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
 	$(call mocoa_fie_stage,final_shift,env MOCOA_FIE_MODE=shift $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
-	@grep -h '^final' $(METAL_TOP)/logs/final_func.log $(METAL_TOP)/logs/final_shift.log | tee $@
+	@set -o pipefail; grep -h '^final' $(METAL_TOP)/logs/final_func.log $(METAL_TOP)/logs/final_shift.log | tee $@
 
 $(METAL_TOP)/reports/clock_final.txt: $(METAL_TOP)/final.odb $(MOCOA_FIE_FLOW)/clock_report.tcl $(MOCOA_FIE_CLOCK)
 	$(call mocoa_fie_clock_report,final.odb,MOCOA_FIE_SPEF=$(METAL_TOP)/final.spef)
@@ -164,7 +164,7 @@ $(METAL_CHECKS)/drc_final.rpt: $(METAL_TOP)/final.def eco/metal_drc.tcl
 # The fault cases: the short between REVISION bit 0's nets that an early trial of the fix made, and a router
 # report with a tap's own landing, a violation among held nets and one on the fix's tie, which must fail
 check-drc-metal: $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt eco/drc_compare.py
-	python3 eco/drc_compare.py $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt | tail -n 4
+	set -o pipefail; python3 eco/drc_compare.py $(METAL_CHECKS)/drc_start.rpt $(METAL_CHECKS)/drc_final.rpt | tail -n 4
 	@! python3 eco/drc_compare.py tests/cases/drc_faults/start.rpt tests/cases/drc_faults/final.rpt \
 	  > $(METAL_CHECKS)/drc_fault.log
 	@grep 'DRC FAIL' $(METAL_CHECKS)/drc_fault.log
@@ -200,7 +200,7 @@ bench-mocoa_fie-metal: $(METAL_BUILD)/design.json
 # Spares with the fix's ones counted as used and its flops as registers; the fault cases of 1.2 stay on 1.2
 check-spares-metal: $(METAL_TOP)/final.def scripts/check_spares.py $(METAL_PLAN)
 	@mkdir -p $(METAL_CHECKS)
-	python3 scripts/check_spares.py --level mocoa_fie --plan $(SPARES_PLAN) --def $(METAL_TOP)/final.def \
+	set -o pipefail; python3 scripts/check_spares.py --level mocoa_fie --plan $(SPARES_PLAN) --def $(METAL_TOP)/final.def \
 	  --revision $(METAL_REVISION) --fix $(METAL_PLAN) --lef $(SPARES_LEFS) | tee $(METAL_CHECKS)/spares.log
 	@! python3 scripts/check_spares.py --level mocoa_fie --plan $(SPARES_PLAN) --def $(METAL_TOP)/final.def \
 	  --revision $(SPARES_REVISION) --fix $(METAL_PLAN) --lef $(SPARES_LEFS) > $(METAL_CHECKS)/spares_fault.log

@@ -333,6 +333,13 @@ def scratch_step():
         names.write("\n".join(route_nets) + "\n")
     json.dump(whole, open(f"{out}/whole.json", "w"))
     json.dump({name: [landing[0], landing[2]] for name, landing in taps.items()}, open(f"{out}/landings.json", "w"))
+    # Keep-outs that the plan names, where the router's first route of the fix broke a rule against a held
+    # wire that it does not check against special wiring (the rule check of the final layout found them)
+    tech = block.getTech()
+    for layer, x0, y0, x1, y1 in plan.get("keepouts", []):
+        scale = block.getDbUnitsPerMicron()
+        odb.dbObstruction_create(block, tech.findLayer(layer), int(x0 * scale), int(y0 * scale), int(x1 * scale),
+                                 int(y1 * scale))
     design.evalTclString(f"write_def {out}/scratch.def")
     print("metal: scratch written")
 

@@ -234,9 +234,9 @@ SPARES_LEFS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t
 # the layouts of 1.2 and the released ones
 check-spares: $(SPARES_TILE)/final.def $(SPARES_TOP)/final.def $(ECO_LAYOUT)/final.def scripts/check_spares.py
 	@mkdir -p $(SPARES_CHECKS)
-	python3 scripts/check_spares.py --level fie_tile --plan $(SPARES_PLAN) --def $(SPARES_TILE)/final.def \
+	set -o pipefail; python3 scripts/check_spares.py --level fie_tile --plan $(SPARES_PLAN) --def $(SPARES_TILE)/final.def \
 	  --lef $(SPARES_LEFS) | tee $(SPARES_CHECKS)/spares_fie_tile.log
-	python3 scripts/check_spares.py --level mocoa_fie --plan $(SPARES_PLAN) --def $(SPARES_TOP)/final.def \
+	set -o pipefail; python3 scripts/check_spares.py --level mocoa_fie --plan $(SPARES_PLAN) --def $(SPARES_TOP)/final.def \
 	  --revision $(SPARES_REVISION) --lef $(SPARES_LEFS) | tee $(SPARES_CHECKS)/spares_mocoa_fie.log
 	PLAN=$(SPARES_PLAN) TILE_DEF=$(FIE_TILE_BUILD)/10_fill.def TOP_DEF=$(ECO_LAYOUT)/final.def \
 	  TILE_SPARED=$(SPARES_TILE)/final.def TOP_SPARED=$(SPARES_TOP)/final.def REVISION=$(SPARES_REVISION) \

@@ -352,7 +352,7 @@ The plan of release 1.2.1 (specification, section Release 1.2.1: held bus
 error flags) was reviewed before it was laid out, and rows U and V are its
 findings. Rows W to Z came from the route trials of the plan. An engineer who
 did not write the plan then reviewed it with a trial layout and gave rows AA
-to AL.
+to AL, and the later route trials rows AM to AO.
 
 .. list-table::
    :header-rows: 1
@@ -395,11 +395,13 @@ to AL.
        eastward nets.
      - the stage's router violation check
    * - Y
-     - A tie from the cluster for the refusal's STATUS term needed a 17 um
-       route into the densest part of the register file.
-     - minor
-     - The term's second input takes the inverted decode beside it instead.
-     - the equivalence check of 1.2.1
+     - The refusal's STATUS pair shares one M2 wire across both pins, so no
+       trial reached one pin of the pair alone, whether from the inverted
+       decode beside it or from a tie.
+     - serious
+     - Both pins go to the cluster's low tie, with M1 open to the router and
+       the neighbour ``_09951_`` routed again.
+     - the equivalence check and the rule check of 1.2.1
    * - Z
      - Clearing the held flags from a level cannot tell a clear of the last
        frame's error from one of the running frame.
@@ -414,10 +416,10 @@ to AL.
        high net on the keeper: the two ties shorted, and no check of the
        stage saw it.
      - serious
-     - The anchor's via stays among the held shapes, the stage fails on any
-       router violation but a tap's short onto its own net, and the router's
-       rule check compares the DEF of 1.2.1 with that of 1.2. The short is
-       that check's fault case.
+     - A tap now lands on a piece of its net's wire, never on a pin, the
+       stage fails on any router violation on the fix's nets but one of a
+       tap at its own landing, and the router's rule check compares the DEF
+       of 1.2.1 with that of 1.2. The short is that check's fault case.
      - ``make check-drc-metal``; the stage's violation check
    * - AB
      - The sign-off configuration held V5 and M6 frozen, which the fix routes.
@@ -445,7 +447,8 @@ to AL.
      - A tap that lands on its anchor's via repeats it, which the router's
        check reports as a cut short.
      - minor
-     - The splice leaves out a tap via that repeats one of its net.
+     - The splice leaves out a tap via that repeats one of its net; taps no
+       longer end on pins.
      - ``make check-drc-metal``
    * - AG
      - The spare flops' clock is a plain branch from a flop's clock pin,
@@ -487,6 +490,28 @@ to AL.
      - Each pin is moved off the tie by the plan, so both agree on 1.2.1; the
        scan flush and the equivalence check cover a used spare's inputs.
      - the scan flush and equivalence check of 1.2.1
+   * - AM
+     - On leaf 14, the tap to the cluster raised the leaf's worst clock pin
+       slew at TT to 59.1 ps by the router's timer, against sign-off's
+       60 ps limit, which reads some 5 ps higher.
+     - serious
+     - The flops take leaf 22, 9 um from the cluster (51.8 ps), and a scan
+       hop on that leaf.
+     - the clocks check of 1.2.1 sign-off
+   * - AN
+     - Make's check recipes piped a check into ``tee`` or ``tail``, so a
+       failing check passed, the spare checks of 1.2 included.
+     - serious
+     - ``set -o pipefail`` on those lines. The spare checks of 1.2 passed in
+       their logs, so no result of 1.2 changes.
+     - the mask, rule-check and spare targets
+   * - AO
+     - The router does not judge end-of-line and corner spacing against
+       special wiring, and pruning leaves new line ends on kept wires.
+     - serious
+     - The rule check of the final DEF against 1.2 gates the stage; one
+       fault was cleared by a plan keep-out, one by another scan hop.
+     - ``make check-drc-metal``
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

@@ -1,6 +1,96 @@
 Mocoa-FIE release notes
 =======================
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them, so that software that
+reads STATUS less often than once a frame no longer loses a bus error, and REVISION reads 0x0001_0201
+(interface document, sections APB registers and Bus error flags). It is a metal-only ECO on the routed top
+of release 1.2: the base layers and the masks V6 to M9 are those of 1.2, and the tile does not change. Its
+layout and sign-off were made at commit a8b9f7f in the development build. The clean release run from a
+checkout of the release commit, with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``, has not
+been made yet, so 1.2.1 is not released.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, model and bench: the patch ``eco/sticky.patch``, applied after ``eco/holes.patch`` and
+  ``eco/revision.patch``. The held flags in ``fie_apb_regs``, the STATUS write no longer refused, REVISION
+  0x0001_0201, the model's REVISION in every case, and the bench's checks of held, cleared and kept flags,
+  of clears that meet new errors at every ``pclk`` edge from -1 to 8 after the flag rises, of STATUS writes
+  with no error set, and of each reset alone and both. The reset check reads STATUS after both resets. Four
+  RTL fault cases that the bench's errors run must fail, and one that the reset check must fail
+  (``make sticky-benches check-reset-x-metal``).
+- Layout: twelve spares of cluster ``c14`` and its low tie take the logic, by the pin moves of
+  ``eco/metal_plan.json``. The stage (``eco/metal.mk``) routes only the 31 changed nets, every other net
+  held as fixed wiring, and splices them into the DEF of 1.2 (run record "Metal-only ECO of release 1.2.1
+  on the routed top").
+- Sign-off: ``signoff/mocoa_fie-metal.toml``, with the same locked limits, a frozen check against the top
+  of 1.2 that keeps ports, pins, pin order, outline and base layers and the masks V6 to M9, and goals of 0
+  cells added, removed, moved and resized and at most 31 nets rerouted. ``make signoff`` now checks that
+  releases 1.0.1, 1.1 and 1.2 are rebuilt unchanged (``check-release-1.2`` with the sums of 1.2), signs off
+  the tile of 1.2 and the top of 1.2.1, and runs the own checks on the top of 1.2.1. ``make signoff-1.2``
+  keeps the steps of release 1.2.
+- Own checks: the spare check counts the fix's spares as used and its flops as registers, the scan trace
+  exempts a spare flop only while its clock is on its tie, the shift constraints hold SE at 1 on every flop
+  whose SE is off its tie, the mask comparison and the router's rule check against 1.2 gate the stage, and
+  make's check pipes keep their status (the spare checks of 1.2 could pass on a failing check).
+- For the SoC: only metal and via masks M1 to M6 and V1 to V5 of the top changed; pins, outlines and LEF as
+  in 1.2; new GDS, netlist, SPEF and Liberty views of the top; STATUS writes accepted; the ``pclk`` chain
+  458 flops long (integration notes, section Release 1.2.1).
+
+Verdicts
+~~~~~~~~
+
+In the development build at a8b9f7f, ``make signoff-mocoa_fie-metal`` gave SIGNOFF PASS for
+``mocoa_fie-metal`` (30 checks), with the frozen check (0 changes to ports, pins, pin order, outline, base
+layers and each of V6, M7, V7, M8, V8, M9 and V9) and the goals passing, and the project's own checks of the
+top passed (run record "Metal-only ECO of release 1.2.1 on the routed top"). The tile's sign-off is that of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2
+     - release 1.2.1 (development build)
+   * - top, func, setup SS and hold FF
+     - +32.4 ps, +11.9 ps
+     - +32.4 ps, +11.9 ps
+   * - top, shift, setup SS and hold FF
+     - +102.4 ps, +11.9 ps
+     - +102.4 ps, +11.9 ps
+   * - flat timing, func, setup SS and hold FF
+     - +13.0 ps, +11.7 ps
+     - +13.0 ps, +11.7 ps
+   * - skew of the registers off the ports
+     - 55.9 ps
+     - 55.9 ps
+   * - clock slew, sign-off's worst pin
+     - 56.4 ps
+     - 56.5 ps
+   * - power at TT, IR drop of the top, summed IR drop
+     - 188.96 mW, 2.23%, 2.70%
+     - 188.96 mW, 2.23%, 2.70%
+   * - ECO's cells added, removed, moved, resized; nets rerouted
+     - 872, 11, 0, 0; 1,085
+     - 0, 0, 0, 0; 31
+   * - masks changed
+     - all
+     - M1 to M6 and V1 to V5
+
+What is open
+~~~~~~~~~~~~
+
+- The clean release run of 1.2.1 and its hand-off from a clean checkout.
+- A clear has no effect while the frame with the error is still the last frame, and a driver that clears
+  right after ``frame_done`` reads the same error again after the next frame (interface document, section
+  Bus error flags).
+- After the fix, 7 registers lie 47.1 to 49.9 um from a free spare flop, beyond the plan's 47 um reach.
+- Open items of release 1.2 stand.
+
 Release 1.2
 -----------
 

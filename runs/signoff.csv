@@ -63,6 +63,23 @@ mocoa_fie-eco,setup_slack_ns,0.0324
 mocoa_fie-eco,synth_cells,15345
 mocoa_fie-eco,timed_endpoints,38913
 mocoa_fie-eco,wire_length_um,921627
+mocoa_fie-metal,bench_cycles,11499
+mocoa_fie-metal,bench_region_cycles,528
+mocoa_fie-metal,bench_region_cycles_in_band,528
+mocoa_fie-metal,cell_area_um2,5477.74
+mocoa_fie-metal,core_area_um2,136348
+mocoa_fie-metal,die_area_um2,136348
+mocoa_fie-metal,excepted_endpoints,840
+mocoa_fie-metal,exceptions,16
+mocoa_fie-metal,hold_slack_ns,0.011885
+mocoa_fie-metal,max_delays_ns,0.943
+mocoa_fie-metal,mpixel_per_s,514.155
+mocoa_fie-metal,period_ns,0.943
+mocoa_fie-metal,power_mw,188.957
+mocoa_fie-metal,setup_slack_ns,0.0324
+mocoa_fie-metal,synth_cells,15361
+mocoa_fie-metal,timed_endpoints,38921
+mocoa_fie-metal,wire_length_um,925181
 mocoa_fie-spares,bench_cycles,11499
 mocoa_fie-spares,bench_region_cycles,528
 mocoa_fie-spares,bench_region_cycles_in_band,528

@@ -11,9 +11,11 @@ The block is one ASAP7 hard macro at 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C): a
 holding 12 window SRAMs, 2 output SRAMs and sixteen instances of one hardened tile, `fie_tile`. Each tile
 computes a 4 x 4 block of every 16 x 16 output region.
 
-![routed top of release 1.2](runs/mocoa_fie-spares-routed.png)
+![routed top of release 1.2.1](runs/mocoa_fie-metal-routed.png)
 
-![spare cells (red) and REVISION ties (blue) of release 1.2 at the top](runs/mocoa_fie-spares.png)
+![wiring of the metal fix of release 1.2.1 around cluster c14, by layer, used spares outlined in green](runs/mocoa_fie-metal-fix.png)
+
+![spare cells (red), used ones (green) and REVISION ties (blue) of release 1.2.1 at the top](runs/mocoa_fie-metal-spares.png)
 
 ![spare cells of release 1.2 in the tile](runs/fie_tile-spares.png)
 
@@ -22,6 +24,17 @@ Run records are in `runs/`, with the table of runs in `runs/runs.csv` and the re
 in `runs/signoff.csv`.
 
 ## Status
+
+Release 1.2.1, in sign-off, holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them, and
+REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve spare
+cells of cluster c14: only the masks M1 to M6 and V1 to V5 of the top change, and the tile is that of 1.2.
+The RTL, model and bench changes are the patch `eco/sticky.patch` on the patches of 1.1 and 1.2, and the
+stage is in `eco/metal.mk`. At commit a8b9f7f, in the development build, the stage routed the 31 changed nets
+clean, sign-off gave SIGNOFF PASS for `mocoa_fie-metal` (30 checks, its frozen check with base layers and
+the masks V6 to M9, and the goals of 0 cells added, removed, moved or resized and 31 nets rerouted), and
+every own check of the top passed (run record "Metal-only ECO of release 1.2.1 on the routed top"). The clean release run of 1.2.1 (`make signoff
+SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) has not been made, so 1.2.1 is not yet
+released.
 
 Release 1.2 is commit 23220d0. It adds spare cells to both levels (8 clusters of 20 cells in the tile, 33 at
 the top, every register within 47 um of a spare flop), so that later fixes can be made on metal alone, and
@@ -33,7 +46,8 @@ From a clean checkout of 23220d0, `make signoff SIGNOFF_FLAGS=--release` rebuilt
 `mocoa_fie-spares`, each with its frozen check and goals) under the release bars, with every own check
 passing, and `make handoff` built the set of 1.2 and read it back clean at the same commit (run records
 "ECO of release 1.2 on both levels" and "Release 1.2 from a clean checkout"). The release notes
-(`doc/release.rst`) list what changed and what is open. Release 1.1 (f216e7b) stays buildable by
+(`doc/release.rst`) list what changed and what is open. Release 1.2 stays buildable by `make signoff-1.2`,
+and `make signoff` checks its layouts against their sums. Release 1.1 (f216e7b) stays buildable by
 `make signoff-1.1`, and release 1.0.1 (c14a67b) by `make signoff-1.0.1`. Nothing stands in
 `signoff/pending` or `tb/pending`.
 
@@ -76,13 +90,25 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | register to the nearest spare flop | at most 47 um (specification, section Spare cells and REVISION of release 1.2) | tile 20.3 um, top 43.0 um | 23220d0, Release 1.2 from a clean checkout |
 | ECO of release 1.2, tile: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 160, 0, 0, 0, 200 | 160, 0, 0, 0, 37; frozen check 5 of 5 | 23220d0, Release 1.2 from a clean checkout |
 | ECO of release 1.2, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 900, 100, 0, 0, 1,200 (first 1,000) | 872, 11, 0, 0, 1,085; frozen check 6 of 6 | 23220d0, Release 1.2 from a clean checkout; ECO of release 1.2 on both levels |
+| bench, coverage and mutants of the design of 1.2.1 | every run bit-exact; 90%; 85% and 70% | 15 of 15 bench items, the errors run with held, cleared and kept flags and clears against errors at pclk edges -1 to 8; 100% and 100%; 30/30 and 19/20 | bb8da76, Metal-only ECO of release 1.2.1 on the routed top |
+| sign-off, top of 1.2.1 | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-metal`, 30 checks), development build; the release run is still to be made | a8b9f7f, Metal-only ECO of release 1.2.1 on the routed top |
+| top of 1.2.1, setup at SS and hold at FF | 0 ps or better | func +32.4 ps, +11.9 ps; shift +102.4 ps, +11.9 ps; flat +13.0 ps, +11.7 ps; clock slew 56.5 ps; skew off the ports 55.9 ps | a8b9f7f, same record |
+| ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | a8b9f7f, same record |
+| masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged | a8b9f7f, same record |
+| register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | a8b9f7f, same record |
 
 ## What is open
 
-- The spare checks identify spare flops by name. A layout of 1.2.1 in which a fix has put a spare flop on
-  a chain fails them until they count a used spare flop as a register (design review, row J). 1.2.1 also
-  needs a frozen check that keeps the base layers (row R), and a fix's new flop must be checked against
-  the skew margin where its cluster lies far from a clock leaf (row M).
+- Release 1.2.1 has sign-off in the development build only: the clean release run (`make signoff
+  SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) is still to be made.
+- In 1.2.1 a clear of RD_ERR or WR_ERR has no effect while the frame with the error is still the last frame,
+  so a driver that clears right after `frame_done` reads the same error again after the next frame
+  (interface document, section Bus error flags).
+- After the fix of 1.2.1, 7 registers beside the register file and the first broadcast branch lie 47.1 to
+  49.9 um from a free spare flop, beyond the plan's reach.
+- The router does not judge end-of-line and corner spacing against held (special) wiring in the metal fix's
+  scratch copy; the rule check of the final layout against 1.2 is the gate for them, and sign-off's DRC
+  covers the kit's deck.
 - The nets-rerouted goal of the top of 1.2 was raised from the plan's 1,000 to 1,200 after the second
   trial moved 734 released nets aside for 332 that changed; the release run rerouted 1,085.
 - The first release run of 1.2, at c7b9b2a, failed sign-off's slew limit by 7 ps and its read-back on the

@@ -219,6 +219,17 @@ The wiring method took several trials, each judged at the route, before the stag
      - a corner-spacing fault at a pruned end of ``_00104_`` in the final check; the hop between
        ``config_q[82]`` and ``config_q[28]`` with one plan keep-out is clean
 
+Hand-off
+--------
+
+``make handoff`` in the development build built the set of 1.2.1 and its read-back passed 14 of 15 parts
+(the SDC files read with every name matched, port slacks equal to the project's constraints within
+0.001 ps, the GDS with every netlist instance). The manifest part failed, as it must: the first attempt
+found the tile's sign-off of the development build older than the committed shift constraints of the tile,
+and after the tile's sign-off was run again (SIGNOFF PASS, 29 checks) it found the top's run older than the
+tile's report that it had read. A set needs both levels' runs made in order on the same files, which the
+clean release run does.
+
 Open
 ----
 

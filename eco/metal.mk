@@ -218,8 +218,23 @@ $(METAL_FLUSH_TOP)/fault/netlist.v: $(METAL_TOP)/final.def $(SPARES_TILE_LEF) $(
   scripts/scan_flush_netlist.tcl $(SCAN_FLUSH_TOP_CASE)
 	$(call scan_flush_netlist,mocoa_fie,$<,$(METAL_FLUSH_TOP)/fault,$(SCAN_FLUSH_TOP_CASE),$(SPARES_FLUSH_TOP_ENV))
 
+# Fault case of the trace: config_q[28] takes its scan input from config_q[82] again and the first new flop's
+# scan input is left open, which leaves the fix's two flops, clocked registers now, off every chain
+$(METAL_FLUSH_TOP)/unchained/trace.log: $(METAL_TOP)/final.def $(SPARES_TILE_LEF) $(SPARES_FLUSH_TILE)/chains.txt \
+  scripts/scan_flush_netlist.tcl
+	@mkdir -p $(@D)
+	@python3 -c 'import re, sys; text = open(sys.argv[1]).read(); pin = " ( u_apb_regs.config_q\\[28\\]$$_DFFE_PP_ SI )"; \
+	  spare = " ( spare_c14_flop_1 SI )"; assert text.count(pin) == 1 and text.count(spare) == 1; \
+	  text = text.replace(pin, "").replace(spare, ""); \
+	  text = re.sub(r"^(    - _00115_ )", lambda m: m.group(1) + pin[1:] + " ", text, count=1, flags=re.M); \
+	  open(sys.argv[2], "w").write(text)' $< $(@D)/final.def
+	@! SCAN_FLUSH_LEVEL=mocoa_fie SCAN_FLUSH_DEF=$(@D)/final.def SCAN_FLUSH_OUT=$(@D) $(SPARES_FLUSH_TOP_ENV) \
+	  $(CHECKS_PIN) $(OPENROAD) -no_splash -exit scripts/scan_flush_netlist.tcl > $@.new 2>&1
+	@grep -q '2 scan flops on no chain' $@.new || { tail -5 $@.new; echo "fault case: the unchained flops passed"; exit 1; }
+	@mv $@.new $@
+
 scan-flush-mocoa_fie-metal: $(SCAN_FLUSH_CELLS) $(SPARES_FLUSH_TILE)/netlist.v $(METAL_FLUSH_TOP)/netlist.v \
-  $(METAL_FLUSH_TOP)/fault/netlist.v
+  $(METAL_FLUSH_TOP)/fault/netlist.v $(METAL_FLUSH_TOP)/unchained/trace.log
 	$(call check_run,mocoa_fie of 1.2.1 flush,$(METAL_FLUSH_TOP)/flush.log,SCAN FLUSH,pass, \
 	  $(call netlist_simulate,scan_flush_top_tb,$(SCAN_FLUSH_MODELS) $(SRAM_MODELS) \
 	  $(SPARES_FLUSH_TILE)/netlist.v $(METAL_FLUSH_TOP)/netlist.v $(SCAN_FLUSH_BENCH) scripts/scan_flush_top_tb.sv \

@@ -86,7 +86,8 @@ $(METAL_TOP)/final.odb $(METAL_TOP)/final.v $(METAL_TOP)/final.spef &: $(METAL_T
 
 # Views and reports of the top of 1.2.1, by the released top's scripts on its folder
 METAL_TOP_OUTPUTS := $(METAL_TOP)/mocoa_fie.gds $(METAL_TOP)/reports/routed.png \
-  $(METAL_TOP)/reports/final_timing.txt $(METAL_TOP)/reports/clock_final.txt $(addprefix $(METAL_TOP)/views/, \
+  $(METAL_TOP)/reports/final_timing.txt $(METAL_TOP)/reports/clock_final.txt \
+  $(METAL_TOP)/reports/metal_spare_timing.txt $(addprefix $(METAL_TOP)/views/, \
   mocoa_fie.lef mocoa_fie_slow.lib mocoa_fie_typical.lib mocoa_fie_fast.lib)
 
 $(METAL_TOP_OUTPUTS): private MOCOA_FIE_BUILD := $(METAL_TOP)
@@ -373,3 +374,12 @@ check-release-1.2: $(SPARES_TILE)/final.def $(SPARES_TOP)/final.def $(RELEASE_1_
 	@grep 'FAILED$$' $(METAL_CHECKS)/release/fault.log
 
 .PHONY: check-release-1.2
+
+# Timing through the fix's spares on the stage's parasitics (a report for the run record, not a check)
+$(METAL_TOP)/reports/metal_spare_timing.txt: $(METAL_TOP)/final.odb $(METAL_TOP)/final.spef eco/metal_spare_timing.tcl \
+  eco/metal_plan.json constraints/mocoa_fie.func.sdc
+	$(call mocoa_fie_stage,spare_timing,env METAL_PLAN=eco/metal_plan.json $(ROUTER_RUN) eco/metal_spare_timing.tcl)
+	@set -o pipefail; grep -h '^metal spare timing' $(METAL_TOP)/logs/spare_timing.log | tee $@
+
+metal-spare-timing-mocoa_fie: $(METAL_TOP)/reports/metal_spare_timing.txt
+.PHONY: metal-spare-timing-mocoa_fie

@@ -91,13 +91,15 @@ ci:
 # The released tile and top are rebuilt as release 1.0.1 built them and must equal it, the ECO of 1.1 must give
 # the top of 1.1 again, and the ECO of 1.2 both levels of 1.2. The tile of 1.2 gets its whole sign-off run first,
 # since the top's run needs the tile's pass on the same GDS. The metal-only fix of 1.2.1 then rewires the top of
-# 1.2, which gets its run and the project's own checks. A release run gives both levels' runs the release bars:
+# 1.2, which gets its run and the project's own checks, and the stage's rule check, mask comparison and reports
+# (added after the release run of 1.2.1 at 1512d01, which ran them by make metal-mocoa_fie in the same clone).
+# A release run gives both levels' runs the release bars:
 # make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 signoff-fie_tile-spares \
   check-fie_tile-spares-routed scan-flush-fie_tile-spares signoff-mocoa_fie-metal flat-timing-mocoa_fie-metal \
   scan-flush-mocoa_fie-metal check-spares-metal check-clock-metal check-ir-sum-metal ir-sram-estimate-metal \
-  check-slvt-metal check-reset-x-metal sticky-benches
+  check-slvt-metal check-reset-x-metal sticky-benches metal-mocoa_fie metal-spare-timing-mocoa_fie
 
 # Sign-off of release 1.2 as it was run for that release
 SIGNOFF_1_2_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \

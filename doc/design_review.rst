@@ -352,7 +352,8 @@ The plan of release 1.2.1 (specification, section Release 1.2.1: held bus
 error flags) was reviewed before it was laid out, and rows U and V are its
 findings. Rows W to Z came from the route trials of the plan. An engineer who
 did not write the plan then reviewed it with a trial layout and gave rows AA
-to AL, and the later route trials rows AM to AO.
+to AL, and the later route trials rows AM to AO. Rows AP and AQ came from
+the release run and the reading of its logs.
 
 .. list-table::
    :header-rows: 1
@@ -512,6 +513,25 @@ to AL, and the later route trials rows AM to AO.
      - The rule check of the final DEF against 1.2 gates the stage; one
        fault was cleared by a plan keep-out, one by another scan hop.
      - ``make check-drc-metal``
+   * - AP
+     - The finish stage's timing lines and its reports through the used
+       spares are read before the extraction reaches the router's timer, so
+       they time unloaded wires: hold -28.0 ps on the ``scan_in`` ports and
+       +25.7 ps through the spares, figures that the run record of the fix
+       had quoted.
+     - serious
+     - A report on the stage's parasitics, as the final report reads them
+       (``make metal-spare-timing-mocoa_fie``): +40.4 ps hold through the
+       spares, +12.6 ps over the whole top. The run record was corrected; the
+       finish stage is left as released, since no gate reads its lines.
+     - the spare timing report, the final report and sign-off's slack check
+   * - AQ
+     - ``make signoff`` rebuilt the fix with its route check, but left out
+       the stage's rule check against 1.2 and its mask comparison.
+     - serious
+     - Both ran by ``make metal-mocoa_fie`` in the clone of the release run,
+       at the release commit, and passed; ``make signoff`` runs them since.
+     - the release run of 1.2.1 and its record
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

@@ -128,16 +128,36 @@ Timing, clock and checks
      - 43.0 um
      - 43.0 um; 49.9 um, 7 registers over 47 um
 
-The closest new paths at FF in the finish stage's report through the used spares
-(``build/r121/mocoa_fie/reports/metal_spare_hold.rpt``, router's timer, func with ``scan_en`` low):
+The finish stage's own timing lines and its reports through the used spares
+(``build/r121/mocoa_fie/reports/metal_spare_hold.rpt``) are read before the extracted parasitics reach the
+router's timer, which takes an extraction only once it is written out and read back, unless the extraction
+asks for it: they time wires with no resistance and no capacitance. They read ``metal timing: slow setup 124.3 ps`` and ``fast hold -28.0 ps``, the hold on the
+``scan_in`` ports into SI pins against a reference pin that the port budget took from those unloaded clocks
+(110 ps at FF, where the loaded clocks' mean is 212 ps), and +25.7 ps for the closest path through the
+spares. The lines ``eco timing before repair`` of the ECOs of 1.1 and 1.2 have the same cause (hold -28.0 ps
+in each). None of these lines is a gate. ``make metal-spare-timing-mocoa_fie`` (``eco/metal_spare_timing.tcl``,
+commit 143ea0d) times the fix on the parasitics that the stage wrote, with the final report's settings; in
+the development build, whose layout equals the release run's:
 
 .. code-block:: text
 
-   spare_c14_flop_1 -> spare_c14_flop_2 (SI)                      25.72 ps
-   spare_c14_flop_2 -> config_q[28] (SI)                          26.02 ps
-   u_cfg_cdc.u_wr_error_sync.stage2_q -> spare_c14_flop_2 (D)     26.65 ps
-   config_q[82] -> spare_c14_flop_1 (SI)                          32.29 ps
-   spare_c14_flop_1 -> spare_c14_flop_1 (D)                       35.80 ps
+   metal spare timing: 12 spares of the plan, 44 pins
+   metal spare timing: whole top, setup slow: WNS 25.8 ps
+   metal spare timing: through the spares, setup slow: worst 5446.3 ps, apb_psel to spare_c14_flop_2/D
+   metal spare timing: whole top, hold fast: WNS 12.6 ps
+   metal spare timing: through the spares, hold fast: worst 40.4 ps, u_apb_regs.config_q[82]$_DFFE_PP_/QN to spare_c14_flop_1/SI
+
+The closest endpoints through the spares at FF (``metal_spare_hold_ends.rpt``):
+
+.. code-block:: text
+
+   spare_c14_flop_1/SI            40.40 ps   (from config_q[82], the scan hop)
+   spare_c14_flop_2/D             45.96 ps
+   u_apb_regs.config_q[28]/SI     47.48 ps   (from spare_c14_flop_2)
+   spare_c14_flop_2/SI            49.59 ps   (from spare_c14_flop_1)
+   spare_c14_flop_1/D             57.95 ps
+   u_apb_regs.prdata_q[3]/D      272.88 ps   (RD_ERR read)
+   u_apb_regs.prdata_q[4]/D      302.78 ps   (WR_ERR read)
 
 No delay cell was needed.
 
@@ -233,8 +253,8 @@ clean release run does.
 Open
 ----
 
-- The clean release run of 1.2.1 (``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff`` from a clean
-  checkout) has not been made yet.
+- The clean release run of 1.2.1 was made at 1512d01, after this record was first written (run record
+  "Release 1.2.1 from a clean checkout").
 - After the fix, 7 registers beside the register file and the first broadcast branch lie 47.1 to 49.9 um
   from a free spare flop.
 - The router does not judge end-of-line and corner spacing against special wiring, so the final rule check

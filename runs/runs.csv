@@ -35,3 +35,5 @@ fie_tile-release-1.2,fie_tile,sign-off,0.0242,0,0.0110,0,0,1943,11409,23220d0,re
 mocoa_fie-release-1.2,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5478,35302,23220d0,release-1.2.rst
 mocoa_fie-metal-1.2.1,mocoa_fie,eco,0.0258,0,0.0126,0,0,5478,35302,a8b9f7f,metal-1.2.1.rst
 mocoa_fie-metal-signoff-1.2.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5478,35302,a8b9f7f,metal-1.2.1.rst
+fie_tile-release-1.2.1,fie_tile,sign-off,0.0242,0,0.0110,0,0,1943,11409,1512d01,release-1.2.1.rst
+mocoa_fie-release-1.2.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5478,35302,1512d01,release-1.2.1.rst

@@ -17,17 +17,20 @@ to them, so that software reading STATUS less than once a frame sees every
 bus error (interface document, sections APB registers and Bus error flags),
 and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of
 release 1.2, built from twelve spare cells of cluster ``c14`` (specification,
-section Release 1.2.1: held bus error flags). For the SoC:
+section Release 1.2.1: held bus error flags). Its hand-off set is made by
+``make handoff`` at commit 1512d01, after ``make signoff`` (run record
+"Release 1.2.1 from a clean checkout"). For the SoC:
 
 * Only metal and via masks of the top changed: M1 to M6 and V1 to V5. The
   base layers (every cell in its place, fill included) and the masks V6, M7,
-  V7, M8, V8 and M9 are those of release 1.2, as sign-off's frozen check
+  V7, M8, V8, M9 and V9 are those of release 1.2, as sign-off's frozen check
   found, and the tile does not change at all. ``make metal-mocoa_fie`` writes
   the shapes added and removed on each mask to
   ``build/r121/mocoa_fie/reports/masks.txt``.
-* The pins, their order and shapes, the outline and the LEF are those of
-  release 1.2. The GDS, netlist, SPEF and Liberty views of the top changed
-  and must replace those of 1.2.
+* The pins, their order and shapes, and the outline are those of release
+  1.2, and the top's LEF holds the same lines as that of 1.2 in another
+  order. The GDS, netlist, SPEF and Liberty views of the top changed and must
+  replace those of 1.2.
 * Software: a write to STATUS now completes without PSLVERR and clears the
   error bits written with 1. A clear has no effect while the frame with the
   error is still the last frame. Drivers that check RD_ERR and WR_ERR after

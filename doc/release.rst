@@ -4,13 +4,14 @@ Mocoa-FIE release notes
 Release 1.2.1
 -------------
 
-Release 1.2.1 holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them, so that software that
-reads STATUS less often than once a frame no longer loses a bus error, and REVISION reads 0x0001_0201
-(interface document, sections APB registers and Bus error flags). It is a metal-only ECO on the routed top
-of release 1.2: the base layers and the masks V6 to M9 are those of 1.2, and the tile does not change. Its
-layout and sign-off were made at commit a8b9f7f in the development build. The clean release run from a
-checkout of the release commit, with ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff``, has not
-been made yet, so 1.2.1 is not released.
+Release 1.2.1 of Mocoa-FIE is commit 1512d01. It holds STATUS.RD_ERR and STATUS.WR_ERR until software
+writes 1 to them, so that software that reads STATUS less often than once a frame no longer loses a bus
+error, and REVISION reads 0x0001_0201 (interface document, sections APB registers and Bus error flags). It
+is a metal-only ECO on the routed top of release 1.2: the base layers and the masks V6 to M9 are those of
+1.2, and the tile does not change. From a clean checkout of 1512d01, ``make signoff SIGNOFF_FLAGS=--release``
+rebuilt releases 1.0.1, 1.1 and 1.2 equal to their sums and gave SIGNOFF PASS for the tile of 1.2 and the
+top of 1.2.1 under the release bars, and ``make handoff`` built the set of 1.2.1 and read it back clean
+(run record "Release 1.2.1 from a clean checkout").
 
 What changed
 ~~~~~~~~~~~~
@@ -43,11 +44,11 @@ What changed
 Verdicts
 ~~~~~~~~
 
-In the development build at a8b9f7f, ``make signoff-mocoa_fie-metal`` gave SIGNOFF PASS for
-``mocoa_fie-metal`` (30 checks), with the frozen check (0 changes to ports, pins, pin order, outline, base
-layers and each of V6, M7, V7, M8, V8, M9 and V9) and the goals passing, and the project's own checks of the
-top passed (run record "Metal-only ECO of release 1.2.1 on the routed top"). The tile's sign-off is that of
-release 1.2.
+In the release run at 1512d01, ``fie_tile-spares`` (the tile of 1.2) passed 29 checks and ``mocoa_fie-metal``
+31, with the frozen check of the top (0 changes to ports, pins, pin order, outline, base layers and each of
+V6, M7, V7, M8, V8, M9 and V9) and its goals passing, and every own check of 1.2.1 passed with its fault
+case failing. The stage's rule check against 1.2 (1 violation on each) and its mask comparison passed in
+the same clone at the same commit. The layout equals that of the development build at a8b9f7f.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +56,7 @@ release 1.2.
 
    * - figure
      - release 1.2
-     - release 1.2.1 (development build)
+     - release 1.2.1
    * - top, func, setup SS and hold FF
      - +32.4 ps, +11.9 ps
      - +32.4 ps, +11.9 ps
@@ -65,6 +66,9 @@ release 1.2.
    * - flat timing, func, setup SS and hold FF
      - +13.0 ps, +11.7 ps
      - +13.0 ps, +11.7 ps
+   * - paths through the fix's spares, hold FF and setup SS
+     - none
+     - +40.4 ps, +5,446 ps (on the stage's parasitics)
    * - skew of the registers off the ports
      - 55.9 ps
      - 55.9 ps
@@ -80,15 +84,25 @@ release 1.2.
    * - masks changed
      - all
      - M1 to M6 and V1 to V5
+   * - scan chain 5 (``pclk``)
+     - 456 flops
+     - 458 flops, flush 0 mismatches
+
+Spares used against the plan: the plan's twelve spares of cluster ``c14`` and its low tie, and no other;
+no hold repair was needed, so the cluster's delay cells and buffers stay free.
 
 What is open
 ~~~~~~~~~~~~
 
-- The clean release run of 1.2.1 and its hand-off from a clean checkout.
 - A clear has no effect while the frame with the error is still the last frame, and a driver that clears
   right after ``frame_done`` reads the same error again after the next frame (interface document, section
   Bus error flags).
 - After the fix, 7 registers lie 47.1 to 49.9 um from a free spare flop, beyond the plan's 47 um reach.
+- The finish stage's own timing lines time wires with no parasitics (hold -28.0 ps on the ``scan_in``
+  ports); they gate nothing and are left as released. The final report, the spare timing report, flat
+  timing and sign-off time the layout on parasitics.
+- The release run made the stage's rule check and mask comparison by ``make metal-mocoa_fie`` after
+  ``make signoff``; ``make signoff`` includes them since 0ae1647.
 - Open items of release 1.2 stand.
 
 Release 1.2

@@ -25,16 +25,19 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Release 1.2.1, in sign-off, holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them, and
-REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve spare
-cells of cluster c14: only the masks M1 to M6 and V1 to V5 of the top change, and the tile is that of 1.2.
-The RTL, model and bench changes are the patch `eco/sticky.patch` on the patches of 1.1 and 1.2, and the
-stage is in `eco/metal.mk`. At commit a8b9f7f, in the development build, the stage routed the 31 changed nets
-clean, sign-off gave SIGNOFF PASS for `mocoa_fie-metal` (30 checks, its frozen check with base layers and
-the masks V6 to M9, and the goals of 0 cells added, removed, moved or resized and 31 nets rerouted), and
-every own check of the top passed (run record "Metal-only ECO of release 1.2.1 on the routed top"). The clean release run of 1.2.1 (`make signoff
-SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) has not been made, so 1.2.1 is not yet
-released.
+Release 1.2.1 is commit 1512d01. It holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them,
+and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve
+spare cells of cluster c14 and its low tie: only the masks M1 to M6 and V1 to V5 of the top change, and the
+tile is that of 1.2. The RTL, model and bench changes are the patch `eco/sticky.patch` on the patches of 1.1
+and 1.2, and the stage is in `eco/metal.mk`. From a clean checkout of 1512d01, `make signoff
+SIGNOFF_FLAGS=--release` rebuilt the layouts of releases 1.0.1, 1.1 and 1.2 equal to their sums and gave
+SIGNOFF PASS under the release bars for the tile of 1.2 (`fie_tile-spares`, 29 checks) and the top of 1.2.1
+(`mocoa_fie-metal`, 31 checks, its frozen check with base layers and the masks V6 to M9, and the goals of 0
+cells added, removed, moved or resized and 31 nets rerouted), with every own check passing; the stage's
+rule check and mask comparison passed at the same commit, and `make handoff` built the set of 1.2.1 and read
+it back clean (run records "Metal-only ECO of release 1.2.1 on the routed top" and "Release 1.2.1 from a
+clean checkout"). The release notes (`doc/release.rst`) list what changed and what is open. Later commits
+add records, a report of the paths through the fix's spares, and the stage's gates to `make signoff`.
 
 Release 1.2 is commit 23220d0. It adds spare cells to both levels (8 clusters of 20 cells in the tile, 33 at
 the top, every register within 47 um of a spare flop), so that later fixes can be made on metal alone, and
@@ -91,16 +94,21 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | ECO of release 1.2, tile: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 160, 0, 0, 0, 200 | 160, 0, 0, 0, 37; frozen check 5 of 5 | 23220d0, Release 1.2 from a clean checkout |
 | ECO of release 1.2, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 900, 100, 0, 0, 1,200 (first 1,000) | 872, 11, 0, 0, 1,085; frozen check 6 of 6 | 23220d0, Release 1.2 from a clean checkout; ECO of release 1.2 on both levels |
 | bench, coverage and mutants of the design of 1.2.1 | every run bit-exact; 90%; 85% and 70% | 15 of 15 bench items, the errors run with held, cleared and kept flags and clears against errors at pclk edges -1 to 8; 100% and 100%; 30/30 and 19/20 | bb8da76, Metal-only ECO of release 1.2.1 on the routed top |
-| sign-off, top of 1.2.1 | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-metal`, 30 checks), development build; the release run is still to be made | a8b9f7f, Metal-only ECO of release 1.2.1 on the routed top |
-| top of 1.2.1, setup at SS and hold at FF | 0 ps or better | func +32.4 ps, +11.9 ps; shift +102.4 ps, +11.9 ps; flat +13.0 ps, +11.7 ps; clock slew 56.5 ps; skew off the ports 55.9 ps | a8b9f7f, same record |
-| ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | a8b9f7f, same record |
-| masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged | a8b9f7f, same record |
-| register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | a8b9f7f, same record |
+| sign-off, top of 1.2.1 | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-metal`, 31 checks, release bars), with the tile of 1.2 (`fie_tile-spares`, 29 checks) | 1512d01, Release 1.2.1 from a clean checkout |
+| top of 1.2.1, setup at SS and hold at FF | 0 ps or better | func +32.4 ps, +11.9 ps; shift +102.4 ps, +11.9 ps; flat +13.0 ps, +11.7 ps; clock slew 56.5 ps; skew off the ports 55.9 ps; paths through the fix's spares +5,446 ps and +40.4 ps | 1512d01, Release 1.2.1 from a clean checkout; 143ea0d, Metal-only ECO of release 1.2.1 on the routed top (spare paths) |
+| ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | 1512d01, Release 1.2.1 from a clean checkout |
+| masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged; router's rule check 1 violation as in 1.2 | 1512d01, Release 1.2.1 from a clean checkout |
+| register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | 1512d01, Release 1.2.1 from a clean checkout |
 
 ## What is open
 
-- Release 1.2.1 has sign-off in the development build only: the clean release run (`make signoff
-  SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout) is still to be made.
+- The metal fix's finish stage prints timing lines made on wires with no parasitics (hold -28.0 ps on the
+  `scan_in` ports); they gate nothing and the stage is left as released. The final report, the report of
+  the paths through the spares (`make metal-spare-timing-mocoa_fie`), flat timing and sign-off time the
+  layout on parasitics. The ECOs of 1.1 and 1.2 print such lines before their repair.
+- The release run of 1.2.1 made the stage's rule check and mask comparison by `make metal-mocoa_fie` after
+  `make signoff`, in the same clone; `make signoff` runs them since 0ae1647.
+- CI takes about 26 to 30 minutes with the bench of 1.2.1, above the 20-minute aim.
 - In 1.2.1 a clear of RD_ERR or WR_ERR has no effect while the frame with the error is still the last frame,
   so a driver that clears right after `frame_done` reads the same error again after the next frame
   (interface document, section Bus error flags).
@@ -123,7 +131,8 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   of 300 to 400 ps that they do not share, on logic, the tile pins and the AXI read data inputs.
 - A designed clock trunk did not beat the tree builder's tree in four versions, and input port registers
   and tiles could not be clocked early enough to pay (run record "Top clock tree closure").
-- The top's skew of the registers off the ports, 58.0 ps, is within 2 ps of its 60 ps target.
+- The top's skew of the registers off the ports, 55.9 ps since release 1.1 (58.0 ps in 1.0.1), is within
+  4.1 ps of its 60 ps target.
 - The top's 33,820 routed cells exceed the 28,000 ceiling that sign-off applies to its synthesized
   netlist (14,878), because scan, clock trees, buffers and hold cells come on top.
 - The SRAMs are the kit's fakeram abstracts with typical-only timing and no layout, so they are black

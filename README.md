@@ -108,7 +108,8 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   layout on parasitics. The ECOs of 1.1 and 1.2 print such lines before their repair.
 - The release run of 1.2.1 made the stage's rule check and mask comparison by `make metal-mocoa_fie` after
   `make signoff`, in the same clone; `make signoff` runs them since 0ae1647.
-- CI takes about 26 to 30 minutes with the bench of 1.2.1, above the 20-minute aim.
+- CI takes about 26 to 29 minutes with the bench of 1.2.1 (28 min 55 s alone on the machine, at 6b38817),
+  above the 20-minute aim: five benches with coverage and mutants run one after another, about 25 minutes of it.
 - In 1.2.1 a clear of RD_ERR or WR_ERR has no effect while the frame with the error is still the last frame,
   so a driver that clears right after `frame_done` reads the same error again after the next frame
   (interface document, section Bus error flags).

@@ -18,6 +18,7 @@ include flow/common/checks.mk
 include eco/rules.mk
 include eco/spares.mk
 include eco/metal.mk
+include flow/grade.mk
 
 # The hand-off set of release 1.2 is made from both levels of 1.2 and their sign-off runs.
 HANDOFF_TOP_BUILD := $(METAL_TOP)
@@ -26,7 +27,9 @@ HANDOFF_TILE_BUILD := $(SPARES_TILE)
 HANDOFF_TILE_RUN := fie_tile-spares
 include flow/handoff.mk
 
-SYNTH_BUILD := build/synth
+# A speed grade synthesizes into a folder of its own, against its own constraints.
+SYNTH_BUILD ?= build/synth
+CONSTRAINTS ?= constraints
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 MOCOA_FIE_EARLY ?= $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
@@ -37,12 +40,12 @@ define synthesize
 	@echo "$(1) synthesis"
 	@rm -rf $(@D)/stages
 	@/usr/bin/time -f "synthesis %e s %M kB" -o $(@D)/synth.time \
-	  $(SYNTHESIZE) top=$(1) out=$(@D) sdc=constraints/$(1).func.sdc $(2) > $(@D)/synth.log 2>&1 \
+	  $(SYNTHESIZE) top=$(1) out=$(@D) sdc=$(CONSTRAINTS)/$(1).func.sdc $(2) > $(@D)/synth.log 2>&1 \
 	  || { tail -20 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/synth.time $(@D)/cells.txt
 endef
 
-$(SYNTH_BUILD)/fie_tile/synth.stamp: FORCE tools/synth.tcl constraints/fie_tile.func.sdc $(FIE_TILE_RTL)
+$(SYNTH_BUILD)/fie_tile/synth.stamp: FORCE tools/synth.tcl $(CONSTRAINTS)/fie_tile.func.sdc $(FIE_TILE_RTL)
 	$(content_stamp)
 
 $(SYNTH_BUILD)/fie_tile/fie_tile.v: $(SYNTH_BUILD)/fie_tile/synth.stamp

@@ -7,7 +7,7 @@ source flow/common/constraints.tcl
 
 read_db $::env(CLOCK_REPORT_DB)
 set ::clock_tree_built 1
-read_constraints constraints/fie_tile.func.sdc
+read_constraints $::env(FIE_TILE_SDC)
 if {[info exists ::env(CLOCK_REPORT_SPEF)]} {
   read_spef $::env(CLOCK_REPORT_SPEF)
 } else {

@@ -5,9 +5,9 @@ source flow/common/platform.tcl
 source flow/common/constraints.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/6_place.odb
-read_constraints constraints/fie_tile.func.sdc
-set reports build/fie_tile/reports
+read_db $::env(FIE_TILE_BUILD)/6_place.odb
+read_constraints $::env(FIE_TILE_SDC)
+set reports $::env(FIE_TILE_BUILD)/reports
 file mkdir $reports
 
 # Clock wires
@@ -29,7 +29,7 @@ if {[info exists ::env(CLOCK_TREE_HOOK)]} {
 # Port budgets after the tree
 # at_mean_arrival now names the register at the mean clock arrival as the reference pin of every port delay.
 set ::clock_tree_built 1
-read_constraints constraints/fie_tile.func.sdc
+read_constraints $::env(FIE_TILE_SDC)
 estimate_parasitics -placement
 
 # Repair at the slow and fast corners
@@ -59,5 +59,5 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-write_db build/fie_tile/7_cts.odb
-write_def build/fie_tile/7_cts.def
+write_db $::env(FIE_TILE_BUILD)/7_cts.odb
+write_def $::env(FIE_TILE_BUILD)/7_cts.def

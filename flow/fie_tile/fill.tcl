@@ -3,8 +3,8 @@
 source flow/common/platform.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/9_route.odb
-set reports build/fie_tile/reports
+read_db $::env(FIE_TILE_BUILD)/9_route.odb
+set reports $::env(FIE_TILE_BUILD)/reports
 
 # Fill
 filler_placement $fill_cells
@@ -12,12 +12,12 @@ global_connect
 check_placement
 drt::check_drc -output_file $reports/fill_drc.rpt
 
-write_db build/fie_tile/10_fill.odb
-write_def build/fie_tile/10_fill.def
+write_db $::env(FIE_TILE_BUILD)/10_fill.odb
+write_def $::env(FIE_TILE_BUILD)/10_fill.def
 
 # Netlist and parasitics
 # The kit has one set of extraction rules, so one SPEF serves every corner.
-file mkdir build/fie_tile/views
-write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} build/fie_tile/views/fie_tile.v
+file mkdir $::env(FIE_TILE_BUILD)/views
+write_verilog -remove_cells {TAPCELL* DECAP* FILLER*} $::env(FIE_TILE_BUILD)/views/fie_tile.v
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/fie_tile/views/fie_tile.spef
+write_spef $::env(FIE_TILE_BUILD)/views/fie_tile.spef

@@ -4,9 +4,9 @@ source flow/common/platform.tcl
 source flow/common/constraints.tcl
 source flow/fie_tile/settings.tcl
 
-read_verilog build/synth/fie_tile/fie_tile.v
+read_verilog $::env(FIE_TILE_NETLIST)
 link_design fie_tile
-read_constraints constraints/fie_tile.func.sdc
+read_constraints $::env(FIE_TILE_SDC)
 
 # Outline
 set db [ord::get_db]
@@ -132,5 +132,5 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-write_db build/fie_tile/2_floorplan.odb
-write_def build/fie_tile/2_floorplan.def
+write_db $::env(FIE_TILE_BUILD)/2_floorplan.odb
+write_def $::env(FIE_TILE_BUILD)/2_floorplan.def

@@ -5,10 +5,10 @@ source flow/common/platform.tcl
 source flow/common/constraints.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/7_cts.odb
+read_db $::env(FIE_TILE_BUILD)/7_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/fie_tile.func.sdc
-set reports build/fie_tile/reports
+read_constraints $::env(FIE_TILE_SDC)
+set reports $::env(FIE_TILE_BUILD)/reports
 
 # Global route
 # Without -allow_congestion the route stops the flow where the tracks run out, so detailed routing only
@@ -39,5 +39,5 @@ report_worst_slack -min
 report_tns
 report_design_area
 
-write_db build/fie_tile/8_global_route.odb
-write_def build/fie_tile/8_global_route.def
+write_db $::env(FIE_TILE_BUILD)/8_global_route.odb
+write_def $::env(FIE_TILE_BUILD)/8_global_route.def

@@ -3,7 +3,7 @@
 source flow/common/platform.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/4_slices.odb
+read_db $::env(FIE_TILE_BUILD)/4_slices.odb
 
 # Supply nets
 add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
@@ -24,5 +24,5 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 
-write_db build/fie_tile/5_pdn.odb
-write_def build/fie_tile/5_pdn.def
+write_db $::env(FIE_TILE_BUILD)/5_pdn.odb
+write_def $::env(FIE_TILE_BUILD)/5_pdn.def

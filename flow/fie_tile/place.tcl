@@ -4,9 +4,9 @@ source flow/common/platform.tcl
 source flow/common/constraints.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/5_pdn.odb
-read_constraints constraints/fie_tile.func.sdc
-set reports build/fie_tile/reports
+read_db $::env(FIE_TILE_BUILD)/5_pdn.odb
+read_constraints $::env(FIE_TILE_SDC)
+set reports $::env(FIE_TILE_BUILD)/reports
 file mkdir $reports
 
 # Global placement
@@ -67,8 +67,8 @@ report_worst_slack -max
 report_tns
 report_design_area
 
-write_db build/fie_tile/6_place.odb
-write_def build/fie_tile/6_place.def
+write_db $::env(FIE_TILE_BUILD)/6_place.odb
+write_def $::env(FIE_TILE_BUILD)/6_place.def
 
 # Congestion probe
 # A global route of the placed tile, not saved, shows where the wires will crowd.

@@ -3,8 +3,8 @@
 source flow/common/platform.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/8_global_route.odb
-set reports build/fie_tile/reports
+read_db $::env(FIE_TILE_BUILD)/8_global_route.odb
+set reports $::env(FIE_TILE_BUILD)/reports
 
 # Route
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
@@ -19,5 +19,5 @@ if {$antenna_violations} {
   error "route: $antenna_violations antenna violations"
 }
 
-write_db build/fie_tile/9_route.odb
-write_def build/fie_tile/9_route.def
+write_db $::env(FIE_TILE_BUILD)/9_route.odb
+write_def $::env(FIE_TILE_BUILD)/9_route.def

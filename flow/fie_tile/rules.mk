@@ -1,10 +1,13 @@
 # fie_tile: from the synthesized netlist to the routed tile, its views and its checks
 
-FIE_TILE_BUILD := build/fie_tile
+# A speed grade builds the tile in a folder of its own, from its own netlist and constraints.
+FIE_TILE_BUILD ?= build/fie_tile
 FIE_TILE_FLOW := flow/fie_tile
-FIE_TILE_NETLIST := build/synth/fie_tile/fie_tile.v
+FIE_TILE_NETLIST ?= build/synth/fie_tile/fie_tile.v
+FIE_TILE_SDC ?= constraints/fie_tile.func.sdc
+FIE_TILE_PATHS := FIE_TILE_BUILD=$(FIE_TILE_BUILD) FIE_TILE_NETLIST=$(FIE_TILE_NETLIST) FIE_TILE_SDC=$(FIE_TILE_SDC)
 FIE_TILE_COMMON := flow/common/platform.tcl flow/common/constraints.tcl $(FIE_TILE_FLOW)/settings.tcl \
-  constraints/fie_tile.func.sdc
+  $(FIE_TILE_SDC)
 FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
 FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
 FIE_TILE_TYPICAL_LIB := $(FIE_TILE_BUILD)/views/fie_tile_typical.lib
@@ -20,7 +23,7 @@ OPENROAD ?= openroad
 define fie_tile_stage
 	@mkdir -p $(FIE_TILE_BUILD)/logs $(FIE_TILE_BUILD)/reports
 	@echo "fie_tile $(1)"
-	@$(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(FIE_TILE_BUILD)/logs/$(1).time \
+	@$(FIE_TILE_PATHS) $(2) /usr/bin/time -f "$(1) %e s %M kB" -o $(FIE_TILE_BUILD)/logs/$(1).time \
 	  $(FIE_TILE_PIN) $(ROUTER_RUN) $(FIE_TILE_FLOW)/$(3).tcl > $(FIE_TILE_BUILD)/logs/$(1).log 2>&1 \
 	  || { tail -20 $(FIE_TILE_BUILD)/logs/$(1).log; exit 1; }
 	@cat $(FIE_TILE_BUILD)/logs/$(1).time
@@ -83,13 +86,13 @@ $(FIE_TILE_BUILD)/9_route.def: $(FIE_TILE_BUILD)/route.stamp
 $(FIE_TILE_BUILD)/fill.stamp: FORCE $(FIE_TILE_BUILD)/9_route.def $(FIE_TILE_FLOW)/fill.tcl $(FIE_TILE_COMMON)
 	$(content_stamp)
 
-$(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_SPEF) &: $(FIE_TILE_BUILD)/fill.stamp
+$(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_BUILD)/views/fie_tile.spef &: $(FIE_TILE_BUILD)/fill.stamp
 	$(call fie_tile_stage,fill,,fill)
 
 # GDS, merged with the kit's cell layouts
 FIE_TILE_CELL_GDS := $(foreach tag,R L SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(FIE_TILE_GDS): $(FIE_TILE_BUILD)/10_fill.def flow/common/stream.py
+$(FIE_TILE_BUILD)/views/fie_tile.gds: $(FIE_TILE_BUILD)/10_fill.def flow/common/stream.py
 	@echo "fie_tile gds"
 	@/usr/bin/time -f "gds %e s %M kB" -o $(FIE_TILE_BUILD)/logs/gds.time \
 	  $(FIE_TILE_PIN) klayout -zz -r flow/common/stream.py -rd design=fie_tile -rd def=$< -rd gds=$@ \
@@ -100,23 +103,36 @@ $(FIE_TILE_GDS): $(FIE_TILE_BUILD)/10_fill.def flow/common/stream.py
 # Clock tree figures of the routed tile, one corner a session
 $(FIE_TILE_BUILD)/reports/clock.txt: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_FLOW)/clock_report.tcl $(FIE_TILE_COMMON)
 	@for corner in slow typical fast; do \
-	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FIE_TILE_BUILD)/10_fill.odb CLOCK_REPORT_SPEF=$(FIE_TILE_SPEF) \
+	  $(FIE_TILE_PATHS) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(FIE_TILE_BUILD)/10_fill.odb CLOCK_REPORT_SPEF=$(FIE_TILE_BUILD)/views/fie_tile.spef \
 	    $(FIE_TILE_PIN) $(ROUTER_RUN) $(FIE_TILE_FLOW)/clock_report.tcl > $(FIE_TILE_BUILD)/logs/clock_$$corner.log 2>&1 \
 	    || { tail -20 $(FIE_TILE_BUILD)/logs/clock_$$corner.log; exit 1; }; \
 	done
 	@grep -h '^clock ' $(FIE_TILE_BUILD)/logs/clock_*.log | tee $@
 
 # Views for the top, from the routed tile and constraints without the driving cells, one corner a session
-$(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_SPEF) $(FIE_TILE_FLOW)/views.tcl \
+$(FIE_TILE_BUILD)/views.stamp: FORCE $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_BUILD)/views/fie_tile.spef $(FIE_TILE_FLOW)/views.tcl \
   $(FIE_TILE_COMMON)
 	$(content_stamp)
 
-$(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB) &: $(FIE_TILE_BUILD)/views.stamp
+# The top may name other views in FIE_TILE_LEF and FIE_TILE_LIB, so the targets name the tile's folder.
+$(addprefix $(FIE_TILE_BUILD)/views/,fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib fie_tile_fast.lib) &: \
+  $(FIE_TILE_BUILD)/views.stamp
 	@mkdir -p $(FIE_TILE_BUILD)/views
-	grep -v '^set_driving_cell' constraints/fie_tile.func.sdc > $(FIE_TILE_BUILD)/views/fie_tile.views.sdc
+	grep -v '^set_driving_cell' $(FIE_TILE_SDC) > $(FIE_TILE_BUILD)/views/fie_tile.views.sdc
 	$(call fie_tile_stage,views_slow,VIEWS_CORNER=slow,views)
 	$(call fie_tile_stage,views_typical,VIEWS_CORNER=typical,views)
 	$(call fie_tile_stage,views_fast,VIEWS_CORNER=fast,views)
+
+# Early views of the tile after its clock tree, on estimated wires, for a top placed before the tile is routed
+FIE_TILE_EARLY_VIEWS := $(FIE_TILE_BUILD)/views_cts
+
+$(FIE_TILE_EARLY_VIEWS)/fie_tile.lef $(FIE_TILE_EARLY_VIEWS)/fie_tile_slow.lib $(FIE_TILE_EARLY_VIEWS)/fie_tile_typical.lib \
+  $(FIE_TILE_EARLY_VIEWS)/fie_tile_fast.lib &: $(FIE_TILE_BUILD)/7_cts.def $(FIE_TILE_FLOW)/views.tcl $(FIE_TILE_COMMON)
+	@mkdir -p $(FIE_TILE_EARLY_VIEWS)
+	grep -v '^set_driving_cell' $(FIE_TILE_SDC) > $(FIE_TILE_EARLY_VIEWS)/fie_tile.views.sdc
+	$(call fie_tile_stage,views_cts_slow,VIEWS_EARLY=1 VIEWS_CORNER=slow,views)
+	$(call fie_tile_stage,views_cts_typical,VIEWS_EARLY=1 VIEWS_CORNER=typical,views)
+	$(call fie_tile_stage,views_cts_fast,VIEWS_EARLY=1 VIEWS_CORNER=fast,views)
 
 # Equivalence of the placed netlist with the RTL
 $(FIE_TILE_BUILD)/equivalence.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_TILE_NETLIST) $(FIE_TILE_RTL) \
@@ -179,7 +195,7 @@ $(FIE_TILE_BUILD)/reports/routed.png: $(FIE_TILE_BUILD)/10_fill.def flow/common/
 # Whole sign-off of the routed tile
 # It needs much memory, so only one runs at a time, on the tile's cores.
 # Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
-signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_GDS) $(FIE_TILE_NETLIST)
+signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_BUILD)/views/fie_tile.gds $(FIE_TILE_NETLIST)
 	@mkdir -p build/signoff
 	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/fie_tile.log; \
 	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/fie_tile.log | grep -q '^SIGNOFF PASS'
@@ -187,12 +203,14 @@ signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_GDS) $(FIE_TILE_NETLI
 synth-fie_tile: $(FIE_TILE_NETLIST)
 place-fie_tile: $(FIE_TILE_BUILD)/6_place.def
 route-fie_tile: $(FIE_TILE_BUILD)/10_fill.def
-gds-fie_tile: $(FIE_TILE_GDS)
+gds-fie_tile: $(FIE_TILE_BUILD)/views/fie_tile.gds
 clock-fie_tile: $(FIE_TILE_BUILD)/reports/clock.txt
-views-fie_tile: $(FIE_TILE_LEF) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+cts-fie_tile: $(FIE_TILE_BUILD)/7_cts.def
+views-cts-fie_tile: $(FIE_TILE_EARLY_VIEWS)/fie_tile.lef
+views-fie_tile: $(addprefix $(FIE_TILE_BUILD)/views/,fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib fie_tile_fast.lib)
 equivalence-fie_tile: $(FIE_TILE_BUILD)/equivalence.passed
 equivalence-fie_tile-routed: $(FIE_TILE_BUILD)/equivalence_routed.passed
 picture-fie_tile: $(FIE_TILE_BUILD)/reports/place.png $(FIE_TILE_BUILD)/reports/routed.png
 
-.PHONY: synth-fie_tile place-fie_tile route-fie_tile gds-fie_tile clock-fie_tile views-fie_tile equivalence-fie_tile \
+.PHONY: cts-fie_tile views-cts-fie_tile synth-fie_tile place-fie_tile route-fie_tile gds-fie_tile clock-fie_tile views-fie_tile equivalence-fie_tile \
   equivalence-fie_tile-routed check-fie_tile check-fie_tile-routed early-fie_tile picture-fie_tile signoff-fie_tile

@@ -5,7 +5,7 @@
 
 source flow/common/platform.tcl
 
-read_db build/fie_tile/2_floorplan.odb
+read_db $::env(FIE_TILE_BUILD)/2_floorplan.odb
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -30,5 +30,5 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $swapped flops swapped"
 
-write_db build/fie_tile/3_scan.odb
-write_def build/fie_tile/3_scan.def
+write_db $::env(FIE_TILE_BUILD)/3_scan.odb
+write_def $::env(FIE_TILE_BUILD)/3_scan.def

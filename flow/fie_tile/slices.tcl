@@ -7,7 +7,7 @@
 source flow/common/platform.tcl
 source flow/fie_tile/settings.tcl
 
-read_db build/fie_tile/3_scan.odb
+read_db $::env(FIE_TILE_BUILD)/3_scan.odb
 
 set block [ord::get_db_block]
 set rows [lsort -command {apply {{a b} { expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]} }}} [$block getRows]]
@@ -99,5 +99,5 @@ for {set bit 0} {$bit < 32} {incr bit} {
 }
 puts "slices: $placed registers placed"
 
-write_db build/fie_tile/4_slices.odb
-write_def build/fie_tile/4_slices.def
+write_db $::env(FIE_TILE_BUILD)/4_slices.odb
+write_def $::env(FIE_TILE_BUILD)/4_slices.def

@@ -27,7 +27,7 @@ proc ::sta::sta_warn {id message} {
 
 # Every endpoint, input and output must be timed.
 set mode $::env(MOCOA_FIE_MODE)
-read_sdc constraints/mocoa_fie.$mode.sdc
+read_sdc [file dirname $::env(MOCOA_FIE_SDC)]/mocoa_fie.$mode.sdc
 set report $reports/constraints_$mode.rpt
 check_setup -verbose > $report
 

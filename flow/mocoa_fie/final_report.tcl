@@ -13,7 +13,7 @@ foreach corner $corners {
 # extracted wires, as sign-off reads them.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/mocoa_fie.$mode.sdc
+read_sdc [file dirname $::env(MOCOA_FIE_SDC)]/mocoa_fie.$mode.sdc
 
 report_checks -path_delay max -scenes slow -group_path_count 10 -sort_by_slack -format full_clock_expanded \
   -digits 1 > $reports/final_${mode}_setup.rpt

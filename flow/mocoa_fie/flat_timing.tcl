@@ -39,7 +39,7 @@ foreach tile $tiles {
 # arrival on the extracted wires.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/mocoa_fie.$mode.sdc
+read_sdc [file dirname $::env(MOCOA_FIE_SDC)]/mocoa_fie.$mode.sdc
 set_propagated_clock [all_clocks]
 
 # Every loaded net must carry parasitics, or the figures are not those of the layout. Unused adder outputs

@@ -30,7 +30,7 @@ read_spef $results/final.spef
 # the extracted tree.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) $mode
-read_sdc constraints/mocoa_fie.$mode.sdc
+read_sdc [file dirname $::env(MOCOA_FIE_SDC)]/mocoa_fie.$mode.sdc
 
 # Clock arrival at the registers
 # The same registers as the constraint files draw their reference from: flops and latches,

@@ -2,6 +2,8 @@
 
 MOCOA_FIE_BUILD ?= build/mocoa_fie
 MOCOA_FIE_NETLIST ?= build/synth/mocoa_fie/mocoa_fie.v
+MOCOA_FIE_SDC ?= constraints/mocoa_fie.func.sdc
+MOCOA_FIE_SHIFT_SDC := $(dir $(MOCOA_FIE_SDC))mocoa_fie.shift.sdc
 FIE_TILE_LEF ?= build/fie_tile/views/fie_tile.lef
 FIE_TILE_LIB ?= build/fie_tile/views/fie_tile_slow.lib
 MOCOA_FIE_CPUS ?= 10-14
@@ -17,7 +19,7 @@ MOCOA_FIE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   MOCOA_FIE_RESULTS=$(MOCOA_FIE_BUILD) \
   MOCOA_FIE_REPORTS=$(MOCOA_FIE_BUILD)/reports \
   MOCOA_FIE_NETLIST=$(MOCOA_FIE_NETLIST) \
-  MOCOA_FIE_SDC=constraints/mocoa_fie.func.sdc \
+  MOCOA_FIE_SDC=$(MOCOA_FIE_SDC) \
   MOCOA_FIE_DENSITY=$(MOCOA_FIE_DENSITY) \
   FIE_TILE_LEF=$(FIE_TILE_LEF) \
   FIE_TILE_LIB=$(FIE_TILE_LIB) \
@@ -33,7 +35,7 @@ define mocoa_fie_stage
 	@cat $(MOCOA_FIE_LOGS)/$(1).time
 endef
 
-MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl constraints/mocoa_fie.func.sdc tools/mocoa_fie_hooks.tcl
+MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl $(MOCOA_FIE_SDC) tools/mocoa_fie_hooks.tcl
 
 # Floorplan, power grid, pins and placement
 $(MOCOA_FIE_BUILD)/floorplan.stamp: FORCE $(MOCOA_FIE_NETLIST) $(FIE_TILE_LEF) $(MOCOA_FIE_FLOW)/floorplan.tcl
@@ -64,7 +66,7 @@ $(MOCOA_FIE_BUILD)/placed.def: $(MOCOA_FIE_BUILD)/place.stamp
 
 # Constraint gaps and names that match nothing fail the flow, in either mode.
 $(MOCOA_FIE_BUILD)/constraints.stamp: FORCE $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/constraints.tcl \
-  $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(FIE_TILE_LIB)
+  $(MOCOA_FIE_COMMON) $(MOCOA_FIE_SHIFT_SDC) $(FIE_TILE_LIB)
 	$(content_stamp)
 
 $(MOCOA_FIE_BUILD)/constraints.passed: $(MOCOA_FIE_BUILD)/constraints.stamp
@@ -147,7 +149,7 @@ $(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA
 
 # Setup at SS and hold at FF of the routed top in each mode, on its extracted wires
 $(MOCOA_FIE_BUILD)/reports/final_timing.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/final_report.tcl \
-  constraints/mocoa_fie.func.sdc constraints/mocoa_fie.shift.sdc
+  $(MOCOA_FIE_SDC) $(MOCOA_FIE_SHIFT_SDC)
 	$(call mocoa_fie_stage,final_func,env MOCOA_FIE_MODE=func $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
 	$(call mocoa_fie_stage,final_shift,env MOCOA_FIE_MODE=shift $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
 	@grep -h '^final' $(MOCOA_FIE_LOGS)/final_func.log $(MOCOA_FIE_LOGS)/final_shift.log | tee $@
@@ -173,7 +175,7 @@ MOCOA_FIE_VIEWS := $(MOCOA_FIE_BUILD)/views/mocoa_fie.lef $(MOCOA_FIE_BUILD)/vie
 $(MOCOA_FIE_VIEWS) &: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef $(MOCOA_FIE_FLOW)/views.tcl \
   $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
 	@mkdir -p $(MOCOA_FIE_BUILD)/views
-	grep -v '^set_driving_cell' constraints/mocoa_fie.func.sdc > $(MOCOA_FIE_BUILD)/views/mocoa_fie.views.sdc
+	grep -v '^set_driving_cell' $(MOCOA_FIE_SDC) > $(MOCOA_FIE_BUILD)/views/mocoa_fie.views.sdc
 	$(call mocoa_fie_stage,views_slow,env VIEWS_CORNER=slow $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
 	$(call mocoa_fie_stage,views_typical,env VIEWS_CORNER=typical $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
 	$(call mocoa_fie_stage,views_fast,env VIEWS_CORNER=fast $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)

@@ -5,7 +5,10 @@ The patched copy of the released sources lies in a folder of the build, and sign
 from the project's root, so every source, bench file and case folder gains the copy's folder. The bench takes
 its cases from +cases. The specification is the project's own.
 
-Usage: python3 eco/design_json.py TREE OUT
+A hardened block's design file as a third argument gives that block in the tree instead. It takes the clocks of
+the tree's top, and its bench is the top's bench on the tree's sources of the rest of the top.
+
+Usage: python3 eco/design_json.py TREE OUT [BLOCK]
 """
 
 import json
@@ -18,6 +21,16 @@ with open(f"{tree}/design.json") as source:
 
 def moved(paths):
     return [f"{tree}/{path}" for path in paths]
+
+
+if len(sys.argv) > 3:
+    top = design
+    with open(sys.argv[3]) as source:
+        design = json.load(source)
+    clocks = {clock["port"]: clock for clock in top["clocks"]}
+    design["clocks"] = [clocks[clock["port"]] for clock in design["clocks"]]
+    rest = [path for path in top["files"] if path not in design["files"]]
+    design["bench"]["files"] = rest + top["bench"]["files"]
 
 
 design["files"] = moved(design["files"])

@@ -18,7 +18,10 @@ include flow/common/checks.mk
 include eco/rules.mk
 include eco/spares.mk
 include eco/metal.mk
+include eco/grade.mk
 include flow/grade.mk
+include flow/grade_spares.mk
+include flow/grade_checks.mk
 
 # The hand-off set of release 1.2 is made from both levels of 1.2 and their sign-off runs.
 HANDOFF_TOP_BUILD := $(METAL_TOP)

@@ -217,8 +217,10 @@ def check(level, plan, components, nets, masters, revision, fix=None):
     report = Report(level)
     if level not in plan.get("levels", {}):
         raise InputError(f"the plan has no level {level}")
-    composition = [(entry["kind"], entry["cell"], int(entry["count"])) for entry in plan["cluster"]]
-    sites = plan["levels"][level]["sites"]
+    part = plan["levels"][level]
+    entries = part.get("cluster", plan.get("cluster"))
+    composition = [(entry["kind"], entry["cell"], int(entry["count"])) for entry in entries]
+    sites = part["sites"]
     limit = float(plan["max_distance_um"])
     missing = sorted({c["master"] for c in components.values()} - masters.keys())
     if missing:

@@ -59,5 +59,12 @@ report_worst_slack -min
 report_tns
 report_design_area
 
+# Spares
+# A speed grade places its spare clusters here, after the tree and its repairs, since placed spares held
+# against the legalizer made the tree builder cut its leaves in half.
+if {[info exists ::env(SPARE_PLAN)]} {
+  source flow/common/spares.tcl
+}
+
 write_db $::env(FIE_TILE_BUILD)/7_cts.odb
 write_def $::env(FIE_TILE_BUILD)/7_cts.def

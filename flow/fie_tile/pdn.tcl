@@ -12,12 +12,11 @@ global_connect
 set_voltage_domain -power VDD -ground VSS
 
 # Grid
-# The M5 straps stand every third slice column, on the column edges.
 set column_width [expr {$column_sites * 0.054}]
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {3 * $column_width}] -offset [expr {$column_width - 0.156}]
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch [expr {$strap_columns * $column_width}] -offset [expr {$column_width - 0.156}]
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -37,8 +37,13 @@ foreach bterm [$block getBTerms] {
     set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
     set location [list [ord::dbu_to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] \
                     [ord::dbu_to_microns [expr {[[$block getCoreArea] yMin] + 1000}]]]
-    insert_buffer -net [get_nets [$net getName]] -buffer_cell BUFx2_ASAP7_75t_R -location $location \
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell $port_buffer_cell -location $location \
       -buffer_name [$bterm getName]_buffer -net_name [$bterm getName]_buffered
+    if {$keep_port_buffers} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        [$iterm getInst] setDoNotTouch 1
+      }
+    }
     puts "port buffer on [$bterm getName]"
   }
 }

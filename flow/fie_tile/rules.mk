@@ -5,9 +5,11 @@ FIE_TILE_BUILD ?= build/fie_tile
 FIE_TILE_FLOW := flow/fie_tile
 FIE_TILE_NETLIST ?= build/synth/fie_tile/fie_tile.v
 FIE_TILE_SDC ?= constraints/fie_tile.func.sdc
-FIE_TILE_PATHS := FIE_TILE_BUILD=$(FIE_TILE_BUILD) FIE_TILE_NETLIST=$(FIE_TILE_NETLIST) FIE_TILE_SDC=$(FIE_TILE_SDC)
+FIE_TILE_GRADE_SETTINGS ?=
+FIE_TILE_PATHS := FIE_TILE_BUILD=$(FIE_TILE_BUILD) FIE_TILE_NETLIST=$(FIE_TILE_NETLIST) FIE_TILE_SDC=$(FIE_TILE_SDC) \
+  $(if $(FIE_TILE_GRADE_SETTINGS),FIE_TILE_GRADE_SETTINGS=$(FIE_TILE_GRADE_SETTINGS))
 FIE_TILE_COMMON := flow/common/platform.tcl flow/common/constraints.tcl $(FIE_TILE_FLOW)/settings.tcl \
-  $(FIE_TILE_SDC)
+  $(FIE_TILE_SDC) $(FIE_TILE_GRADE_SETTINGS)
 FIE_TILE_LEF := $(FIE_TILE_BUILD)/views/fie_tile.lef
 FIE_TILE_LIB := $(FIE_TILE_BUILD)/views/fie_tile_slow.lib
 FIE_TILE_TYPICAL_LIB := $(FIE_TILE_BUILD)/views/fie_tile_typical.lib
@@ -15,6 +17,7 @@ FIE_TILE_FAST_LIB := $(FIE_TILE_BUILD)/views/fie_tile_fast.lib
 FIE_TILE_SPEF := $(FIE_TILE_BUILD)/views/fie_tile.spef
 FIE_TILE_GDS := $(FIE_TILE_BUILD)/views/fie_tile.gds
 FIE_TILE_SIGNOFF ?= signoff/fie_tile.toml
+FIE_TILE_SIGNOFF_LOG := build/signoff/$(basename $(notdir $(FIE_TILE_SIGNOFF))).log
 FIE_TILE_CPUS ?= 4-7
 FIE_TILE_PIN := taskset -c $(FIE_TILE_CPUS)
 OPENROAD ?= openroad
@@ -142,7 +145,7 @@ $(FIE_TILE_BUILD)/equivalence.stamp: FORCE $(FIE_TILE_BUILD)/6_place.def $(FIE_T
 $(FIE_TILE_BUILD)/equivalence.passed: $(FIE_TILE_BUILD)/equivalence.stamp
 	@echo "fie_tile equivalence"
 	@$(FIE_TILE_PIN) $(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence $(FIE_TILE_BUILD)/6_place.odb \
-	  build/synth/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence.log 2>&1 \
+	  $(SYNTH_BUILD)/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence.log 2>&1 \
 	  || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence.log; exit 1; }
 	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence.log
 	@touch $@
@@ -155,7 +158,7 @@ $(FIE_TILE_BUILD)/equivalence_routed.stamp: FORCE $(FIE_TILE_BUILD)/10_fill.def 
 $(FIE_TILE_BUILD)/equivalence_routed.passed: $(FIE_TILE_BUILD)/equivalence_routed.stamp
 	@echo "fie_tile routed equivalence"
 	@$(FIE_TILE_PIN) $(EQUIVALENCE) fie_tile $(FIE_TILE_BUILD)/equivalence_routed $(FIE_TILE_BUILD)/10_fill.odb \
-	  build/synth/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence_routed.log 2>&1 \
+	  $(SYNTH_BUILD)/fie_tile/stages $(FIE_TILE_RTL) > $(FIE_TILE_BUILD)/logs/equivalence_routed.log 2>&1 \
 	  || { tail -8 $(FIE_TILE_BUILD)/logs/equivalence_routed.log; exit 1; }
 	@tail -1 $(FIE_TILE_BUILD)/logs/equivalence_routed.log
 	@touch $@
@@ -197,8 +200,8 @@ $(FIE_TILE_BUILD)/reports/routed.png: $(FIE_TILE_BUILD)/10_fill.def flow/common/
 # Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
 signoff-fie_tile: $(FIE_TILE_BUILD)/10_fill.def $(FIE_TILE_BUILD)/views/fie_tile.gds $(FIE_TILE_NETLIST)
 	@mkdir -p build/signoff
-	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/fie_tile.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/fie_tile.log | grep -q '^SIGNOFF PASS'
+	$(FIE_TILE_PIN) signoff run $(FIE_TILE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(FIE_TILE_SIGNOFF_LOG); \
+	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 $(FIE_TILE_SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'
 
 synth-fie_tile: $(FIE_TILE_NETLIST)
 place-fie_tile: $(FIE_TILE_BUILD)/6_place.def

@@ -23,6 +23,10 @@ set band_rows 32
 # Chain k takes its scan input under column 4k+1 and its output over column 4k+2.
 set chain_count 8
 
+# Power grid
+# M5 straps stand on the slice column edges, one every this many columns.
+set strap_columns 3
+
 # Layers
 set min_routing_layer M2
 set max_routing_layer M6
@@ -31,6 +35,8 @@ set pin_length 0.24
 
 # Placement
 set place_density 0.55
+set port_buffer_cell BUFx2_ASAP7_75t_R
+set keep_port_buffers 0
 
 # Clock tree
 # LVT buffers, BUFx12f at the root. Skew is bounded so that the tree builder does not spend it on slack,
@@ -57,3 +63,9 @@ set routing_adjustment 0.15
 # Decaps where they fit and plain fillers in the last gaps, each in the threshold flavour of its
 # neighbours, since the flavours differ in their implant layers.
 set fill_cells {DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+
+# Speed grade
+# A grade's own settings, which make names, take the place of the values above.
+if {[info exists ::env(FIE_TILE_GRADE_SETTINGS)]} {
+  source $::env(FIE_TILE_GRADE_SETTINGS)
+}

@@ -213,4 +213,11 @@ foreach name $corners {
 report_tns -digits 1 >> $reports/cts_summary.rpt
 report_design_area >> $reports/cts_summary.rpt
 
+# Spares
+# A speed grade places its spare clusters and REVISION tie pairs here, after the trees and their repairs,
+# since placed spares held against the legalizer made the tree builder cut its leaves in half.
+if {[info exists ::env(SPARE_PLAN)]} {
+  source flow/common/spares.tcl
+}
+
 write_db $results/cts.odb

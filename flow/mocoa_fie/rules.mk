@@ -7,7 +7,10 @@ MOCOA_FIE_SHIFT_SDC := $(dir $(MOCOA_FIE_SDC))mocoa_fie.shift.sdc
 FIE_TILE_LEF ?= build/fie_tile/views/fie_tile.lef
 FIE_TILE_LIB ?= build/fie_tile/views/fie_tile_slow.lib
 MOCOA_FIE_CPUS ?= 10-14
+MOCOA_FIE_SIGNOFF ?= signoff/mocoa_fie.toml
+MOCOA_FIE_SIGNOFF_LOG := build/signoff/$(basename $(notdir $(MOCOA_FIE_SIGNOFF))).log
 MOCOA_FIE_DENSITY ?= 0.60
+MOCOA_FIE_PINS_FROM ?=
 OPENROAD ?= openroad
 
 # The early sign-off check reads the placed top, so that its taps are judged too.
@@ -21,6 +24,7 @@ MOCOA_FIE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   MOCOA_FIE_NETLIST=$(MOCOA_FIE_NETLIST) \
   MOCOA_FIE_SDC=$(MOCOA_FIE_SDC) \
   MOCOA_FIE_DENSITY=$(MOCOA_FIE_DENSITY) \
+  $(if $(MOCOA_FIE_PINS_FROM),MOCOA_FIE_PINS_FROM=$(MOCOA_FIE_PINS_FROM)) \
   FIE_TILE_LEF=$(FIE_TILE_LEF) \
   FIE_TILE_LIB=$(FIE_TILE_LIB) \
   THREADS=4
@@ -51,7 +55,7 @@ $(MOCOA_FIE_BUILD)/power.odb: $(MOCOA_FIE_BUILD)/power.stamp
 	$(call mocoa_fie_stage,power,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/power.tcl)
 
 $(MOCOA_FIE_BUILD)/pins.stamp: FORCE $(MOCOA_FIE_BUILD)/power.odb $(MOCOA_FIE_FLOW)/pins.tcl $(MOCOA_FIE_COMMON) \
-  $(FIE_TILE_LIB)
+  $(FIE_TILE_LIB) $(MOCOA_FIE_PINS_FROM)
 	$(content_stamp)
 
 $(MOCOA_FIE_BUILD)/pins.odb: $(MOCOA_FIE_BUILD)/pins.stamp
@@ -227,8 +231,8 @@ flat-timing-mocoa_fie: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spe
 # Only SIGNOFF PASS passes the target: an open verdict exits 0 too.
 signoff-mocoa_fie: $(MOCOA_FIE_BUILD)/mocoa_fie.gds $(MOCOA_FIE_BUILD)/final.def
 	@mkdir -p build/signoff
-	taskset -c $(MOCOA_FIE_CPUS) signoff run signoff/mocoa_fie.toml $(SIGNOFF_FLAGS) 2>&1 | tee build/signoff/mocoa_fie.log; \
-	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 build/signoff/mocoa_fie.log | grep -q '^SIGNOFF PASS'
+	taskset -c $(MOCOA_FIE_CPUS) signoff run $(MOCOA_FIE_SIGNOFF) $(SIGNOFF_FLAGS) 2>&1 | tee $(MOCOA_FIE_SIGNOFF_LOG); \
+	  test $${PIPESTATUS[0]} -eq 0 && tail -n 1 $(MOCOA_FIE_SIGNOFF_LOG) | grep -q '^SIGNOFF PASS'
 
 # Picture of the placement
 $(MOCOA_FIE_BUILD)/reports/placed.png: $(MOCOA_FIE_BUILD)/placed.def $(MOCOA_FIE_FLOW)/picture.tcl

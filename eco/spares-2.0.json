@@ -1,0 +1,342 @@
+{
+ "generated_by": "eco/spare_sites.py",
+ "max_distance_um": 42.0,
+ "site_reach_um": 37.0,
+ "levels": {
+  "fie_tile": {
+   "cluster": [
+    {
+     "kind": "nand2",
+     "cell": "NAND2x1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "nor2",
+     "cell": "NOR2x1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "inv",
+     "cell": "INVx1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "aoi21",
+     "cell": "AOI21x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "oai21",
+     "cell": "OAI21x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "aoi22",
+     "cell": "AOI22x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "oai22",
+     "cell": "OAI22x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "xor2",
+     "cell": "XOR2x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "ao22",
+     "cell": "AO22x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "buf",
+     "cell": "BUFx2_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "delay",
+     "cell": "HB1xp67_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "flop",
+     "cell": "SDFHx1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "tielo",
+     "cell": "TIELOx1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "tiehi",
+     "cell": "TIEHIx1_ASAP7_75t_R",
+     "count": 1
+    }
+   ],
+   "sites": [
+    [
+     8.13,
+     12.22
+    ],
+    [
+     24.38,
+     12.22
+    ],
+    [
+     40.64,
+     12.22
+    ],
+    [
+     56.89,
+     12.22
+    ],
+    [
+     8.13,
+     36.65
+    ],
+    [
+     24.38,
+     36.65
+    ],
+    [
+     40.64,
+     36.65
+    ],
+    [
+     56.89,
+     36.65
+    ]
+   ]
+  },
+  "mocoa_fie": {
+   "cluster": [
+    {
+     "kind": "nand2",
+     "cell": "NAND2x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "nor2",
+     "cell": "NOR2x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "inv",
+     "cell": "INVx1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "aoi21",
+     "cell": "AOI21x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "oai21",
+     "cell": "OAI21x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "oai22",
+     "cell": "OAI22x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "ao22",
+     "cell": "AO22x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "xor2",
+     "cell": "XOR2x1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "buf",
+     "cell": "BUFx2_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "delay",
+     "cell": "HB1xp67_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "flop",
+     "cell": "SDFHx1_ASAP7_75t_R",
+     "count": 2
+    },
+    {
+     "kind": "tielo",
+     "cell": "TIELOx1_ASAP7_75t_R",
+     "count": 1
+    },
+    {
+     "kind": "tiehi",
+     "cell": "TIEHIx1_ASAP7_75t_R",
+     "count": 1
+    }
+   ],
+   "sites": [
+    [
+     2.5,
+     2.5
+    ],
+    [
+     2.5,
+     247.5
+    ],
+    [
+     7.5,
+     67.5
+    ],
+    [
+     7.5,
+     127.5
+    ],
+    [
+     12.5,
+     67.5
+    ],
+    [
+     62.5,
+     7.5
+    ],
+    [
+     72.5,
+     127.5
+    ],
+    [
+     77.5,
+     62.5
+    ],
+    [
+     77.5,
+     192.5
+    ],
+    [
+     92.5,
+     127.5
+    ],
+    [
+     117.5,
+     67.5
+    ],
+    [
+     127.5,
+     7.5
+    ],
+    [
+     152.5,
+     132.5
+    ],
+    [
+     152.5,
+     192.5
+    ],
+    [
+     157.5,
+     12.5
+    ],
+    [
+     167.5,
+     77.5
+    ],
+    [
+     187.5,
+     12.5
+    ],
+    [
+     187.5,
+     122.5
+    ],
+    [
+     192.5,
+     67.5
+    ],
+    [
+     192.5,
+     117.5
+    ],
+    [
+     192.5,
+     247.5
+    ],
+    [
+     202.5,
+     12.5
+    ],
+    [
+     232.5,
+     62.5
+    ],
+    [
+     232.5,
+     197.5
+    ],
+    [
+     242.5,
+     7.5
+    ],
+    [
+     242.5,
+     117.5
+    ],
+    [
+     242.5,
+     227.5
+    ],
+    [
+     247.5,
+     177.5
+    ],
+    [
+     267.5,
+     62.5
+    ],
+    [
+     267.5,
+     122.5
+    ],
+    [
+     277.5,
+     7.5
+    ],
+    [
+     277.5,
+     122.5
+    ],
+    [
+     297.5,
+     67.5
+    ],
+    [
+     307.5,
+     7.5
+    ],
+    [
+     372.5,
+     67.5
+    ],
+    [
+     382.5,
+     7.5
+    ],
+    [
+     382.5,
+     92.5
+    ],
+    [
+     462.5,
+     37.5
+    ],
+    [
+     462.5,
+     87.5
+    ]
+   ]
+  }
+ }
+}

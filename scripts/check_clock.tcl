@@ -1,7 +1,7 @@
 #!/usr/bin/env tclsh
-# Clock tree targets of both levels, from the routed clock reports: check_clock.tcl TILE_REPORT TOP_REPORT
+# Clock tree targets of both levels, from the routed clock reports: check_clock.tcl TILE_REPORT TOP_REPORT [TARGETS]
 
-lassign $argv tile_report top_report
+lassign $argv tile_report top_report targets
 
 # Targets of the specification (section Clock targets), in ps
 set tile_skew_max 25.0
@@ -12,6 +12,11 @@ set port_window 47.0
 set sram_lead_range {0.0 60.0}
 set tile_spread_max 50.0
 set level_offset_max 30.0
+
+# A speed grade's targets, from a file of its own
+if {$targets ne ""} {
+  source $targets
+}
 
 set failures 0
 proc result {ok text} {

@@ -23,12 +23,21 @@ include flow/grade.mk
 include flow/grade_spares.mk
 include flow/grade_checks.mk
 
-# The hand-off set of release 1.2 is made from both levels of 1.2 and their sign-off runs.
+# The hand-off set of release 1.2.1 is made from the tile of 1.2, the top of 1.2.1 and their sign-off runs.
 HANDOFF_TOP_BUILD := $(METAL_TOP)
 HANDOFF_TOP_RUN := mocoa_fie-metal
 HANDOFF_TILE_BUILD := $(SPARES_TILE)
 HANDOFF_TILE_RUN := fie_tile-spares
 include flow/handoff.mk
+
+# The set of speed grade 2.0, from both levels laid out at 833 ps, their sign-off runs and the grade's
+# constraints, in a folder of its own
+handoff-2.0:
+	@$(MAKE) --no-print-directory HANDOFF_DIR=build/2.0/handoff HANDOFF_TOP_BUILD=$(GRADE_TOP) \
+	  HANDOFF_TOP_RUN=mocoa_fie-2.0 HANDOFF_TILE_BUILD=$(GRADE_TILE) HANDOFF_TILE_RUN=fie_tile-2.0 \
+	  HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) handoff
+
+.PHONY: handoff-2.0
 
 # A speed grade synthesizes into a folder of its own, against its own constraints.
 SYNTH_BUILD ?= build/synth
@@ -88,24 +97,30 @@ endef
 CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile \
   place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie \
   bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches \
-  bench-mocoa_fie-metal check-reset-x-metal sticky-benches
+  bench-mocoa_fie-metal check-reset-x-metal sticky-benches bench-mocoa_fie-2.0 bench-fie_tile-2.0 check-reset-x-2.0 \
+  grade-benches place-fie_tile-2.0 equivalence-fie_tile-2.0 place-mocoa_fie-2.0
 
 ci:
 	$(call run_steps,$(CI_STEPS))
 
-# Sign-off of release 1.2.1 from the committed files, outside CI
+# Sign-off of releases 1.2.1 and 2.0 from the committed files, outside CI
 # The released tile and top are rebuilt as release 1.0.1 built them and must equal it, the ECO of 1.1 must give
 # the top of 1.1 again, and the ECO of 1.2 both levels of 1.2. The tile of 1.2 gets its whole sign-off run first,
 # since the top's run needs the tile's pass on the same GDS. The metal-only fix of 1.2.1 then rewires the top of
-# 1.2, which gets its run and the project's own checks, and the stage's rule check, mask comparison and reports
-# (added after the release run of 1.2.1 at 1512d01, which ran them by make metal-mocoa_fie in the same clone).
-# A release run gives both levels' runs the release bars:
+# 1.2, which must equal the release's, and gets its run, the project's own checks, and the stage's rule check,
+# mask comparison and reports. Speed grade 2.0 then lays both levels out anew at 833 ps and runs their whole
+# sign-off and the project's own checks on them. A release run gives every run the release bars:
 # make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
-SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 signoff-fie_tile-spares \
-  check-fie_tile-spares-routed scan-flush-fie_tile-spares signoff-mocoa_fie-metal flat-timing-mocoa_fie-metal \
-  scan-flush-mocoa_fie-metal check-spares-metal check-clock-metal check-ir-sum-metal ir-sram-estimate-metal \
-  check-slvt-metal check-reset-x-metal sticky-benches metal-mocoa_fie metal-spare-timing-mocoa_fie
+SIGNOFF_1_2_1_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 signoff-fie_tile-spares \
+  check-fie_tile-spares-routed scan-flush-fie_tile-spares signoff-mocoa_fie-metal check-release-1.2.1 \
+  flat-timing-mocoa_fie-metal scan-flush-mocoa_fie-metal check-spares-metal check-clock-metal check-ir-sum-metal \
+  ir-sram-estimate-metal check-slvt-metal check-reset-x-metal sticky-benches metal-mocoa_fie \
+  metal-spare-timing-mocoa_fie
+SIGNOFF_2_0_STEPS := signoff-fie_tile-2.0 signoff-mocoa_fie-2.0 flat-timing-2.0 scan-flush-2.0 check-spares-2.0 \
+  check-clock-2.0 check-ir-sum-2.0 ir-sram-estimate-2.0 check-slvt-2.0 check-lef-pins-2.0 check-reset-x-2.0 \
+  grade-benches
+SIGNOFF_STEPS := $(SIGNOFF_1_2_1_STEPS) $(SIGNOFF_2_0_STEPS)
 
 # Sign-off of release 1.2 as it was run for that release
 SIGNOFF_1_2_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \
@@ -135,4 +150,8 @@ signoff-1.0.1:
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-1.0.1 signoff-1.1 signoff-1.2
+# Speed grade 2.0 alone, on the releases' build
+signoff-2.0:
+	$(call run_steps,$(SIGNOFF_2_0_STEPS))
+
+.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-2.0 signoff-1.0.1 signoff-1.1 signoff-1.2

@@ -190,14 +190,10 @@
     ],
     [
      7.5,
-     67.5
-    ],
-    [
-     7.5,
      127.5
     ],
     [
-     12.5,
+     17.5,
      67.5
     ],
     [
@@ -217,11 +213,11 @@
      192.5
     ],
     [
-     92.5,
+     82.5,
      127.5
     ],
     [
-     117.5,
+     112.5,
      67.5
     ],
     [
@@ -234,23 +230,23 @@
     ],
     [
      152.5,
-     192.5
+     187.5
     ],
     [
      157.5,
-     12.5
+     117.5
     ],
     [
      167.5,
-     77.5
-    ],
-    [
-     187.5,
-     12.5
+     57.5
     ],
     [
      187.5,
      122.5
+    ],
+    [
+     192.5,
+     12.5
     ],
     [
      192.5,
@@ -270,19 +266,15 @@
     ],
     [
      232.5,
-     62.5
-    ],
-    [
-     232.5,
      197.5
     ],
     [
-     242.5,
-     7.5
+     237.5,
+     67.5
     ],
     [
-     242.5,
-     117.5
+     237.5,
+     122.5
     ],
     [
      242.5,
@@ -293,6 +285,10 @@
      177.5
     ],
     [
+     252.5,
+     7.5
+    ],
+    [
      267.5,
      62.5
     ],
@@ -302,39 +298,47 @@
     ],
     [
      277.5,
+     122.5
+    ],
+    [
+     282.5,
      7.5
     ],
     [
-     277.5,
-     122.5
+     292.5,
+     7.5
     ],
     [
      297.5,
      67.5
     ],
     [
-     307.5,
-     7.5
-    ],
-    [
-     372.5,
+     332.5,
      67.5
     ],
     [
-     382.5,
+     357.5,
      7.5
     ],
     [
      382.5,
-     92.5
+     62.5
+    ],
+    [
+     382.5,
+     107.5
+    ],
+    [
+     422.5,
+     67.5
     ],
     [
      462.5,
-     37.5
+     7.5
     ],
     [
      462.5,
-     87.5
+     107.5
     ]
    ]
   }

@@ -26,7 +26,8 @@ GRADE_TOP_VARS := MOCOA_FIE_BUILD=$(GRADE_TOP) MOCOA_FIE_NETLIST=$(GRADE_TOP_SYN
   MOCOA_FIE_SDC=$(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc FIE_TILE_LEF=$(GRADE_TILE_VIEWS)/fie_tile.lef \
   FIE_TILE_LIB=$(GRADE_TILE_VIEWS)/fie_tile_slow.lib FIE_TILE_GDS=$(GRADE_TILE_VIEWS)/fie_tile.gds \
   FIE_TILE_ROUTED_NETLIST=$(GRADE_TILE_VIEWS)/fie_tile.v FIE_TILE_SPEF=$(GRADE_TILE_VIEWS)/fie_tile.spef \
-  MOCOA_FIE_SIGNOFF=signoff/mocoa_fie-2.0.toml MOCOA_FIE_SPARE_PLAN=$(GRADE_TOP_SPARE_PLAN)
+  MOCOA_FIE_SIGNOFF=signoff/mocoa_fie-2.0.toml MOCOA_FIE_SPARE_PLAN=$(GRADE_TOP_SPARE_PLAN) \
+  MOCOA_FIE_GRADE_SETTINGS=flow/mocoa_fie/settings-2.0.tcl
 
 grade_top_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
   $(GRADE_SOURCES))

@@ -107,6 +107,10 @@ check-clock-2.0: $(GRADE_TILE)/reports/clock.txt $(GRADE_TOP)/reports/clock_fina
 	  $(GRADE_TOP)/reports/clock_final.txt scripts/clock_targets-2.0.tcl, \
 	  tclsh scripts/check_clock.tcl tests/cases/clock_faults_tile.txt tests/cases/clock_faults_top.txt \
 	  scripts/clock_targets-2.0.tcl)
+	@! tclsh scripts/check_clock.tcl $(GRADE_TILE)/reports/clock.txt $(GRADE_TOP)/reports/clock_final.txt \
+	  tests/cases/clock_targets_listed_met.tcl > $(GRADE_CHECKS)/clock_listed_met.log
+	@grep 'met, but listed as missed' $(GRADE_CHECKS)/clock_listed_met.log \
+	  || { echo "fault case: a met target listed as missed passed"; exit 1; }
 
 # IR drop
 # Both read the whole sign-off runs of the two levels, so they follow them.
@@ -138,13 +142,12 @@ check-slvt-2.0: $(GRADE_TILE_NETLIST) $(GRADE_TOP)/final.v scripts/check_slvt.tc
 	  tclsh scripts/check_slvt.tcl tests/cases/slvt_faults_tile.v tests/cases/slvt_faults_top.v)
 
 # Top pins
-# The grade keeps the pins of 1.2.1. Their view is read as it stands and is no prerequisite, because its rules
-# would rebuild the released levels. The fault case moves clk, a pin that the two views share, by one track
-# (0.024 um).
+# The grade keeps the pins of 1.2.1, whose view a clean build makes first. The fault case moves clk, a pin that
+# the two views share, by one track (0.024 um).
 GRADE_PINS_REFERENCE ?= $(METAL_TOP)/views/mocoa_fie.lef
 GRADE_TOP_LEF := $(GRADE_TOP)/views/mocoa_fie.lef
 
-check-lef-pins-2.0: $(GRADE_TOP_LEF) scripts/check_lef_pins.py
+check-lef-pins-2.0: $(GRADE_TOP_LEF) $(GRADE_PINS_REFERENCE) scripts/check_lef_pins.py
 	@mkdir -p $(GRADE_CHECKS)
 	@awk '$$1 == "PIN" { pin = $$2 } pin == "clk" && $$1 == "RECT" && !moved { $$2 += 0.024; $$4 += 0.024; moved = 1 } \
 	  { print } END { exit !moved }' $(GRADE_TOP_LEF) > $(GRADE_CHECKS)/clk_moved.lef
@@ -160,3 +163,19 @@ grade-checks:
 
 .PHONY: flat-timing-2.0 scan-flush-2.0 check-clock-2.0 check-ir-sum-2.0 ir-sram-estimate-2.0 check-slvt-2.0 \
   check-lef-pins-2.0 grade-checks
+
+# Release 1.2.1 rebuilt unchanged: the routed top of its metal fix must equal the release's, whose sum the file
+# holds (from the clean run of release 1.2.1); its tile is that of 1.2, which check-release-1.2 holds.
+RELEASE_1_2_1_SUMS := eco/release-1.2.1.sha256
+
+check-release-1.2.1: $(METAL_TOP)/final.def $(RELEASE_1_2_1_SUMS)
+	sha256sum --check --strict $(RELEASE_1_2_1_SUMS)
+	@mkdir -p $(GRADE_CHECKS)/release
+	@{ cat $(METAL_TOP)/final.def; echo "# changed"; } > $(GRADE_CHECKS)/release/final.def
+	@sed 's|$(METAL_TOP)/final.def|$(GRADE_CHECKS)/release/final.def|' $(RELEASE_1_2_1_SUMS) \
+	  > $(GRADE_CHECKS)/release/sums
+	@! sha256sum --check --strict $(GRADE_CHECKS)/release/sums > $(GRADE_CHECKS)/release/fault.log 2>&1 \
+	  || { echo "fault case: a changed DEF passed"; exit 1; }
+	@grep 'FAILED$$' $(GRADE_CHECKS)/release/fault.log
+
+.PHONY: check-release-1.2.1

@@ -2,11 +2,18 @@
 # The set is read back at the end as the SoC team reads it, and then damaged on purpose, which must fail.
 
 HANDOFF_DIR ?= build/handoff
-# The routed top of the set and its sign-off run: the released top's, unless the Makefile names another
+# The routed levels of the set, their sign-off runs and constraints: the released ones, unless the Makefile
+# names others
 HANDOFF_TOP_BUILD ?= $(MOCOA_FIE_BUILD)
 HANDOFF_TOP_RUN ?= mocoa_fie
 HANDOFF_TILE_BUILD ?= $(FIE_TILE_BUILD)
 HANDOFF_TILE_RUN ?= fie_tile
+HANDOFF_CONSTRAINTS ?= constraints
+
+# Only runs under the release bars stand behind a set for hand-off. HANDOFF_RELEASE= builds and reads back
+# a set from development runs.
+HANDOFF_RELEASE ?= --release
+
 HANDOFF_TILE_VIEWS := $(addprefix $(HANDOFF_TILE_BUILD)/views/,fie_tile.lef fie_tile_slow.lib fie_tile_typical.lib \
   fie_tile_fast.lib)
 HANDOFF_LEVELS := --level $(HANDOFF_TOP_RUN) --level $(HANDOFF_TILE_RUN)
@@ -46,13 +53,15 @@ HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,slow typical fast, \
 
 # The files are remade when the content of their inputs changes, not when the routed top is written again alike.
 $(HANDOFF_DIR)/sdc.stamp: FORCE $(HANDOFF_TOP_BUILD)/final.def $(HANDOFF_TOP_BUILD)/final.spef \
-  $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) constraints/mocoa_fie.shift.sdc $(HANDOFF_TILE_VIEWS)
+  $(MOCOA_FIE_FLOW)/handoff_sdc.tcl $(MOCOA_FIE_COMMON) $(HANDOFF_CONSTRAINTS)/mocoa_fie.func.sdc \
+  $(HANDOFF_CONSTRAINTS)/mocoa_fie.shift.sdc $(HANDOFF_TILE_VIEWS)
 	$(content_stamp)
 
 $(HANDOFF_SDC): $(HANDOFF_SET)/mocoa_fie/mocoa_fie.%.sdc: $(HANDOFF_DIR)/sdc.stamp
 	@mkdir -p $(@D) $(HANDOFF_LOGS)
 	@echo "handoff constraints $*"
-	@$(MOCOA_FIE_ENV) FIE_TILE_LEF=$(HANDOFF_TILE_BUILD)/views/fie_tile.lef \
+	@$(MOCOA_FIE_ENV) MOCOA_FIE_SDC=$(HANDOFF_CONSTRAINTS)/mocoa_fie.func.sdc \
+	  FIE_TILE_LEF=$(HANDOFF_TILE_BUILD)/views/fie_tile.lef \
 	  FIE_TILE_LIB=$(HANDOFF_TILE_BUILD)/views/fie_tile_slow.lib MOCOA_FIE_RESULTS=$(HANDOFF_TOP_BUILD) HANDOFF_MODE=$(basename $*) HANDOFF_CORNER=$(subst .,,$(suffix $*)) HANDOFF_SDC=$@ \
 	  HANDOFF_WRITTEN_SDC=$(HANDOFF_LOGS)/written.$*.sdc \
 	  $(HANDOFF_PIN) $(OPENROAD) -threads 4 -no_splash -exit $(MOCOA_FIE_FLOW)/handoff_sdc.tcl \
@@ -79,12 +88,15 @@ $(HANDOFF_SLICES): $(HANDOFF_SET)/fie_tile/%: %
 HANDOFF_FILES := $(HANDOFF_TOP) $(HANDOFF_SDC) $(HANDOFF_TILE) $(HANDOFF_SLICES)
 
 $(HANDOFF_SET)/manifest.txt: FORCE $(HANDOFF_FILES) scripts/check_handoff.py
-	$(HANDOFF_PIN) python3 scripts/check_handoff.py manifest $(HANDOFF_LEVELS) $(HANDOFF_SET) $(HANDOFF_FILES)
+	$(HANDOFF_PIN) python3 scripts/check_handoff.py manifest $(HANDOFF_LEVELS) $(HANDOFF_RELEASE) $(HANDOFF_SET) \
+	  $(HANDOFF_FILES)
 
 # Read-back, and its fault case on a damaged copy of the set
-HANDOFF_CHECK := $(HANDOFF_PIN) python3 scripts/check_handoff.py check $(HANDOFF_LEVELS)
+HANDOFF_CHECK := $(HANDOFF_PIN) python3 scripts/check_handoff.py check $(HANDOFF_LEVELS) $(HANDOFF_RELEASE) \
+  --constraints $(HANDOFF_CONSTRAINTS)
 HANDOFF_FAULT := $(HANDOFF_DIR)/fault
 HANDOFF_FAULT_MESSAGES := 'FAIL manifest: $(HANDOFF_TOP_RUN) has no SIGNOFF PASS' \
+  $(if $(HANDOFF_RELEASE),'FAIL manifest: $(HANDOFF_TILE_RUN) ran without the release bars') \
   'FAIL manifest: fie_tile/fie_tile\.spef is listed but missing' \
   'FAIL pins: apb_psel is output in mocoa_fie_typical\.lib and input in the netlist' \
   'FAIL pins: mocoa_fie\.lef can.t be read' \

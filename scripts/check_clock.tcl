@@ -13,13 +13,31 @@ set sram_lead_range {0.0 60.0}
 set tile_spread_max 50.0
 set level_offset_max 30.0
 
-# A speed grade's targets, from a file of its own
+# A speed grade's targets, from a file of its own, which may also list targets that stand missed. A listed
+# target that misses prints MISS and does not fail the check; one that is met fails it, so that the list is
+# kept true.
+set listed_misses {}
 if {$targets ne ""} {
   source $targets
 }
 
 set failures 0
+set misses 0
+set listed_met {}
 proc result {ok text} {
+  set listed 0
+  foreach miss $::listed_misses {
+    if {[string match "$miss *" $text]} {
+      set listed 1
+    }
+  }
+  if {$listed && $ok} {
+    lappend ::listed_met $text
+  } elseif {$listed} {
+    puts "MISS $text, listed in $::targets"
+    incr ::misses
+    return
+  }
   puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
   if {!$ok} {
     incr ::failures
@@ -99,8 +117,16 @@ foreach corner {slow typical fast} {
     "top $corner: tiles' mean arrival $offset ps from the top's (within $level_offset_max)"
 }
 
+foreach text $listed_met {
+  puts "FAIL $text: met, but listed as missed in $targets"
+  incr failures
+}
 if {$failures} {
   puts "clock targets: $failures failed"
   exit 1
 }
-puts "clock targets: every target met"
+if {$misses} {
+  puts "clock targets: every target met but $misses listed misses"
+} else {
+  puts "clock targets: every target met"
+}

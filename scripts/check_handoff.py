@@ -69,11 +69,13 @@ def listing(items):
 # Manifest
 
 def signoff_state(signoff, level):
-    """The verdict line of a level's whole sign-off run, the run's report, and whatever stands against them."""
+    """The verdict line of a level's whole sign-off run, the run's report, whatever stands against them, and
+    whether the run had the release bars."""
     log = os.path.join(signoff, f"{level}.log")
     report = os.path.join(signoff, level, "report.json")
     problems = []
     verdict = "missing"
+    release = "not recorded"
     if os.path.isfile(log):
         with open(log, errors="replace") as stream:
             lines = stream.read().splitlines()
@@ -94,6 +96,7 @@ def signoff_state(signoff, level):
             seconds = max(check["seconds"] for check in data["checks"].values())
             inputs = data["inputs"]
             report_verdict = data["verdict"]
+            release = {True: "true", False: "false"}.get(data.get("release"), "not recorded")
         except (OSError, ValueError, KeyError, TypeError) as error:
             problems.append(f"{report} can't be read: {error}")
         else:
@@ -115,7 +118,7 @@ def signoff_state(signoff, level):
                    f"{len(judged) - len(changed)} of {len(judged)} signed-off layout, view and constraint files unchanged")
     else:
         problems.append(f"{report} does not exist")
-    return verdict, run, problems
+    return verdict, run, problems, release
 
 
 def write_manifest(arguments):
@@ -128,14 +131,22 @@ def write_manifest(arguments):
 
     lines = ["# Mocoa-FIE hand-off set for SoC integration", f"commit: {commit}, {tree}", f"written: {now}", ""]
     missing = []
+    development = []
+    unrecorded = []
     for level in arguments.levels:
-        verdict, run, problems = signoff_state(arguments.signoff, level)
+        verdict, run, problems, release = signoff_state(arguments.signoff, level)
         lines.append(f"signoff {level}: {verdict}")
         if run:
             lines.append(f"signoff {level} run: {run}")
+        lines.append(f"signoff {level} release: {release}")
         lines += [f"signoff {level} problem: {problem}" for problem in problems]
         if problems:
             missing.append(level)
+        # A run with no readable report is already counted as missing.
+        if arguments.release and release == "false":
+            development.append(level)
+        elif arguments.release and release != "true" and not problems:
+            unrecorded.append(level)
     lines.append("")
 
     # Files that the build no longer puts into the set are removed, so that the folder is the set.
@@ -147,8 +158,15 @@ def write_manifest(arguments):
     lines += [file_line(root, path) for path in paths]
     total = sum(os.path.getsize(os.path.join(root, path)) for path in paths)
     lines.append(f"total: {len(paths)} files, {total} bytes")
+    reasons = []
     if missing:
-        lines.append(f"status: not for hand-off, no SIGNOFF PASS stands behind {' and '.join(missing)}")
+        reasons.append(f"no SIGNOFF PASS stands behind {' and '.join(missing)}")
+    if development:
+        reasons.append(f"{' and '.join(development)} ran without the release bars")
+    if unrecorded:
+        reasons.append(f"the report of {' and '.join(unrecorded)} does not say whether the release bars were used")
+    if reasons:
+        lines.append(f"status: not for hand-off, {', and '.join(reasons)}")
     else:
         lines.append("status: ready for hand-off")
     with open(os.path.join(root, MANIFEST), "w") as stream:
@@ -182,7 +200,7 @@ class Results:
             print(f"PASS {part}: {summary}", flush=True)
 
 
-def check_manifest(root, results, levels):
+def check_manifest(root, results, levels, release):
     part = "manifest"
     path = os.path.join(root, MANIFEST)
     try:
@@ -195,6 +213,7 @@ def check_manifest(root, results, levels):
     failures = []
     listed = {}
     verdicts = {}
+    releases = {}
     problems = collections.defaultdict(list)
     total = None
     commit = None
@@ -213,6 +232,8 @@ def check_manifest(root, results, levels):
             verdicts[match[1]] = match[2]
         elif match := re.fullmatch(r"signoff (\S+) problem: (.*)", line):
             problems[match[1]].append(match[2])
+        elif match := re.fullmatch(r"signoff (\S+) release: (.*)", line):
+            releases[match[1]] = match[2]
 
     if not commit:
         failures.append("no commit")
@@ -220,6 +241,10 @@ def check_manifest(root, results, levels):
         if not verdicts.get(level, "").startswith(f"SIGNOFF PASS {level}") or problems[level]:
             reasons = problems[level] or [f"verdict {verdicts.get(level, 'not recorded')}"]
             failures.append(f"{level} has no SIGNOFF PASS behind this set: {'; '.join(reasons)}")
+        if release and releases.get(level) == "false":
+            failures.append(f"{level} ran without the release bars")
+        elif release and releases.get(level) != "true":
+            failures.append(f"{level}: the manifest does not say that its run had the release bars")
 
     present = set(set_files(root))
     for name, (size, digest) in listed.items():
@@ -240,7 +265,7 @@ def check_manifest(root, results, levels):
         failures.append(f"the total ({total[1]} files, {total[2]} bytes) does not add up")
     size = sum(size for size, _ in listed.values())
     results.check(part, failures, f"{len(listed)} files, {size} bytes, as listed, commit {commit}; "
-                  f"{' and '.join(levels)} signed off")
+                  f"{' and '.join(levels)} signed off" + (" under the release bars" if release else ""))
 
 
 def lef_pins(path):
@@ -504,7 +529,7 @@ def check_set(arguments):
     arguments.work = os.path.abspath(arguments.work)
     os.makedirs(arguments.work, exist_ok=True)
     results = Results()
-    check_manifest(arguments.set, results, arguments.levels)
+    check_manifest(arguments.set, results, arguments.levels, arguments.release)
 
     # Sessions, a few at a time
     jobs = {"pins": {"HANDOFF_CHECK_JOB": "pins", "HANDOFF_CHECK_CORNER": "slow"}}
@@ -542,6 +567,7 @@ def main():
     manifest.add_argument("files", nargs="+", help="the files of the set")
     manifest.add_argument("--signoff", default="build/signoff", help="folder of the sign-off logs and runs")
     manifest.add_argument("--level", dest="levels", action="append", help="a sign-off run behind the set (repeat)")
+    manifest.add_argument("--release", action="store_true", help="the runs must have had the release bars")
     check = commands.add_parser("check", help="read a set back")
     check.add_argument("set")
     check.add_argument("--work", required=True, help="folder for the session logs")
@@ -550,6 +576,7 @@ def main():
     check.add_argument("--openroad", default="openroad")
     check.add_argument("--jobs", type=int, default=4)
     check.add_argument("--level", dest="levels", action="append", help="a sign-off run behind the set (repeat)")
+    check.add_argument("--release", action="store_true", help="the runs must have had the release bars")
     arguments = parser.parse_args()
     arguments.levels = arguments.levels or list(LEVELS)
     return write_manifest(arguments) if arguments.command == "manifest" else check_set(arguments)

@@ -164,6 +164,59 @@ for {set k 0} {$k < 8} {incr k} {
 }
 puts "tile chains: $retimed retiming flops on clk"
 
+# Top chain outputs
+# A speed grade may end each of the top's own chains on clk in a retiming flop beside its scan output. At
+# 833 ps the last flop of a chain, wherever the cut of the serpentine leaves it, can lie too far from its
+# port for the tester's 470 ps, and a whole cycle then lies between it and the retiming flop.
+set retime_scan_outputs 0
+if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
+  source $::env(MOCOA_FIE_GRADE_SETTINGS)
+}
+if {$retime_scan_outputs} {
+  for {set k 0} {$k < 5} {incr k} {
+    set port [$block findBTerm "scan_out\[$k\]"]
+    set net [$port getNet]
+    $net rename "top_chain_end_$k"
+    insert_retime_flop "scan_out_retime_top_$k" $net $port [$port getBBox]
+    set flop [$block findInst "scan_out_retime_top_$k"]
+    lassign [center_of [$port getBBox]] x y
+    $flop setLocation [expr {max($x, [[$block getCoreArea] xMin])}] $y
+  }
+  puts "top chains: 5 retiming flops beside their scan outputs"
+}
+
+# Top chain inputs
+# Sign-off counts the first flop of a chain as a register of its scan input, and at 833 ps a first flop on a
+# late leaf lay 63 ps after the mean, beyond the 41.7 ps that it allows. A speed grade may start each of the
+# top's own chains on clk with a retiming flop halfway to its first flop.
+set retime_scan_inputs 0
+if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
+  source $::env(MOCOA_FIE_GRADE_SETTINGS)
+}
+if {$retime_scan_inputs} {
+  for {set k 0} {$k < 5} {incr k} {
+    set port [$block findBTerm "scan_in\[$k\]"]
+    set net [$port getNet]
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "scan_in\[$k\] reaches [llength $loads] pins"
+    }
+    set load [lindex $loads 0]
+    set flop [odb::dbInst_create $block $retime_master "scan_in_retime_top_$k"]
+    [$flop findITerm CLK] connect $clock_net
+    $load disconnect
+    [$flop findITerm D] connect $net
+    set output [odb::dbNet_create $block "scan_in_retime_top_${k}_q"]
+    [$flop findITerm QN] connect $output
+    $load connect $output
+    lassign [center_of [$port getBBox]] x0 y0
+    lassign [center_of [[$load getInst] getBBox]] x1 y1
+    $flop setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $flop setPlacementStatus PLACED
+  }
+  puts "top chains: 5 retiming flops beside their scan inputs"
+}
+
 # Tile chain outputs
 # The latch behind each tile's scan_out pin drives it weakly (400 ps of slew into 20 fF), so a buffer stands
 # right at the pin, kept by the repairs, and no routed wire lies between the two.

@@ -11,6 +11,7 @@ MOCOA_FIE_SIGNOFF ?= signoff/mocoa_fie.toml
 MOCOA_FIE_SIGNOFF_LOG := build/signoff/$(basename $(notdir $(MOCOA_FIE_SIGNOFF))).log
 MOCOA_FIE_DENSITY ?= 0.60
 MOCOA_FIE_PINS_FROM ?=
+MOCOA_FIE_GRADE_SETTINGS ?=
 OPENROAD ?= openroad
 
 # The early sign-off check reads the placed top, so that its taps are judged too.
@@ -25,6 +26,7 @@ MOCOA_FIE_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
   MOCOA_FIE_SDC=$(MOCOA_FIE_SDC) \
   MOCOA_FIE_DENSITY=$(MOCOA_FIE_DENSITY) \
   $(if $(MOCOA_FIE_PINS_FROM),MOCOA_FIE_PINS_FROM=$(MOCOA_FIE_PINS_FROM)) \
+  $(if $(MOCOA_FIE_GRADE_SETTINGS),MOCOA_FIE_GRADE_SETTINGS=$(MOCOA_FIE_GRADE_SETTINGS)) \
   FIE_TILE_LEF=$(FIE_TILE_LEF) \
   FIE_TILE_LIB=$(FIE_TILE_LIB) \
   THREADS=4
@@ -39,7 +41,8 @@ define mocoa_fie_stage
 	@cat $(MOCOA_FIE_LOGS)/$(1).time
 endef
 
-MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl $(MOCOA_FIE_SDC) tools/mocoa_fie_hooks.tcl
+MOCOA_FIE_COMMON := $(MOCOA_FIE_FLOW)/libraries.tcl $(MOCOA_FIE_SDC) tools/mocoa_fie_hooks.tcl \
+  $(MOCOA_FIE_GRADE_SETTINGS)
 
 # Floorplan, power grid, pins and placement
 $(MOCOA_FIE_BUILD)/floorplan.stamp: FORCE $(MOCOA_FIE_NETLIST) $(FIE_TILE_LEF) $(MOCOA_FIE_FLOW)/floorplan.tcl

@@ -41,6 +41,11 @@ proc scan_first_pin {name} {
     if {[[$pin getMTerm] getName] eq "SI"} {
       return $pin
     }
+    # A chain that starts with a retiming flop beside its port is stitched from that flop.
+    if {[string match scan_in_retime_top_* [[$pin getInst] getName]]} {
+      set net [[[$pin getInst] findITerm QN] getNet]
+      continue
+    }
     set net [[[$pin getInst] findITerm Y] getNet]
   }
 }
@@ -54,6 +59,10 @@ proc scan_last_pin {name} {
   set net [$port getNet]
   while 1 {
     set inst [[$net getFirstOutput] getInst]
+    # A chain that ends in a retiming flop beside its port is stitched to that flop.
+    if {[string match scan_out_retime_top_* [$inst getName]]} {
+      return [$inst findITerm D]
+    }
     set sinks [expr {[llength [$net getBTerms]] - 1}]
     foreach iterm [$net getITerms] {
       incr sinks [$iterm isInputSignal]

@@ -70,7 +70,7 @@ def main():
     empty_tile(os.path.join(top, "mocoa_fie.gds"))
 
     # The manifest takes the damaged files as they are, so that only the checks of their content can fail them.
-    # It loses the top's verdict, and the tile's parasitics go.
+    # It loses the top's verdict and says that the tile's run had no release bars, and the tile's parasitics go.
     damaged = {f"mocoa_fie/{name}" for name in ("mocoa_fie_typical.lib", "mocoa_fie.v", "mocoa_fie.shift.typical.sdc",
                                                 "mocoa_fie.func.slow.sdc", "mocoa_fie.func.fast.sdc", "mocoa_fie.shift.fast.sdc",
                                                 "mocoa_fie.lef",
@@ -87,11 +87,14 @@ def main():
                 line = f"total: {len(files)} files, {sum(int(entry[1]) for entry in files)} bytes"
             elif match := re.match(r"signoff (mocoa_fie\S*): ", line):
                 line = f"signoff {match[1]}: missing"
+            elif match := re.match(r"signoff (fie_tile\S*) release: ", line):
+                line = f"signoff {match[1]} release: false"
             lines.append(line)
     with open(manifest, "w") as stream:
         stream.write("\n".join(lines) + "\n")
     os.remove(os.path.join(copy, "fie_tile", "fie_tile.spef"))
-    print(f"handoff faults: {len(damaged)} files damaged, the top's verdict and the tile's parasitics taken away")
+    print(f"handoff faults: {len(damaged)} files damaged, the top's verdict, the tile's release bars and the tile's "
+          "parasitics taken away")
 
 
 if __name__ == "__main__":

@@ -14,6 +14,22 @@ fie_tile,setup_slack_ns,0.025601
 fie_tile,synth_cells,9880
 fie_tile,timed_endpoints,10420
 fie_tile,wire_length_um,71619
+fie_tile-2.0,bench_cycles,11499
+fie_tile-2.0,bench_region_cycles,528
+fie_tile-2.0,bench_region_cycles_in_band,528
+fie_tile-2.0,cell_area_um2,1976.92
+fie_tile-2.0,core_area_um2,3055.5
+fie_tile-2.0,die_area_um2,3177.33
+fie_tile-2.0,excepted_endpoints,0
+fie_tile-2.0,exceptions,2
+fie_tile-2.0,grade_mpixel_per_s,582.051
+fie_tile-2.0,hold_slack_ns,0.01117
+fie_tile-2.0,period_ns,0.833
+fie_tile-2.0,power_mw,4.46956
+fie_tile-2.0,setup_slack_ns,0.018747
+fie_tile-2.0,synth_cells,10176
+fie_tile-2.0,timed_endpoints,10420
+fie_tile-2.0,wire_length_um,75261.4
 fie_tile-spares,bench_cycles,11499
 fie_tile-spares,bench_region_cycles,528
 fie_tile-spares,bench_region_cycles_in_band,528
@@ -46,6 +62,24 @@ mocoa_fie,setup_slack_ns,0.032402
 mocoa_fie,synth_cells,14878
 mocoa_fie,timed_endpoints,38545
 mocoa_fie,wire_length_um,904102
+mocoa_fie-2.0,bench_cycles,11499
+mocoa_fie-2.0,bench_region_cycles,528
+mocoa_fie-2.0,bench_region_cycles_in_band,528
+mocoa_fie-2.0,cell_area_um2,5371.39
+mocoa_fie-2.0,core_area_um2,136348
+mocoa_fie-2.0,die_area_um2,136348
+mocoa_fie-2.0,excepted_endpoints,840
+mocoa_fie-2.0,exceptions,16
+mocoa_fie-2.0,grade_mpixel_per_s,582.051
+mocoa_fie-2.0,hold_slack_ns,0.011157
+mocoa_fie-2.0,max_delays_ns,0.833
+mocoa_fie-2.0,mpixel_per_s,582.051
+mocoa_fie-2.0,period_ns,0.833
+mocoa_fie-2.0,power_mw,204.936
+mocoa_fie-2.0,setup_slack_ns,0.007138
+mocoa_fie-2.0,synth_cells,15546
+mocoa_fie-2.0,timed_endpoints,38927
+mocoa_fie-2.0,wire_length_um,895106
 mocoa_fie-eco,bench_cycles,11499
 mocoa_fie-eco,bench_region_cycles,528
 mocoa_fie-eco,bench_region_cycles_in_band,528

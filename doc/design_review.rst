@@ -532,6 +532,57 @@ the release run and the reading of its logs.
      - Both ran by ``make metal-mocoa_fie`` in the clone of the release run,
        at the release commit, and passed; ``make signoff`` runs them since.
      - the release run of 1.2.1 and its record
+   * - AR
+     - Speed grade 2.0: views of a placed tile with ideal clocks read the
+       top's tile-pin paths about 80 ps too kindly.
+     - serious
+     - The top's study was placed and clocked against views written from
+       the tile after its clock tree (``make views-cts-fie_tile-2.0``), and
+       the layouts of 2.0 against the routed tile's views.
+     - run record "Feasibility of speed grade 2.0 at placement"
+   * - AS
+     - Scaling the margin of the S2 to in_reg path with the period leaves
+       about 21 ps for the tiles' offset.
+     - serious
+     - The margin keeps its 141 ps, and the two levels split the rest by
+       what each uses (specification, section Speed grade 2.0 at 1.2 GHz).
+       The tiles' registers lie -6.4 ps from the top's mean on the routed
+       top.
+     - ``make check-clock-2.0``, run record "Layouts of speed grade 2.0"
+   * - AT
+     - The port registers' bar falls to 41.7 ps, and the late output launch
+       of 1.2.1 already uses 40.1 ps of it.
+     - serious
+     - Aimed 20 ps after the mean, the output registers of a first layout of
+       2.0 lay at +48.1 ps; they are aimed 10 ps after it and lie within
+       +27.7 ps, with 2,573 hold delay cells in the top. The first flop of a
+       chain, which sign-off counts as a port register, once lay at +63 ps,
+       so the top's chains start and end in retiming flops.
+     - sign-off's clocks check of ``mocoa_fie-2.0``, ``make check-clock-2.0``
+   * - AU
+     - The spare reach at 833 ps (42 um) and clusters of 20 cells at the top
+       would exceed the share of 2%.
+     - serious
+     - The top's clusters have 15 cells with two flops: 40 clusters, 600
+       spares, 1.71%, farthest register 37.1 um; the tile keeps its eight
+       clusters of 20 cells.
+     - ``make check-spares-2.0``, with its two fault cases
+   * - AV
+     - A listed bench or timing item could reach the hand-off.
+     - serious
+     - The hand-off reads each level's report and refuses a set from a run
+       without the release bars; a damaged manifest that says so fails the
+       read-back. Both levels of 2.0 are to be run under the release bars.
+     - ``make handoff-2.0`` and its fault case; the release run of 2.0, to
+       come
+   * - AW
+     - Power and IR drop at 1.2 GHz were planned only after routing.
+     - serious
+     - Scaled from 1.2.1 the tile would read 0.52% against 0.5%, so its M5
+       straps stand on every second column from the start; at placement the
+       denser grid read 0.65 of the old one on the same netlist. The routed
+       tile reads 0.28% and 0.30%, and the sum 2.58% and 2.16%.
+     - ``make study-grid``, ``make check-ir-sum-2.0``
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

@@ -9,6 +9,42 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
+Speed grade 2.0
+---------------
+
+Speed grade 2.0 is the function of release 1.2.1 at a compute clock of
+1.20 GHz (833 ps at SS), for about 582 Mpixel/s, laid out anew on every layer
+(specification, section Speed grade 2.0 at 1.2 GHz). It is not released yet:
+its hand-off set will be made by ``make handoff-2.0`` once both levels have
+passed sign-off under the release bars. What changes for the SoC:
+
+* Pins: nothing. The top takes every signal pin, with its layer, shape and
+  place, from the released top, and its LEF holds the same 727 pins and 824
+  shapes as that of 1.2.1 (``make check-lef-pins-2.0``). The outline, the M9
+  straps and the feed points of the IR analysis are those of 1.2.1.
+* Clocks: ``clk`` at 833 ps. The port budgets stay as they were in ps (AXI
+  470 ps, sideband 330 ps, APB 4 ns), so the SoC's wires keep the same time.
+  The mean latency of the top's registers is 423.2 ps at SS against 358 ps in
+  1.2.1, which the SoC's clock must match at the macro's pin (section
+  Clocks).
+* Timing views: every view (Liberty at three corners, netlist, SPEF, SDC at
+  833 ps) is new and replaces those of 1.2.1.
+* Power at TT on the workload: 204.9 mW against 189.0 mW, the tiles 71.5 mW
+  against 63.2 mW and the top's own cells 26.1 mW against 23.8 mW; the SRAMs
+  count with the requirement's figures and their views, as before.
+* IR drop: the top reads 2.30% on VDD and 1.86% on VSS, and with the tile's
+  0.28% and 0.30% the sum is 2.58% and 2.16%, within 3%.
+* REVISION reads 0x0002_0000.
+* Spares: the tile has eight clusters of 20 cells (``spare_c01`` to
+  ``spare_c08``) as in 1.2, the top 40 clusters of 15 cells with two flops
+  each (``spare_c01`` to ``spare_c40``), every register within 42 um of a
+  spare flop. They stand at other places than in 1.2, since the whole layout
+  is new; ``eco/spares-2.0.json`` gives the sites. The REVISION tie pairs
+  stand beside cluster ``c15``.
+* Scan: the top's chains 0 to 4 start and end in a retiming flop, so each is
+  two bits longer (1,147 and 1,144 flops); the tile chains and chain 5 keep
+  their lengths.
+
 Release 1.2.1
 -------------
 

@@ -2098,3 +2098,183 @@ registers beside the register file and the first broadcast branch lie up to
 49.9 um from a free spare flop, beyond the limit, which release 1.2.1 accepts:
 a later fix that needs a register there takes a flop from ``c17`` or ``c09``
 and must check its wire.
+
+Speed grade 2.0 at 1.2 GHz
+--------------------------
+
+A headset with a denser panel needs about 580 Mpixel/s, so release 2.0 is a
+second speed grade of release 1.2.1: the same function at a compute clock of
+1.20 GHz (833 ps at SS, 0.63 V, 100 C), laid out anew on all layers from
+synthesis, as a drop-in for the same place in the SoC floorplan. A region
+still takes 528 cycles without memory stalls, which at 833 ps gives 256
+pixels every 439.8 ns, or 582 Mpixel/s. REVISION reads ``0x0002_0000``, so
+that software can tell the grades apart. Releases 1.0.1 to 1.2.1 stay as they
+are, and make still rebuilds them.
+
+What stays
+~~~~~~~~~~
+
+The RTL is that of release 1.2.1 with the patch ``eco/grade.patch``, which
+sets the REVISION value and nothing else. Both outlines, the top's pins,
+power straps and M9 feed points, the sixteen tiles, the 12 um channels, the
+14 SRAMs, both modes, the scan chains (8 a tile, 6 at the top), the ``pclk``
+domain and scan shift at 100 MHz are those of 1.2.1. Every locked limit of
+both levels holds, and the port budgets of the interface stay absolute, since
+they are wire delays outside the macro: AXI 470 ps, sideband 330 ps and APB
+4 ns. The flows of the releases build 2.0 in folders of their own
+(``flow/grade.mk``), from the constraints in ``constraints/2.0/`` and the
+settings that this section names.
+
+Budgets
+~~~~~~~
+
+Each budget is derived again from its fixed terms in ps rather than scaled
+as a share of the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - path
+     - budget at SS
+   * - register to register
+     - (833 - 28 ps uncertainty - about 40 ps scan flop setup) / 1.05 OCV
+       = 729 ps of logic and wire
+   * - AXI pin to pin register
+     - (833 - 470 - 28 - 40) / 1.05 = 281 ps
+   * - sideband pin to pin register
+     - (833 - 330 - 28 - 40) / 1.05 = 414 ps
+   * - APB pin to pin register
+     - (10,000 - 4,000 - 28 - 40) / 1.05, about 5.6 ns, as before
+   * - margin of the S2 to in_reg path
+     - 141 ps, as at 943 ps
+   * - S2 to the tile pin
+     - 542 ps, in the top
+   * - tile pin to in_reg
+     - 150 ps, in the tile
+   * - out_reg to the ``px_data`` pin
+     - 160 ps, in the tile
+   * - ``px_data`` pin to the collector register
+     - 532 ps, in the top
+
+The margin of the S2 to in_reg path holds the setup uncertainty (28 ps), the
+flop's setup (about 40 ps), the OCV on the clock latency that the two levels
+do not share (10% of about 360 ps, 36 ps) and the offset of the tiles'
+registers from the top's, which leaves 37 ps for that offset. Scaled with the
+period to 15% of 833 ps, the margin would be 125 ps and leave only 21 ps, so
+it keeps its 141 ps. The rest, 692 ps, is split by what each side uses. In
+release 1.2.1 the closest broadcast path takes 684 ps from S2 to the tile
+pin at SS, most of it the 14 repair buffers of a wire across the top, and
+the tile takes about 110 ps from its pin to in_reg, most of it a hold delay
+cell, since the hold budget at the pin is 0 ps. The top therefore gets 542 ps
+and the tile 150 ps. The broadcast wire must then get faster by stronger
+buffers (the repair takes LVT and SLVT cells where it needs them), and
+``BCAST_STAGES`` can add a branch stage if it cannot. On the way back the
+tile's out_reg reaches its pin in about 115 ps (clock to output and one
+inverter), so the tile gets 160 ps and the top 532 ps, against the 614 ps that
+the pixel wires of 1.2.1 took with x2 buffers, which had slack to spare.
+
+The tile is therefore constrained with an input delay of 542 ps on its
+broadcast, configuration, reset and scan inputs, and an output delay of
+833 - 160 = 673 ps on ``px_valid`` and ``px_data``. ``scan_out`` keeps its
+output delay of a quarter period (208 ps), which follows from the lockup
+latch that releases the bit at the falling edge. The reset and crossing
+bounds of the top (``set_max_delay``) are one compute period, 833 ps.
+
+Cell choice
+~~~~~~~~~~~
+
+Synthesis still maps with LVT and RVT cells. The repair of each stage may
+swap any cell for its LVT or SLVT twin where a path needs it, and the SLVT
+share is held at 32% of each level's cells by sign-off and by the project's
+SLVT check. The delay cells of hold repair stay as they were.
+
+Clock targets
+~~~~~~~~~~~~~
+
+The targets of section Clock targets hold at 2.0 with these changes. Sign-off
+holds every port register within 5% of the period of the registers' mean,
+41.7 ps at 833 ps, and the project's clock check holds the same bar at every
+corner (``scripts/clock_targets-2.0.tcl``). The output registers of 1.2.1 sit
+up to 40.1 ps after the mean at SS, and on a first layout of 2.0 with the
+late launch of section Top trees, aimed 20 ps after the mean, they lay up to
+48.1 ps after it. The late launch is therefore aimed 10 ps after the mean in
+2.0 (``flow/mocoa_fie/settings-2.0.tcl``), which leaves about 20 ps for the
+routed wires and for a leaf that the repair cannot move. It costs hold delay
+cells on the output paths, which the output ports' hold at FF pays: the
+routed top of 2.0 has 3,219 delay cells in all against 3,156 in release 1.0.1.
+
+The skew target follows as in section Clock targets. An output register is
+aimed 10 ps after the mean, so its leaf must lie within 41.7 - 10 = 31.7 ps of
+the mean, and a tree built about its mean may spread over about 2 x 31.7 ps,
+which with a few ps for the routed wires holds the skew of the registers off
+the ports to 70 ps. The tiles' registers stay within 30 ps of the top's mean
+and within 50 ps of each other, and the tile's own skew and insertion delay
+are as before. The mean latency follows from the margin of the S2 to in_reg
+path: 141 - 28 - 40 - 30 = 43 ps is left for the OCV term, 10% of the latency,
+which allows 430 ps, against 400 ps at 943 ps, where the term had 40 ps.
+
+Scan outputs
+~~~~~~~~~~~~
+
+The top's own chains on ``clk`` (0 to 4) end wherever the serpentine is cut,
+and in the study the last flops of chains 0, 2 and 4 lay seven to nine
+buffers of wire from their ports and missed the 470 ps of the scan outputs by
+up to 21 ps. In 2.0 each of these chains ends in a retiming flop beside its
+``scan_out`` port (``scan_out_retime_top_0`` to ``_4``), as the tile chains
+do behind tile 15, so each chain is one bit longer and a whole cycle lies
+between its last flop and the retiming flop.
+
+Power grid
+~~~~~~~~~~
+
+Power grows with the clock, by 943 / 833 = 1.13. Scaled so, the tile's drop
+of 0.46% would reach 0.52% against its 0.5%, and the summed drop 2.97% against
+3%. The tile's M5 straps therefore stand on every second slice column instead
+of every third (``flow/fie_tile/settings-2.0.tcl``), which shortens the M1
+and M2 rails between straps by a third. The tile's M6 straps and pins and the
+top's grid are unchanged, so the SoC sees the same M9 straps and feed points.
+
+Spares and REVISION
+~~~~~~~~~~~~~~~~~~~
+
+The spare cells of section Spare cells and REVISION of release 1.2 and the
+REVISION tie pairs are placed by the flow of 2.0 after placement and before
+the clock tree, with the kinds, the holding of inputs and the names of
+release 1.2. The reach from a register to a spare flop follows from the
+shorter period. A tenth of 833 ps, 83.3 ps, on the wire and drive of section
+Distance to a spare flop reaches 63 um, and with the same allowance for
+detours the limit is 42 um, with sites chosen for 37 um. The tile keeps its
+eight clusters of 20 cells on the grid of release 1.2, whose farthest
+register is about 20 um from a site. At the top, clusters of 20 cells at that
+reach would take 2.1% to 2.4% of the cells, so the top uses clusters of 15
+cells with two flops (one ``nand2``, ``nor2``, ``aoi21``, ``oai21``,
+``oai22``, ``ao22``, ``xor2``, ``buf`` and ``delay`` each, two ``inv``, two
+``flop``, a ``tielo`` and a ``tiehi``), which keeps the flops at 13% and the
+share under 2%.
+
+The plan is ``eco/spares-2.0.json``, written by ``eco/spare_sites.py``
+(``make spares-plan-2.0``). The tile's sites are those of release 1.2. The
+top's are chosen as in release 1.2, greedily for the 37 um reach, from the
+registers of the placed and the routed top of 2.0, off the busy channels of
+the routed top of 1.2.1, whose floorplan 2.0 keeps, and off every 10 um square
+where cells already take more than 75% of the rows, since the legalizer would
+spread a cluster there beyond the 10 um that the spare check allows. This
+gives 40 sites and 600 spares at the top (1.71% of its routed cells). The spares and the REVISION ties go
+in at the end of each level's clock tree stage (``flow/common/spares.tcl``),
+with every other cell locked, and stay FIRM and ``dont_touch`` after. Placed
+before the tree and held against the legalizer, they made the tree builder cut
+its leaves in half (268 buffers against 119 in the tile, 23 ps more insertion
+delay). Since no register moves for them, a plan made from a top of 2.0 holds
+for the top that it gives, and the committed plan is written again unchanged
+from the layout that it produced.
+
+Pins
+~~~~
+
+The top of 2.0 takes every signal pin, with its layer, shape and place, from
+the released top (``MOCOA_FIE_PINS_FROM``, ``flow/mocoa_fie/pins.tcl``),
+whose pins releases 1.1 to 1.2.1 kept. Placed anew, 574 of the 725 signal
+pins moved along their edges. The project's check ``make check-lef-pins-2.0``
+compares the top's LEF pins with those of 1.2.1, every shape as a set per pin,
+and failed on a copy with one pin moved by 24 nm.

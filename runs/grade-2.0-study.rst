@@ -77,8 +77,11 @@ Fixes for the layouts of 2.0
    * - class
      - fix
    * - port budget, top
-     - The repairs of the global-route stage, which time the routed wires, mend these ends. The routed
-       top of 2.0 meets them (run record "Layouts of speed grade 2.0").
+     - Each of the top's chains on ``clk`` ends in a retiming flop beside its ``scan_out`` port and starts
+       with one halfway from its ``scan_in`` port (``flow/mocoa_fie/settings-2.0.tcl``), so the last and
+       first flops of a chain get a whole cycle. The AXI input paths into the write address registers are
+       left to the repairs, which time the routed wires after global routing. The routed top of 2.0 meets
+       both (run record "Layouts of speed grade 2.0").
    * - port budget, tile
      - The tile keeps 160 ps for ``px_data``; at 833 ps the repair took away the port buffers of
        ``bc_valid`` and ``bc_last``, which sign-off asks for, so in 2.0 each port buffer is kept and starts
@@ -94,7 +97,7 @@ Power and IR drop
 Power grows with the clock, by 943 / 833 = 1.13. Scaled so from release 1.2.1, the tile's drop of 0.46%
 would reach 0.52% against its 0.5%, and the summed drop 2.97% against 3%, so the tile's grid was changed
 before routing: an M5 strap on every second slice column instead of every third. ``make study-grid``
-places the tile of 2.0 once on each grid and analyses both at the same power, from a fixed input activity
+places the tile of 2.0 once on each grid (at commit 2a2f449) and analyses both at the same power, from a fixed input activity
 of 0.2 at SS rather than the workload, so that only the ratio counts:
 
 .. list-table::

@@ -37,3 +37,7 @@ mocoa_fie-metal-1.2.1,mocoa_fie,eco,0.0258,0,0.0126,0,0,5478,35302,a8b9f7f,metal
 mocoa_fie-metal-signoff-1.2.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5478,35302,a8b9f7f,metal-1.2.1.rst
 fie_tile-release-1.2.1,fie_tile,sign-off,0.0242,0,0.0110,0,0,1943,11409,1512d01,release-1.2.1.rst
 mocoa_fie-release-1.2.1,mocoa_fie,sign-off,0.0324,0,0.0119,0,0,5478,35302,1512d01,release-1.2.1.rst
+fie_tile-study-2.0,fie_tile,placement,0.0143,0,,,,,,b1c6dac,grade-2.0-study.rst
+mocoa_fie-study-2.0,mocoa_fie,clock tree,-0.0209,,,,,,,b1c6dac,grade-2.0-study.rst
+fie_tile-signoff-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,d544fec,grade-2.0-layouts.rst
+mocoa_fie-signoff-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,d544fec,grade-2.0-layouts.rst

@@ -25,6 +25,17 @@ in `runs/signoff.csv`.
 
 ## Status
 
+Speed grade 2.0 is in progress and not released. It is the function of release 1.2.1 at a compute clock of
+1.20 GHz (833 ps at SS), laid out anew on all layers in the same outline and pins, for about 582 Mpixel/s,
+with REVISION reading 0x0002_0000 (specification, section Speed grade 2.0 at 1.2 GHz). Both levels are built
+by the flows of the releases with the grade's constraints and settings (`flow/grade.mk`), and both got
+SIGNOFF PASS in development runs at d544fec (`fie_tile-2.0`, 27 checks; `mocoa_fie-2.0`, 29 checks, both
+goals met: 0.833 ns and 582.05 Mpixel/s). Every own check on 2.0 passes but the clock check: the lead of the
+SRAM clock pins (-0.4 to 80.8 ps against 0 to 60 ps) fails, and the skew of the registers off the ports
+(75.1 ps against 70 ps) stands as a listed miss. The release run from a clean checkout and the hand-off set
+of 2.0 (`make handoff-2.0`, which takes only runs under the release bars) are still to come (run records
+"Feasibility of speed grade 2.0 at placement" and "Layouts of speed grade 2.0").
+
 Release 1.2.1 is commit 1512d01. It holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them,
 and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve
 spare cells of cluster c14 and its low tie: only the masks M1 to M6 and V1 to V5 of the top change, and the
@@ -99,8 +110,33 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | 1512d01, Release 1.2.1 from a clean checkout |
 | masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged; router's rule check 1 violation as in 1.2 | 1512d01, Release 1.2.1 from a clean checkout |
 | register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | 1512d01, Release 1.2.1 from a clean checkout |
+| sustained rate of 2.0 | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region; goal met in both runs of 2.0 | d544fec, Layouts of speed grade 2.0 |
+| bench, coverage and mutants of the design of 2.0 | every run bit-exact; 90%; 85% and 70% | top 15 of 15 at 0.833 ns, 100% and 100%, 30/30 and 19/20; tile 14 of 14, 100% and 100%, 30/30 and 20/20 | eb95486, Layouts of speed grade 2.0 |
+| sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS in development runs (27 and 29 checks), without the release bars; no release run yet | d544fec, Layouts of speed grade 2.0 |
+| 2.0: tile setup at SS, hold at FF | 0 ps or better | +18.7 ps, +11.2 ps | d544fec, Layouts of speed grade 2.0 |
+| 2.0: top setup at SS, hold at FF | 0 ps or better | func +7.1 ps, +11.2 ps; shift +78.3 ps, +11.2 ps; flat func +6.1 ps, +11.8 ps | d544fec, Layouts of speed grade 2.0 |
+| 2.0: paths at placement by cause | every class met or given a fix | top port budgets -20.9 ps in the study, met after the chains' retiming flops; every other class met | b1c6dac, Feasibility of speed grade 2.0 at placement |
+| 2.0: clock targets | specification, section Speed grade 2.0 at 1.2 GHz | port registers -26.5 to +27.7 ps (41.7), mean latency 423.2 ps (430), tiles -6.4 ps and 45.0 ps; missed: skew off the ports 75.1 ps (70, listed), SRAM lead -0.4 to 80.8 ps (0 to 60) | d544fec, Layouts of speed grade 2.0 |
+| 2.0: static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.28% and 0.30%, top 2.30% and 1.86%, summed 2.58% and 2.16% | d544fec, Layouts of speed grade 2.0 |
+| 2.0: power at TT on the workload | none | tile 4.47 mW, top 204.9 mW (1.2.1: 3.95 mW, 189.0 mW) | d544fec, Layouts of speed grade 2.0 |
+| 2.0: SLVT share | at most 32% | tile 7.7%, top 17.3%, macro 9.2% | d544fec, Layouts of speed grade 2.0 |
+| 2.0: spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160 (1.35%), 19.4 um; top 600 (1.71%) in 40 clusters of 15, 37.1 um | d544fec, Layouts of speed grade 2.0 |
+| 2.0: top's LEF pins against 1.2.1 | equal | 727 pins and 824 shapes equal | d544fec, Layouts of speed grade 2.0 |
 
 ## What is open
+
+- Speed grade 2.0 is not released: its release run from a clean checkout, with the release bars on both
+  sign-off runs, and its hand-off set are to come.
+- 2.0: the lead of the top's SRAM clock pins on the registers' mean reads -0.4 to 80.8 ps against 0 to 60 ps,
+  so `make check-clock-2.0` fails. The SRAMs' clock buffers are fed from nets of the tree within 40 um and
+  cannot reach their aim of 50 ps each.
+- 2.0: the skew of the top's registers off the ports reads 75.1 ps against 70 ps, missed in three attempts
+  and listed in `scripts/clock_targets-2.0.tcl`; a few dozen registers, the broadcast's S2 branch registers
+  and retiming flops of the tile chains among them, lie up to 35 ps after the bulk.
+- 2.0: the top's clock tree moves by 20 to 40 ps in mean latency and skew with small changes of the netlist,
+  so every fix of 2.0 was judged on a whole routed run.
+- CI runs the benches, coverage and mutants of 2.0 and its flow through placement with the tile's
+  equivalence proof beside those of the releases, so it takes longer than before (see below).
 
 - The metal fix's finish stage prints timing lines made on wires with no parasitics (hold -28.0 ps on the
   `scan_in` ports); they gate nothing and the stage is left as released. The final report, the report of
@@ -156,9 +192,11 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 
 ## Running it
 
-The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds releases 1.0.1 and
-1.1 and signs off both levels of release 1.2 from a clean checkout, and `make handoff` collects the files
-for SoC integration. Both run outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
+The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds releases 1.0.1 to
+1.2.1 and checks them against their sums, signs off the tile of 1.2 and the top of 1.2.1, and lays out,
+signs off and checks both levels of speed grade 2.0 from a clean checkout. `make handoff` collects the files
+of release 1.2.1 for SoC integration and `make handoff-2.0` those of 2.0, each only from runs under the
+release bars. Both run outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
 the integration notes (section Building and checking).
 
 ## Tools the project needs

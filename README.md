@@ -136,17 +136,16 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   and retiming flops of the tile chains among them, lie up to 35 ps after the bulk.
 - 2.0: the top's clock tree moves by 20 to 40 ps in mean latency and skew with small changes of the netlist,
   so every fix of 2.0 was judged on a whole routed run.
-- CI runs the benches, coverage and mutants of 2.0 and its flow through placement with the tile's
-  equivalence proof beside those of the releases, so it takes longer than before (see below).
-
 - The metal fix's finish stage prints timing lines made on wires with no parasitics (hold -28.0 ps on the
   `scan_in` ports); they gate nothing and the stage is left as released. The final report, the report of
   the paths through the spares (`make metal-spare-timing-mocoa_fie`), flat timing and sign-off time the
   layout on parasitics. The ECOs of 1.1 and 1.2 print such lines before their repair.
 - The release run of 1.2.1 made the stage's rule check and mask comparison by `make metal-mocoa_fie` after
   `make signoff`, in the same clone; `make signoff` runs them since 0ae1647.
-- CI takes about 26 to 29 minutes with the bench of 1.2.1 (28 min 55 s alone on the machine, at 6b38817),
-  above the 20-minute aim: five benches with coverage and mutants run one after another, about 25 minutes of it.
+- CI takes about 34 minutes since it runs the benches, coverage and mutants of 2.0 and its flow through
+  placement with the tile's equivalence proof (27 of 27 steps in 33 min 37 s on a fresh clone of d544fec,
+  beside a release run), above the 20-minute aim: seven benches with coverage and mutants run one after
+  another, about 29 minutes of it.
 - In 1.2.1 a clear of RD_ERR or WR_ERR has no effect while the frame with the error is still the last frame,
   so a driver that clears right after `frame_done` reads the same error again after the next frame
   (interface document, section Bus error flags).

@@ -10,7 +10,8 @@ GRADE_TILE_VARS := FIE_TILE_BUILD=$(GRADE_TILE) FIE_TILE_SDC=$(GRADE_CONSTRAINTS
   CONSTRAINTS=$(GRADE_CONSTRAINTS) FIE_TILE_GRADE_SETTINGS=flow/fie_tile/settings-2.0.tcl \
   FIE_TILE_SIGNOFF=signoff/fie_tile-2.0.toml FIE_TILE_SPARE_PLAN=build/2.0/spares/fie_tile.tcl
 
-%-fie_tile-2.0: FORCE
+# Sign-off reads the tile's design file of the grade, which the grade's source tree gives.
+%-fie_tile-2.0: FORCE $(GRADE_BUILD)/fie_tile.json
 	@$(MAKE) --no-print-directory $(GRADE_TILE_VARS) $*-fie_tile
 
 # Top: synthesis of the grade's sources against the tile's slow view, with fie_revision a black box and the
@@ -46,7 +47,7 @@ $(GRADE_TOP_SYNTH)/mocoa_fie_ties.v: $(GRADE_TOP_SYNTH)/mocoa_fie.v eco/revision
 # The top of 2.0 takes the signal pins of the released top, which releases 1.1 to 1.2.1 kept as they were.
 GRADE_PINS_FROM ?= $(MOCOA_FIE_BUILD)/placed.def
 
-%-mocoa_fie-2.0: FORCE $(GRADE_PINS_FROM)
+%-mocoa_fie-2.0: FORCE $(GRADE_PINS_FROM) $(GRADE_BUILD)/design.json
 	@$(MAKE) --no-print-directory $(GRADE_TILE_VARS) $(GRADE_TOP_VARS) MOCOA_FIE_PINS_FROM=$(GRADE_PINS_FROM) \
 	  $*-mocoa_fie
 

@@ -84,7 +84,8 @@ $(SPARES_TILE_GDS): $(SPARES_TILE)/final.def flow/common/stream.py
 $(SPARES_TILE)/reports/clock.txt: $(SPARES_TILE)/final.def $(SPARES_TILE_SPEF) $(FIE_TILE_FLOW)/clock_report.tcl \
   $(FIE_TILE_COMMON)
 	@for corner in slow typical fast; do \
-	  CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(SPARES_TILE)/final.odb CLOCK_REPORT_SPEF=$(SPARES_TILE_SPEF) \
+	  FIE_TILE_SDC=$(FIE_TILE_SDC) CLOCK_REPORT_CORNER=$$corner CLOCK_REPORT_DB=$(SPARES_TILE)/final.odb \
+	    CLOCK_REPORT_SPEF=$(SPARES_TILE_SPEF) \
 	    taskset -c $(MOCOA_FIE_CPUS) $(ROUTER_RUN) $(FIE_TILE_FLOW)/clock_report.tcl \
 	    > $(SPARES_TILE)/logs/clock_$$corner.log 2>&1 || { tail -20 $(SPARES_TILE)/logs/clock_$$corner.log; exit 1; }; \
 	done

@@ -1,5 +1,7 @@
 # Own checks of speed grade 2.0 on its routed tile and top, with their fault cases, under build/2.0/checks
 
+# Files that only the flows' own rules make, under the grade's variables, are reached through the grade's
+# targets (route-mocoa_fie-2.0 and the like); the others follow the grade's sign-off runs.
 GRADE_TILE_ROUTED := $(GRADE_TILE)/10_fill.def
 GRADE_TILE_NETLIST := $(GRADE_TILE)/views/fie_tile.v
 GRADE_TILE_SPEF := $(GRADE_TILE)/views/fie_tile.spef
@@ -33,7 +35,7 @@ define grade_flat_timing
 	  $(CHECKS_PIN) $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/flat_timing.tcl
 endef
 
-flat-timing-2.0: $(GRADE_TOP)/final.v $(GRADE_TOP)/final.spef $(GRADE_TILE_NETLIST) $(GRADE_TILE_SPEF) \
+flat-timing-2.0: route-mocoa_fie-2.0 views-fie_tile-2.0 \
   $(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc $(GRADE_CONSTRAINTS)/mocoa_fie.shift.sdc $(MOCOA_FIE_FLOW)/flat_timing.tcl
 	@mkdir -p $(GRADE_FLAT)/fault
 	@failed=0; \
@@ -101,7 +103,7 @@ scan-flush-2.0: $(SCAN_FLUSH_CELLS) $(GRADE_FLUSH_TILE)/netlist.v $(GRADE_FLUSH_
 
 # Clock targets
 # The grade's own targets replace those of the specification that it tightens.
-check-clock-2.0: $(GRADE_TILE)/reports/clock.txt $(GRADE_TOP)/reports/clock_final.txt scripts/check_clock.tcl \
+check-clock-2.0: clock-fie_tile-2.0 route-mocoa_fie-2.0 scripts/check_clock.tcl \
   scripts/clock_targets-2.0.tcl
 	$(call grade_check,clock,tclsh scripts/check_clock.tcl $(GRADE_TILE)/reports/clock.txt \
 	  $(GRADE_TOP)/reports/clock_final.txt scripts/clock_targets-2.0.tcl, \
@@ -137,7 +139,7 @@ ir-sram-estimate-2.0: scripts/ir_sram_estimate.tcl
 	done
 
 # SLVT share
-check-slvt-2.0: $(GRADE_TILE_NETLIST) $(GRADE_TOP)/final.v scripts/check_slvt.tcl
+check-slvt-2.0: views-fie_tile-2.0 route-mocoa_fie-2.0 scripts/check_slvt.tcl
 	$(call grade_check,slvt,tclsh scripts/check_slvt.tcl $(GRADE_TILE_NETLIST) $(GRADE_TOP)/final.v, \
 	  tclsh scripts/check_slvt.tcl tests/cases/slvt_faults_tile.v tests/cases/slvt_faults_top.v)
 
@@ -147,7 +149,7 @@ check-slvt-2.0: $(GRADE_TILE_NETLIST) $(GRADE_TOP)/final.v scripts/check_slvt.tc
 GRADE_PINS_REFERENCE ?= $(METAL_TOP)/views/mocoa_fie.lef
 GRADE_TOP_LEF := $(GRADE_TOP)/views/mocoa_fie.lef
 
-check-lef-pins-2.0: $(GRADE_TOP_LEF) $(GRADE_PINS_REFERENCE) scripts/check_lef_pins.py
+check-lef-pins-2.0: views-mocoa_fie-2.0 $(GRADE_PINS_REFERENCE) scripts/check_lef_pins.py
 	@mkdir -p $(GRADE_CHECKS)
 	@awk '$$1 == "PIN" { pin = $$2 } pin == "clk" && $$1 == "RECT" && !moved { $$2 += 0.024; $$4 += 0.024; moved = 1 } \
 	  { print } END { exit !moved }' $(GRADE_TOP_LEF) > $(GRADE_CHECKS)/clk_moved.lef

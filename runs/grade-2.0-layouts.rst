@@ -240,6 +240,7 @@ All of them ran on the layouts above, and each fault case failed as it must.
 Not checked
 -----------
 
-The runs used no release bars, and no hand-off set of 2.0 was built, since ``make handoff-2.0`` takes only
-runs under them. The SRAMs are the kit's abstracts, so their timing, power and layout are estimates, as in
+The runs used no release bars, and no hand-off set was built from them, since ``make handoff-2.0`` takes
+only runs under the bars; both came later from a clean checkout (run record "Speed grade 2.0 from a clean
+checkout"). The SRAMs are the kit's abstracts, so their timing, power and layout are estimates, as in
 every release.

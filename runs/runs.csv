@@ -41,3 +41,5 @@ fie_tile-study-2.0,fie_tile,placement,0.0143,0,,,,,,b1c6dac,grade-2.0-study.rst
 mocoa_fie-study-2.0,mocoa_fie,clock tree,-0.0209,,,,,,,b1c6dac,grade-2.0-study.rst
 fie_tile-signoff-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,d544fec,grade-2.0-layouts.rst
 mocoa_fie-signoff-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,d544fec,grade-2.0-layouts.rst
+fie_tile-clean-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,751f9a0,grade-2.0-clean.rst
+mocoa_fie-clean-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,751f9a0,grade-2.0-clean.rst

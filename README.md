@@ -32,9 +32,12 @@ by the flows of the releases with the grade's constraints and settings (`flow/gr
 SIGNOFF PASS in development runs at d544fec (`fie_tile-2.0`, 27 checks; `mocoa_fie-2.0`, 29 checks, both
 goals met: 0.833 ns and 582.05 Mpixel/s). Every own check on 2.0 passes, the clock check with two targets
 that three attempts each missed and that stand listed: the lead of the SRAM clock pins (-0.4 to 80.8 ps
-against 0 to 60 ps) and the skew of the registers off the ports (75.1 ps against 70 ps). The release run from a clean checkout and the hand-off set
-of 2.0 (`make handoff-2.0`, which takes only runs under the release bars) are still to come (run records
-"Feasibility of speed grade 2.0 at placement" and "Layouts of speed grade 2.0").
+against 0 to 60 ps) and the skew of the registers off the ports (75.1 ps against 70 ps). In a fresh clone, `make signoff SIGNOFF_FLAGS=--release` at 0237d0b rebuilt
+releases 1.0.1 to 1.2.1 equal to their sums and signed off the tile of 1.2 and the top of 1.2.1 again, and
+at 751f9a0, after three make rules were mended, both levels of 2.0 got SIGNOFF PASS under the release bars,
+every own check on 2.0 passed and `make handoff-2.0` built the set of 2.0 and read it back clean. A single
+release run at one commit is still to come (run records "Feasibility of speed grade 2.0 at placement",
+"Layouts of speed grade 2.0" and "Speed grade 2.0 from a clean checkout").
 
 Release 1.2.1 is commit 1512d01. It holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them,
 and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve
@@ -112,7 +115,8 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | 1512d01, Release 1.2.1 from a clean checkout |
 | sustained rate of 2.0 | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region; goal met in both runs of 2.0 | d544fec, Layouts of speed grade 2.0 |
 | bench, coverage and mutants of the design of 2.0 | every run bit-exact; 90%; 85% and 70% | top 15 of 15 at 0.833 ns, 100% and 100%, 30/30 and 19/20; tile 14 of 14, 100% and 100%, 30/30 and 20/20 | eb95486, Layouts of speed grade 2.0 |
-| sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS in development runs (27 and 29 checks), without the release bars; no release run yet | d544fec, Layouts of speed grade 2.0 |
+| sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (27 and 29 checks) from a clean checkout; no single release run yet | 751f9a0, Speed grade 2.0 from a clean checkout |
+| hand-off set of 2.0 | read back clean, only from release runs | 23 files, read-back 15 of 15, fault case 12 of 15 failed | 751f9a0, Speed grade 2.0 from a clean checkout |
 | 2.0: tile setup at SS, hold at FF | 0 ps or better | +18.7 ps, +11.2 ps | d544fec, Layouts of speed grade 2.0 |
 | 2.0: top setup at SS, hold at FF | 0 ps or better | func +7.1 ps, +11.2 ps; shift +78.3 ps, +11.2 ps; flat func +6.1 ps, +11.8 ps | d544fec, Layouts of speed grade 2.0 |
 | 2.0: paths at placement by cause | every class met or given a fix | top port budgets -20.9 ps in the study, met after the chains' retiming flops; every other class met | b1c6dac, Feasibility of speed grade 2.0 at placement |
@@ -125,8 +129,9 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 
 ## What is open
 
-- Speed grade 2.0 is not released: its release run from a clean checkout, with the release bars on both
-  sign-off runs, and its hand-off set are to come.
+- Speed grade 2.0 is not released: its steps and hand-off passed from a clean checkout under the release
+  bars, but not yet in one `make signoff SIGNOFF_FLAGS=--release` at a single commit with those of the
+  releases.
 - 2.0: the lead of the top's SRAM clock pins on the registers' mean reads -0.4 to 80.8 ps against 0 to 60 ps,
   missed in three attempts and listed in `scripts/clock_targets-2.0.tcl`. The SRAMs' clock buffers are fed
   from nets of the tree within 40 um and cannot each reach their aim of 50 ps; moving them after the feed

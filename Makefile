@@ -23,21 +23,25 @@ include flow/grade.mk
 include flow/grade_spares.mk
 include flow/grade_checks.mk
 
-# The hand-off set of release 1.2.1 is made from the tile of 1.2, the top of 1.2.1 and their sign-off runs.
-HANDOFF_TOP_BUILD := $(METAL_TOP)
-HANDOFF_TOP_RUN := mocoa_fie-metal
-HANDOFF_TILE_BUILD := $(SPARES_TILE)
-HANDOFF_TILE_RUN := fie_tile-spares
+# The hand-off set of release 2.0 is made from both levels laid out at 833 ps, their sign-off runs and the
+# grade's constraints.
+HANDOFF_TOP_BUILD := $(GRADE_TOP)
+HANDOFF_TOP_RUN := mocoa_fie-2.0
+HANDOFF_TILE_BUILD := $(GRADE_TILE)
+HANDOFF_TILE_RUN := fie_tile-2.0
+HANDOFF_CONSTRAINTS := $(GRADE_CONSTRAINTS)
 include flow/handoff.mk
 
-# The set of speed grade 2.0, from both levels laid out at 833 ps, their sign-off runs and the grade's
-# constraints, in a folder of its own
-handoff-2.0:
-	@$(MAKE) --no-print-directory HANDOFF_DIR=build/2.0/handoff HANDOFF_TOP_BUILD=$(GRADE_TOP) \
-	  HANDOFF_TOP_RUN=mocoa_fie-2.0 HANDOFF_TILE_BUILD=$(GRADE_TILE) HANDOFF_TILE_RUN=fie_tile-2.0 \
-	  HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) handoff
+handoff-2.0: handoff
 
-.PHONY: handoff-2.0
+# The set of release 1.2.1, from the tile of 1.2, the top of 1.2.1 and their sign-off runs, in a folder of
+# its own
+handoff-1.2.1:
+	@$(MAKE) --no-print-directory HANDOFF_DIR=build/1.2.1/handoff HANDOFF_TOP_BUILD=$(METAL_TOP) \
+	  HANDOFF_TOP_RUN=mocoa_fie-metal HANDOFF_TILE_BUILD=$(SPARES_TILE) HANDOFF_TILE_RUN=fie_tile-spares \
+	  HANDOFF_CONSTRAINTS=constraints handoff
+
+.PHONY: handoff-2.0 handoff-1.2.1
 
 # A speed grade synthesizes into a folder of its own, against its own constraints.
 SYNTH_BUILD ?= build/synth

@@ -200,7 +200,7 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds releases 1.0.1 to
 1.2.1 and checks them against their sums, signs off the tile of 1.2 and the top of 1.2.1, and lays out,
 signs off and checks both levels of speed grade 2.0 from a clean checkout. `make handoff` collects the files
-of release 1.2.1 for SoC integration and `make handoff-2.0` those of 2.0, each only from runs under the
+of release 2.0 for SoC integration and `make handoff-1.2.1` those of 1.2.1, each only from runs under the
 release bars. Both run outside CI. Single steps are make targets of their own, listed with what each of these commands runs in
 the integration notes (section Building and checking).
 

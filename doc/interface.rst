@@ -31,7 +31,8 @@ reset pins.
      - in
      - 1
      - 
-     - Compute clock, 0.943 ns (1.06 GHz).
+     - Compute clock, 0.943 ns (1.06 GHz); 0.833 ns (1.20 GHz) in release
+       2.0, the speed grade of release 1.2.1.
    * - ``rst_n``
      - in
      - 1
@@ -273,6 +274,8 @@ Port timing
      - 4 ns
 
 Every one of these ports is registered next to its pin inside the block.
+The budgets are the same in release 2.0, since they are wire delays outside
+the block.
 
 Tile ports
 ----------
@@ -473,19 +476,19 @@ writes. RW registers read back what was last written to their fields.
      - 23:16
      - RO
      - 0x01
-     - MAJOR. Major release number.
+     - MAJOR. Major release number (0x02 in release 2.0).
    * - 
      - 
      - 15:8
      - RO
      - 0x02
-     - MINOR. Minor release number.
+     - MINOR. Minor release number (0x00 in release 2.0).
    * - 
      - 
      - 7:0
      - RO
      - 0x01
-     - PATCH. Patch release number (0x00 in release 1.2).
+     - PATCH. Patch release number (0x00 in releases 1.2 and 2.0).
    * - 0x010
      - SRC_A_LO
      - 31:6
@@ -585,8 +588,9 @@ one. All 25 bits change at one ``pclk`` edge, so a read never returns a mix of
 the two. What the resets do to HOLES is given in `One domain alone`_.
 
 REVISION is new in release 1.2. It holds the release number of the design,
-so release 1.2 reads ``0x0001_0200``, release 1.2.1 reads ``0x0001_0201``, and
-software can tell the releases apart.
+so release 1.2 reads ``0x0001_0200``, release 1.2.1 reads ``0x0001_0201``,
+release 2.0 (the function of 1.2.1 at 1.20 GHz) reads ``0x0002_0000``, and
+software can tell the releases and speed grades apart.
 Before release 1.2, 0x008 is unmapped, and a read there returns 0 with
 ``apb_pslverr`` = 1. The number is not kept in flops. Each bit comes from a
 tie cell in the layout, which a later metal-only release can swap for the
@@ -928,7 +932,7 @@ error of the stopped frame that had not yet crossed may be lost, and a clear
 after the reset takes effect at once. The
 count of the stopped frame is discarded. APB accesses complete as usual
 during and after ``rst_n``, and REVISION reads ``0x0001_0201`` throughout
-(``0x0001_0200`` in release 1.2).
+(``0x0001_0200`` in release 1.2, ``0x0002_0000`` in release 2.0).
 
 ``presetn`` alone returns every APB register except REVISION to 0, forgets
 that a commit was made, and drops a request in progress. The commit register
@@ -948,7 +952,7 @@ count.
 REVISION is a constant and is not reset. A read of it that starts while the
 register file is held in reset waits like any other access (see
 `Ports during reset`_) and returns ``0x0001_0201`` (release 1.2:
-``0x0001_0200``) when it completes, as does every later read.
+``0x0001_0200``; release 2.0: ``0x0002_0000``) when it completes, as does every later read.
 After ``presetn`` alone, a later ``rst_n`` alone leaves the engine without a
 configuration until software commits again.
 

@@ -2222,8 +2222,13 @@ and in the study the last flops of chains 0, 2 and 4 lay seven to nine
 buffers of wire from their ports and missed the 470 ps of the scan outputs by
 up to 21 ps. In 2.0 each of these chains ends in a retiming flop beside its
 ``scan_out`` port (``scan_out_retime_top_0`` to ``_4``), as the tile chains
-do behind tile 15, so each chain is one bit longer and a whole cycle lies
-between its last flop and the retiming flop.
+do behind tile 15, so a whole cycle lies between its last flop and the
+retiming flop. Sign-off's clocks check counts the first flop of a chain as a
+port register, and on a first layout of 2.0 the first flop of chain 2 (a
+broadcast register) lay 63 ps after the mean, so each of these chains also
+starts in a retiming flop halfway from its ``scan_in`` port to its first flop
+(``scan_in_retime_top_0`` to ``_4``). Each chain is therefore two bits longer
+than in 1.2.1.
 
 Power grid
 ~~~~~~~~~~
@@ -2239,8 +2244,8 @@ Spares and REVISION
 ~~~~~~~~~~~~~~~~~~~
 
 The spare cells of section Spare cells and REVISION of release 1.2 and the
-REVISION tie pairs are placed by the flow of 2.0 after placement and before
-the clock tree, with the kinds, the holding of inputs and the names of
+REVISION tie pairs are placed by the flow of 2.0 after the clock tree and
+before routing, with the kinds, the holding of inputs and the names of
 release 1.2. The reach from a register to a spare flop follows from the
 shorter period. A tenth of 833 ps, 83.3 ps, on the wire and drive of section
 Distance to a spare flop reaches 63 um, and with the same allowance for

@@ -98,14 +98,46 @@ define run_steps
 endef
 
 # Continuous integration
-CI_STEPS := bench-mocoa_fie bench-fie_tile place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile \
-  place-mocoa_fie check-mocoa_fie early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie \
-  bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches \
-  bench-mocoa_fie-metal check-reset-x-metal sticky-benches bench-mocoa_fie-2.0 bench-fie_tile-2.0 check-reset-x-2.0 \
-  grade-benches place-fie_tile-2.0 equivalence-fie_tile-2.0 place-mocoa_fie-2.0
+# Three lanes run side by side, each on build folders and patched trees of its own, with a simulator cache
+# of its own: the flows of the released levels and of 2.0 with the released benches, the benches of the
+# patched tops of 1.1 and 1.2, and those of 1.2.1 and 2.0. The patched trees are made first, one after the
+# other. Each lane runs every step of its list; the lanes' logs are printed in full, and ci fails if a step
+# of any lane failed.
+CI_LANE_FLOW := place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile place-mocoa_fie check-mocoa_fie \
+  early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie place-fie_tile-2.0 equivalence-fie_tile-2.0 \
+  place-mocoa_fie-2.0 bench-fie_tile bench-mocoa_fie
+CI_LANE_PATCHED := bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches
+CI_LANE_GRADE := bench-mocoa_fie-metal check-reset-x-metal sticky-benches bench-mocoa_fie-2.0 bench-fie_tile-2.0 \
+  check-reset-x-2.0 grade-benches
+CI_STEPS := $(CI_LANE_FLOW) $(CI_LANE_PATCHED) $(CI_LANE_GRADE)
+CI_TREES := $(ECO_BUILD)/design.json $(SPARES_BUILD)/design.json $(METAL_BUILD)/design.json \
+  $(GRADE_BUILD)/design.json $(GRADE_BUILD)/fie_tile.json
+CI_LOGS := build/ci
+
+ci-lane:
+	$(call run_steps,$(CI_LANE_STEPS))
+
+ci_lane = $(MAKE) --no-print-directory CHECK_SIM_CACHE=$(CI_LOGS)/cache-$(1) CI_LANE_STEPS="$(2)" ci-lane \
+  > $(CI_LOGS)/$(1).log 2>&1; echo $$? > $(CI_LOGS)/$(1).status
 
 ci:
-	$(call run_steps,$(CI_STEPS))
+	@rm -rf $(CI_LOGS)
+	@mkdir -p $(CI_LOGS)
+	@echo "== patched trees"
+	@$(MAKE) --no-print-directory $(CI_TREES)
+	@start=$$SECONDS; \
+	{ $(call ci_lane,flow,$(CI_LANE_FLOW)); } & \
+	{ $(call ci_lane,patched,$(CI_LANE_PATCHED)); } & \
+	{ $(call ci_lane,grade,$(CI_LANE_GRADE)); } & \
+	wait; \
+	failed=0; \
+	for lane in flow patched grade; do \
+	  echo "==== lane $$lane"; cat $(CI_LOGS)/$$lane.log; \
+	  test "$$(cat $(CI_LOGS)/$$lane.status)" = 0 || failed=1; \
+	done; \
+	echo "ci: $$(cat $(CI_LOGS)/*.log | grep -c '^== .* passed in') of $(words $(CI_STEPS)) steps passed," \
+	  "$$(cat $(CI_LOGS)/*.log | grep -c '^== .* FAILED in') failed, in $$((SECONDS - start)) s"; \
+	test $$failed -eq 0
 
 # Sign-off of releases 1.2.1 and 2.0 from the committed files, outside CI
 # The released tile and top are rebuilt as release 1.0.1 built them and must equal it, the ECO of 1.1 must give
@@ -158,4 +190,4 @@ signoff:
 signoff-2.0:
 	$(call run_steps,$(SIGNOFF_2_0_STEPS))
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci signoff signoff-2.0 signoff-1.0.1 signoff-1.1 signoff-1.2
+.PHONY: synth-mocoa_fie early-mocoa_fie ci ci-lane signoff signoff-2.0 signoff-1.0.1 signoff-1.1 signoff-1.2

@@ -572,10 +572,10 @@ the release run and the reading of its logs.
      - serious
      - The hand-off reads each level's report and refuses a set from a run
        without the release bars; a damaged manifest that says so fails the
-       read-back. Both levels of 2.0 passed under the release bars in a
-       clean checkout, and the set read back clean.
-     - ``make handoff-2.0`` and its fault case, run record "Speed grade 2.0
-       from a clean checkout"
+       read-back. Both levels of 2.0 passed under the release bars in the
+       release run from a clean checkout, and the set read back clean.
+     - ``make handoff`` and its fault case, run records "Speed grade 2.0
+       from a clean checkout" and "Release 2.0 from a clean checkout"
    * - AW
      - Power and IR drop at 1.2 GHz were planned only after routing.
      - serious

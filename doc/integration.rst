@@ -9,14 +9,16 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
-Speed grade 2.0
----------------
+Release 2.0
+-----------
 
-Speed grade 2.0 is the function of release 1.2.1 at a compute clock of
-1.20 GHz (833 ps at SS), for about 582 Mpixel/s, laid out anew on every layer
-(specification, section Speed grade 2.0 at 1.2 GHz). It is not released yet:
-its hand-off set will be made by ``make handoff-2.0`` once both levels have
-passed sign-off under the release bars. What changes for the SoC:
+Release 2.0 is a speed grade of release 1.2.1: the same function at a
+compute clock of 1.20 GHz (833 ps at SS), for about 582 Mpixel/s, laid out
+anew on every layer (specification, section Speed grade 2.0 at 1.2 GHz). Its
+hand-off set is made by ``make handoff`` at commit 9b4d90f, after ``make
+signoff`` (run record "Release 2.0 from a clean checkout"); ``make
+handoff-1.2.1`` still makes that of release 1.2.1, in
+``build/1.2.1/handoff/set``. What changes for the SoC:
 
 * Pins: nothing. The top takes every signal pin, with its layer, shape and
   place, from the released top, and its LEF holds the same 727 pins and 824
@@ -24,9 +26,31 @@ passed sign-off under the release bars. What changes for the SoC:
   straps and the feed points of the IR analysis are those of 1.2.1.
 * Clocks: ``clk`` at 833 ps. The port budgets stay as they were in ps (AXI
   470 ps, sideband 330 ps, APB 4 ns), so the SoC's wires keep the same time.
-  The mean latency of the top's registers is 423.2 ps at SS against 358 ps in
-  1.2.1, which the SoC's clock must match at the macro's pin (section
-  Clocks).
+  ``clk`` reaches the top's registers about 62 ps later than in 1.2.1 at SS,
+  and ``pclk`` about 21 ps earlier; the SoC's clocks must match these
+  latencies at the macro's pins (section Clocks). The
+  hand-off of the release run measured, from the edge at the driving cell in
+  front of each pin (run record "Release 2.0 from a clean checkout"):
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 42 42
+
+     * - corner
+       - ``clk``, mean (early, late); 1.2.1's mean
+       - ``pclk``, mean (early, late); 1.2.1's mean
+     * - SS
+       - 396.7 ps (368.9, 424.4); 334.9 ps
+       - 197.6 ps (182.4, 212.7); 218.8 ps
+     * - TT
+       - 306.6 ps (285.5, 327.7); 256.4 ps
+       - 149.6 ps (138.4, 160.7); 163.9 ps
+     * - FF
+       - 254.9 ps (237.6, 272.2); 211.9 ps
+       - 122.5 ps (113.6, 131.4); 132.8 ps
+
+  The handed-off constraints carry these figures, and ``make handoff`` prints
+  them again on its ``handoff clock`` lines.
 * Timing views: every view (Liberty at three corners, netlist, SPEF, SDC at
   833 ps) is new and replaces those of 1.2.1.
 * Power at TT on the workload: 204.9 mW against 189.0 mW, the tiles 71.5 mW
@@ -53,8 +77,8 @@ to them, so that software reading STATUS less than once a frame sees every
 bus error (interface document, sections APB registers and Bus error flags),
 and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of
 release 1.2, built from twelve spare cells of cluster ``c14`` (specification,
-section Release 1.2.1: held bus error flags). Its hand-off set is made by
-``make handoff`` at commit 1512d01, after ``make signoff`` (run record
+section Release 1.2.1: held bus error flags). Its hand-off set was made by
+``make handoff`` (now ``make handoff-1.2.1``) at commit 1512d01, after ``make signoff`` (run record
 "Release 1.2.1 from a clean checkout"). For the SoC:
 
 * Only metal and via masks of the top changed: M1 to M6 and V1 to V5. The
@@ -783,10 +807,14 @@ Hand-off set
 The SoC integration team receives one folder, which ``make handoff`` builds
 from the routed levels in the build folder into ``build/handoff/set``
 (``HANDOFF_DIR`` moves it). Every file in it is a copy or is derived from the
-routed top when the target runs, and none is edited by hand. Since release 1.2
-the files come from both levels of 1.2 (``build/r12/fie_tile`` and
-``build/r12/mocoa_fie``), and the manifest requires the SIGNOFF PASS of their
-runs, ``fie_tile-spares`` and ``mocoa_fie-spares``.
+routed top when the target runs, and none is edited by hand. Since release 2.0
+the files come from both levels of 2.0 (``build/2.0/fie_tile`` and
+``build/2.0/mocoa_fie``) and the constraints of 2.0 (``constraints/2.0``, ``clk``
+at 833 ps), and the manifest requires the SIGNOFF PASS of their runs under
+the release bars, ``fie_tile-2.0`` and ``mocoa_fie-2.0``. ``make
+handoff-1.2.1`` builds the set of release 1.2.1 from the tile of 1.2 and the
+top of 1.2.1 (runs ``fie_tile-spares`` and ``mocoa_fie-metal``) into
+``build/1.2.1/handoff/set``.
 
 .. list-table::
    :header-rows: 1
@@ -1089,7 +1117,23 @@ and mutants of the design of 1.2 (``bench-mocoa_fie-spares``), its reset check
 and the hole counter's unit benches. From a clean checkout of release 1.2 the
 15 steps passed in 108 min (run record "Release 1.2 from a clean checkout").
 
-``make handoff`` then builds the hand-off set from both levels of 1.2 and
+Since release 1.2.1, ``make signoff`` also checks the layouts of 1.2
+(``check-release-1.2``), applies the metal-only fix of 1.2.1 to the top of 1.2
+and checks it against the sums of 1.2.1 (``check-release-1.2.1``), and runs
+the whole sign-off of the tile of 1.2 and the top of 1.2.1 with their own
+checks. Since release 2.0 it then lays both levels of 2.0 out anew at 833 ps
+and runs their whole sign-off (``signoff-fie_tile-2.0``,
+``signoff-mocoa_fie-2.0``) and the project's own checks on them
+(``flat-timing-2.0``, ``scan-flush-2.0``, ``check-spares-2.0``,
+``check-clock-2.0``, ``check-ir-sum-2.0``, ``ir-sram-estimate-2.0``,
+``check-slvt-2.0``, ``check-lef-pins-2.0``, ``check-reset-x-2.0`` and
+``grade-benches``). CI adds the bench, coverage and mutants of both levels of
+2.0 (``bench-mocoa_fie-2.0``, ``bench-fie_tile-2.0``), the flow of 2.0 through
+global placement (``place-fie_tile-2.0``, ``place-mocoa_fie-2.0``) and the
+tile's equivalence proof there (``equivalence-fie_tile-2.0``). ``make
+signoff-2.0`` runs the steps of 2.0 alone.
+
+``make handoff`` then builds the hand-off set from both levels of 2.0 and
 reads it back (section Hand-off set). It fails unless both levels' sign-off logs in
 ``build/signoff/`` end in SIGNOFF PASS and come from the runs behind the set.
 

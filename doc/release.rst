@@ -1,6 +1,114 @@
 Mocoa-FIE release notes
 =======================
 
+Release 2.0
+-----------
+
+Release 2.0 of Mocoa-FIE is commit 9b4d90f. It is a speed grade of release 1.2.1: the same function, bit
+for bit, with the compute clock at 1.20 GHz (833 ps at SS, 0.63 V, 100 C) instead of 1.06 GHz, for 582
+Mpixel/s at 528 cycles a region, as a drop-in for the same place in the SoC floorplan. REVISION reads
+0x0002_0000. Both levels are laid out anew on every layer, from synthesis to GDS, in the outlines and with
+the pins of 1.2.1 (specification, section Speed grade 2.0 at 1.2 GHz). From a clean checkout of 9b4d90f,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0.1 to 1.2.1 equal to their sums, signed off
+the tile of 1.2 and the top of 1.2.1 again, and gave SIGNOFF PASS under the release bars to both levels of
+2.0 with their goals, with every own check passing; ``make handoff`` then built the set of 2.0 and read it
+back clean (run record "Release 2.0 from a clean checkout"). Releases 1.0.1 to 1.2.1 stay as they are.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, model and bench: only ``eco/grade.patch`` on the patches of 1.1 to 1.2.1. It sets REVISION to
+  0x0002_0000 in the RTL, the model, the ten case images and the reset check, and ``clk`` to 0.833 ns in
+  the design file, which the bench runs at. No RTL change was needed for timing; ``BCAST_STAGES`` stays 2.
+  The bench and the released patches are the locked ones.
+- Constraints (``constraints/2.0``): ``clk`` at 833 ps; the port budgets stay absolute (AXI 470 ps,
+  sideband 330 ps, APB 4 ns); the budgets between the levels derived again from their fixed terms, the S2
+  to in_reg margin kept at 141 ps (specification, section Speed grade 2.0 at 1.2 GHz, Budgets).
+- Layout: the flows of the releases, with their build folder, netlist and constraints from make
+  (``flow/grade.mk``) and the settings of 2.0. The tile has M5 straps on every second slice column for its
+  IR drop and keeps its port buffers; the top's chains 0 to 4 start and end in retiming flops, and its
+  output port registers are clocked 10 ps after the mean instead of 20. The top's pins are copied from the
+  released top.
+- Spares and REVISION tie pairs: placed by the flow at the end of each level's clock tree stage, from
+  ``eco/spares-2.0.json``: the tile's eight clusters of 20 cells as in 1.2, and 40 clusters of 15 cells with
+  two flops at the top, for a reach of 42 um from any register to a spare flop.
+- Sign-off: ``signoff/fie_tile-2.0.toml`` and ``signoff/mocoa_fie-2.0.toml``, with the locked limits of
+  both levels and goals of ``period_ns`` at most 0.833 and 582 Mpixel/s at least. ``make signoff`` runs
+  the steps of 1.2.1 and then lays out, signs off and checks both levels of 2.0; ``make signoff-2.0`` runs
+  the steps of 2.0 alone.
+- Own checks of 2.0 (``flow/grade_checks.mk``, ``flow/grade_spares.mk``): flat timing, scan flush, spares,
+  clock targets of 2.0 (``scripts/clock_targets-2.0.tcl``), summed IR drop, SRAM IR estimate, SLVT share,
+  the top's LEF pins against 1.2.1 (new), reset check and error runs, each with a fault case that fails.
+- Hand-off: ``make handoff`` builds the set of 2.0 and takes only runs under the release bars;
+  ``make handoff-1.2.1`` builds that of 1.2.1.
+- For the SoC: the same pins, outline, M9 straps and feed points, and LEF pins equal to those of 1.2.1;
+  every other file of the set is new; the clock latency at the macro's registers is longer; REVISION
+  0x0002_0000 (integration notes, section Release 2.0).
+
+Verdicts
+~~~~~~~~
+
+In the release run at 9b4d90f, 31 of 31 steps passed in 110 min 15 s: ``fie_tile-2.0`` passed 28 checks
+and ``mocoa_fie-2.0`` 30, the lock check among them, with both goals met, and every own check of 2.0
+passed with its fault case failing. The layouts equal those of the development build at d544fec.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - release 1.2.1
+     - release 2.0
+   * - ``clk`` period at SS; region rate
+     - 943 ps; 514 Mpixel/s
+     - 833 ps; 582.05 Mpixel/s
+   * - tile, setup SS and hold FF
+     - +24.2 ps, +11.0 ps
+     - +18.7 ps, +11.2 ps
+   * - top, func, setup SS and hold FF
+     - +32.4 ps, +11.9 ps
+     - +7.1 ps, +11.2 ps
+   * - top, shift, setup SS and hold FF
+     - +102.4 ps, +11.9 ps
+     - +78.3 ps, +11.2 ps
+   * - flat timing, func, setup SS and hold FF
+     - +13.0 ps, +11.7 ps
+     - +6.1 ps, +11.8 ps
+   * - SLVT share, tile, top and macro
+     - 4.5%, 11.1%, 5.5%
+     - 7.7%, 17.3%, 9.2%
+   * - power at TT on the workload, tile and top
+     - 3.95 mW, 188.96 mW
+     - 4.47 mW, 204.94 mW
+   * - static IR drop, tile (VDD, VSS)
+     - 0.46%, 0.43%
+     - 0.28%, 0.30%
+   * - static IR drop, top (VDD, VSS); summed
+     - 2.23%, 2.23%; 2.70%, 2.66%
+     - 2.30%, 1.86%; 2.58%, 2.16%
+   * - routed cells, tile and top
+     - 11,409, 35,302
+     - 11,812, 35,155
+   * - spares, tile and top; farthest register from a spare flop
+     - 160, 660; 47 um reach
+     - 160, 600; 19.4 um and 37.1 um (42 um reach)
+   * - ``clk`` latency at the registers at SS, hand-off's mean
+     - 334.9 ps
+     - 396.7 ps
+
+What is open
+~~~~~~~~~~~~
+
+- Two clock targets of the top's own check are missed in three attempts each and listed in
+  ``scripts/clock_targets-2.0.tcl``: the skew of the registers off the ports reads 75.1 ps against 70 ps,
+  and the SRAM clock pins lead the mean by -0.4 to 80.8 ps against 0 to 60 ps (run record "Layouts of
+  speed grade 2.0"). Sign-off's clock checks passed.
+- The top's clock tree at 833 ps moves by 20 to 40 ps in mean latency and skew with small changes of the
+  netlist, so a later all-layer change of 2.0 should expect to balance the tree again.
+- The spare sites of the top avoid busy channels that were read from the routed top of 1.2.1.
+- The SRAMs are typical-only abstracts, so every top figure that touches them is an estimate.
+- Open items of release 1.2.1 stand.
+
 Release 1.2.1
 -------------
 

@@ -84,3 +84,5 @@ Not yet done
 One ``make signoff SIGNOFF_FLAGS=--release`` and ``make handoff-2.0`` at a single commit from a clean
 checkout, which the release of 2.0 needs. The mended rules have each run in this clone, but the releases'
 steps ran at 0237d0b and those of 2.0 at 751f9a0.
+
+That run was made later, at 9b4d90f (run record "Release 2.0 from a clean checkout").

@@ -4,8 +4,9 @@ Layouts of speed grade 2.0
 Both levels of speed grade 2.0 (specification, section Speed grade 2.0 at 1.2 GHz) are laid out anew at
 833 ps by the flows of the releases, with the settings of 2.0, and signed off in development runs, without
 the release bars. Figures are from the development build at commit d544fec. Every top figure rests on the
-SRAMs' typical-only views and is an estimate. Release 2.0 is not made yet: a clean release run and the
-hand-off set are still to come, and two clock targets of the top stand open (below).
+SRAMs' typical-only views and is an estimate. Release 2.0 was not made yet at this
+commit; its release run followed at 9b4d90f on the same layouts (run record "Release 2.0 from a clean
+checkout"). Two clock targets of the top stand open (below).
 
 .. image:: grade-2.0-top-routed.png
 

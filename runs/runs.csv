@@ -43,3 +43,5 @@ fie_tile-signoff-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,d544fec,gr
 mocoa_fie-signoff-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,d544fec,grade-2.0-layouts.rst
 fie_tile-clean-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,751f9a0,grade-2.0-clean.rst
 mocoa_fie-clean-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,751f9a0,grade-2.0-clean.rst
+fie_tile-release-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,9b4d90f,release-2.0.rst
+mocoa_fie-release-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,9b4d90f,release-2.0.rst

@@ -6,10 +6,15 @@ output phase, keeps the nearest splat per output pixel and source, blends the tw
 in-between frame over a 256-bit AXI4 write port, so that the headset shows 90 frames per second from 45
 rendered ones. It is programmed over APB3 and started by the display controller with `frame_start`.
 
-The block is one ASAP7 hard macro at 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C): a control top,
+The block is one ASAP7 hard macro at 1.06 GHz (0.943 ns at SS, 0.63 V, 100 C), and in its speed grade,
+release 2.0, at 1.20 GHz (0.833 ns): a control top,
 `mocoa_fie`, an L of 534.384 x 255.15 um with its northeast quarter left to the display compositor,
 holding 12 window SRAMs, 2 output SRAMs and sixteen instances of one hardened tile, `fie_tile`. Each tile
 computes a 4 x 4 block of every 16 x 16 output region.
+
+![routed top of release 2.0](runs/grade-2.0-top-routed.png)
+
+![routed tile of release 2.0](runs/grade-2.0-tile-routed.png)
 
 ![routed top of release 1.2.1](runs/mocoa_fie-metal-routed.png)
 
@@ -25,19 +30,21 @@ in `runs/signoff.csv`.
 
 ## Status
 
-Speed grade 2.0 is in progress and not released. It is the function of release 1.2.1 at a compute clock of
-1.20 GHz (833 ps at SS), laid out anew on all layers in the same outline and pins, for about 582 Mpixel/s,
-with REVISION reading 0x0002_0000 (specification, section Speed grade 2.0 at 1.2 GHz). Both levels are built
-by the flows of the releases with the grade's constraints and settings (`flow/grade.mk`), and both got
-SIGNOFF PASS in development runs at d544fec (`fie_tile-2.0`, 27 checks; `mocoa_fie-2.0`, 29 checks, both
-goals met: 0.833 ns and 582.05 Mpixel/s). Every own check on 2.0 passes, the clock check with two targets
-that three attempts each missed and that stand listed: the lead of the SRAM clock pins (-0.4 to 80.8 ps
-against 0 to 60 ps) and the skew of the registers off the ports (75.1 ps against 70 ps). In a fresh clone, `make signoff SIGNOFF_FLAGS=--release` at 0237d0b rebuilt
-releases 1.0.1 to 1.2.1 equal to their sums and signed off the tile of 1.2 and the top of 1.2.1 again, and
-at 751f9a0, after three make rules were mended, both levels of 2.0 got SIGNOFF PASS under the release bars,
-every own check on 2.0 passed and `make handoff-2.0` built the set of 2.0 and read it back clean. A single
-release run at one commit is still to come (run records "Feasibility of speed grade 2.0 at placement",
-"Layouts of speed grade 2.0" and "Speed grade 2.0 from a clean checkout").
+Release 2.0 is commit 9b4d90f. It is the speed grade of release 1.2.1: the same function at a compute
+clock of 1.20 GHz (833 ps at SS), laid out anew on all layers in the same outline and pins, for 582
+Mpixel/s, with REVISION reading 0x0002_0000 (specification, section Speed grade 2.0 at 1.2 GHz). The only
+RTL change is the REVISION value (`eco/grade.patch`); both levels are built by the flows of the releases
+with the grade's constraints and settings (`flow/grade.mk`). From a clean checkout of 9b4d90f, `make
+signoff SIGNOFF_FLAGS=--release` passed 31 of 31 steps in 110 min: it rebuilt releases 1.0.1 to 1.2.1 equal
+to their sums, signed off the tile of 1.2 and the top of 1.2.1 again, gave SIGNOFF PASS under the release
+bars to both levels of 2.0 (`fie_tile-2.0`, 28 checks; `mocoa_fie-2.0`, 30 checks; goals 0.833 ns and
+582.05 Mpixel/s met), and every own check on 2.0 passed, the clock check with two targets that three
+attempts each missed and that stand listed: the lead of the SRAM clock pins (-0.4 to 80.8 ps against 0 to
+60 ps) and the skew of the registers off the ports (75.1 ps against 70 ps). `make handoff` then built the
+set of 2.0 and read it back clean at the same commit (run records "Feasibility of speed grade 2.0 at
+placement", "Layouts of speed grade 2.0" and "Release 2.0 from a clean checkout"). The release notes
+(`doc/release.rst`) list what changed and what is open, and the integration notes what changes for the
+SoC. Later commits add documents and run CI in lanes.
 
 Release 1.2.1 is commit 1512d01. It holds STATUS.RD_ERR and STATUS.WR_ERR until software writes 1 to them,
 and REVISION reads 0x0001_0201. It is a metal-only ECO on the routed top of release 1.2, built from twelve
@@ -113,25 +120,22 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | 1512d01, Release 1.2.1 from a clean checkout |
 | masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged; router's rule check 1 violation as in 1.2 | 1512d01, Release 1.2.1 from a clean checkout |
 | register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | 1512d01, Release 1.2.1 from a clean checkout |
-| sustained rate of 2.0 | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region; goal met in both runs of 2.0 | d544fec, Layouts of speed grade 2.0 |
-| bench, coverage and mutants of the design of 2.0 | every run bit-exact; 90%; 85% and 70% | top 15 of 15 at 0.833 ns, 100% and 100%, 30/30 and 19/20; tile 14 of 14, 100% and 100%, 30/30 and 20/20 | eb95486, Layouts of speed grade 2.0 |
-| sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (27 and 29 checks) from a clean checkout; no single release run yet | 751f9a0, Speed grade 2.0 from a clean checkout |
-| hand-off set of 2.0 | read back clean, only from release runs | 23 files, read-back 15 of 15, fault case 12 of 15 failed | 751f9a0, Speed grade 2.0 from a clean checkout |
-| 2.0: tile setup at SS, hold at FF | 0 ps or better | +18.7 ps, +11.2 ps | d544fec, Layouts of speed grade 2.0 |
-| 2.0: top setup at SS, hold at FF | 0 ps or better | func +7.1 ps, +11.2 ps; shift +78.3 ps, +11.2 ps; flat func +6.1 ps, +11.8 ps | d544fec, Layouts of speed grade 2.0 |
+| sustained rate of 2.0 | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region; goal met in both runs of 2.0 | 9b4d90f, Release 2.0 from a clean checkout |
+| bench, coverage and mutants of the design of 2.0 | every run bit-exact; 90%; 85% and 70% | top 15 of 15 at 0.833 ns, 100% and 100%, 30/30 and 19/20; tile 14 of 14, 100% and 100%, 30/30 and 20/20 | 9b4d90f, Release 2.0 from a clean checkout (sign-off runs); eb95486, Layouts of speed grade 2.0 |
+| sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (28 and 30 checks, the lock check among them) in the release run | 9b4d90f, Release 2.0 from a clean checkout |
+| hand-off set of 2.0 | read back clean, only from release runs | 23 files, read-back 15 of 15, fault case 12 of 15 failed | 9b4d90f, Release 2.0 from a clean checkout |
+| 2.0: tile setup at SS, hold at FF | 0 ps or better | +18.7 ps, +11.2 ps | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: top setup at SS, hold at FF | 0 ps or better | func +7.1 ps, +11.2 ps; shift +78.3 ps, +11.2 ps; flat func +6.1 ps, +11.8 ps | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
 | 2.0: paths at placement by cause | every class met or given a fix | top port budgets -20.9 ps in the study, met after the chains' retiming flops; every other class met | b1c6dac, Feasibility of speed grade 2.0 at placement |
-| 2.0: clock targets | specification, section Speed grade 2.0 at 1.2 GHz | port registers -26.5 to +27.7 ps (41.7), mean latency 423.2 ps (430), tiles -6.4 ps and 45.0 ps; missed and listed: skew off the ports 75.1 ps (70), SRAM lead -0.4 to 80.8 ps (0 to 60) | d544fec, Layouts of speed grade 2.0 |
-| 2.0: static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.28% and 0.30%, top 2.30% and 1.86%, summed 2.58% and 2.16% | d544fec, Layouts of speed grade 2.0 |
-| 2.0: power at TT on the workload | none | tile 4.47 mW, top 204.9 mW (1.2.1: 3.95 mW, 189.0 mW) | d544fec, Layouts of speed grade 2.0 |
-| 2.0: SLVT share | at most 32% | tile 7.7%, top 17.3%, macro 9.2% | d544fec, Layouts of speed grade 2.0 |
-| 2.0: spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160 (1.35%), 19.4 um; top 600 (1.71%) in 40 clusters of 15, 37.1 um | d544fec, Layouts of speed grade 2.0 |
-| 2.0: top's LEF pins against 1.2.1 | equal | 727 pins and 824 shapes equal | d544fec, Layouts of speed grade 2.0 |
+| 2.0: clock targets | specification, section Speed grade 2.0 at 1.2 GHz | port registers -26.5 to +27.7 ps (41.7), mean latency 423.2 ps (430), tiles -6.4 ps and 45.0 ps; missed and listed: skew off the ports 75.1 ps (70), SRAM lead -0.4 to 80.8 ps (0 to 60) | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.28% and 0.30%, top 2.30% and 1.86%, summed 2.58% and 2.16% | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: power at TT on the workload | none | tile 4.47 mW, top 204.94 mW (1.2.1: 3.95 mW, 188.96 mW); by part in the layouts' record | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: SLVT share | at most 32% | tile 7.7%, top 17.3%, macro 9.2% | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160 (1.35%), 19.4 um; top 600 (1.71%) in 40 clusters of 15, 37.1 um | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+| 2.0: top's LEF pins against 1.2.1 | equal | 727 pins and 824 shapes equal | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
 
 ## What is open
 
-- Speed grade 2.0 is not released: its steps and hand-off passed from a clean checkout under the release
-  bars, but not yet in one `make signoff SIGNOFF_FLAGS=--release` at a single commit with those of the
-  releases.
 - 2.0: the lead of the top's SRAM clock pins on the registers' mean reads -0.4 to 80.8 ps against 0 to 60 ps,
   missed in three attempts and listed in `scripts/clock_targets-2.0.tcl`. The SRAMs' clock buffers are fed
   from nets of the tree within 40 um and cannot each reach their aim of 50 ps; moving them after the feed

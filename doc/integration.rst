@@ -1074,6 +1074,17 @@ run --early``) on each placed level, the four-state reset check, and the scan
 flush of both placed netlists. On a fresh clone with an empty HOME it took 9
 min 28 s at 91b4961 and 10 min 34 s at fbdb6f4.
 
+Since 5f63302 ``make ci`` first makes the patched trees of 1.1, 1.2, 1.2.1
+and 2.0, and then runs its steps in three lanes side by side: the flows of the
+released levels and of 2.0 with the released benches, the benches of the
+patched tops of 1.1 and 1.2, and those of 1.2.1 and 2.0 with their reset
+checks and error runs. Each lane has build folders and a simulator cache of
+its own, runs every step of its list, and writes a log that ``make ci``
+prints in full at the end, with a line that counts the steps of all lanes;
+the target fails if any step failed. On a fresh clone of 5f63302 with an empty
+HOME the 27 steps passed in 18 min 16 s, against 33 min 37 s one after
+another at d544fec.
+
 Outside CI, ``make signoff`` rebuilds every level from a clean checkout, from
 synthesis to GDS, the tile first, since the top is built on the tile's views
 and its sign-off needs the tile's pass on the same GDS. It runs the whole

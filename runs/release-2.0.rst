@@ -178,6 +178,11 @@ What the run did not cover
   within 41.7 ps of the mean, passed.
 - The top has no equivalence proof of its own; sign-off's rtl and equiv checks compared it with scan_en
   held at 0, as at every release.
-- Later commits change documents and CI alone; none changes a file that the flows, sign-off or the
-  hand-off read but ``flow/common/stamp.mk`` (content stamps written through a file of their own for CI's
-  lanes), whose stamps hold the same sums.
+- Later commits change documents, the Makefile's CI target (three lanes side by side) and
+  ``flow/common/stamp.mk`` (content stamps written through a file of their own for CI's lanes, with the
+  same sums); none changes a flow script, a constraint, a sign-off configuration or a step of ``make
+  signoff`` or ``make handoff``.
+
+CI (``.ci/run``) passed 27 of 27 steps on a fresh clone of 5f63302 (three commits after the release commit, which change documents and CI), with
+an empty HOME, in 18 min 16 s on an otherwise idle machine, with its steps in three lanes side by side for
+the first time (in a clone without the locked files beside it, so its lock checks were not applicable).

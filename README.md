@@ -151,10 +151,6 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   layout on parasitics. The ECOs of 1.1 and 1.2 print such lines before their repair.
 - The release run of 1.2.1 made the stage's rule check and mask comparison by `make metal-mocoa_fie` after
   `make signoff`, in the same clone; `make signoff` runs them since 0ae1647.
-- CI takes about 34 minutes since it runs the benches, coverage and mutants of 2.0 and its flow through
-  placement with the tile's equivalence proof (27 of 27 steps in 33 min 37 s on a fresh clone of d544fec,
-  beside a release run), above the 20-minute aim: seven benches with coverage and mutants run one after
-  another, about 29 minutes of it.
 - In 1.2.1 a clear of RD_ERR or WR_ERR has no effect while the frame with the error is still the last frame,
   so a driver that clears right after `frame_done` reads the same error again after the next frame
   (interface document, section Bus error flags).
@@ -201,7 +197,9 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 
 ## Running it
 
-The test command is `make ci`, which CI calls through `.ci/run`. `make signoff` rebuilds releases 1.0.1 to
+The test command is `make ci`, which CI calls through `.ci/run`. It runs its 27 steps in three lanes side by
+side and took 18 min 16 s on a fresh clone of 5f63302 with an empty HOME (33 min 37 s one step after
+another at d544fec). `make signoff` rebuilds releases 1.0.1 to
 1.2.1 and checks them against their sums, signs off the tile of 1.2 and the top of 1.2.1, and lays out,
 signs off and checks both levels of speed grade 2.0 from a clean checkout. `make handoff` collects the files
 of release 2.0 for SoC integration and `make handoff-1.2.1` those of 1.2.1, each only from runs under the

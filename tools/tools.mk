@@ -17,3 +17,6 @@ SIMULATE := poppy sim
 
 # Equivalence of a placed database with the RTL: TOP FOLDER DATABASE STAGES RTL..
 EQUIVALENCE := tools/equivalence.sh
+
+# Activity of one scope in a netlist run of the top-level testbench: CACHE NETLISTS BENCH_LIST CONFIG SAIF SCOPE FROM_PS
+activity_simulate = poppy sim --timescale 1ns/1ps --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) --cache $(1) -nospecify -work work -f $(3) -work netlist $(2) --top $(4) --activity $(5) --activity-scope '$(6)' $(if $(7),--activity-from $(7))

@@ -22,17 +22,25 @@ include eco/grade.mk
 include flow/grade.mk
 include flow/grade_spares.mk
 include flow/grade_checks.mk
+include eco/power.mk
+include tests/units/units.mk
+include flow/power.mk
+include flow/power_checks.mk
 
-# The hand-off set of release 2.0 is made from both levels laid out at 833 ps, their sign-off runs and the
-# grade's constraints.
-HANDOFF_TOP_BUILD := $(GRADE_TOP)
-HANDOFF_TOP_RUN := mocoa_fie-2.0
-HANDOFF_TILE_BUILD := $(GRADE_TILE)
-HANDOFF_TILE_RUN := fie_tile-2.0
+# The hand-off set of release 2.1 is made from both levels of 2.1, their sign-off runs and the constraints
+# of the speed grade, which 2.1 keeps.
+HANDOFF_TOP_BUILD := $(POWER_TOP)
+HANDOFF_TOP_RUN := mocoa_fie-2.1
+HANDOFF_TILE_BUILD := $(POWER_TILE)
+HANDOFF_TILE_RUN := fie_tile-2.1
 HANDOFF_CONSTRAINTS := $(GRADE_CONSTRAINTS)
 include flow/handoff.mk
 
-handoff-2.0: handoff
+# The set of release 2.0, from both levels laid out at 833 ps and their sign-off runs, in a folder of its own
+handoff-2.0:
+	@$(MAKE) --no-print-directory HANDOFF_DIR=build/2.0/handoff HANDOFF_TOP_BUILD=$(GRADE_TOP) \
+	  HANDOFF_TOP_RUN=mocoa_fie-2.0 HANDOFF_TILE_BUILD=$(GRADE_TILE) HANDOFF_TILE_RUN=fie_tile-2.0 \
+	  HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) handoff
 
 # The set of release 1.2.1, from the tile of 1.2, the top of 1.2.1 and their sign-off runs, in a folder of
 # its own
@@ -98,20 +106,21 @@ define run_steps
 endef
 
 # Continuous integration
-# Three lanes run side by side, each on build folders and patched trees of its own, with a simulator cache
-# of its own: the flows of the released levels and of 2.0 with the released benches, the benches of the
-# patched tops of 1.1 and 1.2, and those of 1.2.1 and 2.0. The patched trees are made first, one after the
-# other. Each lane runs every step of its list; the lanes' logs are printed in full, and ci fails if a step
-# of any lane failed.
+# Four lanes run side by side, each on build folders and patched trees of its own, with a simulator cache
+# of its own: the flows of the released levels with the released benches, the benches of the patched tops
+# of 1.1 and 1.2, those of 1.2.1 and 2.0, and the benches and flows of 2.1. The patched trees are made
+# first, one after the other. Each lane runs every step of its list; the lanes' logs are printed in full,
+# and ci fails if a step of any lane failed.
 CI_LANE_FLOW := place-fie_tile equivalence-fie_tile check-fie_tile early-fie_tile place-mocoa_fie check-mocoa_fie \
-  early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie place-fie_tile-2.0 equivalence-fie_tile-2.0 \
-  place-mocoa_fie-2.0 bench-fie_tile bench-mocoa_fie
+  early-mocoa_fie check-reset-x scan-flush-fie_tile scan-flush-mocoa_fie bench-fie_tile bench-mocoa_fie
 CI_LANE_PATCHED := bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares check-reset-x-spares holes-benches
 CI_LANE_GRADE := bench-mocoa_fie-metal check-reset-x-metal sticky-benches bench-mocoa_fie-2.0 bench-fie_tile-2.0 \
   check-reset-x-2.0 grade-benches
-CI_STEPS := $(CI_LANE_FLOW) $(CI_LANE_PATCHED) $(CI_LANE_GRADE)
+CI_LANE_POWER := bench-mocoa_fie-2.1 bench-fie_tile-2.1 check-reset-x-2.1 power-benches power-units place-fie_tile-2.1 \
+  equivalence-fie_tile-2.1 place-mocoa_fie-2.1
+CI_STEPS := $(CI_LANE_FLOW) $(CI_LANE_PATCHED) $(CI_LANE_GRADE) $(CI_LANE_POWER)
 CI_TREES := $(ECO_BUILD)/design.json $(SPARES_BUILD)/design.json $(METAL_BUILD)/design.json \
-  $(GRADE_BUILD)/design.json $(GRADE_BUILD)/fie_tile.json
+  $(GRADE_BUILD)/design.json $(GRADE_BUILD)/fie_tile.json $(POWER_BUILD)/design.json $(POWER_BUILD)/fie_tile.json
 CI_LOGS := build/ci
 
 ci-lane:
@@ -129,9 +138,10 @@ ci:
 	{ $(call ci_lane,flow,$(CI_LANE_FLOW)); } & \
 	{ $(call ci_lane,patched,$(CI_LANE_PATCHED)); } & \
 	{ $(call ci_lane,grade,$(CI_LANE_GRADE)); } & \
+	{ $(call ci_lane,power,$(CI_LANE_POWER)); } & \
 	wait; \
 	failed=0; \
-	for lane in flow patched grade; do \
+	for lane in flow patched grade power; do \
 	  echo "==== lane $$lane"; cat $(CI_LOGS)/$$lane.log; \
 	  test "$$(cat $(CI_LOGS)/$$lane.status)" = 0 || failed=1; \
 	done; \
@@ -139,14 +149,12 @@ ci:
 	  "$$(cat $(CI_LOGS)/*.log | grep -c '^== .* FAILED in') failed, in $$((SECONDS - start)) s"; \
 	test $$failed -eq 0
 
-# Sign-off of releases 1.2.1 and 2.0 from the committed files, outside CI
-# The released tile and top are rebuilt as release 1.0.1 built them and must equal it, the ECO of 1.1 must give
-# the top of 1.1 again, and the ECO of 1.2 both levels of 1.2. The tile of 1.2 gets its whole sign-off run first,
-# since the top's run needs the tile's pass on the same GDS. The metal-only fix of 1.2.1 then rewires the top of
-# 1.2, which must equal the release's, and gets its run, the project's own checks, and the stage's rule check,
-# mask comparison and reports. Speed grade 2.0 then lays both levels out anew at 833 ps and runs their whole
-# sign-off and the project's own checks on them. A release run gives every run the release bars:
-# make signoff SIGNOFF_FLAGS=--release.
+# Sign-off of release 2.1 from the committed files, outside CI
+# The earlier releases are rebuilt first and must equal their sums: the released tile and top as release 1.0.1
+# built them, the top of 1.1 from its ECO, both levels of 1.2, the top of 1.2.1 from its metal fix, and both
+# levels of 2.0 at 833 ps. Release 2.1 then lays both levels out anew from its own sources and runs their whole
+# sign-off, the tile first, since the top's run needs the tile's pass on the same GDS, and then the project's
+# own checks on them. A release run gives every run the release bars: make signoff SIGNOFF_FLAGS=--release.
 SIGNOFF_FLAGS ?=
 SIGNOFF_1_2_1_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 signoff-fie_tile-spares \
   check-fie_tile-spares-routed scan-flush-fie_tile-spares signoff-mocoa_fie-metal check-release-1.2.1 \
@@ -156,7 +164,10 @@ SIGNOFF_1_2_1_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 s
 SIGNOFF_2_0_STEPS := signoff-fie_tile-2.0 signoff-mocoa_fie-2.0 flat-timing-2.0 scan-flush-2.0 check-spares-2.0 \
   check-clock-2.0 check-ir-sum-2.0 ir-sram-estimate-2.0 check-slvt-2.0 check-lef-pins-2.0 check-reset-x-2.0 \
   grade-benches
-SIGNOFF_STEPS := $(SIGNOFF_1_2_1_STEPS) $(SIGNOFF_2_0_STEPS)
+SIGNOFF_2_1_STEPS := signoff-fie_tile-2.1 signoff-mocoa_fie-2.1 $(POWER_CHECK_STEPS) check-reset-x-2.1 power-benches \
+  power-units
+SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 check-release-1.2.1 check-release-2.0 \
+  $(SIGNOFF_2_1_STEPS)
 
 # Sign-off of release 1.2 as it was run for that release
 SIGNOFF_1_2_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \
@@ -186,8 +197,17 @@ signoff-1.0.1:
 signoff:
 	$(call run_steps,$(SIGNOFF_STEPS))
 
+# Release 2.1 alone, on the releases' build
+signoff-2.1:
+	$(call run_steps,$(SIGNOFF_2_1_STEPS))
+
 # Speed grade 2.0 alone, on the releases' build
 signoff-2.0:
 	$(call run_steps,$(SIGNOFF_2_0_STEPS))
 
-.PHONY: synth-mocoa_fie early-mocoa_fie ci ci-lane signoff signoff-2.0 signoff-1.0.1 signoff-1.1 signoff-1.2
+# Sign-off of release 1.2.1 as it was run for that release
+signoff-1.2.1:
+	$(call run_steps,$(SIGNOFF_1_2_1_STEPS))
+
+.PHONY: synth-mocoa_fie early-mocoa_fie ci ci-lane signoff signoff-2.1 signoff-2.0 signoff-1.0.1 signoff-1.1 \
+  signoff-1.2 signoff-1.2.1

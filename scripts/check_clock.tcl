@@ -15,7 +15,8 @@ set level_offset_max 30.0
 
 # A speed grade's targets, from a file of its own, which may also list targets that stand missed. A listed
 # target that misses prints MISS and does not fail the check; one that is met fails it, so that the list is
-# kept true.
+# kept true. A later release may hold a listed miss to the figure that it stood at (listed_skew_max,
+# listed_lead_range): beyond that it fails.
 set listed_misses {}
 if {$targets ne ""} {
   source $targets
@@ -24,7 +25,7 @@ if {$targets ne ""} {
 set failures 0
 set misses 0
 set listed_met {}
-proc result {ok text} {
+proc result {ok text {within_listed 1}} {
   set listed 0
   foreach miss $::listed_misses {
     if {[string match "$miss *" $text]} {
@@ -33,9 +34,13 @@ proc result {ok text} {
   }
   if {$listed && $ok} {
     lappend ::listed_met $text
-  } elseif {$listed} {
+  } elseif {$listed && $within_listed} {
     puts "MISS $text, listed in $::targets"
     incr ::misses
+    return
+  } elseif {$listed} {
+    puts "FAIL $text, worse than its listed figure in $::targets"
+    incr ::failures
     return
   }
   puts "[expr {$ok ? "PASS" : "FAIL"}] $text"
@@ -96,13 +101,16 @@ foreach corner {slow typical fast} {
   set mean [lindex $own 2]
   if {$corner eq "slow"} {
     set skew [format %.1f [expr {[lindex $inner 1] - [lindex $inner 0]}]]
-    result [expr {$skew <= $top_skew_max}] "top clk $corner: skew of the registers off the ports $skew ps (at most $top_skew_max)"
+    result [expr {$skew <= $top_skew_max}] "top clk $corner: skew of the registers off the ports $skew ps (at most $top_skew_max)" \
+      [expr {![info exists listed_skew_max] || $skew <= $listed_skew_max}]
     result [expr {$mean <= $top_mean_max}] "top clk $corner: mean latency $mean ps (at most $top_mean_max)"
     lassign $sram_lead_range lead_min lead_max
     set lead_low [format %.1f [expr {$mean - [lindex $srams 1]}]]
     set lead_high [format %.1f [expr {$mean - [lindex $srams 0]}]]
     result [expr {$lead_low >= $lead_min && $lead_high <= $lead_max}] \
-      "top clk $corner: SRAM clock pins lead the mean by $lead_low to $lead_high ps ($lead_min to $lead_max)"
+      "top clk $corner: SRAM clock pins lead the mean by $lead_low to $lead_high ps ($lead_min to $lead_max)" \
+      [expr {![info exists listed_lead_range]
+             || ($lead_low >= [lindex $listed_lead_range 0] && $lead_high <= [lindex $listed_lead_range 1])}]
   }
   foreach {side figures} [list input $inputs output $outputs] {
     lassign $figures low high

@@ -129,10 +129,11 @@ if {$top} {
     }
   }
 
-  # The free gap of a row within 10 um of the site that holds the width and lies nearest to it
+  # The free gap of a row within 10 um of the site (or a grade's spare_gap_reach) that holds the width and
+  # lies nearest to it
   proc spare_free_spot {width} {
-    global block occupied site_x site_y dbu
-    set reach [expr {round(10 * $dbu)}]
+    global block occupied site_x site_y dbu spare_gap_reach
+    set reach [expr {round([expr {[info exists spare_gap_reach] ? $spare_gap_reach : 10}] * $dbu)}]
     set best {}
     foreach row [$block getRows] {
       set box [$row getBBox]
@@ -170,7 +171,7 @@ if {$top} {
       }
     }
     if {$best eq ""} {
-      error "spares: no free gap of $width units within 10 um of the site"
+      error "spares: no free gap of $width units within [expr {$reach / $dbu}] um of the site"
     }
     lrange $best 1 end
   }

@@ -80,6 +80,17 @@ diff -ruN a/rtl/tile/fie_tile_blend.sv b/rtl/tile/fie_tile_blend.sv
      data_b_q  <= read_data_b;
    end
  
+@@ -63,8 +88,8 @@
+   logic        blend_q;
+   logic        hole_q;
+   logic [29:0] single_q;
+-  logic [17:0] product_a_q [3];
+-  logic [17:0] product_b_q [3];
++  logic [2:0][17:0] product_a_q;
++  logic [2:0][17:0] product_b_q;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 @@ -74,14 +99,37 @@
      end
    end
@@ -174,7 +185,7 @@ diff -ruN a/rtl/tile/fie_tile_scale.sv b/rtl/tile/fie_tile_scale.sv
    // record r in the order of bc_present
    logic [63:0] record [4];
  
-@@ -45,6 +55,32 @@
+@@ -45,15 +55,41 @@
    assign record[2] = b0;
    assign record[3] = b1;
  
@@ -207,6 +218,18 @@ diff -ruN a/rtl/tile/fie_tile_scale.sv b/rtl/tile/fie_tile_scale.sv
    // Scale and round
    logic        valid_q;
    logic        last_q;
+   logic [4:0]  row_q;
+   logic [3:0]  pair_q;
+   logic [3:0]  present_q;
+-  logic [7:0]  step_x_q [4];
+-  logic [7:0]  step_y_q [4];
+-  logic [45:0] data_q [4];
++  logic [3:0][7:0]  step_x_q;
++  logic [3:0][7:0]  step_y_q;
++  logic [3:0][45:0] data_q;
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
 @@ -84,11 +120,41 @@
      assign rounded_x = motion_x * scale + 19'sd512;
      assign rounded_y = motion_y * scale + 19'sd512;
@@ -251,7 +274,14 @@ diff -ruN a/rtl/tile/fie_tile_scale.sv b/rtl/tile/fie_tile_scale.sv
      end
    end
  
-@@ -102,32 +168,45 @@
+@@ -97,37 +163,50 @@
+   // every target from -28 to 31 without overflow.
+   logic        last2_q;
+   logic [3:0]  hit_q;
+-  logic [3:0]  index_q [4];
+-  logic [45:0] data2_q [4];
++  logic [3:0][3:0]  index_q;
++  logic [3:0][45:0] data2_q;
    logic [1:0]  odd_nearer_q;
  
    for (genvar r = 0; r < 4; r++) begin : g_stage2

@@ -7,3 +7,10 @@ source flow/fie_tile/settings-2.0.tcl
 # stood in the tree, and their test enables need 87 to 94 ps of setup against about 60: scan_en, which reaches
 # the gates' SE pins through the flops' enable tree, then missed them by 11 ps at global route.
 set_dont_use {ICGx*DC_ASAP7_75t_*}
+
+# Clock tree
+# Under the new gates the gated registers hang one level deeper, and the insertion delay at SS reached 160.5 ps
+# against the 160 ps of the tile's views. An x24 root and x16 buffers in the upper levels take it to about
+# 154 ps, with 13 ps of skew.
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

@@ -30,6 +30,22 @@ fie_tile-2.0,setup_slack_ns,0.018747
 fie_tile-2.0,synth_cells,10176
 fie_tile-2.0,timed_endpoints,10420
 fie_tile-2.0,wire_length_um,75261.4
+fie_tile-2.1,bench_cycles,11499
+fie_tile-2.1,bench_region_cycles,528
+fie_tile-2.1,bench_region_cycles_in_band,528
+fie_tile-2.1,cell_area_um2,1997.01
+fie_tile-2.1,core_area_um2,3055.5
+fie_tile-2.1,die_area_um2,3177.33
+fie_tile-2.1,excepted_endpoints,0
+fie_tile-2.1,exceptions,2
+fie_tile-2.1,grade_mpixel_per_s,582.051
+fie_tile-2.1,hold_slack_ns,0.011537
+fie_tile-2.1,period_ns,0.833
+fie_tile-2.1,power_mw,2.54497
+fie_tile-2.1,setup_slack_ns,0.012278
+fie_tile-2.1,synth_cells,10336
+fie_tile-2.1,timed_endpoints,10490
+fie_tile-2.1,wire_length_um,79360.7
 fie_tile-spares,bench_cycles,11499
 fie_tile-spares,bench_region_cycles,528
 fie_tile-spares,bench_region_cycles_in_band,528

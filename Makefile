@@ -165,9 +165,30 @@ SIGNOFF_2_0_STEPS := signoff-fie_tile-2.0 signoff-mocoa_fie-2.0 flat-timing-2.0 
   check-clock-2.0 check-ir-sum-2.0 ir-sram-estimate-2.0 check-slvt-2.0 check-lef-pins-2.0 check-reset-x-2.0 \
   grade-benches
 SIGNOFF_2_1_STEPS := signoff-fie_tile-2.1 signoff-mocoa_fie-2.1 $(POWER_CHECK_STEPS) check-reset-x-2.1 power-benches \
-  power-units
+  power-units steady-power-compare
 SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 check-release-1.2.1 check-release-2.0 \
   $(SIGNOFF_2_1_STEPS)
+
+# Logic power over whole steady regions of the workload, on the routed layouts of 1.2.1, 2.0 and 2.1, each
+# with its fault case (flow/power_window.mk, under build/power_window)
+steady-power-1.2.1: $(SPARES_TILE)/final.def $(SPARES_TILE_NETLIST) $(SPARES_TILE_SPEF) $(METAL_TOP)/final.def \
+  $(METAL_TOP)/final.v $(METAL_TOP)/final.spef $(METAL_BUILD)/design.json
+	@$(MAKE) --no-print-directory -f flow/power_window.mk power-window-1.2.1
+
+steady-power-2.0: views-fie_tile-2.0 views-mocoa_fie-2.0 $(GRADE_BUILD)/design.json
+	@$(MAKE) --no-print-directory -f flow/power_window.mk power-window-2.0
+
+steady-power-2.1: views-fie_tile-2.1 views-mocoa_fie-2.1 $(POWER_BUILD)/design.json
+	@$(MAKE) --no-print-directory -f flow/power_window.mk power-window-2.1
+
+# 2.1 may take no more than 1.2.1 over the steady window. Fault case: 2.0, which takes more.
+steady-power-compare: steady-power-1.2.1 steady-power-2.0 steady-power-2.1
+	python3 scripts/power_window.py compare build/power_window/2.1 build/power_window/1.2.1
+	@! python3 scripts/power_window.py compare build/power_window/2.0 build/power_window/1.2.1 \
+	  || { echo "steady-power-compare: 2.0 passed against 1.2.1"; exit 1; }
+	@echo "steady-power-compare: 2.0 against 1.2.1 failed as it must"
+
+.PHONY: steady-power-1.2.1 steady-power-2.0 steady-power-2.1 steady-power-compare
 
 # Sign-off of release 1.2 as it was run for that release
 SIGNOFF_1_2_STEPS := check-release-1.0.1 check-release-1.1 signoff-fie_tile-spares check-fie_tile-spares-routed \

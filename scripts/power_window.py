@@ -278,6 +278,20 @@ def command_summary(args):
     print(text, end="")
 
 
+def command_compare(args):
+    """The logic of a layout pair over the steady window against a reference pair's: fails above it."""
+    def logic(folder):
+        tile = read_power(f"{folder}/tile/window/part.json")
+        top = read_power(f"{folder}/top/window/part.json")
+        return args.tiles * tile["total"] + top["total"]
+    candidate, reference = logic(args.candidate), logic(args.reference)
+    verdict = "PASS" if candidate <= reference else "FAIL"
+    print(f"{verdict} steady window: logic {candidate:.3f} mW in {args.candidate}, at most {reference:.3f} mW"
+          f" of {args.reference}")
+    if verdict == "FAIL":
+        sys.exit(1)
+
+
 def main():
     parser = argparse.ArgumentParser(prog="power_window.py")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -320,9 +334,14 @@ def main():
     calibrate.add_argument("--estimates", required=True)
     calibrate.add_argument("--out", required=True)
 
+    compare = commands.add_parser("compare")
+    compare.add_argument("candidate")
+    compare.add_argument("reference")
+    compare.add_argument("--tiles", type=int, default=16)
+
     args = parser.parse_args()
     {"regions": command_regions, "window": command_window, "activity": command_activity, "part": command_part,
-     "calibrate": command_calibrate,
+     "calibrate": command_calibrate, "compare": command_compare,
      "summary": command_summary}[args.command](args)
 
 

@@ -8,9 +8,14 @@ proc mocoa_fie_clock_trees {root_buffer buffers max_skew max_slew cluster_diamet
 }
 
 # Setup repair that keeps the clock tree and the placed registers: no cell moves, and no last steps, which
-# skew the clocks of late registers
-proc mocoa_fie_repair_setup {} {
-  repair_timing -setup -skip_cell_moves -skip_last_gasp
+# skew the clocks of late registers. With few_cells, a path that stays failing has only its own cells
+# resized, rather than every cell of the level sized together.
+proc mocoa_fie_repair_setup {{few_cells 0}} {
+  if {$few_cells} {
+    repair_timing -setup -skip_cell_moves -skip_last_gasp -few_cells
+  } else {
+    repair_timing -setup -skip_cell_moves -skip_last_gasp
+  }
 }
 
 # Hold repair to a margin, with no cell moves

@@ -119,8 +119,9 @@ check-spares-2.1: route-fie_tile-2.1 views-fie_tile-2.1 route-mocoa_fie-2.1 $(GR
 
 # Clock targets
 # Those of 2.0, whose two listed misses may stand only at the figures of the routed top of 2.0 (skew off the
-# ports 75.1 ps, SRAM clock lead -0.4 to 80.8 ps). Fault cases: the reports that miss every target, a met
-# target listed as missed, and the top's report of 2.1 with either figure 0.1 ps beyond its bound.
+# ports 75.1 ps, SRAM clock lead -0.4 to 80.8 ps); 2.1 meets the skew, so only the lead stays listed. Fault
+# cases: the reports that miss every target, a met target listed as missed, and the top's report of 2.1
+# with either figure 0.1 ps beyond the bound of 2.0.
 POWER_CLOCK_TILE := $(POWER_TILE)/reports/clock.txt
 POWER_CLOCK_TOP := $(POWER_TOP)/reports/clock_final.txt
 POWER_CLOCK_TARGETS := scripts/clock_targets-2.1.tcl
@@ -143,10 +144,12 @@ check-clock-2.1: clock-fie_tile-2.1 route-mocoa_fie-2.1 scripts/check_clock.tcl 
 	@for case in skew sram; do \
 	  ! tclsh scripts/check_clock.tcl $(POWER_CLOCK_TILE) $(POWER_CHECKS)/clock_$${case}_worse.txt \
 	    $(POWER_CLOCK_TARGETS) > $(POWER_CHECKS)/clock_$${case}_worse.log \
-	    || { echo "fault case: the $$case figure beyond its listed bound passed"; exit 1; }; \
-	  grep 'worse than its listed figure' $(POWER_CHECKS)/clock_$${case}_worse.log \
-	    || { echo "fault case: the $$case figure failed, but not on its listed bound"; exit 1; }; \
+	    || { echo "fault case: the $$case figure beyond its bound passed"; exit 1; }; \
 	done
+	@grep '^FAIL top clk slow: skew of the registers off the ports 75.2 ps' $(POWER_CHECKS)/clock_skew_worse.log \
+	  || { echo "fault case: a skew of 75.2 ps failed, but not on the skew"; exit 1; }
+	@grep '^FAIL top clk slow: SRAM clock pins lead .* worse than its listed figure' $(POWER_CHECKS)/clock_sram_worse.log \
+	  || { echo "fault case: an SRAM lead of 80.9 ps failed, but not on its listed bound"; exit 1; }
 
 # IR drop
 # Both read the whole sign-off runs of the two levels, so they follow them.

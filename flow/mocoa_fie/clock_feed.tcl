@@ -3,7 +3,8 @@
 # the ungated clk tree within reach, or its own, whose driver brings it closest to its aim: a tile's
 # registers (its pin and the delay of its own tree, from its view) at the registers' mean arrival, and an
 # SRAM's clock pin sram_lead before it. The stage sets tile_table, sram_lead and feed_reach, and brings the
-# timing up to date between rounds.
+# timing up to date between rounds. Where a speed grade sets sram_feed_reach, an SRAM that the nets within
+# feed_reach leave over sram_feed_gap off its aim may take a net up to sram_feed_reach away.
 
 source [file dirname [info script]]/clock_views.tcl
 
@@ -43,11 +44,31 @@ proc tree_drivers {} {
   return $drivers
 }
 
+# Net of the tree within reach of a buffer, or its own, that brings it closest to its aim: {gap net}. With
+# a list of masters, only their nets count, besides its own.
+proc closest_feed {drivers buffer current delay aim reach {masters {}}} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [center_of [$buffer getBBox]] buffer_x buffer_y
+  set best ""
+  foreach driver $drivers {
+    lassign $driver inst net arrival
+    lassign [center_of [$inst getBBox]] x y
+    set gap [expr {abs($arrival + $delay - $aim)}]
+    set near [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) <= $reach}]
+    if {[llength $masters] && [[$inst getMaster] getName] ni $masters} {
+      set near 0
+    }
+    if {($near || $net eq $current) && ($best eq "" || $gap < [lindex $best 0])} {
+      set best [list $gap $net]
+    }
+  }
+  return $best
+}
+
 # One round. A buffer not yet fed counts 55 ps for itself and its wire, the others what they measure now.
 # Returns the number of buffers that moved to another net.
 proc feed_macro_clocks {} {
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
   set mean [register_mean]
   set drivers [tree_drivers]
   set moved 0
@@ -70,15 +91,13 @@ proc feed_macro_clocks {} {
       set source_arrival [get_property [get_pins [$source getName]/Y] arrival_max_rise]
       set delay [expr {[get_property $pin arrival_max_rise] - $source_arrival}]
     }
-    lassign [center_of [$buffer getBBox]] buffer_x buffer_y
-    set best ""
-    foreach driver $drivers {
-      lassign $driver inst net arrival
-      lassign [center_of [$inst getBBox]] x y
-      set gap [expr {abs($arrival + $delay - $aim)}]
-      set near [expr {(abs($x - $buffer_x) + abs($y - $buffer_y)) / double($dbu) <= $::feed_reach}]
-      if {($near || $net eq [$input getNet]) && ($best eq "" || $gap < [lindex $best 0])} {
-        set best [list $gap $net]
+    set best [closest_feed $drivers $buffer [$input getNet] $delay $aim $::feed_reach]
+    if {[string match fakeram* $master] && [info exists ::sram_feed_reach]
+        && ($best eq "" || [lindex $best 0] > $::sram_feed_gap)} {
+      set masters [expr {[info exists ::sram_feed_drivers] ? $::sram_feed_drivers : {}}]
+      set far [closest_feed $drivers $buffer [$input getNet] $delay $aim $::sram_feed_reach $masters]
+      if {$far ne "" && ($best eq "" || [lindex $far 0] < [lindex $best 0])} {
+        set best $far
       }
     }
     if {$best eq ""} {
@@ -261,4 +280,27 @@ proc report_port_registers {} {
     puts [format "port registers, %s side: %d from %+.1f to %+.1f ps of the mean" $side [llength $offsets] \
       [lindex $offsets 0] [lindex $offsets end]]
   }
+}
+
+# SRAMs that the feed leaves early
+# Where no net within reach comes late enough, an SRAM stays far before its aim. A speed grade that sets
+# sram_early_gap puts a second buffer in front of the clock buffer of each SRAM more than that before its
+# aim. Returns the number of SRAMs so delayed.
+proc delay_early_srams {} {
+  set block [ord::get_db_block]
+  set mean [register_mean]
+  set delayed 0
+  foreach macro [$block getInsts] {
+    if {![string match fakeram* [[$macro getMaster] getName]]} {
+      continue
+    }
+    set arrival [get_property [get_pins [$macro getName]/clk] arrival_max_rise]
+    if {$mean - $::sram_lead - $arrival > $::sram_early_gap} {
+      set buffer [[[[$macro findITerm clk] getNet] getFirstOutput] getInst]
+      buffer_clock_pin [$buffer findITerm A] "[string range [$buffer getName] 7 end]_early" \
+        [[$buffer getMaster] getName] {*}[center_of [$buffer getBBox]]
+      incr delayed
+    }
+  }
+  return $delayed
 }

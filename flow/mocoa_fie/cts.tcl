@@ -104,6 +104,13 @@ estimate_parasitics -placement
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
 set feed_reach 40.0
+set port_late_offset 20.0
+
+# Speed grade settings, which may change the feed and the port offset below
+if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
+  source $::env(MOCOA_FIE_GRADE_SETTINGS)
+}
+
 set count 0
 foreach sram $srams {
   set pin [$sram findITerm clk]
@@ -116,14 +123,15 @@ for {set round 0} {$round < 3} {incr round} {
   puts "feed round $round: [feed_macro_clocks] clock buffers fed from another net"
 }
 puts "[remove_idle_clock_buffers] idle tree buffers removed"
+if {[info exists sram_early_gap]} {
+  estimate_parasitics -placement
+  puts "early SRAMs: [delay_early_srams] given a second clock buffer"
+  detailed_placement
+}
 
 # Output port registers 20 ps after the mean, on the side that their budget favours (clock_feed.tcl), well
 # inside the 47 ps that sign-off allows them. Input port registers stay at the mean: one level up the tree
 # is some 40 ps, too close to that limit, and a buffer back down left them within 20 ps of where they were.
-set port_late_offset 20.0
-if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
-  source $::env(MOCOA_FIE_GRADE_SETTINGS)
-}
 estimate_parasitics -placement
 puts "port registers: [offset_port_registers 0.0 $port_late_offset BUFx4_ASAP7_75t_L 22.0] clock buffers added"
 detailed_placement
@@ -185,7 +193,7 @@ report_clock_skew -include_internal_latency >> $reports/cts_latency.rpt
 # registers, which gave a broadcast register 138 ps of clock slew.
 set_case_analysis 0 [get_ports scan_en]
 repair_design
-mocoa_fie_repair_setup
+mocoa_fie_repair_setup [expr {[info exists tree_repair_few_cells] && $tree_repair_few_cells}]
 
 # Hold repair
 # scan_en stays low, as sign-off holds it in each mode. The scan flops time their SI pins whatever the

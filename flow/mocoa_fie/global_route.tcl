@@ -31,7 +31,13 @@ source tools/mocoa_fie_hooks.tcl
 set tile_table [insertion_table $::env(FIE_TILE_LIB)]
 set sram_lead 50.0
 set feed_reach 40.0
-for {set round 0} {$round < 3} {incr round} {
+set route_feed_rounds 3
+
+# Speed grade settings, which may skip this feed
+if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
+  source $::env(MOCOA_FIE_GRADE_SETTINGS)
+}
+for {set round 0} {$round < $route_feed_rounds} {incr round} {
   global_route -start_incremental
   set moved [feed_macro_clocks]
   global_route -end_incremental

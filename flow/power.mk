@@ -18,8 +18,22 @@ POWER_TILE_SOURCES = FIE_TILE_RTL="$(power_tile_rtl)"
 %-fie_tile-2.1: FORCE $(POWER_BUILD)/fie_tile.json
 	@$(MAKE) --no-print-directory $(POWER_TILE_VARS) $(POWER_TILE_SOURCES) $*-fie_tile
 
-# Spare plan of 2.0, placed after each level's clock tree
-$(POWER_SPARES)/fie_tile.tcl $(POWER_SPARES)/mocoa_fie.tcl: $(POWER_SPARES)/%.tcl: $(GRADE_SPARES_PLAN) \
+# Spare plan, placed after each level's clock tree
+# The kinds, shares and reach of 2.0, on sites for the registers of 2.1 (eco/spares-2.1.json). The tile's sites
+# are those of 2.0. At the top, 13 registers of the broadcast's branches lay up to 66.7 um from the sites of
+# 2.0 against the 42 um reach. The plan is committed and made by make spares-plan-2.1 from the placed and
+# routed layouts of 2.1; since the spares go in after the tree with every other cell locked, no register
+# moves for them, and the plan holds for the layout that it gives.
+POWER_SPARES_PLAN := eco/spares-2.1.json
+
+spares-plan-2.1:
+	python3 eco/spare_sites.py --release 2.0 --busy $(GRADE_SPARES_BUSY) --registers $(POWER_TOP)/final.def \
+	  --room $(POWER_TOP)/final.def $(POWER_TILE)/6_place.def $(POWER_TOP)/placed.def $(POWER_SPARES_PLAN) \
+	  $(GRADE_SPARES_LEFS:$(GRADE_TILE)/%=$(POWER_TILE)/%)
+
+.PHONY: spares-plan-2.1
+
+$(POWER_SPARES)/fie_tile.tcl $(POWER_SPARES)/mocoa_fie.tcl: $(POWER_SPARES)/%.tcl: $(POWER_SPARES_PLAN) \
   eco/spare_plan.py
 	@mkdir -p $(@D)
 	python3 eco/spare_plan.py $< $* $@

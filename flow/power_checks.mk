@@ -98,20 +98,20 @@ scan-flush-2.1-run: $(SCAN_FLUSH_CELLS) $(POWER_FLUSH_TILE)/netlist.v $(POWER_FL
 POWER_SPARES_CHECKS := $(POWER_CHECKS)/spares
 POWER_SPARES_LEFS := $(filter-out $(GRADE_TILE)/views/fie_tile.lef,$(GRADE_SPARES_LEFS)) $(POWER_TILE_LEF)
 
-check-spares-2.1: route-fie_tile-2.1 views-fie_tile-2.1 route-mocoa_fie-2.1 $(GRADE_SPARES_PLAN) \
+check-spares-2.1: route-fie_tile-2.1 views-fie_tile-2.1 route-mocoa_fie-2.1 $(POWER_SPARES_PLAN) \
   scripts/check_spares.py
 	@mkdir -p $(POWER_SPARES_CHECKS)
-	set -o pipefail; python3 scripts/check_spares.py --level fie_tile --plan $(GRADE_SPARES_PLAN) \
+	set -o pipefail; python3 scripts/check_spares.py --level fie_tile --plan $(POWER_SPARES_PLAN) \
 	  --def $(POWER_TILE_ROUTED) --lef $(POWER_SPARES_LEFS) | tee $(POWER_SPARES_CHECKS)/spares_fie_tile.log
-	set -o pipefail; python3 scripts/check_spares.py --level mocoa_fie --plan $(GRADE_SPARES_PLAN) \
+	set -o pipefail; python3 scripts/check_spares.py --level mocoa_fie --plan $(POWER_SPARES_PLAN) \
 	  --def $(POWER_TOP)/final.def --revision $(POWER_REVISION) --lef $(POWER_SPARES_LEFS) \
 	  | tee $(POWER_SPARES_CHECKS)/spares_mocoa_fie.log
-	@! python3 scripts/check_spares.py --level mocoa_fie --plan $(GRADE_SPARES_PLAN) --def $(POWER_TOP)/final.def \
+	@! python3 scripts/check_spares.py --level mocoa_fie --plan $(POWER_SPARES_PLAN) --def $(POWER_TOP)/final.def \
 	  --revision $(GRADE_REVISION) --lef $(POWER_SPARES_LEFS) > $(POWER_SPARES_CHECKS)/fault_revision.log
 	@grep -m 1 'FAIL revision' $(POWER_SPARES_CHECKS)/fault_revision.log \
 	  || { echo "fault case: the REVISION $(GRADE_REVISION) passed"; exit 1; }
 	@python3 -c 'import json, sys; plan = json.load(open(sys.argv[1])); plan["max_distance_um"] /= 3; \
-	  json.dump(plan, open(sys.argv[2], "w"))' $(GRADE_SPARES_PLAN) $(POWER_SPARES_CHECKS)/reach_cut.json
+	  json.dump(plan, open(sys.argv[2], "w"))' $(POWER_SPARES_PLAN) $(POWER_SPARES_CHECKS)/reach_cut.json
 	@! python3 scripts/check_spares.py --level fie_tile --plan $(POWER_SPARES_CHECKS)/reach_cut.json \
 	  --def $(POWER_TILE_ROUTED) --lef $(POWER_SPARES_LEFS) > $(POWER_SPARES_CHECKS)/fault_reach.log
 	@grep -m 1 'FAIL reach' $(POWER_SPARES_CHECKS)/fault_reach.log \

@@ -584,6 +584,70 @@ the release run and the reading of its logs.
        denser grid read 0.65 of the old one on the same netlist. The routed
        tile reads 0.28% and 0.30%, and the sum 2.58% and 2.16%.
      - ``make study-grid``, ``make check-ir-sum-2.0``
+   * - AX
+     - The workload run averages over 14.3% of reset, set-up, fill and tail
+       cycles against 3.0% in sustained use, so a fix that stops clocks or
+       buses while nothing is valid is credited about five times its real
+       saving.
+     - serious
+     - The project also measures the logic's power over 16 whole steady
+       regions of the same run on the routed layouts of 1.2.1, 2.0 and 2.1,
+       and a cut counts only where it holds in both measures. The gates of
+       2.1 hold registers of records that cannot land and of the blend
+       between drains, which the window sees as well as the whole run.
+     - ``make -f flow/power_window.mk power-window-1.2.1 power-window-2.0
+       power-window-2.1`` and its fault case (a window three cycles off),
+       run records "Power study of release 2.0" and "Layouts of release 2.1"
+   * - AY
+     - The top's tree levers were spent in 2.0 (30 um leaf clusters gave
+       98.8 ps of skew, an 80 um feed put output registers 56.3 ps off the
+       mean), and a change of the top moves its tree by 20 to 40 ps.
+     - serious
+     - The clock check of 2.1 holds the two listed misses of 2.0 to their
+       figures and fails either one that gets worse. The top's RTL stays
+       that of 2.0: a layout trial with held branch records and 50 clock
+       gates at the top saved 5.2 mW more but missed setup on the AXI
+       read-data inputs by 15.8 ps, with 4,110 delay cells.
+     - ``make check-clock-2.1`` with its fault cases (each listed figure
+       0.1 ps beyond its bound), run record "Layouts of release 2.1"
+   * - AZ
+     - A missed power target would leave no release and no hand-off,
+       against the rule that a target missed three times stays listed and
+       the release goes on.
+     - moderate
+     - The specification (section Release 2.1: power recovery of speed grade
+       2.0) writes both outcomes: with the power goals met both runs and the
+       hand-off are under the release bars; otherwise the runs are plain
+       sign-off runs whose only open items are those goals, and the hand-off's
+       manifest names them. Both goals were met: the tile takes 2.545 mW
+       against 3.5 and the top's own cells 22.56 mW against 27.0.
+     - sign-off's goals check of ``fie_tile-2.1`` and ``mocoa_fie-2.1``
+   * - BA
+     - One placement-to-sign-off ratio assumes 2.0's mix of power groups,
+       which gating changes, and the top's feeds, repair buffers and hold
+       cells settle only after global route.
+     - moderate
+     - The estimate at placement and after the tree is calibrated by group
+       against sign-off on 2.0 (within 4% by group after the tree; at
+       placement the clock and hold groups are taken from a later stage, and
+       the top's logic reads 1.36 times low), ranks ideas only, and savings
+       count on routed sign-off runs.
+     - ``make -f flow/power_window.mk power-estimate-2.0``, run record
+       "Power study of release 2.0"
+   * - BB
+     - New gates land on the tile's closest paths: the closest flat path of
+       2.0 ends in a store clock-gate enable at +6.1 ps, and the worst hold is
+       a scan hop between gated store entries at +11.2 ps.
+     - serious
+     - Every enable of 2.1 comes from registers of the stage before through
+       a few levels of logic or none (+305 ps or more at synthesis), the
+       held values are kept by the gates rather than by logic in the data
+       path, and the hold cells are counted on every run. The gates' test
+       enables first missed setup from ``scan_en`` by 11 ps, since the tree
+       had sized them to dual-drive gates with 87 to 94 ps of setup, which
+       the tile of 2.1 no longer uses.
+     - run record "Layouts of release 2.1"; sign-off's slack check of
+       ``fie_tile-2.1``; ``make flat-timing-2.1``
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

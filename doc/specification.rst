@@ -2518,13 +2518,12 @@ before the repair's buffers.
 Hold cells
 ~~~~~~~~~~
 
-The layouts' record counts delay cells as every cell of kinds HB1 to HB4 but
-the spares, whatever its name; by that rule the routed top of 2.0 has 2,573,
+The layouts' records count delay cells as every cell of kinds HB1 to HB4 but
+the spares, whatever its name; by that count the routed top of 2.0 has 2,573,
 of which 1,051 are the hold repair's (named ``hold``) and the rest buffers
-that the repair built from delay cells. The figure of 3,219 in section Speed
-grade 2.0 at 1.2 GHz came from a layout before the release's and is not that
-of the released top. The tile's chains stay stitched by location: in the tile
-of 2.1 the hold cells on scan hops rose from 140 to 398, since more hops now
-join a gated group to another, but the tile's hold cells take less power than
-in 2.0 (0.05 against 0.05 mW, HOLDFIG), because the registers that launch most
-of those hops are held.
+that the repair built from delay cells, and the top of 2.1 has 1,862, of
+which 1,622 are the hold repair's. Both levels count them on every run. The
+tile's chains stay stitched by location: in the tile of 2.1 the hold cells on
+scan hops rose from 140 to 251, since more hops now join one gated group to
+another, but sign-off gives the tile's hold cells 0.056 mW against 0.049 mW in
+2.0, because most of the new hops start at registers that are held.

@@ -45,3 +45,11 @@ fie_tile-clean-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,751f9a0,grad
 mocoa_fie-clean-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,751f9a0,grade-2.0-clean.rst
 fie_tile-release-2.0,fie_tile,sign-off,0.0187,0,0.0112,0,0,1977,11812,9b4d90f,release-2.0.rst
 mocoa_fie-release-2.0,mocoa_fie,sign-off,0.0071,0,0.0112,0,0,5371,35155,9b4d90f,release-2.0.rst
+fie_tile-2.1-first-gates,fie_tile,global route,-0.0113,,0.0122,0,,,,uncommitted,power-2.1-layouts.rst
+fie_tile-2.1-no-dual-drive-gates,fie_tile,global route,0.0012,0,0.0122,0,,,,uncommitted,power-2.1-layouts.rst
+fie_tile-2.1-output-ungated,fie_tile,global route,-0.0094,,0.0124,0,,,,uncommitted,power-2.1-layouts.rst
+fie_tile-2.1-split-gates,fie_tile,global route,0.0126,0,0.0126,0,,,,uncommitted,power-2.1-layouts.rst
+fie_tile-2.1,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,6431031,power-2.1-layouts.rst
+mocoa_fie-2.1-top-holds-trial,mocoa_fie,route,-0.0158,,0.0054,0,,,,uncommitted,power-2.1-layouts.rst
+mocoa_fie-2.1-tree-of-2.0,mocoa_fie,sign-off,0.0043,0,0.0105,0,0,5556,,uncommitted,power-2.1-layouts.rst
+mocoa_fie-2.1,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32293,ec2c6a2,power-2.1-layouts.rst

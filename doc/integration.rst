@@ -9,6 +9,53 @@ sideband signals on ``clk``. The ports and their behaviour are specified in
 the Mocoa-FIE interface document. These notes cover what the SoC has to
 provide around them.
 
+Release 2.1
+-----------
+
+Release 2.1 is speed grade 2.0 with its logic at lower power: the same function and port behaviour at a
+compute clock of 1.20 GHz (833 ps at SS), laid out anew on every layer (specification, section Release 2.1:
+power recovery of speed grade 2.0). Its hand-off set is made by ``make handoff`` at commit 9413b7e, after
+``make signoff`` (run record "Release 2.1 from a clean checkout"); ``make handoff-2.0`` makes that of 2.0,
+in ``build/2.0/handoff/set``. What changes for the SoC:
+
+* Pins: nothing. The top's LEF holds the same 727 pins and 824 shapes as that of 2.0 (``make
+  check-lef-pins-2.1``), with the same outline, M9 straps and feed points.
+* Clocks: ``clk`` at 833 ps and the port budgets of 2.0. ``clk`` reaches the top's registers about 30 ps
+  earlier than in 2.0 at SS and ``pclk`` about 8 ps earlier; the SoC's clocks must match these latencies at
+  the macro's pins (section Clocks). The hand-off of the release run measured, from the edge at the driving
+  cell in front of each pin:
+
+  .. list-table::
+     :header-rows: 1
+     :widths: 16 42 42
+
+     * - corner
+       - ``clk``, mean (early, late); 2.0's mean
+       - ``pclk``, mean (early, late); 2.0's mean
+     * - SS
+       - 366.9 ps (340.4, 393.5); 396.7 ps
+       - 189.7 ps (175.5, 204.0); 197.6 ps
+     * - TT
+       - 283.7 ps (263.6, 303.8); 306.6 ps
+       - 142.6 ps (132.1, 153.0); 149.6 ps
+     * - FF
+       - 236.1 ps (219.6, 252.6); 254.9 ps
+       - 115.8 ps (107.6, 124.0); 122.5 ps
+
+  The handed-off constraints carry these figures.
+* Timing views: every view (Liberty at three corners, netlist, SPEF, SDC at 833 ps) is new and replaces
+  those of 2.0.
+* Power at TT on the workload: 170.6 mW against 204.9 mW in 2.0, the tiles 40.7 mW against
+  71.5 mW and the top's own cells 22.6 mW against 26.1 mW (logic 63.3 mW against 97.6 mW, and 87.0 mW in
+  1.2.1); the SRAMs count with the requirement's figures and their views, as before.
+* IR drop: the top reads 2.29% on VDD and 1.86% on VSS, and with the tile's
+  0.19% and 0.29% the sum is 2.48% and 2.15% (2.0: 2.58% and 2.16%).
+* REVISION reads 0x0002_0100.
+* Spares: the tile's eight clusters as in 2.0; at the top 38 clusters of 15 cells with two flops each
+  (``spare_c01`` to ``spare_c38``), at sites chosen for the registers of 2.1 (``eco/spares-2.1.json``), every
+  register within 42 um of a spare flop.
+* Scan: the chains and their lengths are those of 2.0.
+
 Release 2.0
 -----------
 
@@ -1144,8 +1191,26 @@ global placement (``place-fie_tile-2.0``, ``place-mocoa_fie-2.0``) and the
 tile's equivalence proof there (``equivalence-fie_tile-2.0``). ``make
 signoff-2.0`` runs the steps of 2.0 alone.
 
-``make handoff`` then builds the hand-off set from both levels of 2.0 and
-reads it back (section Hand-off set). It fails unless both levels' sign-off logs in
+Since release 2.1, ``make signoff`` rebuilds the layouts of 1.0.1 to 2.0 and
+checks them against their sums (``check-release-1.0.1`` to
+``check-release-2.0``), then lays both levels of 2.1 out anew and runs their
+whole sign-off (``signoff-fie_tile-2.1``, ``signoff-mocoa_fie-2.1``) and the
+project's own checks on them (``flat-timing-2.1``, ``scan-flush-2.1``,
+``check-spares-2.1``, ``check-clock-2.1``, ``check-ir-sum-2.1``,
+``ir-sram-estimate-2.1``, ``check-slvt-2.1``, ``check-lef-pins-2.1``,
+``check-reset-x-2.1``, ``power-benches``, ``power-units`` and
+``steady-power-compare``, which measures the logic over the steady window on
+the layouts of 1.2.1, 2.0 and 2.1). The sign-off runs of 1.2.1 and 2.0 stay
+``make signoff-1.2.1`` and ``make signoff-2.0``. CI runs a fourth lane for 2.1:
+the bench, coverage and mutants of both levels (``bench-mocoa_fie-2.1``,
+``bench-fie_tile-2.1``), its reset check and error runs, the unit benches of
+the tile's gating, and the flow of 2.1 through global placement with the
+tile's equivalence proof; the flow steps of 2.0 left CI, and its benches
+stay. On a fresh clone of 9413b7e with an empty HOME the 32 steps passed in 22
+min 57 s, beside a release run.
+
+``make handoff`` then builds the hand-off set from both levels of 2.1 and
+reads it back (section Hand-off set); ``make handoff-2.0`` builds that of 2.0. It fails unless both levels' sign-off logs in
 ``build/signoff/`` end in SIGNOFF PASS and come from the runs behind the set.
 
 In both targets every step runs even when an earlier one fails, the last line

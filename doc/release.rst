@@ -1,6 +1,126 @@
 Mocoa-FIE release notes
 =======================
 
+Release 2.1
+-----------
+
+Release 2.1 of Mocoa-FIE is commit 9413b7e. It is speed grade 2.0 with its logic brought back under the power
+of release 1.2.1: at TT on the workload the logic takes 63.3 mW (sixteen tiles at 2.545 mW and the top's own
+cells at 22.56 mW) against 97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, bit for bit, at 833 ps
+and 528 cycles a region (582 Mpixel/s), the same pins and outline, and REVISION reading 0x0002_0100
+(specification, section Release 2.1: power recovery of speed grade 2.0). Both levels are laid out anew on every
+layer. From a clean checkout of 9413b7e, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0.1 to
+2.0 equal to their sums and gave SIGNOFF PASS under the release bars to both levels of 2.1 with their goals,
+and ``make handoff`` built the set of 2.1 and read it back clean (run record "Release 2.1 from a clean
+checkout"). Releases 1.0.1 to 2.0 stay as they are.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, model and bench: ``eco/power.patch`` on the patches of 1.1 to 2.0. It sets REVISION to 0x0002_0100 in
+  the RTL, the model, the ten case images and the reset check, and adds 18 clock gates to the tile: the
+  scaler's two stages of each record load only when the record can land in the tile (a record more than 8
+  pixels beyond the tile's block on either axis can never reach it, since the move is clamped to 8 pixels),
+  and the blend's read and product registers only while a drain passes through them. One register is new,
+  ``land_q`` (four bits), and ``hit_q`` takes it as one more term. Each gated group has an assertion in the
+  RTL. The top's RTL is that of 2.0. The bench is the locked one.
+- Unit bench: ``tests/units/tile_gating_tb.sv`` runs the tile of 2.1 beside that of 2.0 on held and changing
+  records, 17 runs and 9 fault cases (``make power-units``).
+- Layout (``flow/power.mk``, settings of 2.1): the tile without dual-drive clock gates and with an x24 root
+  and x16 buffers in its tree; the top's tile and SRAM clock buffers fed at the clock tree stage only, SRAMs
+  far off their aim fed from a strong driver up to 50 um away or given a second buffer, and the tree stage's
+  setup repair on failing paths alone; spare sites chosen again for the registers of 2.1
+  (``eco/spares-2.1.json``) with the plan of 2.0; REVISION ties up to 15 um from their site.
+- Sign-off: ``signoff/fie_tile-2.1.toml`` and ``signoff/mocoa_fie-2.1.toml`` with the goals of 2.0 and power
+  goals of 3.5 mW for the tile and 27.0 mW for the top's own cells (83.0 mW of logic with sixteen tiles).
+- Own checks of 2.1 (``flow/power_checks.mk``): flat timing, scan flush, spares, clock targets (the listed
+  misses of 2.0 held to their figures, ``scripts/clock_targets-2.1.tcl``), summed IR drop, SRAM IR
+  estimate, SLVT share, the top's LEF pins against 2.0, reset check, error runs, unit benches, and the
+  logic's power over whole steady regions against 1.2.1 (``make steady-power-compare``).
+- ``make signoff`` rebuilds the layouts of 1.0.1 to 2.0 and checks them against their sums (2.0's sums are new,
+  ``eco/release-2.0.sha256``), then signs off and checks 2.1; ``make signoff-2.0`` and ``make signoff-1.2.1``
+  run the sign-off of those releases. ``make handoff`` builds the set of 2.1, ``make handoff-2.0`` and
+  ``make handoff-1.2.1`` the older ones.
+- For the SoC: the same pins, outline, straps and feed points, every timing view new, the clock latencies at
+  the registers a little shorter, power and IR lower (integration notes, section Release 2.1).
+
+Verdicts
+~~~~~~~~
+
+In the release run at 9413b7e, 19 of 19 steps passed in 89 min 37 s: ``fie_tile-2.1`` passed 28 checks and
+``mocoa_fie-2.1`` 30, the lock check among them, with every goal met (the tile 2.545 mW against 3.5, the top's
+own cells 22.56 mW against 27.0), and every own check of 2.1 passed with its fault case failing. The layouts
+equal those of the development build.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - release 1.2.1
+     - release 2.0
+     - release 2.1
+   * - ``clk`` period at SS; region rate
+     - 943 ps; 514 Mpixel/s
+     - 833 ps; 582.05 Mpixel/s
+     - 833 ps; 582.05 Mpixel/s
+   * - logic power at TT on the workload (sixteen tiles, top's own cells)
+     - 87.0 mW (63.2, 23.8)
+     - 97.6 mW (71.5, 26.1)
+     - 63.3 mW (40.7, 22.6)
+   * - logic power over 16 steady regions, own measure
+     - 95.8 mW
+     - 108.4 mW
+     - 70.9 mW
+   * - power of the whole macro at TT
+     - 188.96 mW
+     - 204.94 mW
+     - 170.56 mW
+   * - tile, setup SS and hold FF
+     - +24.2 ps, +11.0 ps
+     - +18.7 ps, +11.2 ps
+     - +12.3 ps, +11.5 ps
+   * - top, func, setup SS and hold FF
+     - +32.4 ps, +11.9 ps
+     - +7.1 ps, +11.2 ps
+     - +2.2 ps, +10.6 ps
+   * - flat timing, func, setup SS and hold FF
+     - +13.0 ps, +11.7 ps
+     - +6.1 ps, +11.8 ps
+     - +1.1 ps, +9.8 ps
+   * - SLVT share, tile, top and macro
+     - 4.5%, 11.1%, 5.5%
+     - 7.7%, 17.3%, 9.2%
+     - 8.0%, 11.6%, 8.5%
+   * - static IR drop, tile and top (VDD, VSS); summed
+     - 0.46%, 0.43%; 2.23%, 2.23%; 2.70%, 2.66%
+     - 0.28%, 0.30%; 2.30%, 1.86%; 2.58%, 2.16%
+     - 0.19%, 0.29%; 2.29%, 1.86%; 2.48%, 2.15%
+   * - hold repair cells, tile and top
+     - 638, 1,725
+     - 457, 1,051
+     - 624, 1,622
+   * - spares, tile and top; farthest register from a spare flop
+     - 160, 660; 47 um reach
+     - 160, 600; 19.4 and 37.1 um
+     - 160, 570; 19.7 and 36.9 um
+
+What is open
+~~~~~~~~~~~~
+
+- The lead of the top's SRAM clock pins on the registers' mean reads 15.4 to 78.7 ps against 0 to 60 ps,
+  listed in ``scripts/clock_targets-2.1.tcl`` within the figures of 2.0 (-0.4 to 80.8 ps); the skew of the
+  registers off the ports, listed in 2.0, is met (57.0 ps against 70).
+- The top's own cells take 3.6 mW less than in 2.0, nearly all in fewer repeaters on the broadcast's branch
+  records; no fix aimed at them and the cause is not traced, so the top's goal does not count on it.
+- The top's holds of the broadcast saved 5.2 mW more in a layout trial but moved its tree and missed setup by
+  15.8 ps; they are not in 2.1 (run record "Layouts of release 2.1").
+- The tile's hold cells on scan hops rose from 140 to 251, and the chains stay stitched by location, since the
+  tile's hold cells take 0.056 mW (2.0: 0.049 mW).
+- The top's flow ends 1 to 3 ps from setup on port and scan-hop paths, and its tree moves by 20 to 40 ps with
+  small netlist changes.
+- Open items of release 2.0 stand.
+
 Release 2.0
 -----------
 
@@ -569,3 +689,62 @@ What is open or limited
   follow the L.
 - In the shift mode, OpenROAD's timer, which the hand-off read-back uses, passes no rising clock edge
   through a clock gate whose enable is held, so it leaves the registers behind the gates without a clock.
+
+Targets and measured results of releases 1.0 to 2.0
+---------------------------------------------------
+
+The README's table of targets as it stood at release 2.0, each figure with the commit and the run record
+(by title) that gave it. Figures that rest on the SRAMs' typical-only views are estimates, and every
+timing, power and IR figure of the top does. The table is Markdown, as the README gave it.
+
+.. code-block:: text
+
+   | target | specification | measured | commit, run |
+   |---|---|---|---|
+   | sustained rate without memory stalls | a region every 528 cycles | 528 cycles, band changes included; 514 Mpixel/s | 471f3f0, Top-level testbench and mutants on the RTL |
+   | output bit-exact against the reference model | every bench run | 11 of 11 runs pass, released and patched, HOLES compared after every frame, REVISION read in every run | 471f3f0, same record; 23220d0, Release 1.2 from a clean checkout |
+   | mutants caught, all and control | 85%, 70% | top 30/30 and 19/20; tile 30/30 and 20/20; patched tops of 1.1 and 1.2 30/30 and 19/20 | 91b4961, same record (CI draw); 6a83e9f, Release 1.1 from a clean checkout; 23220d0, Release 1.2 from a clean checkout |
+   | line and branch coverage | 90% | 100% and 100% at both levels and on the patched tops | 91b4961, same record (CI run); 23220d0, Release 1.2 from a clean checkout |
+   | cells per tile | about 22,000 (at most 44,000) | 9,880 synthesized, 11,249 routed | 84ce44c, First synthesis of the tile and the top; d730a2e, First whole sign-off of the routed tile |
+   | cells of the top's own logic | about 14,000 (at most 28,000) | 14,878 synthesized, 33,820 routed with scan, trees and 3,156 hold cells; release 1.1: 15,345 synthesized, 34,441 routed; release 1.2: 15,352 synthesized, 35,302 routed with 660 spares | 9047792, Top clock tree closure; 23220d0, Release 1.2 from a clean checkout |
+   | tile count | 12 to 16 | 16, 213,804 routed cells in all | specification, Tile count; 9047792, Top clock tree closure |
+   | tile setup at SS, hold at FF | 0 ps or better | +24.2 ps, +11.0 ps with the spares (+25.6 ps, +11.0 ps before) | 23220d0, Release 1.2 from a clean checkout; d730a2e, First whole sign-off of the routed tile |
+   | top setup at SS, hold at FF | 0 ps or better | +32.4 ps, +11.9 ps, both on scan paths (shift +102.4 ps, +11.9 ps) | 23220d0, Release 1.2 from a clean checkout |
+   | top setup at SS, hold at FF, paths that carry function | 0 ps or better | +57.0 ps (broadcast into a tile), +17.0 ps (into an output SRAM), release 1.0.1, not measured again for 1.1 | c14a67b, Release 1.0.1 from a clean checkout |
+   | flat timing, setup at SS, hold at FF | 0 ps or better | +13.0 ps inside the tiles (shift +99.2 ps), +11.7 ps inside the tiles | 23220d0, Release 1.2 from a clean checkout |
+   | clock slew at TT | at most 60 ps | tile 28.7 ps, top 56.4 ps at a flop of release 1.1 (38.7 ps in release 1.0.1) | 23220d0, Release 1.2 from a clean checkout |
+   | clock targets | specification, section Clock targets | tile skew 11.3 ps, insertion 149.3 ps; top skew off the ports 55.9 ps (at most 60), mean latency 358.2 ps (at most 400), port registers within 39.5 ps of the mean, tiles 7.3 ps after it | 23220d0, Release 1.2 from a clean checkout |
+   | hold delay cells at the top | at most 2,000 (aim) | 3,156, missed: OCV on unshared clock paths; the ECO added 134 | 9047792, Top clock tree closure |
+   | tile utilization and aspect | 58%, 1:1 to 1.4:1 | 58.1% synthesized, 63.5% routed; 1.33 | d730a2e, First whole sign-off of the routed tile |
+   | channels between tiles | at most 12 um | 11.88 um | a7cc7f3, Top outline from the hardened tile |
+   | SLVT share | at most 32% of cells | tile 4.5%, top 11.1%, macro 5.5% (routed, spares included) | 23220d0, Release 1.2 from a clean checkout |
+   | static IR drop, tile | 0.5% per rail | VDD 0.46%, VSS 0.43% | d730a2e, First whole sign-off of the routed tile |
+   | static IR drop, top | 2.5% per rail | VDD 2.23%, VSS 2.23%; 2.08% and 2.07% with each SRAM counted once | 23220d0, Release 1.2 from a clean checkout |
+   | static IR drop, tile and top summed | 3% per rail | VDD 2.70%, VSS 2.66% | 23220d0, Release 1.2 from a clean checkout |
+   | DRC, LVS | no class of error beyond a stock block's | 0 outside the stock classes at both levels, LVS clean | d730a2e; 9047792 |
+   | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (`fie_tile-spares`, release bars) | 23220d0, Release 1.2 from a clean checkout |
+   | sign-off, top | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-spares`, release bars) | 23220d0, Release 1.2 from a clean checkout |
+   | ECO of release 1.1: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 800, 59, 0, 0, 2,000 | 680, 59, 0, 0, 1,843; frozen check 6 of 6 | 6a83e9f, Release 1.1 from a clean checkout; ECO of release 1.1 on the routed top |
+   | spare cells, share of routed cells | 1% to 2% of each level, flops at least a tenth | tile 160 (1.40%), 16 flops; top 660 (1.87%), 66 flops | 23220d0, Release 1.2 from a clean checkout |
+   | register to the nearest spare flop | at most 47 um (specification, section Spare cells and REVISION of release 1.2) | tile 20.3 um, top 43.0 um | 23220d0, Release 1.2 from a clean checkout |
+   | ECO of release 1.2, tile: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 160, 0, 0, 0, 200 | 160, 0, 0, 0, 37; frozen check 5 of 5 | 23220d0, Release 1.2 from a clean checkout |
+   | ECO of release 1.2, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: at most 900, 100, 0, 0, 1,200 (first 1,000) | 872, 11, 0, 0, 1,085; frozen check 6 of 6 | 23220d0, Release 1.2 from a clean checkout; ECO of release 1.2 on both levels |
+   | bench, coverage and mutants of the design of 1.2.1 | every run bit-exact; 90%; 85% and 70% | 15 of 15 bench items, the errors run with held, cleared and kept flags and clears against errors at pclk edges -1 to 8; 100% and 100%; 30/30 and 19/20 | bb8da76, Metal-only ECO of release 1.2.1 on the routed top |
+   | sign-off, top of 1.2.1 | SIGNOFF PASS | SIGNOFF PASS (`mocoa_fie-metal`, 31 checks, release bars), with the tile of 1.2 (`fie_tile-spares`, 29 checks) | 1512d01, Release 1.2.1 from a clean checkout |
+   | top of 1.2.1, setup at SS and hold at FF | 0 ps or better | func +32.4 ps, +11.9 ps; shift +102.4 ps, +11.9 ps; flat +13.0 ps, +11.7 ps; clock slew 56.5 ps; skew off the ports 55.9 ps; paths through the fix's spares +5,446 ps and +40.4 ps | 1512d01, Release 1.2.1 from a clean checkout; 143ea0d, Metal-only ECO of release 1.2.1 on the routed top (spare paths) |
+   | ECO of release 1.2.1, top: cells added, removed, moved, resized, nets rerouted | goals of the plan: 0, 0, 0, 0, 31 | 0, 0, 0, 0, 31; frozen check 12 of 12 | 1512d01, Release 1.2.1 from a clean checkout |
+   | masks that the metal fix of 1.2.1 changes | M8 and M9 unchanged at least; the plan holds V6 to M9 | M1 to M6 and V1 to V5 changed; V6, M7, V7, M8, V8, M9 and V9 unchanged; base layers unchanged; router's rule check 1 violation as in 1.2 | 1512d01, Release 1.2.1 from a clean checkout |
+   | register to the nearest free spare flop after 1.2.1 | 47 um for the plan's flops | 43.0 um to the flops as placed; 49.9 um to the 64 left, 7 registers over 47 um (accepted, specification) | 1512d01, Release 1.2.1 from a clean checkout |
+   | sustained rate of 2.0 | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region; goal met in both runs of 2.0 | 9b4d90f, Release 2.0 from a clean checkout |
+   | bench, coverage and mutants of the design of 2.0 | every run bit-exact; 90%; 85% and 70% | top 15 of 15 at 0.833 ns, 100% and 100%, 30/30 and 19/20; tile 14 of 14, 100% and 100%, 30/30 and 20/20 | 9b4d90f, Release 2.0 from a clean checkout (sign-off runs); eb95486, Layouts of speed grade 2.0 |
+   | sign-off of 2.0, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars (28 and 30 checks, the lock check among them) in the release run | 9b4d90f, Release 2.0 from a clean checkout |
+   | hand-off set of 2.0 | read back clean, only from release runs | 23 files, read-back 15 of 15, fault case 12 of 15 failed | 9b4d90f, Release 2.0 from a clean checkout |
+   | 2.0: tile setup at SS, hold at FF | 0 ps or better | +18.7 ps, +11.2 ps | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: top setup at SS, hold at FF | 0 ps or better | func +7.1 ps, +11.2 ps; shift +78.3 ps, +11.2 ps; flat func +6.1 ps, +11.8 ps | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: paths at placement by cause | every class met or given a fix | top port budgets -20.9 ps in the study, met after the chains' retiming flops; every other class met | b1c6dac, Feasibility of speed grade 2.0 at placement |
+   | 2.0: clock targets | specification, section Speed grade 2.0 at 1.2 GHz | port registers -26.5 to +27.7 ps (41.7), mean latency 423.2 ps (430), tiles -6.4 ps and 45.0 ps; missed and listed: skew off the ports 75.1 ps (70), SRAM lead -0.4 to 80.8 ps (0 to 60) | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.28% and 0.30%, top 2.30% and 1.86%, summed 2.58% and 2.16% | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: power at TT on the workload | none | tile 4.47 mW, top 204.94 mW (1.2.1: 3.95 mW, 188.96 mW); by part in the layouts' record | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: SLVT share | at most 32% | tile 7.7%, top 17.3%, macro 9.2% | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160 (1.35%), 19.4 um; top 600 (1.71%) in 40 clusters of 15, 37.1 um | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |
+   | 2.0: top's LEF pins against 1.2.1 | equal | 727 pins and 824 shapes equal | 9b4d90f, Release 2.0 from a clean checkout; d544fec, Layouts of speed grade 2.0 |

@@ -2310,7 +2310,10 @@ behaviour; both outlines, the top's pins (its LEF pins equal those of 2.0),
 straps and feed points; the tiles, channels and SRAMs, with the SRAMs' clocks,
 chip enables and clock pins; both modes and the scan chains with the retiming
 flops of 2.0; every locked limit, the port budgets and the budget table of 2.0;
-the spare plan of 2.0 and the REVISION tie pairs, placed by the flow of 2.1;
+the spare plan of 2.0 (kinds, 1% to 2% of each level's cells, flops at least a
+tenth, 42 um reach) on sites chosen for the registers of 2.1
+(``eco/spares-2.1.json``, section Flow settings), and the REVISION tie pairs,
+placed by the flow of 2.1;
 the clock targets of 2.0 and, as the starting point, the top's tree settings.
 The two listed misses of the clock check of 2.0 may stay listed only at their
 2.0 figures or better: the clock check of 2.1
@@ -2455,6 +2458,11 @@ Flow settings
   The gated registers hang one level deeper than in 2.0, and the latest
   register reached 160.5 ps at SS against the 160 ps of the tile's clock
   targets; with the stronger buffers it reads about 154 ps.
+- Spares: the sites of 2.0 left 13 branch registers of the top up to
+  66.7 um from a spare flop, so the sites are chosen again for the registers
+  of 2.1 by the generator of 2.0 (``make spares-plan-2.1``): the tile keeps
+  its eight sites, and the top has 38 clusters of 15 cells (570 spares,
+  1.77%), farthest register 36.9 um.
 - Top: the REVISION tie pairs may lie up to 15 um from their site (10 um in
   2.0); in a layout trial the rows within 10 um of the site held no free gap
   for a pair.

@@ -158,7 +158,19 @@ Sign-off at ec2c6a2 (the top) and 6431031 (the tile, whose layout ec2c6a2 keeps)
 27 checks, setup +12.3 ps, hold +11.5 ps, 2.545 mW against 3.5. The top has 32,293 routed standard cells
 (SLVT 11.6%) and 15,555 synthesized. Static IR drop: tile 0.19% on VDD and 0.29% on VSS, top 2.29% and 1.86%,
 summed 2.48% and 2.15% (``make check-ir-sum-2.1``); with each SRAM counted once ``make ir-sram-estimate-2.1``
-passed as well.
+passed as well. The worst points of sign-off's IR maps: at the top, VDD at the M1 pin of the window SRAM
+``g_pair[1].u_b_even`` (196.98, 38.45 um, 683.97 mV) and VSS at that of ``g_pair[2].u_b_even`` (237.21,
+38.06 um, 13.01 mV), the same places and within 0.05 mV of 2.0, since the SRAMs draw most of the current; in
+the tile, both rails at the tile's clock root buffer ``clkbuf_0_clk`` (29.05, 10.53 um: 698.65 mV and
+2.03 mV), where 2.0's worst lay at 12.15, 11.07 um (698.04 mV and 2.12 mV).
+
+Worst paths in sign-off: the tile's setup at SS is +12.3 ps from ``bc_valid`` into ``u_in_reg.last_q`` (a
+port path of the 542 ps budget), then +20.4 ps from ``phase_complement_q`` through the blend's products into
+``product_a_q``; its hold at FF +11.5 ps on scan hops between store entries. The top's setup at SS is +2.2 ps
+from ``axi_rdata[177]`` into ``u_rd_mgr.rdata_p`` and +5.5 ps from ``axi_arready`` into ``araddr_q`` (port
+paths of the 470 ps AXI budget, behind their hold cells), its hold at FF +10.6 ps from the scan input
+``scan_in[5]`` into an APB register's scan input; in shift mode the top has +108.2 ps (``presetn`` into its synchronizer) and the tile
++1,861 ps.
 
 Power
 -----
@@ -276,6 +288,52 @@ parasitics (``make steady-power-compare``):
 2.1 takes 24.9 mW less than 1.2.1 over the steady window, so the cut holds in both measures. The gates hold
 registers of records that cannot land and of the blend between drains, which the sustained flow has as much as
 the whole run: the window reads 11% above the whole run in 2.1 as in 2.0 (10%).
+
+Estimate against the routed runs
+--------------------------------
+
+The placement and clock-tree estimate of the run record "Power study of release 2.0", run on the databases of
+2.1 (``make -f flow/power_window.mk power-estimate`` with the folders of 2.1) against sign-off's figures of
+2.1 (ratio sign-off over estimate):
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - clock
+     - registers
+     - combinational
+     - hold cells
+     - total
+   * - tile, placed
+     - 9.29
+     - 0.98
+     - 1.01
+     - none yet
+     - 1.31
+   * - tile, after the tree
+     - 0.97
+     - 1.00
+     - 1.00
+     - 1.11
+     - 0.99
+   * - top, placed
+     - 45.5
+     - 1.02
+     - 1.03
+     - none yet
+     - 1.23
+   * - top, after the tree
+     - 0.97
+     - 1.04
+     - 0.90
+     - 0.79
+     - 0.95
+
+After the tree the estimate lies within 5% of the routed figure in total at both levels, and within 10% by
+group but the top's hold cells (21%), which settle at global route or later. The goals' margin, 83.0 against
+63.3 mW, is far above that error. The estimate was calibrated but not used to choose among the tile's fixes, which
+were judged on whole routed runs, since the tile routes in about a minute.
 
 Own checks
 ----------

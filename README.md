@@ -21,20 +21,20 @@ figures in `runs/signoff.csv`.
 
 ## Release 2.1
 
-Release 2.1 is commit 9413b7e. It is speed grade 2.0 with its logic brought back under the power of
-release 1.2.1: 63.3 mW at TT on the workload (sixteen tiles at 2.545 mW and the top's own cells at
-22.56 mW) against 97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, cycle count, pins and port
-behaviour at 833 ps (582 Mpixel/s), and REVISION reading 0x0002_0100 (specification, section Release 2.1:
-power recovery of speed grade 2.0). The RTL change is `eco/power.patch` on the patches of 2.0: 18 clock
-gates in the tile hold the scaler's stages of records that cannot land in the tile, and the blend's
-registers between drains; the top's RTL is that of 2.0. Both levels are laid out anew on every layer by the
-flows of 2.0 with the settings of 2.1 (`flow/power.mk`). From a clean checkout of 9413b7e, `make signoff SIGNOFF_FLAGS=--release` passed 19 of 19 steps in 89 min
-37 s: it rebuilt releases 1.0.1 to 2.0 equal to their sums, gave SIGNOFF PASS under the release bars to both
-levels of 2.1 (`fie_tile-2.1`, 28 checks; `mocoa_fie-2.1`, 30 checks) with their goals, the power goals
-among them, and every own check of 2.1 passed; `make handoff` then built the set of 2.1 and read it back
-clean at the same commit (run records "Power study of release 2.0", "Layouts of release 2.1" and "Release
-2.1 from a clean checkout"). The release notes (`doc/release.rst`)
-list what changed and what is open, and the integration notes what changes for the SoC.
+Release 2.1 is commit 9413b7e. It is speed grade 2.0 with its logic brought back under the power of release
+1.2.1: 63.3 mW at TT on the workload (sixteen tiles at 2.545 mW and the top's own cells at 22.56 mW) against
+97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, cycle count, pins and port behaviour at 833 ps
+(582 Mpixel/s), and REVISION reading 0x0002_0100 (specification, section Release 2.1: power recovery of speed
+grade 2.0). The RTL change is `eco/power.patch` on the patches of 2.0: 18 clock gates in the tile hold the
+scaler's stages of records that cannot land in the tile, and the blend's registers between drains; the top's
+RTL is that of 2.0. Both levels are laid out anew on every layer by the flows of 2.0 with the settings of 2.1
+(`flow/power.mk`). From a clean checkout of 9413b7e, `make signoff SIGNOFF_FLAGS=--release` passed 19 of 19
+steps in 89 min 37 s: it rebuilt releases 1.0.1 to 2.0 equal to their sums, gave SIGNOFF PASS under the
+release bars to both levels of 2.1 (`fie_tile-2.1`, 28 checks; `mocoa_fie-2.1`, 30 checks) with their goals,
+the power goals among them, and every own check of 2.1 passed; `make handoff` then built the set of 2.1 and
+read it back clean at the same commit (run records "Power study of release 2.0", "Layouts of release 2.1" and
+"Release 2.1 from a clean checkout"). The release notes (`doc/release.rst`) list what changed and what is
+open, and the integration notes what changes for the SoC.
 
 Each figure below names the commit and the run record (by title) that gave it. Figures that rest on the
 SRAMs' typical-only views are estimates, and every timing, power and IR figure of the top does.
@@ -165,13 +165,13 @@ released files are untouched. Nothing stands in `signoff/pending`.
 The test command is `make ci`, which CI calls through `.ci/run`. It runs its 32 steps in four lanes side by
 side (the released flows and benches, the patched tops of 1.1 and 1.2, those of 1.2.1 and 2.0, and the
 benches, unit benches and flows through placement of 2.1) and took 22 min 57 s on a fresh clone of 9413b7e
-with an empty HOME, beside a release run. `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and checks them against their
-sums, then signs off both levels of 2.1 and runs every own check of 2.1, the logic's power over the steady
-window among them; `make signoff-2.0` and `make signoff-1.2.1` sign off the older releases again. `make
-handoff` collects the files of release 2.1 for SoC integration, and `make handoff-2.0` and `make
-handoff-1.2.1` those of the older ones, each only from runs under the release bars. These run outside CI.
-Single steps are make targets of their own, listed with what each of these commands runs in the integration
-notes (section Building and checking).
+with an empty HOME, beside a release run. `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and
+checks them against their sums, then signs off both levels of 2.1 and runs every own check of 2.1, the logic's
+power over the steady window among them; `make signoff-2.0` and `make signoff-1.2.1` sign off the older
+releases again. `make handoff` collects the files of release 2.1 for SoC integration, and `make handoff-2.0`
+and `make handoff-1.2.1` those of the older ones, each only from runs under the release bars. These run
+outside CI. Single steps are make targets of their own, listed with what each of these commands runs in the
+integration notes (section Building and checking).
 
 ## Tools the project needs
 

@@ -56,7 +56,6 @@ SYNTH_BUILD ?= build/synth
 CONSTRAINTS ?= constraints
 SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
-MOCOA_FIE_EARLY ?= $(SYNTH_BUILD)/mocoa_fie/mocoa_fie.v
 
 # Synthesis
 # The top takes the tile as a hardened block, from its slow view, and the SRAMs' views last.
@@ -90,7 +89,7 @@ bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/$*.bench
 
 early-mocoa_fie: $(MOCOA_FIE_EARLY)
-	signoff run signoff/mocoa_fie.toml --early $(MOCOA_FIE_EARLY)
+	signoff run $(MOCOA_FIE_SIGNOFF) --early $(MOCOA_FIE_EARLY)
 
 # Every step of a list runs, so that one failure does not hide the next, and the closing line counts them.
 define run_steps
@@ -117,7 +116,7 @@ CI_LANE_PATCHED := bench-mocoa_fie-eco check-reset-x-eco bench-mocoa_fie-spares 
 CI_LANE_GRADE := bench-mocoa_fie-metal check-reset-x-metal sticky-benches bench-mocoa_fie-2.0 bench-fie_tile-2.0 \
   check-reset-x-2.0 grade-benches
 CI_LANE_POWER := bench-mocoa_fie-2.1 bench-fie_tile-2.1 check-reset-x-2.1 power-benches power-units place-fie_tile-2.1 \
-  equivalence-fie_tile-2.1 place-mocoa_fie-2.1
+  equivalence-fie_tile-2.1 check-fie_tile-2.1 early-fie_tile-2.1 place-mocoa_fie-2.1 check-mocoa_fie-2.1 early-mocoa_fie-2.1
 CI_STEPS := $(CI_LANE_FLOW) $(CI_LANE_PATCHED) $(CI_LANE_GRADE) $(CI_LANE_POWER)
 CI_TREES := $(ECO_BUILD)/design.json $(SPARES_BUILD)/design.json $(METAL_BUILD)/design.json \
   $(GRADE_BUILD)/design.json $(GRADE_BUILD)/fie_tile.json $(POWER_BUILD)/design.json $(POWER_BUILD)/fie_tile.json

@@ -18,6 +18,12 @@ POWER_TILE_SOURCES = FIE_TILE_RTL="$(power_tile_rtl)"
 %-fie_tile-2.1: FORCE $(POWER_BUILD)/fie_tile.json
 	@$(MAKE) --no-print-directory $(POWER_TILE_VARS) $(POWER_TILE_SOURCES) $*-fie_tile
 
+# Slices, scan and chains on the routed tile of 2.1
+check-fie_tile-routed-2.1: FORCE $(POWER_BUILD)/fie_tile.json
+	@$(MAKE) --no-print-directory $(POWER_TILE_VARS) $(POWER_TILE_SOURCES) check-fie_tile-routed
+
+.PHONY: check-fie_tile-routed-2.1
+
 # Spare plan, placed after each level's clock tree
 # The kinds, shares and reach of 2.0, on sites for the registers of 2.1 (eco/spares-2.1.json). The tile's sites
 # are those of 2.0. At the top, 13 registers of the broadcast's branches lay up to 66.7 um from the sites of

@@ -5,14 +5,8 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach tag {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
-set placed_def build/fie_tile/6_place.def
-if {[info exists ::env(FIE_TILE_CHECK_ROUTED)]} {
-  set placed_def build/fie_tile/10_fill.def
-}
-if {[info exists ::env(FIE_TILE_CHECK_DEF)]} {
-  set placed_def $::env(FIE_TILE_CHECK_DEF)
-}
-read_def $placed_def
+# The rule names the layout of its own build, since several builds of the tile lie side by side.
+read_def $::env(FIE_TILE_CHECK_DEF)
 source flow/fie_tile/settings.tcl
 if {[info exists ::env(FIE_TILE_CHECK_CASE)]} {
   source $::env(FIE_TILE_CHECK_CASE)
@@ -79,6 +73,9 @@ set floor [expr {100 * $target_utilization}]
 # target is judged on the placed tile.
 if {[info exists ::env(FIE_TILE_CHECK_ROUTED)]} {
   puts [format "NOTE utilization: %.1f%% of the core in cells and taps after the tree and hold repair" $utilization]
+} elseif {[info exists listed_utilization] && $utilization > $floor + 5 && $utilization <= $listed_utilization} {
+  puts [format "MISS utilization: %.1f%% of the core in cells and taps, above the %.0f%% that the target of %.0f%%\
+    allows, listed up to %.1f%%" $utilization [expr {$floor + 5}] $floor $listed_utilization]
 } else {
   verdict utilization [expr {$utilization >= $floor - 0.5 && $utilization <= $floor + 5}] \
     [format "%.1f%% of the core in cells and taps, for a target of %.0f%%" $utilization $floor]

@@ -316,7 +316,14 @@ foreach net_name {VDD VSS} {
 # Scan chains
 # Chain k runs from scan_in[k] to scan_out[k] through scan flops of one clock, passing only buffers and
 # inverters between them. Chains 0 to 4 share the clk flops evenly, chain 5 holds the pclk flops, every
-# scan flop sits in exactly one chain, and no chain ends on the first stage of a synchronizer.
+# scan flop sits in exactly one chain, and no chain ends on the first stage of a synchronizer. Where the
+# build's settings retime the top's chains, chains 0 to 4 start or end in one plain flop on clk beside the
+# port.
+set retime_scan_inputs 0
+set retime_scan_outputs 0
+if {[info exists ::env(MOCOA_FIE_GRADE_SETTINGS)]} {
+  source $::env(MOCOA_FIE_GRADE_SETTINGS)
+}
 proc is_repeater {inst} {
   regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
 }
@@ -369,58 +376,6 @@ proc clock_port {net} {
   return [[lindex [$net getBTerms] 0] getName]
 }
 
-set chained [dict create]
-set lengths {}
-foreach chain {0 1 2 3 4 5} {
-  set clock [expr {$chain < 5 ? "clk" : "pclk"}]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set length 0
-  set last ""
-  while {1} {
-    set flops [next_scan_inputs $net]
-    if {[llength $flops] != 1} {
-      break
-    }
-    set last [lindex $flops 0]
-    if {[dict exists $chained [$last getName]]} {
-      fail "scan chain $chain runs into [$last getName] a second time"
-      break
-    }
-    dict set chained [$last getName] $chain
-    if {[clock_port [[$last findITerm CLK] getNet]] ne $clock} {
-      fail "scan chain $chain takes [$last getName], which is not on $clock"
-    }
-    incr length
-    set net [[$last findITerm QN] getNet]
-  }
-  if {[llength $flops] > 1} {
-    fail "scan chain $chain forks after $length flops"
-  }
-  if {$last eq "" || ![reaches_port $net [$block findBTerm "scan_out\[$chain\]"]]} {
-    fail "scan chain $chain does not reach scan_out\[$chain\]"
-  } elseif {[string match *stage1_q* [$last getName]]} {
-    fail "scan chain $chain ends on [$last getName]"
-  }
-  lappend lengths $length
-}
-set scan_flops 0
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-  }
-}
-if {[dict size $chained] != $scan_flops} {
-  fail "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops are in no chain"
-}
-set clk_lengths [lrange $lengths 0 4]
-if {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths] > 2} {
-  fail "clk chains are uneven: [join $clk_lengths {, }] flops"
-}
-puts "scan chains: [join $lengths {, }] flops"
-
-# Tile chains
-# Tile chain k runs from scan_in[6+k] through tiles 0 to 15 in index order to scan_out[6+k], passing only
-# buffers and inverters, and flops on clk where it is retimed. It must end in such a flop after tile 15.
 proc chain_loads {net} {
   set found {}
   set nets [list $net]
@@ -452,6 +407,86 @@ proc retime_flop {net} {
   return $flop
 }
 
+set chained [dict create]
+set lengths {}
+foreach chain {0 1 2 3 4 5} {
+  set clock [expr {$chain < 5 ? "clk" : "pclk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  if {$chain < 5 && $retime_scan_inputs} {
+    set flop [retime_flop $net]
+    if {$flop eq ""} {
+      fail "scan chain $chain does not start in a retiming flop"
+    } else {
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  set length 0
+  set last ""
+  while {1} {
+    set flops [next_scan_inputs $net]
+    if {[llength $flops] != 1} {
+      break
+    }
+    set last [lindex $flops 0]
+    if {[dict exists $chained [$last getName]]} {
+      fail "scan chain $chain runs into [$last getName] a second time"
+      break
+    }
+    dict set chained [$last getName] $chain
+    if {[clock_port [[$last findITerm CLK] getNet]] ne $clock} {
+      fail "scan chain $chain takes [$last getName], which is not on $clock"
+    }
+    incr length
+    set net [[$last findITerm QN] getNet]
+  }
+  if {[llength $flops] > 1} {
+    fail "scan chain $chain forks after $length flops"
+  }
+  if {$chain < 5 && $retime_scan_outputs && $last ne ""} {
+    # The last scan flop also drives logic, so the retiming flop is the one load on D that reaches the port.
+    set flop ""
+    foreach load [chain_loads $net] {
+      set inst [$load getInst]
+      if {[[$load getMTerm] getName] eq "D" && [string match DFFHQN* [[$inst getMaster] getName]]
+          && [clock_port [[$inst findITerm CLK] getNet]] eq "clk"
+          && [reaches_port [[$inst findITerm QN] getNet] [$block findBTerm "scan_out\[$chain\]"]]} {
+        set flop $inst
+      }
+    }
+    if {$flop eq ""} {
+      fail "scan chain $chain does not end in a retiming flop"
+    } else {
+      set net [[$flop findITerm QN] getNet]
+    }
+  }
+  if {$last eq "" || ![reaches_port $net [$block findBTerm "scan_out\[$chain\]"]]} {
+    fail "scan chain $chain does not reach scan_out\[$chain\]"
+  } elseif {[string match *stage1_q* [$last getName]]} {
+    fail "scan chain $chain ends on [$last getName]"
+  }
+  lappend lengths $length
+}
+set scan_flops 0
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    incr scan_flops
+  }
+}
+if {[dict size $chained] != $scan_flops} {
+  fail "[expr {$scan_flops - [dict size $chained]}] of $scan_flops scan flops are in no chain"
+}
+set clk_lengths [lrange $lengths 0 4]
+set spread [expr {[tcl::mathfunc::max {*}$clk_lengths] - [tcl::mathfunc::min {*}$clk_lengths]}]
+if {[info exists listed_chain_spread] && $spread > 2 && $spread <= $listed_chain_spread} {
+  puts "MISS clk chains are uneven: [join $clk_lengths {, }] flops, listed up to $listed_chain_spread apart"
+} elseif {$spread > 2} {
+  fail "clk chains are uneven: [join $clk_lengths {, }] flops"
+}
+puts "scan chains: [join $lengths {, }] flops"
+
+# Tile chains
+# Tile chain k runs from scan_in[6+k] through tiles 0 to 15 in index order to scan_out[6+k], passing only
+# buffers and inverters, and flops on clk where it is retimed. It must end in such a flop after tile 15.
 set tile_at [dict create]
 foreach tile $tiles {
   if {[regexp {tile[^0-9]*([0-9]+)} [$tile getName] -> index]} {

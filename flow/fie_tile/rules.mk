@@ -165,21 +165,22 @@ $(FIE_TILE_BUILD)/equivalence_routed.passed: $(FIE_TILE_BUILD)/equivalence_route
 
 # Floorplan and scan targets on the placed tile; the case must fail them
 check-fie_tile: $(FIE_TILE_BUILD)/6_place.def
-	$(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check.log 2>&1 \
-	  || { cat $(FIE_TILE_BUILD)/logs/check.log; exit 1; }
-	@grep -E '^(PASS|FAIL|chain)' $(FIE_TILE_BUILD)/logs/check.log
-	! FIE_TILE_CHECK_CASE=tests/cases/fie_tile_check_faults.tcl $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit \
-	  scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check_case.log 2>&1
+	$(FIE_TILE_PATHS) FIE_TILE_CHECK_DEF=$< $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl \
+	  > $(FIE_TILE_BUILD)/logs/check.log 2>&1 || { cat $(FIE_TILE_BUILD)/logs/check.log; exit 1; }
+	@grep -E '^(PASS|FAIL|MISS|chain)' $(FIE_TILE_BUILD)/logs/check.log
+	! $(FIE_TILE_PATHS) FIE_TILE_CHECK_DEF=$< FIE_TILE_CHECK_CASE=tests/cases/fie_tile_check_faults.tcl $(FIE_TILE_PIN) \
+	  $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl > $(FIE_TILE_BUILD)/logs/check_case.log 2>&1
 	@grep -E '^FAIL' $(FIE_TILE_BUILD)/logs/check_case.log
-	@for target in pins slices scan chains; do \
+	@for target in utilization pins slices scan chains; do \
 	  grep -q "^FAIL $$target:" $(FIE_TILE_BUILD)/logs/check_case.log || { echo "fault case: $$target passed"; exit 1; }; \
 	done
 
 # The same targets on the routed tile, where the slices and chains must still hold
 check-fie_tile-routed: $(FIE_TILE_BUILD)/10_fill.def
-	FIE_TILE_CHECK_ROUTED=1 $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit scripts/check_fie_tile.tcl \
+	$(FIE_TILE_PATHS) FIE_TILE_CHECK_DEF=$< FIE_TILE_CHECK_ROUTED=1 $(FIE_TILE_PIN) $(OPENROAD) -no_splash -exit \
+	  scripts/check_fie_tile.tcl \
 	  > $(FIE_TILE_BUILD)/logs/check_routed.log 2>&1 || { cat $(FIE_TILE_BUILD)/logs/check_routed.log; exit 1; }
-	@grep -E '^(PASS|FAIL|NOTE|chain)' $(FIE_TILE_BUILD)/logs/check_routed.log
+	@grep -E '^(PASS|FAIL|MISS|NOTE|chain)' $(FIE_TILE_BUILD)/logs/check_routed.log
 
 # Constraints and taps of the placed tile against its limits
 early-fie_tile: $(FIE_TILE_BUILD)/6_place.def

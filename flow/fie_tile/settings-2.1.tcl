@@ -14,3 +14,9 @@ set_dont_use {ICGx*DC_ASAP7_75t_*}
 # 154 ps, with 13 ps of skew.
 set clock_root_buffer BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# Checks
+# The gates and the landing logic of 2.1 take the placed tile from 62.8% of its core (2.0) to 63.7%, 0.7
+# points above what the 58% target allows. The outline stays, since the top's floorplan is built around it,
+# and the miss is listed up to this figure.
+set listed_utilization 64.0

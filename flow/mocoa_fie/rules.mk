@@ -86,12 +86,12 @@ $(MOCOA_FIE_BUILD)/constraints.passed: $(MOCOA_FIE_BUILD)/constraints.stamp
 # Floorplan targets on the placed top; the case must fail them
 check-mocoa_fie: $(MOCOA_FIE_BUILD)/placed.def
 	$(call mocoa_fie_stage,check,$(OPENROAD) -no_splash -exit scripts/check_floorplan_top.tcl)
-	@grep -E '^(widest|pins|scan|cells|floorplan)' $(MOCOA_FIE_LOGS)/check.log
+	@grep -E '^(widest|pins|scan|cells|floorplan|MISS)' $(MOCOA_FIE_LOGS)/check.log
 	! $(MOCOA_FIE_ENV) MOCOA_FIE_CHECK_CASE=tests/cases/top_floorplan_faults.tcl \
 	  $(OPENROAD) -no_splash -exit scripts/check_floorplan_top.tcl > $(MOCOA_FIE_LOGS)/check_case.log 2>&1
 	@grep -E '^FAIL' $(MOCOA_FIE_LOGS)/check_case.log
 	@for fault in 'channel to the east' 'notch edge' 'blocks the pin edge' 'hold room' '^FAIL scan chain' \
-	  '^FAIL tile chain'; do \
+	  '^FAIL tile chain' $(if $(MOCOA_FIE_GRADE_SETTINGS),'chain 1 does not end in a retiming flop'); do \
 	  grep -q "$$fault" $(MOCOA_FIE_LOGS)/check_case.log || { echo "fault case: '$$fault' passed"; exit 1; }; \
 	done
 

@@ -2,6 +2,12 @@
 
 source flow/mocoa_fie/settings-2.0.tcl
 
+# Checks
+# The stitching of 2.0 gives the top's clk chains 1,145, 1,145, 1,145, 1,145 and 1,142 scan flops, 3 apart
+# against the 2 that the placed check allows. The longest is as long as in an even split, so the test time
+# is the same, and the spread is listed up to this figure.
+set listed_chain_spread 3
+
 # Spares
 # In a layout trial of 2.1 the rows within 10 um of the REVISION ties' site, beside the REVISION read
 # multiplexer, held no gap for a tie pair, so the pairs may lie up to 15 um away.

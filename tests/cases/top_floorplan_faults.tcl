@@ -1,4 +1,4 @@
-# Bad input for scripts/check_floorplan_top.tcl: six floorplan and scan faults on a good placed top.
+# Bad input for scripts/check_floorplan_top.tcl: floorplan and scan faults on a good placed top.
 # The check must fail on each of them (make check-mocoa_fie), with these lines among others:
 #   FAIL g_tile\[0\].u_tile: channel to the east is 14.180 um
 #   FAIL pin frame_done at (400.788, 127.475) is on the notch edge
@@ -6,6 +6,7 @@
 #   FAIL the hold room in front of u_output.u_sram_0.u_ram is open to logic
 #   FAIL scan chain K does not reach scan_out[K], for the chain K that holds the opened flop
 #   FAIL tile chain 0 does not reach scan_out[6] from scan_out_retime_0
+#   FAIL scan chain 1 does not end in a retiming flop, where the top's chains are retimed
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -69,3 +70,9 @@ set flop [$block findInst scan_out_retime_0]
 set port [$block findBTerm "scan_out\[6\]"]
 $port disconnect
 $port connect [[$flop findITerm D] getNet]
+
+# Take the retiming flop off the end of the top's chain 1, where the chains have one
+set flop [$block findInst scan_out_retime_top_1]
+if {$flop ne "NULL"} {
+  [$flop findITerm D] disconnect
+}

@@ -33,7 +33,7 @@ HANDOFF_TOP_BUILD := $(POWER_TOP)
 HANDOFF_TOP_RUN := mocoa_fie-2.1
 HANDOFF_TILE_BUILD := $(POWER_TILE)
 HANDOFF_TILE_RUN := fie_tile-2.1
-HANDOFF_CONSTRAINTS := $(GRADE_CONSTRAINTS)
+HANDOFF_CONSTRAINTS := $(POWER_CONSTRAINTS)
 include flow/handoff.mk
 
 # The set of release 2.0, from both levels laid out at 833 ps and their sign-off runs, in a folder of its own

@@ -3,7 +3,7 @@
 
 POWER_BUILD := build/2.1
 POWER_TREE := $(POWER_BUILD)/tree
-POWER_PATCHES := $(GRADE_PATCHES) eco/power.patch
+POWER_PATCHES := $(GRADE_PATCHES) eco/power.patch eco/fixes-2.1.patch
 POWER_REVISION := 0x020100
 POWER_CHECKS := $(POWER_BUILD)/checks
 

@@ -3,6 +3,8 @@
 # NAME-fie_tile there, and NAME-mocoa_fie-2.1 the top's.
 
 POWER_LAYOUT := build/2.1
+# The top of 2.1 has constraints of its own (constraints/2.1); the tile keeps those of speed grade 2.0.
+POWER_CONSTRAINTS := constraints/2.1
 POWER_TILE := $(POWER_LAYOUT)/fie_tile
 POWER_TILE_SYNTH := $(POWER_LAYOUT)/synth
 POWER_SPARES := $(POWER_LAYOUT)/spares
@@ -50,7 +52,7 @@ POWER_TOP := $(POWER_LAYOUT)/mocoa_fie
 POWER_TOP_SYNTH := $(POWER_LAYOUT)/synth/top
 POWER_TILE_VIEWS := $(POWER_TILE)/views
 POWER_TOP_VARS := MOCOA_FIE_BUILD=$(POWER_TOP) MOCOA_FIE_NETLIST=$(POWER_TOP_SYNTH)/mocoa_fie_ties.v \
-  MOCOA_FIE_SDC=$(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc FIE_TILE_LEF=$(POWER_TILE_VIEWS)/fie_tile.lef \
+  MOCOA_FIE_SDC=$(POWER_CONSTRAINTS)/mocoa_fie.func.sdc FIE_TILE_LEF=$(POWER_TILE_VIEWS)/fie_tile.lef \
   FIE_TILE_LIB=$(POWER_TILE_VIEWS)/fie_tile_slow.lib FIE_TILE_GDS=$(POWER_TILE_VIEWS)/fie_tile.gds \
   FIE_TILE_ROUTED_NETLIST=$(POWER_TILE_VIEWS)/fie_tile.v FIE_TILE_SPEF=$(POWER_TILE_VIEWS)/fie_tile.spef \
   MOCOA_FIE_SIGNOFF=signoff/mocoa_fie-2.1.toml MOCOA_FIE_SPARE_PLAN=$(POWER_SPARES)/mocoa_fie.tcl \
@@ -61,8 +63,12 @@ power_top_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(s
 
 # The tree's stamp holds the patch, so that a change of the top's RTL synthesizes again.
 $(POWER_TOP_SYNTH)/synth.stamp: FORCE $(POWER_BUILD)/design.json $(POWER_BUILD)/tree.stamp \
-  $(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc tools/synth.tcl $(POWER_TILE_VIEWS)/fie_tile_slow.lib
+  $(POWER_CONSTRAINTS)/mocoa_fie.func.sdc tools/synth.tcl $(POWER_TILE_VIEWS)/fie_tile_slow.lib
 	$(content_stamp)
+
+# The sub-make of the top is given the tile's constraints folder, which the top's synthesis must not read, and
+# which its prerequisites keep.
+$(POWER_TOP_SYNTH)/mocoa_fie.v: private override CONSTRAINTS = $(POWER_CONSTRAINTS)
 
 $(POWER_TOP_SYNTH)/mocoa_fie.v: $(POWER_TOP_SYNTH)/synth.stamp
 	$(call synthesize,mocoa_fie,blackbox=fie_tile blackbox=fie_revision macro_lib=$(POWER_TILE_VIEWS)/fie_tile_slow.lib \

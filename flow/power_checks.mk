@@ -15,7 +15,7 @@ $(POWER_CHECK_STEPS): GRADE_CHECKS = $(POWER_CHECKS)
 # Flat timing
 POWER_FLAT := $(POWER_CHECKS)/flat
 POWER_FLAT_ENV := PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 MOCOA_FIE_RESULTS=$(POWER_TOP) \
-  MOCOA_FIE_REPORTS=$(POWER_TOP)/reports MOCOA_FIE_SDC=$(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc \
+  MOCOA_FIE_REPORTS=$(POWER_TOP)/reports MOCOA_FIE_SDC=$(POWER_CONSTRAINTS)/mocoa_fie.func.sdc \
   FIE_TILE_LEF=$(POWER_TILE_LEF) FIE_TILE_LIB=$(POWER_TILE_VIEWS)/fie_tile_slow.lib THREADS=4
 
 define power_flat_timing
@@ -25,7 +25,7 @@ define power_flat_timing
 endef
 
 flat-timing-2.1: route-mocoa_fie-2.1 views-fie_tile-2.1 \
-  $(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc $(GRADE_CONSTRAINTS)/mocoa_fie.shift.sdc $(MOCOA_FIE_FLOW)/flat_timing.tcl
+  $(POWER_CONSTRAINTS)/mocoa_fie.func.sdc $(POWER_CONSTRAINTS)/mocoa_fie.shift.sdc $(MOCOA_FIE_FLOW)/flat_timing.tcl
 	@mkdir -p $(POWER_FLAT)/fault
 	@failed=0; \
 	for mode in func shift; do \

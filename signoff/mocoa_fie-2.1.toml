@@ -42,11 +42,11 @@ max = 27.0
 
 [[mode]]
 name = "func"
-sdc = ["constraints/2.0/mocoa_fie.func.sdc"]
+sdc = ["constraints/2.1/mocoa_fie.func.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/2.0/mocoa_fie.shift.sdc"]
+sdc = ["constraints/2.1/mocoa_fie.shift.sdc"]
 
 [[crossing]]
 scheme = "reset"

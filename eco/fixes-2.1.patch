@@ -5,14 +5,13 @@ recovery of speed grade 2.0).
 diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -75,7 +75,9 @@
+@@ -75,7 +75,8 @@
        "+test=earliest",
        "+test=commit",
        "+test=starts",
 -      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5"
 +      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+5",
-+      "+test=reset_valids +seed=1",
-+      "+test=scan_shift"
++      "+test=reset_valids_scan_shift +seed=1"
      ],
      "timescale": "1ns/1ps"
    },
@@ -142,7 +141,7 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
  
    int clk_low_edges = 0;
    int clk_high_edges = 0;
-@@ -1595,6 +1599,232 @@
+@@ -1595,6 +1599,239 @@
      run_frame(1, "reset_random");
    endtask
  
@@ -331,18 +330,25 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
 +    clk_period_ns = period_ns;
 +  endtask
 +
-+  task automatic test_scan_shift();
++  // After another test, the shift starts from both resets instead of power-up.
++  task automatic test_scan_shift(input logic after_test);
 +    real functional_ns;
 +    realtime shift_start;
 +    int shift_cycles;
-+    cycle_limit = 30000;
-+    memory.random_state = 32'h9E37_79B9 ^ 32'(seed);
 +    shift_cycles = 200;
 +    if ($value$plusargs("shift_cycles=%d", shift_cycles))
 +      $display("shift of %0d cycles", shift_cycles);
-+    load_case("errors");
-+    memory_fixed(10, 10);
-+    power_up();
++    if (after_test) begin
++      cycle_limit = clk_cycle + 30000;
++      memory_fixed(10, 10);
++      reset_both(1'b0);
++    end else begin
++      cycle_limit = 30000;
++      memory.random_state = 32'h9E37_79B9 ^ 32'(seed);
++      load_case("errors");
++      memory_fixed(10, 10);
++      power_up();
++    end
 +    repeat (10) @(negedge clk);
 +
 +    // shift
@@ -375,12 +381,17 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
    // The design's own assertions are held off until both synchronized resets
    // have sampled their pins low, because from a random start state the
    // synchronizer outputs, and so every check gated by them, are random.
-@@ -1627,6 +1857,8 @@
+@@ -1627,6 +1864,13 @@
        "commit": test_commit();
        "starts": test_starts();
        "reset_random": test_reset_random();
 +      "reset_valids": test_reset_valids();
-+      "scan_shift": test_scan_shift();
++      "scan_shift": test_scan_shift(1'b0);
++      // Sign-off takes at most 12 runs, so the design file runs these two as one.
++      "reset_valids_scan_shift": begin
++        test_reset_valids();
++        test_scan_shift(1'b1);
++      end
        default: fail($sformatf("unknown test %s", test));
      endcase
      repeat (10) @(negedge clk);

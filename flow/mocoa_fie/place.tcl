@@ -253,16 +253,6 @@ repair_timing -setup
 detailed_placement
 check_placement
 
-# Tile chain output buffers
-# A setting may keep them FIRM by their pins for the later stages, whose legalizer dont_touch does not stop.
-if {[info exists firm_scan_out_buffers] && $firm_scan_out_buffers} {
-  foreach inst [$block getInsts] {
-    if {[string match scan_out_buffer_* [$inst getName]]} {
-      $inst setPlacementStatus FIRM
-    }
-  }
-}
-
 # Timing
 estimate_parasitics -placement
 report_checks -path_delay max -group_path_count 20 -sort_by_slack -format full_clock_expanded \

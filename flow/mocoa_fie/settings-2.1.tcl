@@ -2,13 +2,6 @@
 
 source flow/mocoa_fie/settings-2.0.tcl
 
-# Tile chain output buffers
-# Each stands at its tile's scan_out pin, since the latch behind the pin drives it weakly. dont_touch keeps
-# the repairs off them but not the legalizer, which in the later stages moved 82 of the 128 by over 5 um.
-# One went 60 um round its tile, the repair buffered the detour, and the hop from tile 4 to tile 5, a half
-# cycle from the falling edge, missed setup by 13.7 ps at sign-off. They stay FIRM like the spares.
-set firm_scan_out_buffers 1
-
 # Checks
 # The stitching of 2.0 gives the top's clk chains 1,145, 1,145, 1,145, 1,145 and 1,142 scan flops, 3 apart
 # against the 2 that the placed check allows. The longest is as long as in an even split, so the test time

@@ -163,8 +163,8 @@ SIGNOFF_1_2_1_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 s
 SIGNOFF_2_0_STEPS := signoff-fie_tile-2.0 signoff-mocoa_fie-2.0 flat-timing-2.0 scan-flush-2.0 check-spares-2.0 \
   check-clock-2.0 check-ir-sum-2.0 ir-sram-estimate-2.0 check-slvt-2.0 check-lef-pins-2.0 check-reset-x-2.0 \
   grade-benches
-SIGNOFF_2_1_STEPS := signoff-fie_tile-2.1 signoff-mocoa_fie-2.1 $(POWER_CHECK_STEPS) check-reset-x-2.1 power-benches \
-  power-units steady-power-compare
+SIGNOFF_2_1_STEPS := signoff-fie_tile-2.1 check-fie_tile-routed-2.1 signoff-mocoa_fie-2.1 $(POWER_CHECK_STEPS) \
+  check-reset-x-2.1 power-benches power-units steady-power-compare
 SIGNOFF_STEPS := check-release-1.0.1 check-release-1.1 check-release-1.2 check-release-1.2.1 check-release-2.0 \
   $(SIGNOFF_2_1_STEPS)
 

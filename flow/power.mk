@@ -48,11 +48,17 @@ $(POWER_SPARES)/fie_tile.tcl $(POWER_SPARES)/mocoa_fie.tcl: $(POWER_SPARES)/%.tc
 
 # Top: synthesis of the sources of 2.1 against the slow view of the tile of 2.1, with fie_revision a black
 # box and the REVISION ties in its place
+# The top is laid out from the sources and constraints of 2.1 as first released, without
+# eco/fixes-2.1.patch and constraints/2.1, which gives its routed top of 9413b7e up to detailed route. The
+# ECO stage (eco/reset_valids.tcl) then adds the gates that the patch adds to the top's RTL, on the
+# constraints of 2.1, which the finished top keeps. Sign-off proves the result equal to the patched sources.
 POWER_TOP := $(POWER_LAYOUT)/mocoa_fie
 POWER_TOP_SYNTH := $(POWER_LAYOUT)/synth/top
+POWER_LAYOUT_SYNTH := $(POWER_LAYOUT)/synth/layout
 POWER_TILE_VIEWS := $(POWER_TILE)/views
-POWER_TOP_VARS := MOCOA_FIE_BUILD=$(POWER_TOP) MOCOA_FIE_NETLIST=$(POWER_TOP_SYNTH)/mocoa_fie_ties.v \
-  MOCOA_FIE_SDC=$(POWER_CONSTRAINTS)/mocoa_fie.func.sdc FIE_TILE_LEF=$(POWER_TILE_VIEWS)/fie_tile.lef \
+POWER_TOP_VARS := MOCOA_FIE_BUILD=$(POWER_TOP) MOCOA_FIE_NETLIST=$(POWER_LAYOUT_SYNTH)/mocoa_fie_ties.v \
+  MOCOA_FIE_ECO=eco/reset_valids.tcl MOCOA_FIE_SDC=$(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc \
+  MOCOA_FIE_FINAL_SDC=$(POWER_CONSTRAINTS)/mocoa_fie.func.sdc FIE_TILE_LEF=$(POWER_TILE_VIEWS)/fie_tile.lef \
   FIE_TILE_LIB=$(POWER_TILE_VIEWS)/fie_tile_slow.lib FIE_TILE_GDS=$(POWER_TILE_VIEWS)/fie_tile.gds \
   FIE_TILE_ROUTED_NETLIST=$(POWER_TILE_VIEWS)/fie_tile.v FIE_TILE_SPEF=$(POWER_TILE_VIEWS)/fie_tile.spef \
   MOCOA_FIE_SIGNOFF=signoff/mocoa_fie-2.1.toml MOCOA_FIE_SPARE_PLAN=$(POWER_SPARES)/mocoa_fie.tcl \
@@ -77,10 +83,46 @@ $(POWER_TOP_SYNTH)/mocoa_fie.v: $(POWER_TOP_SYNTH)/synth.stamp
 $(POWER_TOP_SYNTH)/mocoa_fie_ties.v: $(POWER_TOP_SYNTH)/mocoa_fie.v eco/revision_ties.py
 	python3 eco/revision_ties.py ties $< $@ $(POWER_REVISION)
 
+# The layout's sources: the patches of 2.1 but the fixes
+POWER_LAYOUT_PATCHES := $(GRADE_PATCHES) eco/power.patch
+POWER_LAYOUT_TREE := $(POWER_BUILD)/layout_tree
+
+$(POWER_BUILD)/layout_tree.stamp: FORCE $(POWER_LAYOUT_PATCHES) $(ECO_SOURCES) eco/design_json.py
+	$(content_stamp)
+
+$(POWER_BUILD)/layout.json: $(POWER_BUILD)/layout_tree.stamp
+	@rm -rf $(POWER_LAYOUT_TREE)
+	@mkdir -p $(POWER_LAYOUT_TREE)
+	@cp -r rtl tb model tests design.json $(POWER_LAYOUT_TREE)/
+	@for patch in $(POWER_LAYOUT_PATCHES); do \
+	  patch --fuzz=0 --no-backup-if-mismatch -s -p1 -d $(POWER_LAYOUT_TREE) < $$patch || exit 1; \
+	done
+	python3 eco/design_json.py $(POWER_LAYOUT_TREE) $@
+
+power_layout_rtl = $$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+  $(POWER_BUILD)/layout.json)
+
+$(POWER_LAYOUT_SYNTH)/synth.stamp: FORCE $(POWER_BUILD)/layout.json $(POWER_BUILD)/layout_tree.stamp \
+  $(GRADE_CONSTRAINTS)/mocoa_fie.func.sdc tools/synth.tcl $(POWER_TILE_VIEWS)/fie_tile_slow.lib
+	$(content_stamp)
+
+$(POWER_LAYOUT_SYNTH)/mocoa_fie.v: $(POWER_LAYOUT_SYNTH)/synth.stamp
+	$(call synthesize,mocoa_fie,blackbox=fie_tile blackbox=fie_revision macro_lib=$(POWER_TILE_VIEWS)/fie_tile_slow.lib \
+	  $(addprefix macro_lib=,$(SRAM_LIBS)) $(power_layout_rtl))
+
+$(POWER_LAYOUT_SYNTH)/mocoa_fie_ties.v: $(POWER_LAYOUT_SYNTH)/mocoa_fie.v eco/revision_ties.py
+	python3 eco/revision_ties.py ties $< $@ $(POWER_REVISION)
+
+# The ECO stage gives the layout the function of the patched sources, so it weighs their netlist too.
+ifeq ($(MOCOA_FIE_ECO),eco/reset_valids.tcl)
+$(MOCOA_FIE_BUILD)/eco.stamp: $(POWER_TOP_SYNTH)/mocoa_fie_ties.v
+endif
+
 # The top of 2.1 takes the signal pins of the top of 2.0, which kept those of the released top.
 POWER_PINS_FROM ?= $(GRADE_TOP)/placed.def
 
-%-mocoa_fie-2.1: FORCE $(POWER_PINS_FROM) $(POWER_BUILD)/design.json $(POWER_BUILD)/fie_tile.json
+%-mocoa_fie-2.1: FORCE $(POWER_PINS_FROM) $(POWER_BUILD)/design.json $(POWER_BUILD)/fie_tile.json \
+  $(POWER_BUILD)/layout.json
 	@$(MAKE) --no-print-directory $(POWER_TILE_VARS) $(POWER_TOP_VARS) $(POWER_TILE_SOURCES) \
 	  MOCOA_FIE_PINS_FROM=$(POWER_PINS_FROM) $*-mocoa_fie
 

@@ -5,7 +5,7 @@ set results $::env(MOCOA_FIE_RESULTS)
 set reports $::env(MOCOA_FIE_REPORTS)
 set_thread_count $::env(THREADS)
 
-read_db $results/route.odb
+read_db $results/$::env(MOCOA_FIE_FILL_DB)
 
 # Fill
 # Decaps where they fit and plain fillers in the last gaps, each in the threshold flavour of its neighbours,

@@ -4,6 +4,8 @@ MOCOA_FIE_BUILD ?= build/mocoa_fie
 MOCOA_FIE_NETLIST ?= build/synth/mocoa_fie/mocoa_fie.v
 MOCOA_FIE_SDC ?= constraints/mocoa_fie.func.sdc
 MOCOA_FIE_SHIFT_SDC := $(dir $(MOCOA_FIE_SDC))mocoa_fie.shift.sdc
+# Constraints of the finished top: those of the layout, unless a release's ECO stage changes them
+MOCOA_FIE_FINAL_SDC ?= $(MOCOA_FIE_SDC)
 FIE_TILE_LEF ?= build/fie_tile/views/fie_tile.lef
 FIE_TILE_LIB ?= build/fie_tile/views/fie_tile_slow.lib
 MOCOA_FIE_CPUS ?= 10-14
@@ -144,11 +146,26 @@ $(MOCOA_FIE_BUILD)/route.stamp: FORCE $(MOCOA_FIE_BUILD)/global_route.odb $(MOCO
 $(MOCOA_FIE_BUILD)/route.odb: $(MOCOA_FIE_BUILD)/route.stamp
 	$(call mocoa_fie_stage,route,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/route.tcl)
 
-$(MOCOA_FIE_BUILD)/fill.stamp: FORCE $(MOCOA_FIE_BUILD)/route.odb $(MOCOA_FIE_FLOW)/fill.tcl
+# A release may mend the routed top by an ECO script (MOCOA_FIE_ECO) between detailed route and fill.
+MOCOA_FIE_ECO ?=
+ifneq ($(MOCOA_FIE_ECO),)
+MOCOA_FIE_FILL_DB := eco.odb
+
+$(MOCOA_FIE_BUILD)/eco.stamp: FORCE $(MOCOA_FIE_BUILD)/route.odb $(MOCOA_FIE_ECO) $(MOCOA_FIE_COMMON) \
+  $(MOCOA_FIE_FINAL_SDC)
+	$(content_stamp)
+
+$(MOCOA_FIE_BUILD)/eco.odb: $(MOCOA_FIE_BUILD)/eco.stamp
+	$(call mocoa_fie_stage,eco,env MOCOA_FIE_SDC=$(MOCOA_FIE_FINAL_SDC) $(ROUTER_RUN) $(MOCOA_FIE_ECO))
+else
+MOCOA_FIE_FILL_DB := route.odb
+endif
+
+$(MOCOA_FIE_BUILD)/fill.stamp: FORCE $(MOCOA_FIE_BUILD)/$(MOCOA_FIE_FILL_DB) $(MOCOA_FIE_FLOW)/fill.tcl
 	$(content_stamp)
 
 $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef &: $(MOCOA_FIE_BUILD)/fill.stamp
-	$(call mocoa_fie_stage,fill,$(ROUTER_RUN) $(MOCOA_FIE_FLOW)/fill.tcl)
+	$(call mocoa_fie_stage,fill,env MOCOA_FIE_FILL_DB=$(MOCOA_FIE_FILL_DB) $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/fill.tcl)
 
 $(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/clock_report.tcl \
   $(MOCOA_FIE_CLOCK)
@@ -156,9 +173,11 @@ $(MOCOA_FIE_BUILD)/reports/clock_final.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA
 
 # Setup at SS and hold at FF of the routed top in each mode, on its extracted wires
 $(MOCOA_FIE_BUILD)/reports/final_timing.txt: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_FLOW)/final_report.tcl \
-  $(MOCOA_FIE_SDC) $(MOCOA_FIE_SHIFT_SDC)
-	$(call mocoa_fie_stage,final_func,env MOCOA_FIE_MODE=func $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
-	$(call mocoa_fie_stage,final_shift,env MOCOA_FIE_MODE=shift $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/final_report.tcl)
+  $(MOCOA_FIE_FINAL_SDC) $(dir $(MOCOA_FIE_FINAL_SDC))mocoa_fie.shift.sdc
+	$(call mocoa_fie_stage,final_func,env MOCOA_FIE_MODE=func MOCOA_FIE_SDC=$(MOCOA_FIE_FINAL_SDC) $(ROUTER_RUN) \
+	  $(MOCOA_FIE_FLOW)/final_report.tcl)
+	$(call mocoa_fie_stage,final_shift,env MOCOA_FIE_MODE=shift MOCOA_FIE_SDC=$(MOCOA_FIE_FINAL_SDC) $(ROUTER_RUN) \
+	  $(MOCOA_FIE_FLOW)/final_report.tcl)
 	@grep -h '^final' $(MOCOA_FIE_LOGS)/final_func.log $(MOCOA_FIE_LOGS)/final_shift.log | tee $@
 
 # GDS, merged with the kit's cells and the tile's GDS; the kit has no layout for the SRAMs
@@ -180,9 +199,9 @@ MOCOA_FIE_VIEWS := $(MOCOA_FIE_BUILD)/views/mocoa_fie.lef $(MOCOA_FIE_BUILD)/vie
   $(MOCOA_FIE_BUILD)/views/mocoa_fie_typical.lib $(MOCOA_FIE_BUILD)/views/mocoa_fie_fast.lib
 
 $(MOCOA_FIE_VIEWS) &: $(MOCOA_FIE_BUILD)/final.def $(MOCOA_FIE_BUILD)/final.spef $(MOCOA_FIE_FLOW)/views.tcl \
-  $(MOCOA_FIE_COMMON) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
+  $(MOCOA_FIE_COMMON) $(MOCOA_FIE_FINAL_SDC) $(FIE_TILE_LIB) $(FIE_TILE_TYPICAL_LIB) $(FIE_TILE_FAST_LIB)
 	@mkdir -p $(MOCOA_FIE_BUILD)/views
-	grep -v '^set_driving_cell' $(MOCOA_FIE_SDC) > $(MOCOA_FIE_BUILD)/views/mocoa_fie.views.sdc
+	grep -v '^set_driving_cell' $(MOCOA_FIE_FINAL_SDC) > $(MOCOA_FIE_BUILD)/views/mocoa_fie.views.sdc
 	$(call mocoa_fie_stage,views_slow,env VIEWS_CORNER=slow $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
 	$(call mocoa_fie_stage,views_typical,env VIEWS_CORNER=typical $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)
 	$(call mocoa_fie_stage,views_fast,env VIEWS_CORNER=fast $(ROUTER_RUN) $(MOCOA_FIE_FLOW)/views.tcl)

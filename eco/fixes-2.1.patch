@@ -131,7 +131,27 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
        #(clk_period_ns - high_ns) clk = 1'b1;
        #(high_ns) clk = 1'b0;
      end
-@@ -206,7 +209,8 @@
+@@ -111,6 +114,10 @@
+   logic [13:0]  scan_in = '0;
+   logic [13:0]  scan_out;
+ 
++  // While the tester shifts, the ports of a netlist carry the chains' bits, so the NoC bridge is held in
++  // reset and the port rules wait until both resets have acted again (test scan_shift).
++  logic scan_shifting = 1'b0;
++
+   mocoa_fie dut (
+     .clk         (clk),
+     .rst_n       (rst_n),
+@@ -152,7 +159,7 @@
+ 
+   fie_tb_memory memory (
+     .clk         (clk),
+-    .rst_n       (rst_n),
++    .rst_n       (rst_n && !scan_shifting),
+     .axi_araddr  (axi_araddr),
+     .axi_arvalid (axi_arvalid),
+     .axi_arready (axi_arready),
+@@ -206,7 +213,8 @@
    //
    // Edge A0 is the first to sample a reset pin low and R0 the first to
    // sample it high again. Handshakes may complete up to A2 and from R3 on,
@@ -141,7 +161,43 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
  
    int clk_low_edges = 0;
    int clk_high_edges = 0;
-@@ -1595,6 +1599,239 @@
+@@ -262,7 +270,7 @@
+       if (frame_running)
+         frames_aborted++;
+       frame_running = 1'b0;
+-    end else if (clk_checks_on) begin
++    end else if (clk_checks_on && !scan_shifting) begin
+       if ($isunknown({axi_arvalid, axi_rready, axi_awvalid, axi_wvalid, axi_bready, frame_ready, frame_done}))
+         fail("unknown valid, ready or sideband output after reset");
+       if ((axi_arvalid && $isunknown(axi_araddr)) || (axi_awvalid && $isunknown(axi_awaddr))
+@@ -270,7 +278,7 @@
+         fail("unknown AXI payload with its valid high");
+     end
+ 
+-    accepted = clk_checks_on && frame_start && frame_ready;
++    accepted = clk_checks_on && !scan_shifting && frame_start && frame_ready;
+     if (accepted) begin
+       if (frame_running)
+         fail("frame_start accepted while a frame is in progress");
+@@ -281,7 +289,7 @@
+       pclk_edges_after_accept = 0;
+       frame_holes_sent = 0;
+     end
+-    if (clk_checks_on && !clk_quiet) begin
++    if (clk_checks_on && !clk_quiet && !scan_shifting) begin
+       if (accepted_before && frame_ready)
+         fail("frame_ready high in the cycle after an accepted start");
+       else if (frame_running && !accepted && frame_ready && !frame_done)
+@@ -338,7 +346,7 @@
+       pclk_checks_on = 1'b1;
+       if (apb_pready !== 1'b0)
+         fail($sformatf("pclk domain in reset: pready %b", apb_pready));
+-    end else if (pclk_checks_on && $isunknown({apb_pready, apb_pslverr})) begin
++    end else if (pclk_checks_on && !scan_shifting && $isunknown({apb_pready, apb_pslverr})) begin
+       fail("unknown pready or pslverr after reset");
+     end
+   end
+@@ -1595,6 +1603,242 @@
      run_frame(1, "reset_random");
    endtask
  
@@ -313,6 +369,7 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
 +
 +    memory_fixed(10, 10);
 +    run_frame(0, "reset_valids, frame after the resets");
++    valids_watched = 1'b0;
 +  endtask
 +
 +  // Scan shift
@@ -360,6 +417,7 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
 +      #(ScanInputNs);
 +      if (cycle == 0)
 +        shift_start = $realtime;
++      scan_shifting = 1'b1;
 +      scan_en = 1'b1;
 +      scan_in = 14'(memory.draw(1 << 14));
 +    end
@@ -375,13 +433,14 @@ diff -ruN a/tb/mocoa_fie_tb.sv b/tb/mocoa_fie_tb.sv
 +    // functional frame after both resets
 +    repeat (10) @(negedge clk);
 +    reset_both(1'b0);
++    scan_shifting = 1'b0;
 +    run_frame(0, "scan_shift, frame after the shift");
 +  endtask
 +
    // The design's own assertions are held off until both synchronized resets
    // have sampled their pins low, because from a random start state the
    // synchronizer outputs, and so every check gated by them, are random.
-@@ -1627,6 +1864,13 @@
+@@ -1627,6 +1871,13 @@
        "commit": test_commit();
        "starts": test_starts();
        "reset_random": test_reset_random();

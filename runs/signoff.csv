@@ -99,22 +99,22 @@ mocoa_fie-2.0,wire_length_um,895106
 mocoa_fie-2.1,bench_cycles,11499
 mocoa_fie-2.1,bench_region_cycles,528
 mocoa_fie-2.1,bench_region_cycles_in_band,528
-mocoa_fie-2.1,cell_area_um2,4715.17
+mocoa_fie-2.1,cell_area_um2,4715.41
 mocoa_fie-2.1,core_area_um2,136348
 mocoa_fie-2.1,die_area_um2,136348
-mocoa_fie-2.1,excepted_endpoints,840
-mocoa_fie-2.1,exceptions,16
+mocoa_fie-2.1,excepted_endpoints,847
+mocoa_fie-2.1,exceptions,19
 mocoa_fie-2.1,grade_mpixel_per_s,582.051
 mocoa_fie-2.1,hold_slack_ns,0.010642
-mocoa_fie-2.1,max_delays_ns,0.833
+mocoa_fie-2.1,max_delays_ns,1.196
 mocoa_fie-2.1,mpixel_per_s,582.051
-mocoa_fie-2.1,own_power_mw,22.5636
+mocoa_fie-2.1,own_power_mw,22.5642
 mocoa_fie-2.1,period_ns,0.833
-mocoa_fie-2.1,power_mw,170.557
-mocoa_fie-2.1,setup_slack_ns,0.002194
-mocoa_fie-2.1,synth_cells,15555
-mocoa_fie-2.1,timed_endpoints,38921
-mocoa_fie-2.1,wire_length_um,840921
+mocoa_fie-2.1,power_mw,170.558
+mocoa_fie-2.1,setup_slack_ns,0.002153
+mocoa_fie-2.1,synth_cells,15554
+mocoa_fie-2.1,timed_endpoints,38920
+mocoa_fie-2.1,wire_length_um,841022
 mocoa_fie-eco,bench_cycles,11499
 mocoa_fie-eco,bench_region_cycles,528
 mocoa_fie-eco,bench_region_cycles_in_band,528

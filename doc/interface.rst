@@ -31,14 +31,16 @@ reset pins.
      - in
      - 1
      - 
-     - Compute clock, 0.943 ns (1.06 GHz); 0.833 ns (1.20 GHz) in release
-       2.0, the speed grade of release 1.2.1.
+     - Compute clock, 0.943 ns (1.06 GHz); 0.833 ns (1.20 GHz) in releases
+       2.0 and 2.1, the speed grade of release 1.2.1.
    * - ``rst_n``
      - in
      - 1
      - async
      - Reset of the ``clk`` domain, active low. It may change at any time and
-       is synchronized inside. The NoC bridge takes the same reset.
+       is synchronized inside. The NoC bridge takes the same reset. From
+       release 2.1 the pin also holds ``axi_arvalid``, ``axi_awvalid`` and
+       ``axi_wvalid`` low directly (`Ports during reset`_).
    * - ``axi_araddr``
      - out
      - 40
@@ -135,7 +137,8 @@ reset pins.
      - in
      - 1
      - 
-     - APB clock, 10 ns (100 MHz), asynchronous to ``clk``.
+     - APB clock, 10 ns (100 MHz), asynchronous to ``clk``. It must run
+       whenever ``clk`` runs.
    * - ``presetn``
      - in
      - 1
@@ -274,8 +277,12 @@ Port timing
      - 4 ns
 
 Every one of these ports is registered next to its pin inside the block.
-The budgets are the same in release 2.0, since they are wire delays outside
-the block.
+From release 2.1, ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` then
+pass an AND gate with the ``rst_n`` pin, so they fall between ``clk`` edges
+when ``rst_n`` falls, at most 363 ps after it. With the NoC's 470 ps, that
+keeps the path from ``rst_n`` to the bridge within one period of 0.833 ns.
+The budgets are the same in releases 2.0 and 2.1, since they are wire delays
+outside the block.
 
 Tile ports
 ----------
@@ -475,20 +482,21 @@ writes. RW registers read back what was last written to their fields.
      - REVISION
      - 23:16
      - RO
-     - 0x01
-     - MAJOR. Major release number (0x02 in release 2.0).
+     - 0x02
+     - MAJOR. Major release number (0x01 before release 2.0).
    * - 
      - 
      - 15:8
      - RO
-     - 0x02
-     - MINOR. Minor release number (0x00 in release 2.0).
+     - 0x01
+     - MINOR. Minor release number (0x02 in releases 1.2 and 1.2.1, 0x00 in
+       release 2.0).
    * - 
      - 
      - 7:0
      - RO
-     - 0x01
-     - PATCH. Patch release number (0x00 in releases 1.2 and 2.0).
+     - 0x00
+     - PATCH. Patch release number (0x01 in release 1.2.1).
    * - 0x010
      - SRC_A_LO
      - 31:6
@@ -573,7 +581,9 @@ The STATUS bits other than COMMIT_BUSY are flags of the ``clk`` side seen
 through two-flop synchronizers, so a read shows them up to three ``pclk``
 cycles late. COMMIT_BUSY is 1 from the COMMIT write until the handshake to
 ``clk`` has completed, and it reads 1 in every access that follows the write
-until then. RD_ERR and WR_ERR are held, as `Bus error flags`_ describes.
+until then. A read whose setup phase is sampled at the 6th rising ``pclk``
+edge after the COMMIT write completes, or later, returns COMMIT_BUSY = 0,
+unless a reset has acted since. RD_ERR and WR_ERR are held, as `Bus error flags`_ describes.
 
 The register file captures ``apb_prdata`` and ``apb_pslverr`` in the setup
 phase. A write takes effect at the end of its access phase, and a read in the
@@ -589,8 +599,9 @@ the two. What the resets do to HOLES is given in `One domain alone`_.
 
 REVISION is new in release 1.2. It holds the release number of the design,
 so release 1.2 reads ``0x0001_0200``, release 1.2.1 reads ``0x0001_0201``,
-release 2.0 (the function of 1.2.1 at 1.20 GHz) reads ``0x0002_0000``, and
-software can tell the releases and speed grades apart.
+release 2.0 (the function of 1.2.1 at 1.20 GHz) reads ``0x0002_0000``,
+release 2.1 (2.0 at a lower power) reads ``0x0002_0100``, and software can
+tell the releases and speed grades apart.
 Before release 1.2, 0x008 is unmapped, and a read there returns 0 with
 ``apb_pslverr`` = 1. The number is not kept in flops. Each bit comes from a
 tie cell in the layout, which a later metal-only release can swap for the
@@ -670,9 +681,9 @@ managers and the tiles use, is loaded from *next* only at the cycle in which a
 
 A commit therefore never changes a frame that is already running. It takes
 effect at the first ``frame_start`` accepted after the ``clk`` side has taken
-it, and software knows that this has happened when COMMIT_BUSY reads 0. A
-handshake takes about six ``pclk`` cycles. Every later frame uses the same
-configuration until the next commit, so one commit can serve many frames.
+it, and software knows that this has happened when COMMIT_BUSY reads 0.
+Every later frame uses the same configuration until the next commit, so one
+commit can serve many frames.
 
 Frame protocol
 --------------
@@ -682,10 +693,11 @@ logic is out of reset, the ``clk`` side holds a valid configuration, and no
 frame is in progress. A ``frame_start`` is accepted at a rising edge of
 ``clk`` at which both ``frame_start`` and ``frame_ready`` are sampled high.
 ``frame_ready`` is cleared directly by that condition, so it is low at the
-next edge, and a ``frame_start`` held high is accepted once per frame.
+next edge, and a ``frame_start`` held high is accepted once per frame. A
+commit does not lower ``frame_ready``.
 
-After the last write response of the frame, ``frame_done`` is high for one
-cycle. ``frame_ready`` rises again in the cycle after ``frame_done``, provided
+``frame_done`` is high for one cycle, at most 4 ``clk`` cycles after the edge
+that takes the frame's last write response. ``frame_ready`` rises again in the cycle after ``frame_done``, provided
 that the ``clk`` side still holds a valid configuration. STATUS.FRAME_BUSY
 follows the frame in progress through its synchronizer.
 
@@ -762,8 +774,10 @@ order of their AW, and a W beat can be sent before its AW handshake, as AXI4
 allows. Up to 16 write bursts can be outstanding (AW accepted, B not yet
 received).
 
-Memory latency and backpressure on any channel only slow the engine down.
-Without stalls a region takes 528 cycles.
+Every read and write of a frame is issued after its ``frame_start`` is
+accepted and has completed when ``frame_done`` rises, so no burst is open
+between frames. Memory latency and backpressure on any channel only slow the
+engine down. Without stalls a region takes 528 cycles.
 
 A read response other than OKAY sets STATUS.RD_ERR and a write response other
 than OKAY sets STATUS.WR_ERR. The engine uses the read data as received, does
@@ -888,10 +902,10 @@ first that samples it high again.
      - valid and ready outputs, as sampled at this edge
    * - A0, A1
      - runs normally and acts on transfers
-     - as in operation
+     - as in operation, but for the three AXI4 valids (below)
    * - A2
      - every control register takes its reset value, no input is acted on
-     - the values set at A1
+     - the values set at A1, but for the three AXI4 valids
    * - A3 to R1
      - held in reset
      - low
@@ -908,7 +922,16 @@ The outputs concerned are ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,
 left reset, no port accepts a transfer, because every ready and valid that it
 drives is low and no input is acted on. A handshake that the other side
 completes at A2 is dropped by the engine together with every open
-transaction. An APB access may begin in any cycle. One whose setup phase is
+transaction.
+
+From release 2.1, ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low
+at every edge that samples ``rst_n`` low, from A0 on, as AXI4 requires of a
+manager in reset (AMBA AXI and ACE Protocol Specification, section A3.1.2).
+The pin masks them itself, at most 363 ps after it falls, and they stay low
+until the engine raises them from R3 on. The engine's own logic still runs at
+A0 and A1, so an address or data handshake that it counts there on these
+channels was not seen by the bridge, and it is dropped at A2 with every open
+transaction. Before release 2.1 the three valids follow the table. An APB access may begin in any cycle. One whose setup phase is
 sampled before R2 waits in its access phase with ``apb_pready`` low, is taken
 at R2 and completes at R3. An access whose setup phase is sampled at R2 or
 later completes without wait states.
@@ -931,8 +954,8 @@ until software clears it, while the ``clk`` flags fall with the reset, so an
 error of the stopped frame that had not yet crossed may be lost, and a clear
 after the reset takes effect at once. The
 count of the stopped frame is discarded. APB accesses complete as usual
-during and after ``rst_n``, and REVISION reads ``0x0001_0201`` throughout
-(``0x0001_0200`` in release 1.2, ``0x0002_0000`` in release 2.0).
+during and after ``rst_n``, and REVISION reads the release's constant
+(``0x0002_0100`` in release 2.1) throughout.
 
 ``presetn`` alone returns every APB register except REVISION to 0, forgets
 that a commit was made, and drops a request in progress. The commit register
@@ -940,10 +963,12 @@ holds data only and is not reset, so the ``clk`` side ends with either its
 previous complete configuration or the complete new one, never a mix. A frame
 in progress runs to the end, and the ``clk`` side keeps its configuration for
 later frames.
-RD_ERR and WR_ERR read 0 while the register file is held in reset. From the
-first ``pclk`` edge after it leaves reset, each is set again if its ``clk``
-flag is still high, that is, if the last frame, or the one in progress, had
-such an error, so ``presetn`` alone does not hide an error of the last frame.
+RD_ERR and WR_ERR read 0 while the register file is held in reset. From R2
+each bit follows its synchronized ``clk`` flag again, so a bit whose ``clk``
+flag is still high is set at R4, and a read whose setup phase is sampled at
+R5 or later shows it. The flag is high if the last frame, or the one in
+progress, had such an error, so ``presetn`` alone does not hide an error of
+the last frame.
 HOLES reads 0 until the count of a frame that ends after the release has
 arrived. A frame that ends while ``presetn`` is low is not reported, and
 neither may be one that ends within three ``clk`` cycles after the pin rises.
@@ -951,8 +976,8 @@ A frame that runs through the reset and ends later is reported with its whole
 count.
 REVISION is a constant and is not reset. A read of it that starts while the
 register file is held in reset waits like any other access (see
-`Ports during reset`_) and returns ``0x0001_0201`` (release 1.2:
-``0x0001_0200``; release 2.0: ``0x0002_0000``) when it completes, as does every later read.
+`Ports during reset`_) and returns the release's constant (``0x0002_0100``
+in release 2.1) when it completes, as does every later read.
 After ``presetn`` alone, a later ``rst_n`` alone leaves the engine without a
 configuration until software commits again.
 

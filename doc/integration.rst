@@ -345,7 +345,12 @@ a 64-byte aligned address, so none crosses a 4 KB boundary.
 The bridge port must be reset by ``rst_n``, the engine's own reset, and must
 drop every transaction that is open when it is asserted. The engine drops its
 side at the same time, and after the reset neither side may answer a request
-from before it (section Resets and start-up).
+from before it (section Resets and start-up). From release 2.1 the engine's
+``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` fall with the pin, so the
+bridge sees none of them high at an edge that samples its reset low. The
+macro's Liberty views carry that path as an arc from ``rst_n`` to each of the
+three ports. The engine bounds it to 363 ps from pin to pin (112 ps at SS on
+the routed top), and the SoC times it as the asynchronous path that it is.
 
 A response other than OKAY does not stop the engine. It sets RD_ERR or WR_ERR
 in STATUS, the frame completes, and software decides what to do with it.
@@ -387,7 +392,9 @@ samples the pin low and R0 the first that samples it high again. The domain
 acts on transfers at A0 and A1, resets its control registers at A2, acts on
 no input from A2 to R1, and runs again from R2. Its valid and ready outputs
 keep the values set at A1 through A2, are low from A3 to R2, and behave as in
-operation from R3 on (``frame_ready`` once a configuration is held). A
+operation from R3 on (``frame_ready`` once a configuration is held). From
+release 2.1 the pin itself holds ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid`` low from A0, as an AXI4 manager in reset must. A
 handshake that the other side completes at A2 is dropped by the engine
 together with every open transaction, and the NoC bridge must drop it as
 well. An APB access whose setup phase is sampled before R2 waits with

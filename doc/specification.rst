@@ -2297,8 +2297,10 @@ rate of speed grade 2.0. At TT on the workload, sign-off gave the logic of
 and that of 2.0 97.6 mW (tiles 71.5 mW, top's own cells 26.1 mW). Release
 2.1 is speed grade 2.0 with its logic at no more than 87.0 mW at 833 ps, laid
 out anew on all layers from synthesis, with the same function, cycle count
-and port behaviour. REVISION reads ``0x0002_0100``. Releases 1.0.1 to 2.0
-stay as they are, and make still rebuilds them.
+and port behaviour, but for ``axi_arvalid``, ``axi_awvalid`` and
+``axi_wvalid``, which are low from the first edge that samples ``rst_n`` low
+(section AXI4 valids in reset). REVISION reads ``0x0002_0100``. Releases 1.0.1
+to 2.0 stay as they are, and make still rebuilds them.
 
 What stays
 ~~~~~~~~~~
@@ -2309,7 +2311,8 @@ Mpixel/s at 833 ps), HOLES, the held error flags and every port's cycle
 behaviour; both outlines, the top's pins (its LEF pins equal those of 2.0),
 straps and feed points; the tiles, channels and SRAMs, with the SRAMs' clocks,
 chip enables and clock pins; both modes and the scan chains with the retiming
-flops of 2.0; every locked limit, the port budgets and the budget table of 2.0;
+flops of 2.0; every locked limit, the port budgets and the budget table of 2.0,
+with the constraints of 2.0 but for the top's reset bounds;
 the spare plan of 2.0 (kinds, 1% to 2% of each level's cells, flops at least a
 tenth, 42 um reach) on sites chosen for the registers of 2.1
 (``eco/spares-2.1.json``, section Flow settings), and the REVISION tie pairs,
@@ -2321,10 +2324,12 @@ The two listed misses of the clock check of 2.0 may stay listed only at their
 the ports exceeds 75.1 ps or the lead of an SRAM clock pin leaves -0.4 to
 80.8 ps. In 2.1 the skew meets its 70 ps, so only the lead stays listed.
 
-The RTL change is the patch ``eco/power.patch`` on those of 1.1 to 2.0. Both
-levels are built by the flows of 2.0 with the settings of 2.1
-(``flow/power.mk``, ``flow/fie_tile/settings-2.1.tcl``,
-``flow/mocoa_fie/settings-2.1.tcl``).
+The RTL changes are the patches ``eco/power.patch`` and
+``eco/fixes-2.1.patch`` on those of 1.1 to 2.0. Both levels are built by the
+flows of 2.0 with the settings of 2.1 (``flow/power.mk``,
+``flow/fie_tile/settings-2.1.tcl``, ``flow/mocoa_fie/settings-2.1.tcl``), the
+tile from the constraints of 2.0 and the top from those in
+``constraints/2.1/``.
 
 Where the power of 2.0 goes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -2420,7 +2425,7 @@ read where a loaded one differs: in the first stage, that a record left out
 misses the block with its own step; in the second, that a held record gives no
 hit; in the blend, that the product and pixel stages take only loaded
 registers; at the output register, that ``px_data`` holds while ``px_valid``
-is 0. The unit bench ``tests/units/tile_gating_tb.sv`` (``make power-units``)
+is 0 (section Checks in scan shift). The unit bench ``tests/units/tile_gating_tb.sv`` (``make power-units``)
 runs the tile of 2.1 beside the tile of 2.0 on regions of random records, with
 the records held in every cycle where the top may hold them, and compares
 ``px_valid`` in every cycle and ``px_data`` wherever ``px_valid`` is 1, for each
@@ -2431,7 +2436,8 @@ bit, and enables a cycle early or late.
 The top
 ~~~~~~~
 
-The top's RTL is that of 2.0 but for REVISION, and its tree keeps the
+The top's RTL is that of 2.0 but for REVISION and the reset mask of three
+AXI4 valids (section AXI4 valids in reset), and its tree keeps the
 settings of 2.0 with the changes of section Flow settings below. A layout trial held the
 branch records of the broadcast where no tile of the branch could use them
 (45% of the record cycles of branch 0, 40% of the others), the S1 records
@@ -2535,3 +2541,114 @@ tile's chains stay stitched by location: in the tile of 2.1 the hold cells on
 scan hops rose from 140 to 251, since more hops now join one gated group to
 another, but sign-off gives the tile's hold cells 0.056 mW against 0.049 mW in
 2.0, because most of the new hops start at registers that are held.
+
+AXI4 valids in reset
+~~~~~~~~~~~~~~~~~~~~
+
+AXI4 lets a reset be asserted asynchronously and wants a manager to drive
+ARVALID, AWVALID and WVALID low during reset (AMBA AXI and ACE Protocol
+Specification, section A3.1.2). ``rst_n`` is the reset of both managers and of
+the NoC bridge. Up to 2.1 as first laid out, the three valid registers took
+their reset from the synchronizer ``u_clk_reset``, which acts at A2, so a
+valid held high for a stalled channel stayed high at A0 and A1 and kept its
+value at A2.
+
+The top now takes each of the three ports through an AND gate with the
+``rst_n`` pin, after the valid register. The ports then fall between edges
+when the pin falls, and are low at every edge that samples it low. Its
+release changes nothing, since ``clk_rst_n`` holds the registers low until R2
+and the engine raises no valid before R3. The registers keep their
+synchronous reset and their place on the scan chains, and the hole counter
+takes the register's value, not the port's, so that ``rst_n`` reaches no
+register but the synchronizer's first stage (sign-off's crossing check). A
+handshake that the engine counts at A0 or A1 on these channels was not seen
+by the bridge, which is in reset, and it is dropped at A2 with every open
+transaction.
+
+The path from the pin to the three ports is asynchronous, and it ends at the
+NoC's 470 ps budget. The SoC's 470 ps of reset wire, the input delay that
+``rst_n`` had, cannot come on top within one period. In the functional
+constraints of 2.1 ``rst_n`` therefore counts from the ``clk`` edge at its
+pin, and its bounds are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 20 44
+
+   * - path
+     - bound
+     - derivation
+   * - ``rst_n`` to the synchronizer's first stage
+     - 363 ps
+     - 833 ps less the 470 ps outside, as before
+   * - ``rst_n`` to ``axi_arvalid``, ``axi_awvalid``, ``axi_wvalid``
+     - 833 ps
+     - with the 470 ps output delay, 363 ps from pin to pin
+
+Sign-off's early check takes ``rst_n`` as timed by its bounds alone. In scan
+shift the tester holds ``rst_n`` high, and the valids' 3 ns tester budget
+would not fit any reset bound, so the shift constraints hold ``rst_n`` at 1 by
+case analysis and functional mode times both paths.
+
+The top keeps its routed layout of 2.1 as first released, and an ECO stage
+adds the gates. New layouts with the mask in the netlist moved the top's
+clock tree by tens of picoseconds, as small changes of the netlist do here:
+the registers off the ports spread over 91 to 96 ps against 70, or the
+tiles over 85 to 88 ps against 50, or a port register lay 44.8 ps after the
+mean against sign-off's 41.7 ps. The top is therefore laid out from the
+sources without ``eco/fixes-2.1.patch`` and from the constraints of 2.0,
+which rebuilds the route stage of the first release exactly. The stage
+``eco/reset_valids.tcl`` then adds an inverter on the buffered ``rst_n`` and,
+in front of each of the three port buffers, a NOR2 of the valid register's
+inverted output and of ``rst_n`` inverted, as the synthesis of the patched
+sources has it. It legalizes the four new cells with every other cell
+locked and routes only the changed nets. The finished top is timed, and its
+views are written, on the constraints of 2.1 (``MOCOA_FIE_FINAL_SDC``), and
+sign-off proves its netlist equal to the patched sources. The paths from
+``rst_n`` to the three ports take 110.5 to 112.1 ps at SS, the valid
+registers reach their ports with 165.8 ps of setup slack or more, and the
+tree and every other path are those of the first layout.
+
+The testbench's ``reset_valids`` test holds each of the AR, AW and W channels
+until its valid is high, drops ``rst_n`` between edges, and checks the three
+valids at every edge that samples it low and at R0, then sweeps 24 resets
+over running traffic; it fails on the RTL of 2.1 without the mend. Sign-off
+takes at most 12 runs, so the design file runs it and the ``scan_shift``
+test below as one (``+test=reset_valids_scan_shift``).
+
+Checks in scan shift
+~~~~~~~~~~~~~~~~~~~~
+
+Scan shift opens every clock gate of the tile, so the read and product
+registers of the blend load in every cycle and ``px_data`` follows them. The
+output register's check that ``px_data`` holds while ``px_valid`` is 0 is
+therefore held off while ``scan_en`` is 1 and for the two ``clk`` edges after
+it falls, in which the registers it compares still hold shifted values. The
+tile brings ``scan_en`` to ``fie_tile_out_reg`` for it, and the netlist is
+unchanged. The other checks of 2.1's gates hold in shift as they stand: each
+of the blend's two compares a free-running register with its input of the
+cycle before, and the scaler's two compare registers that load at the same
+edge, whatever values they hold. The testbench's ``scan_shift`` test shifts random bits at 10 ns for
+200 cycles with both clocks running and then runs a frame; it fails on the
+RTL of 2.1 without the mend.
+
+Checks of the layouts
+~~~~~~~~~~~~~~~~~~~~~
+
+The placed checks of both levels and the routed slice check run on the
+layouts of 2.1 (``make check-fie_tile-2.1``, ``check-fie_tile-routed-2.1``,
+``check-mocoa_fie-2.1``), and CI runs the placed checks and the early
+sign-off of both levels. Two targets of the checks are missed and listed in
+the settings of 2.1, each check failing beyond its listed figure:
+
+- The placed tile fills 63.7% of its core against the 63% that its 58%
+  target allows (2.0: 62.8%). The outline of 1.0 stays, since the top's
+  floorplan is built round it, and the tile routes clean. The miss is listed
+  up to 64.0%.
+- The top's own clk chains of 2.0 and 2.1 hold 1,145, 1,145, 1,145, 1,145
+  and 1,142 scan flops, 3 apart against 2. The longest is as long as in an
+  even split, so the shift takes as many cycles. The spread is listed up to
+  3.
+
+On the routed tile of 2.1 every one of the 1,760 slice registers lies in its
+slice.

@@ -16,8 +16,9 @@ MOCOA_FIE_PINS_FROM ?=
 MOCOA_FIE_GRADE_SETTINGS ?=
 OPENROAD ?= openroad
 
-# The early sign-off check reads the placed top, so that its taps are judged too.
-MOCOA_FIE_EARLY := $(MOCOA_FIE_BUILD)/placed.def
+# The early sign-off check reads the placed top, so that its taps are judged too. A top that an ECO stage
+# mends is placed from other sources than its constraints describe, so its finished layout is read instead.
+MOCOA_FIE_EARLY = $(if $(MOCOA_FIE_ECO),$(MOCOA_FIE_BUILD)/final.def,$(MOCOA_FIE_BUILD)/placed.def)
 
 MOCOA_FIE_FLOW := flow/mocoa_fie
 MOCOA_FIE_LOGS := $(MOCOA_FIE_BUILD)/logs

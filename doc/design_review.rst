@@ -648,6 +648,24 @@ the release run and the reading of its logs.
        the tile of 2.1 no longer uses.
      - run record "Layouts of release 2.1"; sign-off's slack check of
        ``fie_tile-2.1``; ``make flat-timing-2.1``
+   * - BC
+     - With a channel held, ``axi_arvalid`` (and likewise ``axi_awvalid`` and
+       ``axi_wvalid``) stays 1 at A0 to A2 after ``rst_n`` falls, since its
+       register takes the synchronized reset, which acts at A2; AXI4 wants it
+       low during reset.
+     - serious
+     - The three ports pass an AND gate with the ``rst_n`` pin after their
+       registers, added to the routed top of 2.1 by an ECO stage; the path is
+       bounded to 363 ps from pin to pin.
+     - ``+test=reset_valids_scan_shift``; run record "Fixes of release 2.1"
+   * - BD
+     - In scan shift every clock gate of the tile is open, so ``px_data``
+       follows the blend's registers, and the output register's check fires
+       in all sixteen tiles.
+     - moderate
+     - The check waits while ``scan_en`` is 1 and for two edges after; the
+       other checks of the gates hold in shift.
+     - ``+test=reset_valids_scan_shift``; run record "Fixes of release 2.1"
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

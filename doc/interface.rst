@@ -581,9 +581,7 @@ The STATUS bits other than COMMIT_BUSY are flags of the ``clk`` side seen
 through two-flop synchronizers, so a read shows them up to three ``pclk``
 cycles late. COMMIT_BUSY is 1 from the COMMIT write until the handshake to
 ``clk`` has completed, and it reads 1 in every access that follows the write
-until then. A read whose setup phase is sampled at the 6th rising ``pclk``
-edge after the COMMIT write completes, or later, returns COMMIT_BUSY = 0,
-unless a reset has acted since. RD_ERR and WR_ERR are held, as `Bus error flags`_ describes.
+until then. RD_ERR and WR_ERR are held, as `Bus error flags`_ describes.
 
 The register file captures ``apb_prdata`` and ``apb_pslverr`` in the setup
 phase. A write takes effect at the end of its access phase, and a read in the
@@ -681,9 +679,11 @@ managers and the tiles use, is loaded from *next* only at the cycle in which a
 
 A commit therefore never changes a frame that is already running. It takes
 effect at the first ``frame_start`` accepted after the ``clk`` side has taken
-it, and software knows that this has happened when COMMIT_BUSY reads 0.
-Every later frame uses the same configuration until the next commit, so one
-commit can serve many frames.
+it, and software knows that this has happened when COMMIT_BUSY reads 0. A
+read whose setup phase is sampled at the 6th rising ``pclk`` edge after the
+COMMIT write completes, or later, returns COMMIT_BUSY = 0, unless a reset has
+acted since. Every later frame uses the same configuration until the next
+commit, so one commit can serve many frames.
 
 Frame protocol
 --------------
@@ -697,7 +697,8 @@ next edge, and a ``frame_start`` held high is accepted once per frame. A
 commit does not lower ``frame_ready``.
 
 ``frame_done`` is high for one cycle, at most 4 ``clk`` cycles after the edge
-that takes the frame's last write response. ``frame_ready`` rises again in the cycle after ``frame_done``, provided
+that takes the frame's last write response. ``frame_ready`` rises again in the
+cycle after ``frame_done``, provided
 that the ``clk`` side still holds a valid configuration. STATUS.FRAME_BUSY
 follows the frame in progress through its synchronizer.
 
@@ -922,7 +923,10 @@ The outputs concerned are ``axi_arvalid``, ``axi_rready``, ``axi_awvalid``,
 left reset, no port accepts a transfer, because every ready and valid that it
 drives is low and no input is acted on. A handshake that the other side
 completes at A2 is dropped by the engine together with every open
-transaction.
+transaction. An APB access may begin in any cycle. One whose setup phase is
+sampled before R2 waits in its access phase with ``apb_pready`` low, is taken
+at R2 and completes at R3. An access whose setup phase is sampled at R2 or
+later completes without wait states.
 
 From release 2.1, ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low
 at every edge that samples ``rst_n`` low, from A0 on, as AXI4 requires of a
@@ -931,10 +935,7 @@ The pin masks them itself, at most 363 ps after it falls, and they stay low
 until the engine raises them from R3 on. The engine's own logic still runs at
 A0 and A1, so an address or data handshake that it counts there on these
 channels was not seen by the bridge, and it is dropped at A2 with every open
-transaction. Before release 2.1 the three valids follow the table. An APB access may begin in any cycle. One whose setup phase is
-sampled before R2 waits in its access phase with ``apb_pready`` low, is taken
-at R2 and completes at R3. An access whose setup phase is sampled at R2 or
-later completes without wait states.
+transaction. Before release 2.1 the three valids follow the table.
 
 One domain alone
 ~~~~~~~~~~~~~~~~

@@ -2638,7 +2638,10 @@ Checks of the layouts
 The placed checks of both levels and the routed slice check run on the
 layouts of 2.1 (``make check-fie_tile-2.1``, ``check-fie_tile-routed-2.1``,
 ``check-mocoa_fie-2.1``), and CI runs the placed checks and the early
-sign-off of both levels. Two targets of the checks are missed and listed in
+sign-off of both levels. The top's early check reads its finished layout,
+since its placed database is laid out from the sources without the fixes, in
+which the bound from ``rst_n`` to the valids matches no path. Two targets of
+the checks are missed and listed in
 the settings of 2.1, each check failing beyond its listed figure:
 
 - The placed tile fills 63.7% of its core against the 63% that its 58%

@@ -1,5 +1,9 @@
-Release 2.1 from a clean checkout
-=================================
+First release of 2.1 from a clean checkout
+==========================================
+
+This is the release run of 2.1 at commit 9413b7e. Its layouts and hand-off set were replaced at commit
+2724cf9, which fixes two faults of its RTL (run records "Fixes of release 2.1" and "Release 2.1 from a
+clean checkout"); the tile's layout and the top's up to detailed route are the same in both.
 
 Release 2.1 is speed grade 2.0 with its logic brought back under the power of release 1.2.1 (specification,
 section Release 2.1: power recovery of speed grade 2.0; run records "Power study of release 2.0" and "Layouts

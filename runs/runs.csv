@@ -53,5 +53,11 @@ fie_tile-2.1,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,6431031,power-2.1-
 mocoa_fie-2.1-top-holds-trial,mocoa_fie,route,-0.0158,,0.0054,0,,,,uncommitted,power-2.1-layouts.rst
 mocoa_fie-2.1-tree-of-2.0,mocoa_fie,sign-off,0.0043,0,0.0105,0,0,5556,,uncommitted,power-2.1-layouts.rst
 mocoa_fie-2.1,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32293,ec2c6a2,power-2.1-layouts.rst
-fie_tile-release-2.1,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,9413b7e,release-2.1.rst
-mocoa_fie-release-2.1,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32293,9413b7e,release-2.1.rst
+fie_tile-release-2.1-first,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,9413b7e,release-2.1-first.rst
+mocoa_fie-release-2.1-first,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32293,9413b7e,release-2.1-first.rst
+mocoa_fie-2.1-mask-new-layout,mocoa_fie,sign-off,-0.0137,,0.0121,,,,,uncommitted,fixes-2.1.rst
+mocoa_fie-2.1-mask-firm,mocoa_fie,sign-off,0.0460,0,0.0118,,,,,uncommitted,fixes-2.1.rst
+mocoa_fie-2.1-mask-firm-new-plan,mocoa_fie,sign-off,0.0218,0,0.0112,,,,,uncommitted,fixes-2.1.rst
+mocoa_fie-2.1-mask-free-new-plan,mocoa_fie,route,-0.0224,,0.0121,,,,,uncommitted,fixes-2.1.rst
+mocoa_fie-2.1-mask-firm-stacked,mocoa_fie,route,0.0168,0,0.0122,,,,,uncommitted,fixes-2.1.rst
+mocoa_fie-2.1-eco,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,0f934b7,fixes-2.1.rst

@@ -13,10 +13,12 @@ Release 2.1
 -----------
 
 Release 2.1 is speed grade 2.0 with its logic at lower power: the same function and port behaviour at a
-compute clock of 1.20 GHz (833 ps at SS), laid out anew on every layer (specification, section Release 2.1:
-power recovery of speed grade 2.0). Its hand-off set is made by ``make handoff`` at commit 9413b7e, after
-``make signoff`` (run record "Release 2.1 from a clean checkout"); ``make handoff-2.0`` makes that of 2.0,
-in ``build/2.0/handoff/set``. What changes for the SoC:
+compute clock of 1.20 GHz (833 ps at SS), but for the AXI4 valids in reset, laid out anew on every layer
+(specification, section Release 2.1: power recovery of speed grade 2.0). Its hand-off set is made by ``make
+handoff`` at commit 2724cf9, after ``make signoff`` (run record "Release 2.1 from a clean checkout"); its
+read-back still fails on the port slacks of ``rst_n``, ``axi_arvalid`` and ``axi_awvalid``, so it is not ready
+for hand-off. It replaces the set of 9413b7e, which reads the same REVISION; ``make handoff-2.0`` makes that of 2.0, in
+``build/2.0/handoff/set``. What changes for the SoC:
 
 * Pins: nothing. The top's LEF holds the same 727 pins and 824 shapes as that of 2.0 (``make
   check-lef-pins-2.1``), with the same outline, M9 straps and feed points.
@@ -51,6 +53,10 @@ in ``build/2.0/handoff/set``. What changes for the SoC:
 * IR drop: the top reads 2.29% on VDD and 1.86% on VSS, and with the tile's
   0.19% and 0.29% the sum is 2.48% and 2.15% (2.0: 2.58% and 2.16%).
 * REVISION reads 0x0002_0100.
+* Reset: ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low at every edge that samples ``rst_n``
+  low (section NoC bridge). The handed-off constraints count ``rst_n`` from the ``clk`` edge at its pin and
+  bound its path to the synchronizer to 363 ps, which keeps the 470 ps outside that it had, and its path to
+  the three valids to 833 ps with their 470 ps output budget. In shift they hold ``rst_n`` at 1.
 * Spares: the tile's eight clusters as in 2.0; at the top 38 clusters of 15 cells with two flops each
   (``spare_c01`` to ``spare_c38``), at sites chosen for the registers of 2.1 (``eco/spares-2.1.json``), every
   register within 42 um of a spare flop.
@@ -1202,7 +1208,8 @@ Since release 2.1, ``make signoff`` rebuilds the layouts of 1.0.1 to 2.0 and
 checks them against their sums (``check-release-1.0.1`` to
 ``check-release-2.0``), then lays both levels of 2.1 out anew and runs their
 whole sign-off (``signoff-fie_tile-2.1``, ``signoff-mocoa_fie-2.1``) and the
-project's own checks on them (``flat-timing-2.1``, ``scan-flush-2.1``,
+project's own checks on them (``check-fie_tile-routed-2.1``, the slice, scan
+and chain targets of the routed tile, ``flat-timing-2.1``, ``scan-flush-2.1``,
 ``check-spares-2.1``, ``check-clock-2.1``, ``check-ir-sum-2.1``,
 ``ir-sram-estimate-2.1``, ``check-slvt-2.1``, ``check-lef-pins-2.1``,
 ``check-reset-x-2.1``, ``power-benches``, ``power-units`` and
@@ -1212,9 +1219,13 @@ the layouts of 1.2.1, 2.0 and 2.1). The sign-off runs of 1.2.1 and 2.0 stay
 the bench, coverage and mutants of both levels (``bench-mocoa_fie-2.1``,
 ``bench-fie_tile-2.1``), its reset check and error runs, the unit benches of
 the tile's gating, and the flow of 2.1 through global placement with the
-tile's equivalence proof; the flow steps of 2.0 left CI, and its benches
-stay. On a fresh clone of 9413b7e with an empty HOME the 32 steps passed in 22
-min 57 s, beside a release run.
+tile's equivalence proof, the placed checks of both levels
+(``check-fie_tile-2.1``, ``check-mocoa_fie-2.1``) and the early sign-off of
+both (``early-fie_tile-2.1``, ``early-mocoa_fie-2.1``); the flow steps of 2.0
+left CI, and its benches stay. On a fresh clone of 2724cf9 with an empty HOME
+35 of its 36 steps passed in 26 min 47 s, beside a release run; the top's
+early check failed on the placed database and reads the finished layout
+since 5ac01ca.
 
 ``make handoff`` then builds the hand-off set from both levels of 2.1 and
 reads it back (section Hand-off set); ``make handoff-2.0`` builds that of 2.0. It fails unless both levels' sign-off logs in

@@ -4,15 +4,18 @@ Mocoa-FIE release notes
 Release 2.1
 -----------
 
-Release 2.1 of Mocoa-FIE is commit 9413b7e. It is speed grade 2.0 with its logic brought back under the power
+Release 2.1 of Mocoa-FIE is commit 2724cf9. It is speed grade 2.0 with its logic brought back under the power
 of release 1.2.1: at TT on the workload the logic takes 63.3 mW (sixteen tiles at 2.545 mW and the top's own
 cells at 22.56 mW) against 97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, bit for bit, at 833 ps
 and 528 cycles a region (582 Mpixel/s), the same pins and outline, and REVISION reading 0x0002_0100
-(specification, section Release 2.1: power recovery of speed grade 2.0). Both levels are laid out anew on every
-layer. From a clean checkout of 9413b7e, ``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0.1 to
-2.0 equal to their sums and gave SIGNOFF PASS under the release bars to both levels of 2.1 with their goals,
-and ``make handoff`` built the set of 2.1 and read it back clean (run record "Release 2.1 from a clean
-checkout"). Releases 1.0.1 to 2.0 stay as they are.
+(specification, section Release 2.1: power recovery of speed grade 2.0). ``axi_arvalid``, ``axi_awvalid``
+and ``axi_wvalid`` are low from the first edge that samples ``rst_n`` low, and no assertion of the design
+fires in scan shift. Both levels are laid out anew on every layer; the top's layout is that of the first
+release of 2.1 (commit 9413b7e) with an ECO stage for the reset mask. From a clean checkout of 2724cf9,
+``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0.1 to 2.0 equal to their sums and gave SIGNOFF
+PASS under the release bars to both levels of 2.1 with their goals, and ``make handoff`` built the set of 2.1,
+whose read-back failed 3 of 15 checks (below; run record "Release 2.1 from a clean checkout"). The set of 9413b7e reads the same
+REVISION but lacks the two fixes, and this set replaces it. Releases 1.0.1 to 2.0 stay as they are.
 
 What changed
 ~~~~~~~~~~~~
@@ -24,13 +27,28 @@ What changed
   and the blend's read and product registers only while a drain passes through them. One register is new,
   ``land_q`` (four bits), and ``hit_q`` takes it as one more term. Each gated group has an assertion in the
   RTL. The top's RTL is that of 2.0. The bench is the locked one.
+- RTL and bench: ``eco/fixes-2.1.patch`` on ``eco/power.patch``. The top masks ``axi_arvalid``,
+  ``axi_awvalid`` and ``axi_wvalid`` with the ``rst_n`` pin after their registers (AMBA AXI and ACE Protocol
+  Specification, section A3.1.2), and the tile's output-register check waits while ``scan_en`` is 1 and for
+  two edges after. The bench gains the tests ``reset_valids`` and ``scan_shift``, run as one by the design
+  file (sign-off takes at most 12 runs); each fails on 2.1 without its mend.
 - Unit bench: ``tests/units/tile_gating_tb.sv`` runs the tile of 2.1 beside that of 2.0 on held and changing
   records, 17 runs and 9 fault cases (``make power-units``).
+- Constraints of the top (``constraints/2.1``): ``rst_n`` counts from the ``clk`` edge at its pin, with 363 ps
+  to its synchronizer (as before) and 833 ps to the three valids, which keeps 363 ps from pin to pin for the
+  NoC's 470 ps; in shift it is held at 1. The tile keeps ``constraints/2.0``.
 - Layout (``flow/power.mk``, settings of 2.1): the tile without dual-drive clock gates and with an x24 root
   and x16 buffers in its tree; the top's tile and SRAM clock buffers fed at the clock tree stage only, SRAMs
   far off their aim fed from a strong driver up to 50 um away or given a second buffer, and the tree stage's
   setup repair on failing paths alone; spare sites chosen again for the registers of 2.1
-  (``eco/spares-2.1.json``) with the plan of 2.0; REVISION ties up to 15 um from their site.
+  (``eco/spares-2.1.json``) with the plan of 2.0; REVISION ties up to 15 um from their site. The top is laid
+  out from the sources and constraints of 9413b7e, which rebuilds its route stage exactly, and the ECO stage
+  ``eco/reset_valids.tcl`` adds an inverter and three NOR2s for the mask, removes two inverters and routes
+  the changed nets; the finished top, its views and reports take ``constraints/2.1``.
+- Checks of the layouts: the tile's placed and routed checks read the build they run for (they read the tile
+  of 1.0.1 before), ``make signoff`` runs the routed slice check of the tile of 2.1, and CI runs the placed
+  checks and the early sign-off of both levels of 2.1. The top's placed check takes the retiming flops at the
+  ends of the top's chains. Two targets are listed in the settings of 2.1 (below).
 - Sign-off: ``signoff/fie_tile-2.1.toml`` and ``signoff/mocoa_fie-2.1.toml`` with the goals of 2.0 and power
   goals of 3.5 mW for the tile and 27.0 mW for the top's own cells (83.0 mW of logic with sixteen tiles).
 - Own checks of 2.1 (``flow/power_checks.mk``): flat timing, scan flush, spares, clock targets (the listed
@@ -47,10 +65,12 @@ What changed
 Verdicts
 ~~~~~~~~
 
-In the release run at 9413b7e, 19 of 19 steps passed in 89 min 37 s: ``fie_tile-2.1`` passed 28 checks and
+In the release run at 2724cf9, 20 of 20 steps passed in 115 min 7 s: ``fie_tile-2.1`` passed 28 checks and
 ``mocoa_fie-2.1`` 30, the lock check among them, with every goal met (the tile 2.545 mW against 3.5, the top's
-own cells 22.56 mW against 27.0), and every own check of 2.1 passed with its fault case failing. The layouts
-equal those of the development build.
+own cells 22.56 mW against 27.0), and every own check of 2.1 passed with its fault case failing, the routed
+slice check of the tile among them (1,760 of 1,760). The tile's layout is that of 9413b7e, and the top's is
+that of 9413b7e with the ECO stage; both equal those of the development build. ``rst_n`` reaches the three
+valids in 110.5 to 112.1 ps at SS.
 
 .. list-table::
    :header-rows: 1
@@ -118,7 +138,17 @@ What is open
 - The tile's hold cells on scan hops rose from 140 to 251, and the chains stay stitched by location, since the
   tile's hold cells take 0.056 mW (2.0: 0.049 mW).
 - The top's flow ends 1 to 3 ps from setup on port and scan-hop paths, and its tree moves by 20 to 40 ps with
-  small netlist changes.
+  small netlist changes. Five new layouts with the reset mask each missed a timing, clock or spare target, so
+  the top keeps the layout of 9413b7e (run record "Fixes of release 2.1").
+- Listed misses of the placed checks: the tile fills 63.7% of its core against the 63% that its 58% target
+  allows (listed up to 64.0%), and the top's clk chains hold 1,145 x 4 and 1,142 flops, 3 apart against 2
+  (listed up to 3).
+- The read-back of the hand-off set of 2.1 fails 3 of 15 checks: the written stand-alone constraints do not
+  carry the bound from ``rst_n`` to the three valids, so the port slacks of ``rst_n``, ``axi_arvalid`` and
+  ``axi_awvalid`` differ from the project's. The set is not ready for hand-off.
+- The set of 9413b7e reads the same REVISION as this one.
+- The bench's closing line does not count the design's assertions; the simulator's exit status and sign-off's
+  Verilator runs do.
 - Open items of release 2.0 stand.
 
 Release 2.0

@@ -61,3 +61,5 @@ mocoa_fie-2.1-mask-firm-new-plan,mocoa_fie,sign-off,0.0218,0,0.0112,,,,,uncommit
 mocoa_fie-2.1-mask-free-new-plan,mocoa_fie,route,-0.0224,,0.0121,,,,,uncommitted,fixes-2.1.rst
 mocoa_fie-2.1-mask-firm-stacked,mocoa_fie,route,0.0168,0,0.0122,,,,,uncommitted,fixes-2.1.rst
 mocoa_fie-2.1-eco,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,0f934b7,fixes-2.1.rst
+fie_tile-release-2.1,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,2724cf9,release-2.1.rst
+mocoa_fie-release-2.1,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,2724cf9,release-2.1.rst

@@ -21,46 +21,64 @@ figures in `runs/signoff.csv`.
 
 ## Release 2.1
 
-Release 2.1 is commit 9413b7e. It is speed grade 2.0 with its logic brought back under the power of release
+Release 2.1 is commit 2724cf9. It is speed grade 2.0 with its logic brought back under the power of release
 1.2.1: 63.3 mW at TT on the workload (sixteen tiles at 2.545 mW and the top's own cells at 22.56 mW) against
-97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, cycle count, pins and port behaviour at 833 ps
-(582 Mpixel/s), and REVISION reading 0x0002_0100 (specification, section Release 2.1: power recovery of speed
-grade 2.0). The RTL change is `eco/power.patch` on the patches of 2.0: 18 clock gates in the tile hold the
-scaler's stages of records that cannot land in the tile, and the blend's registers between drains; the top's
-RTL is that of 2.0. Both levels are laid out anew on every layer by the flows of 2.0 with the settings of 2.1
-(`flow/power.mk`). From a clean checkout of 9413b7e, `make signoff SIGNOFF_FLAGS=--release` passed 19 of 19
-steps in 89 min 37 s: it rebuilt releases 1.0.1 to 2.0 equal to their sums, gave SIGNOFF PASS under the
-release bars to both levels of 2.1 (`fie_tile-2.1`, 28 checks; `mocoa_fie-2.1`, 30 checks) with their goals,
-the power goals among them, and every own check of 2.1 passed; `make handoff` then built the set of 2.1 and
-read it back clean at the same commit (run records "Power study of release 2.0", "Layouts of release 2.1" and
-"Release 2.1 from a clean checkout"). The release notes (`doc/release.rst`) list what changed and what is
-open, and the integration notes what changes for the SoC.
+97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, cycle count and pins at 833 ps (582 Mpixel/s),
+and REVISION reading 0x0002_0100 (specification, section Release 2.1: power recovery of speed grade 2.0).
+Its RTL changes are two patches on those of 2.0. `eco/power.patch` adds 18 clock gates to the tile, which
+hold the scaler's stages of records that cannot land in the tile and the blend's registers between drains.
+`eco/fixes-2.1.patch` holds `axi_arvalid`, `axi_awvalid` and `axi_wvalid` low from the first edge that
+samples `rst_n` low, as AXI4 requires of a manager in reset, and holds the tile's output-register check off
+in scan shift. The tile is laid out by the flows of 2.0 with the settings of 2.1 (`flow/power.mk`), and its
+netlist and layout are those of the first release of 2.1, commit 9413b7e. The top keeps the routed layout of
+9413b7e, rebuilt from the same sources and constraints, and takes the reset mask by an ECO stage
+(`eco/reset_valids.tcl`: four cells, two removed, only the changed nets routed); the finished top is timed
+on `constraints/2.1`. From a clean checkout of 2724cf9, `make signoff SIGNOFF_FLAGS=--release` passed
+20 of 20 steps in 115 min 7 s: it rebuilt releases 1.0.1 to 2.0 equal to their sums, gave SIGNOFF PASS under the
+release bars to both levels of 2.1 (`fie_tile-2.1`, 28 checks; `mocoa_fie-2.1`, 30 checks)
+with their goals, and every own check of 2.1 passed, the routed slice check among them; `make handoff` then
+built the set of 2.1 at the same commit, but its read-back failed 3 of 15 checks (below, open) (run records "Fixes of release 2.1" and
+"Release 2.1 from a clean checkout"). The set of 9413b7e, which reads the same REVISION, lacks both fixes
+and is replaced by this one. The commits after 2724cf9 point CI's early check of the top at its finished
+layout and change no layout or sign-off run. The release notes (`doc/release.rst`) list what changed and
+what is open, and the integration notes what changes for the SoC.
 
 Each figure below names the commit and the run record (by title) that gave it. Figures that rest on the
 SRAMs' typical-only views are estimates, and every timing, power and IR figure of the top does.
 
 | target | specification | measured | commit, run |
 |---|---|---|---|
-| logic power at TT on the workload, sign-off | at most 87.0 mW (goals: tile 3.5 mW, top's own cells 27.0 mW) | 63.3 mW: tile 2.545 mW, top's own cells 22.56 mW (2.0: 97.6 mW; 1.2.1: 87.0 mW) | 9413b7e, Layouts of release 2.1 |
-| logic power over 16 steady regions, own measure | at most 1.2.1's, 95.8 mW | 70.9 mW (2.0: 108.4 mW) | 9413b7e, Layouts of release 2.1 |
-| power of the whole macro at TT | none | 170.6 mW (2.0: 204.9 mW) | 9413b7e, Layouts of release 2.1 |
-| sustained rate | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region | 9413b7e, Layouts of release 2.1 |
-| bench of 2.1 bit-exact against the model | every run | top 15 of 15, tile 14 of 14, errors runs and reset check | 9413b7e, Layouts of release 2.1 |
-| coverage; mutants, all and control | 90%; 85% and 70% | 100% and 100%; sign-off runs: top 96.7% and 95.0%, tile 100% and 100% (bench runs: top 90.0% and 85.0%, tile 96.7% and 100%) | 9413b7e, Layouts of release 2.1 |
-| unit bench of the tile's gating | every run equal to 2.0; each fault case fails | 17 of 17 runs, 54,400 pixels compared; 9 of 9 fault cases fail | 9413b7e, Layouts of release 2.1 |
-| sign-off, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars: `fie_tile-2.1` 28 checks, `mocoa_fie-2.1` 30 checks, goals met | 9413b7e, Release 2.1 from a clean checkout |
-| tile setup at SS, hold at FF | 0 ps or better | +12.3 ps, +11.5 ps (2.0: +18.7, +11.2) | 9413b7e, Layouts of release 2.1 |
-| top setup at SS, hold at FF | 0 ps or better | func +2.2 ps, +10.6 ps (2.0: +7.1, +11.2) | 9413b7e, Layouts of release 2.1 |
-| flat timing, func and shift | 0 ps or better | func +1.1 ps, +9.8 ps; shift +105.4 ps, +9.8 ps | 9413b7e, Layouts of release 2.1 |
-| clock targets of 2.0, the listed misses at their 2.0 figures or better | specification, section Release 2.1 | tile skew 13.0 ps, insertion 153.8 ps; top skew off the ports 57.0 ps (met; 2.0 75.1), tiles within 35.5 ps, port registers -23.3 to +38.6 ps, mean 392.2 ps; SRAM lead 15.4 to 78.7 ps, listed (0 to 60; 2.0 -0.4 to 80.8) | 9413b7e, Layouts of release 2.1 |
-| hold cells, tile and top | counted on every run | tile 624 (2.0: 457); top 1,622 hold repair, 1,862 delay cells in all (2.0: 1,051 and 2,573) | 9413b7e, Layouts of release 2.1 |
-| SLVT share | at most 32% | tile 8.0%, top 11.6%, macro 8.5% | 9413b7e, Layouts of release 2.1 |
-| static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.19% and 0.29%, top 2.29% and 1.86%, summed 2.48% and 2.15% | 9413b7e, Layouts of release 2.1 |
-| spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160, 19.7 um; top 570 (1.77%) in 38 clusters, 36.9 um | 9413b7e, Layouts of release 2.1 |
-| top's LEF pins against 2.0 | equal | 727 pins and 824 shapes equal | 9413b7e, Layouts of release 2.1 |
-| hand-off set of 2.1 | read back clean, only from release runs | 23 files, read-back 15 of 15, fault case 12 of 15 failed | 9413b7e, Release 2.1 from a clean checkout |
+| logic power at TT on the workload, sign-off | at most 87.0 mW (goals: tile 3.5 mW, top's own cells 27.0 mW) | 63.3 mW: tile 2.545 mW, top's own cells 22.56 mW (2.0: 97.6 mW; 1.2.1: 87.0 mW) | 2724cf9, Release 2.1 from a clean checkout |
+| logic power over 16 steady regions, own measure | at most 1.2.1's, 95.8 mW | 70.9 mW (2.0: 108.4 mW) | 2724cf9, Release 2.1 from a clean checkout |
+| power of the whole macro at TT | none | 170.6 mW (2.0: 204.9 mW) | 2724cf9, Release 2.1 from a clean checkout |
+| sustained rate | 582 Mpixel/s at 833 ps | 582.05 Mpixel/s at 528 cycles a region | 2724cf9, Release 2.1 from a clean checkout |
+| AXI4 valids while `rst_n` is low (AMBA AXI and ACE Protocol Specification, A3.1.2) | low at every edge that samples `rst_n` low | low from A0 with each of AR, AW and W held and over 24 resets in running traffic (test `reset_valids`), on the RTL and both netlists; `rst_n` to the three ports 110.5 to 112.1 ps at SS against a 363 ps bound | 2724cf9, Fixes of release 2.1 |
+| the design's assertions in scan shift | none fires on legal input | none in 200 cycles of shift at 10 ns (test `scan_shift`, and seeds to 3,000 cycles by hand), a frame after it bit-exact | 2724cf9, Fixes of release 2.1 |
+| bench of 2.1 bit-exact against the model | every run | top 12 of 12 runs, tile 12 of 12, on the RTL and both netlists; errors runs and reset check | 2724cf9, Release 2.1 from a clean checkout |
+| coverage; mutants, all and control | 90%; 85% and 70% | coverage passed at both levels; mutants: tile 30 of 30 and 20 of 20, top 29 of 30 and 19 of 20 (the survivors of 9413b7e, reasoned equivalent) | 2724cf9, Release 2.1 from a clean checkout |
+| unit bench of the tile's gating | every run equal to 2.0; each fault case fails | 17 of 17 runs; 9 of 9 fault cases fail | 2724cf9, Release 2.1 from a clean checkout |
+| sign-off, tile and top | SIGNOFF PASS under the release bars | SIGNOFF PASS under the release bars: `fie_tile-2.1` 28 checks, `mocoa_fie-2.1` 30 checks, goals met | 2724cf9, Release 2.1 from a clean checkout |
+| tile setup at SS, hold at FF | 0 ps or better | +12.3 ps, +11.5 ps (2.0: +18.7, +11.2) | 2724cf9, Release 2.1 from a clean checkout |
+| top setup at SS, hold at FF | 0 ps or better | func +2.2 ps, +10.6 ps (2.0: +7.1, +11.2) | 2724cf9, Release 2.1 from a clean checkout |
+| flat timing, func and shift | 0 ps or better | func +1.1 ps, +9.8 ps; shift +105.4 ps, +9.8 ps | 2724cf9, Release 2.1 from a clean checkout |
+| slices of the routed tile | every depth-store, broadcast-input and blend-output register in its slice | 1,760 of 1,760 | 2724cf9, Release 2.1 from a clean checkout |
+| placed floorplan and scan targets, tile and top (CI) | every target | tile: utilization 63.7% against the 63% of its 58% target, listed up to 64.0%, the rest met; top: clk chains 3 flops apart against 2, listed up to 3, the rest met | 2724cf9, Fixes of release 2.1 |
+| early sign-off of both levels (CI) | every early check passes | both levels: lock, placement, sdc, constrained, exceptions | 2724cf9, Fixes of release 2.1 |
+| clock targets of 2.0, the listed misses at their 2.0 figures or better | specification, section Release 2.1 | tile skew 13.0 ps, insertion 153.8 ps; top skew off the ports 57.0 ps (met; 2.0 75.1), tiles within 35.5 ps, port registers -23.3 to +38.6 ps, mean 392.2 ps; SRAM lead 15.4 to 78.7 ps, listed (0 to 60; 2.0 -0.4 to 80.8) | 2724cf9, Release 2.1 from a clean checkout |
+| hold cells, tile and top | counted on every run | tile 624 (2.0: 457); top 1,622 hold repair, 1,862 delay cells in all (2.0: 1,051 and 2,573) | 2724cf9, Release 2.1 from a clean checkout |
+| SLVT share | at most 32% | tile 8.0%, top 11.6%, macro 8.5% | 2724cf9, Release 2.1 from a clean checkout |
+| static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.19% and 0.29%, top 2.29% and 1.86%, summed 2.48% and 2.15% | 2724cf9, Release 2.1 from a clean checkout |
+| spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160, 19.7 um; top 570 (1.77%) in 38 clusters, 36.9 um | 2724cf9, Release 2.1 from a clean checkout |
+| top's LEF pins against 2.0 | equal | 727 pins and 824 shapes equal | 2724cf9, Release 2.1 from a clean checkout |
+| hand-off set of 2.1 | read back clean, only from release runs | 23 files, manifest ready with both runs as release runs; the read-back failed 3 of 15: the setup slacks of `rst_n`, `axi_arvalid` and `axi_awvalid` differ between the handed-off constraints and the project's (for example `rst_n` at SS 297.1 ps against 154.5 ps), since the stand-alone constraints do not carry the bound from `rst_n` to the valids as the project's do; the set of 2.1 is not ready for hand-off (open) | 2724cf9, Release 2.1 from a clean checkout |
 
 ### What is open in 2.1
+
+- The read-back of the hand-off set of 2.1 fails 3 of 15 checks: the port slacks of `rst_n`, `axi_arvalid`
+  and `axi_awvalid` differ between the stand-alone constraints that `make handoff` writes and the project's
+  (`rst_n` at SS 297.1 ps against 154.5 ps), since the written constraints do not carry the bound from
+  `rst_n` to the three valids as `constraints/2.1` does. The set is not ready for hand-off until
+  `flow/mocoa_fie/handoff_sdc.tcl` writes that bound; the sign-off runs behind it passed.
 
 - The lead of the top's SRAM clock pins on the registers' mean reads 15.4 to 78.7 ps against 0 to 60 ps, a
   miss of 2.0 that stays listed within its 2.0 figures (-0.4 to 80.8 ps) in `scripts/clock_targets-2.1.tcl`.
@@ -77,7 +95,23 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
   `land_q`); in the top's sign-off run, the reset value of a branch's `present` bit (no tile reads it while
   `valid` is 0) and the store's drain index, reasoned equivalent since release 1.0.
 - The top's flow ends 1 to 3 ps from setup on its port and scan-hop paths, and its tree moves by 20 to 40 ps
-  with small netlist changes; every change of 2.1 was judged on a whole routed run.
+  with small netlist changes; every change of 2.1 was judged on a whole routed run. Five new layouts of the
+  top with the reset mask each missed a timing, clock or spare target, so the top keeps the layout of
+  9413b7e, whose stages up to detailed route run on `constraints/2.0`, and the mask comes from the ECO stage.
+  A later change that needs a new layout of the top meets the same spread (run record "Fixes of release
+  2.1").
+- Two targets of the placed checks are listed in the settings of 2.1, each check failing beyond its figure:
+  the placed tile fills 63.7% of its core against the 63% that its 58% target allows (listed up to 64.0%; the
+  outline of 1.0 stays, and the tile routes clean), and the top's clk chains hold 1,145 x 4 and 1,142 flops,
+  3 apart against 2 (listed up to 3; the longest is that of an even split).
+- The set of 9413b7e reads the same REVISION as this one (0x0002_0100), so software cannot tell the two
+  apart; the earlier set lacks both fixes, and this one replaces it.
+- The bench's closing line counts its own checks but not the design's assertions: a run in which only an
+  assertion fires ends with BENCH PASS, and fails by the simulator's exit status (Poppy exits 1, and
+  sign-off's Verilator runs stop at it).
+- The placed check of the tile of 2.0 (`make check-fie_tile-2.0`) fails its scan target on 147 scan enables
+  behind CKINVDC inverters, which the check does not trace; 2.0 is not released again, and the check and the
+  tile of 2.0 are left as they are.
 - The open items of earlier releases below stand.
 
 ## Earlier releases
@@ -95,8 +129,8 @@ it stood at 2.0.
 - Release 1.0.1, commit c14a67b: the first release with its faults closed (`make signoff-1.0.1`).
 
 RTL freeze: the released RTL is frozen as it stands at 4402c34. Every RTL change since is carried by a patch
-(`eco/holes.patch`, `eco/revision.patch`, `eco/sticky.patch`, `eco/grade.patch`, `eco/power.patch`), so the
-released files are untouched. Nothing stands in `signoff/pending`.
+(`eco/holes.patch`, `eco/revision.patch`, `eco/sticky.patch`, `eco/grade.patch`, `eco/power.patch`,
+`eco/fixes-2.1.patch`), so the released files are untouched. Nothing stands in `signoff/pending`.
 
 
 ## Open items of earlier releases that stand
@@ -148,8 +182,9 @@ released files are untouched. Nothing stands in `signoff/pending`.
   traced only metal and vias to the cells' pins.
 - The bump plan of the top's IR analysis (bumps 43.2 um apart, three feed points under each pad) is the
   project's own assumption, and the SRAM powers are the requirement's figures.
-- The RTL bench never raises `scan_en`, so scan shift is covered only by the netlist flush of both
-  levels, which runs without cell delays, and by sign-off's timing of the shift mode.
+- Up to 2.0 the RTL bench never raises `scan_en`, so scan shift is covered only by the netlist flush of both
+  levels, which runs without cell delays, and by sign-off's timing of the shift mode; 2.1's bench shifts
+  in `scan_shift`.
 - One mutant survives (`drain_index == k` stuck at 1 in one store entry's clear), reasoned equivalent
   from the region schedule in the bench record.
 - The handed-off SPEF is the flow's extraction, which gives the vias no resistance, so its port slacks lie
@@ -162,10 +197,11 @@ released files are untouched. Nothing stands in `signoff/pending`.
 
 ## Running it
 
-The test command is `make ci`, which CI calls through `.ci/run`. It runs its 32 steps in four lanes side by
+The test command is `make ci`, which CI calls through `.ci/run`. It runs its 36 steps in four lanes side by
 side (the released flows and benches, the patched tops of 1.1 and 1.2, those of 1.2.1 and 2.0, and the
-benches, unit benches and flows through placement of 2.1) and took 22 min 57 s on a fresh clone of 9413b7e
-with an empty HOME, beside a release run. `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and
+benches, unit benches, flows, placed checks and early sign-off of 2.1) and took 26 min 47 s on a fresh clone of
+2724cf9 with an empty HOME, beside a release run, where 35 of 36 passed; the one failure, the top's early
+check on its placed database, is mended in 5ac01ca (run record "Release 2.1 from a clean checkout"). `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and
 checks them against their sums, then signs off both levels of 2.1 and runs every own check of 2.1, the logic's
 power over the steady window among them; `make signoff-2.0` and `make signoff-1.2.1` sign off the older
 releases again. `make handoff` collects the files of release 2.1 for SoC integration, and `make handoff-2.0`

@@ -34,20 +34,21 @@ HANDOFF_TOP_RUN := mocoa_fie-2.1
 HANDOFF_TILE_BUILD := $(POWER_TILE)
 HANDOFF_TILE_RUN := fie_tile-2.1
 HANDOFF_CONSTRAINTS := $(POWER_CONSTRAINTS)
+HANDOFF_BOUND_FAULT := 'FAIL slack func typical: rst_n setup slack'
 include flow/handoff.mk
 
 # The set of release 2.0, from both levels laid out at 833 ps and their sign-off runs, in a folder of its own
 handoff-2.0:
 	@$(MAKE) --no-print-directory HANDOFF_DIR=build/2.0/handoff HANDOFF_TOP_BUILD=$(GRADE_TOP) \
 	  HANDOFF_TOP_RUN=mocoa_fie-2.0 HANDOFF_TILE_BUILD=$(GRADE_TILE) HANDOFF_TILE_RUN=fie_tile-2.0 \
-	  HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) handoff
+	  HANDOFF_CONSTRAINTS=$(GRADE_CONSTRAINTS) HANDOFF_BOUND_FAULT= handoff
 
 # The set of release 1.2.1, from the tile of 1.2, the top of 1.2.1 and their sign-off runs, in a folder of
 # its own
 handoff-1.2.1:
 	@$(MAKE) --no-print-directory HANDOFF_DIR=build/1.2.1/handoff HANDOFF_TOP_BUILD=$(METAL_TOP) \
 	  HANDOFF_TOP_RUN=mocoa_fie-metal HANDOFF_TILE_BUILD=$(SPARES_TILE) HANDOFF_TILE_RUN=fie_tile-spares \
-	  HANDOFF_CONSTRAINTS=constraints handoff
+	  HANDOFF_CONSTRAINTS=constraints HANDOFF_BOUND_FAULT= handoff
 
 .PHONY: handoff-2.0 handoff-1.2.1
 

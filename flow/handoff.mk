@@ -9,6 +9,9 @@ HANDOFF_TOP_RUN ?= mocoa_fie
 HANDOFF_TILE_BUILD ?= $(FIE_TILE_BUILD)
 HANDOFF_TILE_RUN ?= fie_tile
 HANDOFF_CONSTRAINTS ?= constraints
+# The read-back's finding on the fault case's bound with the reference register's arrival left in, for
+# constraints that hold a bound to outputs that ignores clock latency
+HANDOFF_BOUND_FAULT ?=
 
 # Only runs under the release bars stand behind a set for hand-off. HANDOFF_RELEASE= builds and reads back
 # a set from development runs.
@@ -105,7 +108,7 @@ HANDOFF_FAULT_MESSAGES := 'FAIL manifest: $(HANDOFF_TOP_RUN) has no SIGNOFF PASS
   'FAIL sdc mocoa_fie\.shift\.fast\.sdc: unconstrained endpoints ' \
   'FAIL slack func slow: frame_start setup slack' \
   'FAIL gds: HB1xp67_ASAP7_75t_R has [0-9]+ instances in the netlist and [0-9]+ in the GDS' \
-  'FAIL gds: tile cell fie_tile has no layout'
+  'FAIL gds: tile cell fie_tile has no layout' $(HANDOFF_BOUND_FAULT)
 
 define handoff_fault_case
 	@echo "handoff fault case"

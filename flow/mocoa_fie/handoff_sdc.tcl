@@ -122,23 +122,46 @@ set text [read $channel]
 close $channel
 file delete $written
 
+# write_sdc continues a long command on the next line after a backslash: take each command whole.
+set commands {}
+set command ""
+foreach line [split $text \n] {
+  if {[string index $line end] eq "\\"} {
+    append command [string range $line 0 end-1]
+    continue
+  }
+  append command $line
+  set command [string trim [regsub -all {\s+} $command " "]]
+  if {$command ne "" && ![string match "#*" $command]} {
+    lappend commands $command
+  }
+  set command ""
+}
+if {$command ne ""} {
+  error "handoff: the written constraints end inside a command: $command"
+}
+
 set port_delay {^set_(input|output)_delay (\S+) -clock \[get_clocks \{([^\}]+)\}\] (.*) -reference_pin \[get_pins \{[^\}]+\}\] (\[get_ports \{[^\}]+\}\])$}
 set body {}
+set bounds {}
 set rewritten 0
-foreach line [split $text \n] {
-  if {$line eq "" || [string match "#*" $line]} {
+# Each port whose delay was moved: its direction and the clock of its delay
+set moved [dict create]
+foreach command $commands {
+  if {[regexp {^set_(max|min)_delay } $command] && [string first -ignore_clock_latency $command] >= 0} {
+    lappend bounds $command
     continue
   }
-  if {[string first -reference_pin $line] < 0} {
-    lappend body $line
+  if {[string first -reference_pin $command] < 0} {
+    lappend body $command
     continue
   }
-  if {![regexp $port_delay $line -> direction delay clock options ports]} {
-    error "handoff: port delay not understood: $line"
+  if {![regexp $port_delay $command -> direction delay clock options ports]} {
+    error "handoff: port delay not understood: $command"
   }
   set options [regexp -all -inline {\S+} $options]
   if {[llength [lsearch -all -inline -not -regexp $options {^-(min|max|add_delay|rise|fall)$}]]} {
-    error "handoff: port delay with options that the rewrite does not handle: $line"
+    error "handoff: port delay with options that the rewrite does not handle: $command"
   }
   set sides [lsearch -all -inline -regexp $options {^-(min|max)$}]
   if {![llength $sides]} {
@@ -152,9 +175,159 @@ foreach line [split $text \n] {
       [join $others] $ports]
     incr rewritten
   }
+  foreach port [get_ports [lindex [regexp -inline {\{([^\}]+)\}} $ports] 1]] {
+    set name [get_full_name $port]
+    if {[dict exists $moved $name] && [dict get $moved $name] ne [list $direction $clock]} {
+      error "handoff: port $name has delays from the registers of two clocks, which the rewrite does not handle"
+    }
+    dict set moved $name [list $direction $clock]
+  }
 }
 if {!$rewritten} {
   error "handoff: the constraints of mode $mode have no port delay from a reference register"
+}
+
+# Bounds that ignore clock latency
+# Such a bound ignores the reference register's arrival in an output delay, but not the value that the rewrite
+# has folded that arrival into: a bound on paths that end at a moved output takes it off its value, late for
+# set_max_delay and early for set_min_delay, as the output delays do. At an input the timer counts the
+# reference register's arrival in both forms, so the start of a bound is left as it is. A bound that names its
+# output ports is split by their clocks, each part naming ports as the bound did, so that no other exception
+# changes its rank against it. A bound to a clock, or one with no -to, keeps its value if it times no path to
+# a moved output; if it does, the rewrite stops, since a bound split off to ports would outrank other
+# exceptions.
+proc object_names {objects} {
+  lsort [lmap object $objects { get_full_name $object }]
+}
+
+proc object_list {objects} {
+  set parts {}
+  set typed [lmap object $objects { list [sta::object_type $object] $object }]
+  foreach {type command} {Port get_ports Pin get_pins Instance get_cells Clock get_clocks} {
+    set names [object_names [lmap entry [lsearch -all -inline -exact -index 0 $typed $type] { lindex $entry 1 }]]
+    if {[llength $names]} {
+      lappend parts [format "\[%s {%s}\]" $command [join $names]]
+    }
+  }
+  if {[llength $parts] == 1} {
+    return [lindex $parts 0]
+  }
+  return "\[list [join $parts]\]"
+}
+
+namespace eval ::handoff_bound {
+  proc set_max_delay {args} { lappend ::bound_words max $args }
+  proc set_min_delay {args} { lappend ::bound_words min $args }
+}
+
+# Paths that the timer counts for one bound, at most this many an endpoint
+set bound_paths 1000
+foreach command $bounds {
+  set ::bound_words {}
+  namespace eval ::handoff_bound $command
+  lassign $::bound_words kind words
+  set side [expr {$kind eq "max" ? "late" : "early"}]
+  set value [lindex $words end]
+  set from {}
+  set to {}
+  set throughs {}
+  # -ignore_clock_latency is the one flag; every other option takes objects.
+  set rest [lrange $words 0 end-1]
+  set flags [lsearch -all -inline -exact $rest -ignore_clock_latency]
+  set rest [lsearch -all -inline -not -exact $rest -ignore_clock_latency]
+  foreach {option objects} $rest {
+    switch -- $option {
+      -from { set from $objects }
+      -to { set to $objects }
+      -through { lappend throughs $objects }
+      default { error "handoff: bound with an option that the rewrite does not handle ($option): $command" }
+    }
+  }
+  if {![string is double -strict $value] || [llength $flags] != 1} {
+    error "handoff: bound not understood: $command"
+  }
+
+  # The bound's ends, each with the shift that its part takes
+  set parts [dict create]
+  set types [lsort -unique [lmap object $to { sta::object_type $object }]]
+  if {[llength $to] && $types eq "Port"} {
+    foreach port $to {
+      set name [get_full_name $port]
+      set shift 0.0
+      if {[dict exists $moved $name] && [lindex [dict get $moved $name] 0] eq "output"} {
+        set shift [expr {-[dict get $arrival [lindex [dict get $moved $name] 1] $side]}]
+      }
+      dict lappend parts $shift $port
+    }
+  } else {
+    # Moved outputs that the bound reaches: those of its clocks and ports, or all where it has no -to.
+    set clocks {}
+    set ports {}
+    foreach object $to {
+      switch -- [sta::object_type $object] {
+        Clock { lappend clocks [get_name $object] }
+        Port { lappend ports [get_full_name $object] }
+      }
+    }
+    set reached [dict keys [dict filter $moved script {name entry} {
+      expr {[lindex $entry 0] eq "output" && (![llength $to] || [lindex $entry 1] in $clocks || $name in $ports)}
+    }]]
+    if {[llength $reached]} {
+      set query [list find_timing_paths -path_delay $kind -to [get_ports $reached] \
+        -group_path_count [expr {$bound_paths * [llength $reached]}] -endpoint_path_count $bound_paths \
+        -unique_paths_to_endpoint]
+      if {[llength $from]} {
+        lappend query -from $from
+      }
+      foreach through $throughs {
+        lappend query -through $through
+      }
+      set counts [dict create]
+      foreach path [{*}$query] {
+        set endpoint [get_full_name [get_property $path endpoint]]
+        dict incr counts $endpoint
+        if {[dict get $counts $endpoint] >= $bound_paths} {
+          error "handoff: the bound '$command' has $bound_paths paths or more to $endpoint, too many to tell which\
+            of them it times"
+        }
+        # The bound that times a path to an output: its required time and the output delay give it back.
+        if {![$path is_path_delay]} {
+          continue
+        }
+        set required [expr {[$path data_required_time] * 1e12}]
+        set margin [expr {[$path margin] * 1e12}]
+        set timing [expr {$kind eq "max" ? $required + $margin : $required - $margin}]
+        if {abs($timing - $value) < 1e-3} {
+          error [format "handoff: the bound '%s' times the path from %s to %s, whose output delay counts from a\
+            register, and the rewrite does not split a bound to a clock or without -to" $command \
+            [get_full_name [get_property $path startpoint]] $endpoint]
+        }
+      }
+      puts [format "handoff bound %s %s: %s, kept, since it times no path to the %d outputs whose delays moved" \
+        $mode $corner $command [llength $reached]]
+    }
+    dict set parts 0.0 $to
+  }
+
+  foreach {shift ports} $parts {
+    set bound [expr {$value + $shift}]
+    set line "set_${kind}_delay -ignore_clock_latency"
+    if {[llength $from]} {
+      append line " -from [object_list $from]"
+    }
+    foreach through $throughs {
+      append line " -through [object_list $through]"
+    }
+    if {[llength $ports]} {
+      append line " -to [object_list $ports]"
+    }
+    append line [format " %.3f" $bound]
+    lappend body $line
+    if {$shift != 0} {
+      puts [format "handoff bound %s %s: %s, %.3f ps in the file to %s" $mode $corner $command $bound \
+        [join [object_names $ports] ", "]]
+    }
+  }
 }
 
 # Stand-alone file
@@ -162,7 +335,9 @@ set channel [open $out w]
 puts $channel "# mocoa_fie, mode $mode, $corner corner: constraints of the routed top (ps, fF)"
 puts $channel "# Port delays count from the clock pins. The interface budgets count from the registers' mean clock"
 puts $channel "# arrival, taken at the register nearest it, whose arrival this file adds to input delays and takes"
-puts $channel "# from output delays, late for -max and early for -min:"
+puts $channel "# from output delays, late for -max and early for -min. A bound that ignores clock latency and ends"
+puts $channel "# at such an output takes the same arrival off its value, since the bound ignores it in a reference"
+puts $channel "# register but not in a delay's value:"
 dict for {clock reference} $arrival {
   puts $channel [format "#   %-4s early %.3f ps, late %.3f ps (%s)" $clock [dict get $reference early] \
     [dict get $reference late] [dict get $reference register]]

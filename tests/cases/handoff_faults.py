@@ -42,6 +42,14 @@ def hold_scan_enable(text):
     return text + "set_case_analysis 1 [get_ports {scan_en}]\n"
 
 
+def keep_bound_latency(text):
+    """A bound that ignores clock latency, to outputs on clk, with the reference register's late arrival left in
+    its value, as the rewrite once wrote it: the bound then grows by that arrival."""
+    late = float(re.search(r"^#   clk +early \S+ ps, late (\S+) ps", text, re.M)[1])
+    pattern = r"^(set_max_delay -ignore_clock_latency .*-to \[get_ports \{[^}]*\}\]) (\S+)$"
+    return re.sub(pattern, lambda match: f"{match[1]} {float(match[2]) + late:.3f}", text, count=1, flags=re.M)
+
+
 def empty_tile(path):
     import klayout.db as db
     layout = db.Layout()
@@ -65,6 +73,12 @@ def main():
          lambda text: text + "set_input_delay 100.000 -clock [get_clocks {clk}] -max [get_ports {axi_rdata[256]}]\n")
     edit(os.path.join(top, "mocoa_fie.func.slow.sdc"), raise_input_delay)
     edit(os.path.join(top, "mocoa_fie.func.fast.sdc"), drop_output_delays)
+    # Only constraints with such a bound take this damage (release 2.1 on).
+    typical = os.path.join(top, "mocoa_fie.func.typical.sdc")
+    with open(typical) as stream:
+        bounded = re.search(r"^set_max_delay -ignore_clock_latency .*-to \[get_ports ", stream.read(), re.M)
+    if bounded:
+        edit(typical, keep_bound_latency)
     edit(os.path.join(top, "mocoa_fie.shift.fast.sdc"), hold_scan_enable)
     edit(os.path.join(top, "mocoa_fie.lef"), lambda text: text[:len(text) // 2])
     empty_tile(os.path.join(top, "mocoa_fie.gds"))
@@ -75,6 +89,8 @@ def main():
                                                 "mocoa_fie.func.slow.sdc", "mocoa_fie.func.fast.sdc", "mocoa_fie.shift.fast.sdc",
                                                 "mocoa_fie.lef",
                                                 "mocoa_fie.gds")}
+    if bounded:
+        damaged.add("mocoa_fie/mocoa_fie.func.typical.sdc")
     manifest = os.path.join(copy, check_handoff.MANIFEST)
     lines = []
     with open(manifest) as stream:

@@ -666,6 +666,18 @@ the release run and the reading of its logs.
      - The check waits while ``scan_en`` is 1 and for two edges after; the
        other checks of the gates hold in shift.
      - ``+test=reset_valids_scan_shift``; run record "Fixes of release 2.1"
+   * - BE
+     - The hand-off's stand-alone constraints fold the reference register's
+       arrival into each output delay, and a bound with
+       ``-ignore_clock_latency`` does not take it out again, so the bound
+       from ``rst_n`` to the three valids grew by 392.9 ps at SS and the
+       read-back failed on three port slacks.
+     - moderate
+     - A bound that ends at such an output takes the same arrival off its
+       value; one to a clock or without ``-to`` stops the rewrite if it times
+       a path to such an output.
+     - ``make handoff`` read-back and its fault case; run record "Hand-off
+       of release 2.1"
 
 The parts below were also worked through in the reviews, and no fault was
 found in them: the phase arithmetic (18-bit product, rounding, clamp, a blend

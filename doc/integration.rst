@@ -15,9 +15,8 @@ Release 2.1
 Release 2.1 is speed grade 2.0 with its logic at lower power: the same function and port behaviour at a
 compute clock of 1.20 GHz (833 ps at SS), but for the AXI4 valids in reset, laid out anew on every layer
 (specification, section Release 2.1: power recovery of speed grade 2.0). Its hand-off set is made by ``make
-handoff`` at commit 2724cf9, after ``make signoff`` (run record "Release 2.1 from a clean checkout"); its
-read-back still fails on the port slacks of ``rst_n``, ``axi_arvalid`` and ``axi_awvalid``, so it is not ready
-for hand-off. It replaces the set of 9413b7e, which reads the same REVISION; ``make handoff-2.0`` makes that of 2.0, in
+handoff`` at commit 3090fdf, after ``make signoff`` (run record "Hand-off of release 2.1"), and reads back 15
+of 15. It replaces the set of 9413b7e, which reads the same REVISION; ``make handoff-2.0`` makes that of 2.0, in
 ``build/2.0/handoff/set``. What changes for the SoC:
 
 * Pins: nothing. The top's LEF holds the same 727 pins and 824 shapes as that of 2.0 (``make
@@ -56,7 +55,8 @@ for hand-off. It replaces the set of 9413b7e, which reads the same REVISION; ``m
 * Reset: ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid`` are low at every edge that samples ``rst_n``
   low (section NoC bridge). The handed-off constraints count ``rst_n`` from the ``clk`` edge at its pin and
   bound its path to the synchronizer to 363 ps, which keeps the 470 ps outside that it had, and its path to
-  the three valids to 833 ps with their 470 ps output budget. In shift they hold ``rst_n`` at 1.
+  the three valids to 363 ps from pin to pin, which keeps their 470 ps output budget (section Stand-alone
+  constraints). In shift they hold ``rst_n`` at 1.
 * Spares: the tile's eight clusters as in 2.0; at the top 38 clusters of 15 cells with two flops each
   (``spare_c01`` to ``spare_c38``), at sites chosen for the registers of 2.1 (``eco/spares-2.1.json``), every
   register within 42 um of a spare flop.
@@ -984,6 +984,24 @@ than the macro's pin. For outputs this is the sign-off timer's way and not
 the most pessimistic one. A timer that took the early arrival for an
 output's ``-max`` delay would leave the macro 47 ps less at SS.
 
+A path bound that ignores clock latency needs one more change. The timer
+leaves the reference register's arrival out of such a bound where a port
+delay names the register, but not once that arrival is part of the delay's
+value. A bound on paths that end at an output therefore takes the same
+arrival off its value in the handed-off files, the late one for
+``set_max_delay`` and the early one for ``set_min_delay``. At an input the
+timer counts the reference's arrival with either form, so the start of a
+bound needs no change. In release 2.1 one bound is concerned, from ``rst_n``
+to ``axi_arvalid``, ``axi_awvalid`` and ``axi_wvalid``. It is 833 ps in the
+project's func file, which leaves 363 ps from pin to pin with the valids'
+470 ps output delay. In ``mocoa_fie.func.slow.sdc`` it is 440.1 ps against an
+output delay of 77.1 ps (470 ps less the late arrival of 392.9 ps), which
+leaves the same 363 ps. The bounds of the clock crossings and those from
+``presetn`` and ``rst_n`` alone time no path to an output and keep their
+values. A bound to a clock, or one without ``-to``, that timed such a path
+would stop the script, because a part of it given to ports would outrank
+other exceptions.
+
 In shift mode ``scan_en`` is held at 1 on the select pins of the scan flops
 and on the tiles' ``scan_en`` pins, and not on its port, so that the test
 enables of the clock gates stay free. The kit's clock gate (ICG) gives its
@@ -1222,10 +1240,10 @@ the tile's gating, and the flow of 2.1 through global placement with the
 tile's equivalence proof, the placed checks of both levels
 (``check-fie_tile-2.1``, ``check-mocoa_fie-2.1``) and the early sign-off of
 both (``early-fie_tile-2.1``, ``early-mocoa_fie-2.1``); the flow steps of 2.0
-left CI, and its benches stay. On a fresh clone of 2724cf9 with an empty HOME
-35 of its 36 steps passed in 26 min 47 s, beside a release run; the top's
-early check failed on the placed database and reads the finished layout
-since 5ac01ca.
+left CI, and its benches stay. On a fresh clone of 3090fdf with an empty HOME
+all 36 steps passed in 26 min 3 s. The top's early check of 2.1 reads the
+finished layout, since the placed top is laid out from the sources without
+the fixes.
 
 ``make handoff`` then builds the hand-off set from both levels of 2.1 and
 reads it back (section Hand-off set); ``make handoff-2.0`` builds that of 2.0. It fails unless both levels' sign-off logs in

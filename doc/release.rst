@@ -4,17 +4,17 @@ Mocoa-FIE release notes
 Release 2.1
 -----------
 
-Release 2.1 of Mocoa-FIE is commit 2724cf9. It is speed grade 2.0 with its logic brought back under the power
+Release 2.1 of Mocoa-FIE is commit 3090fdf. It is speed grade 2.0 with its logic brought back under the power
 of release 1.2.1: at TT on the workload the logic takes 63.3 mW (sixteen tiles at 2.545 mW and the top's own
 cells at 22.56 mW) against 97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, bit for bit, at 833 ps
 and 528 cycles a region (582 Mpixel/s), the same pins and outline, and REVISION reading 0x0002_0100
 (specification, section Release 2.1: power recovery of speed grade 2.0). ``axi_arvalid``, ``axi_awvalid``
 and ``axi_wvalid`` are low from the first edge that samples ``rst_n`` low, and no assertion of the design
 fires in scan shift. Both levels are laid out anew on every layer; the top's layout is that of the first
-release of 2.1 (commit 9413b7e) with an ECO stage for the reset mask. From a clean checkout of 2724cf9,
+release of 2.1 (commit 9413b7e) with an ECO stage for the reset mask. From a clean checkout of 3090fdf,
 ``make signoff SIGNOFF_FLAGS=--release`` rebuilt releases 1.0.1 to 2.0 equal to their sums and gave SIGNOFF
-PASS under the release bars to both levels of 2.1 with their goals, and ``make handoff`` built the set of 2.1,
-whose read-back failed 3 of 15 checks (below; run record "Release 2.1 from a clean checkout"). The set of 9413b7e reads the same
+PASS under the release bars to both levels of 2.1 with their goals, and ``make handoff`` built the set of 2.1
+and read it back 15 of 15 (run record "Hand-off of release 2.1"). The set of 9413b7e reads the same
 REVISION but lacks the two fixes, and this set replaces it. Releases 1.0.1 to 2.0 stay as they are.
 
 What changed
@@ -59,18 +59,24 @@ What changed
   ``eco/release-2.0.sha256``), then signs off and checks 2.1; ``make signoff-2.0`` and ``make signoff-1.2.1``
   run the sign-off of those releases. ``make handoff`` builds the set of 2.1, ``make handoff-2.0`` and
   ``make handoff-1.2.1`` the older ones.
+- Hand-off (``flow/mocoa_fie/handoff_sdc.tcl``): in the stand-alone constraints, a bound that ignores clock
+  latency and ends at an output whose delay counts from the reference register takes that register's arrival
+  off its value, as the output delay does. The bound from ``rst_n`` to the three valids thus keeps its 363 ps
+  from pin to pin (440.1 ps in the func file at SS). The read-back's fault case puts the arrival back into that
+  bound, which the slack check must fail.
 - For the SoC: the same pins, outline, straps and feed points, every timing view new, the clock latencies at
   the registers a little shorter, power and IR lower (integration notes, section Release 2.1).
 
 Verdicts
 ~~~~~~~~
 
-In the release run at 2724cf9, 20 of 20 steps passed in 115 min 7 s: ``fie_tile-2.1`` passed 28 checks and
+In the release run at 3090fdf, 20 of 20 steps passed in 99 min 58 s, as they had at 2724cf9: ``fie_tile-2.1`` passed 28 checks and
 ``mocoa_fie-2.1`` 30, the lock check among them, with every goal met (the tile 2.545 mW against 3.5, the top's
 own cells 22.56 mW against 27.0), and every own check of 2.1 passed with its fault case failing, the routed
 slice check of the tile among them (1,760 of 1,760). The tile's layout is that of 9413b7e, and the top's is
 that of 9413b7e with the ECO stage; both equal those of the development build. ``rst_n`` reaches the three
-valids in 110.5 to 112.1 ps at SS.
+valids in 110.5 to 112.1 ps at SS. ``make handoff`` then read the set back 15 of 15, with the setup and hold
+slack of every port equal to that of the project's constraints within 0.001 ps in both modes at every corner.
 
 .. list-table::
    :header-rows: 1
@@ -143,9 +149,6 @@ What is open
 - Listed misses of the placed checks: the tile fills 63.7% of its core against the 63% that its 58% target
   allows (listed up to 64.0%), and the top's clk chains hold 1,145 x 4 and 1,142 flops, 3 apart against 2
   (listed up to 3).
-- The read-back of the hand-off set of 2.1 fails 3 of 15 checks: the written stand-alone constraints do not
-  carry the bound from ``rst_n`` to the three valids, so the port slacks of ``rst_n``, ``axi_arvalid`` and
-  ``axi_awvalid`` differ from the project's. The set is not ready for hand-off.
 - The set of 9413b7e reads the same REVISION as this one.
 - The bench's closing line does not count the design's assertions; the simulator's exit status and sign-off's
   Verilator runs do.

@@ -121,8 +121,8 @@ at SS, TT and FF; ``pclk`` 189.7, 142.6 and 115.8 ps), but the read-back failed 
    FAIL slack func slow: rst_n setup slack is 297.059357 ps with the handed-off constraints and 154.527145 ps with the project's
 
 (``rst_n`` also at TT and FF). The stand-alone constraints that ``flow/mocoa_fie/handoff_sdc.tcl`` writes do
-not carry the bound from ``rst_n`` to the three valids as ``constraints/2.1`` does. This is open, and the set
-of 2.1 is not ready for hand-off.
+not carry the bound from ``rst_n`` to the three valids as ``constraints/2.1`` does, so the set of this run is not
+for hand-off. The mend and the set of 2.1 are in run record "Hand-off of release 2.1".
 
 CI
 --

@@ -63,3 +63,5 @@ mocoa_fie-2.1-mask-firm-stacked,mocoa_fie,route,0.0168,0,0.0122,,,,,uncommitted,
 mocoa_fie-2.1-eco,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,0f934b7,fixes-2.1.rst
 fie_tile-release-2.1,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,2724cf9,release-2.1.rst
 mocoa_fie-release-2.1,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,2724cf9,release-2.1.rst
+fie_tile-release-2.1-handoff,fie_tile,sign-off,0.0123,0,0.0115,0,0,1997,12077,3090fdf,handoff-2.1.rst
+mocoa_fie-release-2.1-handoff,mocoa_fie,sign-off,0.0022,0,0.0106,0,0,4715,32289,3090fdf,handoff-2.1.rst

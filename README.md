@@ -21,7 +21,7 @@ figures in `runs/signoff.csv`.
 
 ## Release 2.1
 
-Release 2.1 is commit 2724cf9. It is speed grade 2.0 with its logic brought back under the power of release
+Release 2.1 is commit 3090fdf. It is speed grade 2.0 with its logic brought back under the power of release
 1.2.1: 63.3 mW at TT on the workload (sixteen tiles at 2.545 mW and the top's own cells at 22.56 mW) against
 97.6 mW in 2.0 and 87.0 mW in 1.2.1, with the same function, cycle count and pins at 833 ps (582 Mpixel/s),
 and REVISION reading 0x0002_0100 (specification, section Release 2.1: power recovery of speed grade 2.0).
@@ -36,11 +36,14 @@ netlist and layout are those of the first release of 2.1, commit 9413b7e. The to
 on `constraints/2.1`. From a clean checkout of 2724cf9, `make signoff SIGNOFF_FLAGS=--release` passed
 20 of 20 steps in 115 min 7 s: it rebuilt releases 1.0.1 to 2.0 equal to their sums, gave SIGNOFF PASS under the
 release bars to both levels of 2.1 (`fie_tile-2.1`, 28 checks; `mocoa_fie-2.1`, 30 checks)
-with their goals, and every own check of 2.1 passed, the routed slice check among them; `make handoff` then
-built the set of 2.1 at the same commit, but its read-back failed 3 of 15 checks (below, open) (run records "Fixes of release 2.1" and
-"Release 2.1 from a clean checkout"). The set of 9413b7e, which reads the same REVISION, lacks both fixes
-and is replaced by this one. The commits after 2724cf9 point CI's early check of the top at its finished
-layout and change no layout or sign-off run. The release notes (`doc/release.rst`) list what changed and
+with their goals, and every own check of 2.1 passed, the routed slice check among them (run records "Fixes of
+release 2.1" and "Release 2.1 from a clean checkout"). Commit 3090fdf mends the hand-off's stand-alone
+constraints, which did not hold the bound from `rst_n` to the three valids as `constraints/2.1` does; the
+commits between point CI's early check of the top at its finished layout. None of them changes a layout or
+a sign-off check. From a clean checkout of 3090fdf, `make signoff SIGNOFF_FLAGS=--release` passed 20 of 20
+steps again in 99 min 58 s with the same layouts and figures, and `make handoff` built the set of 2.1 and read
+it back 15 of 15 (run record "Hand-off of release 2.1"). The set of 9413b7e, which reads the same REVISION,
+lacks both fixes and is replaced by this one. The release notes (`doc/release.rst`) list what changed and
 what is open, and the integration notes what changes for the SoC.
 
 Each figure below names the commit and the run record (by title) that gave it. Figures that rest on the
@@ -70,15 +73,9 @@ SRAMs' typical-only views are estimates, and every timing, power and IR figure o
 | static IR drop, tile, top and summed | 0.5%, 2.5%, 3% per rail | tile 0.19% and 0.29%, top 2.29% and 1.86%, summed 2.48% and 2.15% | 2724cf9, Release 2.1 from a clean checkout |
 | spare cells and reach | 1% to 2% of each level, flops a tenth, 42 um | tile 160, 19.7 um; top 570 (1.77%) in 38 clusters, 36.9 um | 2724cf9, Release 2.1 from a clean checkout |
 | top's LEF pins against 2.0 | equal | 727 pins and 824 shapes equal | 2724cf9, Release 2.1 from a clean checkout |
-| hand-off set of 2.1 | read back clean, only from release runs | 23 files, manifest ready with both runs as release runs; the read-back failed 3 of 15: the setup slacks of `rst_n`, `axi_arvalid` and `axi_awvalid` differ between the handed-off constraints and the project's (for example `rst_n` at SS 297.1 ps against 154.5 ps), since the stand-alone constraints do not carry the bound from `rst_n` to the valids as the project's do; the set of 2.1 is not ready for hand-off (open) | 2724cf9, Release 2.1 from a clean checkout |
+| hand-off set of 2.1 | read back clean, only from release runs | 23 files, manifest ready with both runs as release runs; read-back 15 of 15, every port's setup and hold slack equal to the project's within 0.001 ps in both modes at every corner; fault case 13 of 15 failed with every expected message | 3090fdf, Hand-off of release 2.1 |
 
 ### What is open in 2.1
-
-- The read-back of the hand-off set of 2.1 fails 3 of 15 checks: the port slacks of `rst_n`, `axi_arvalid`
-  and `axi_awvalid` differ between the stand-alone constraints that `make handoff` writes and the project's
-  (`rst_n` at SS 297.1 ps against 154.5 ps), since the written constraints do not carry the bound from
-  `rst_n` to the three valids as `constraints/2.1` does. The set is not ready for hand-off until
-  `flow/mocoa_fie/handoff_sdc.tcl` writes that bound; the sign-off runs behind it passed.
 
 - The lead of the top's SRAM clock pins on the registers' mean reads 15.4 to 78.7 ps against 0 to 60 ps, a
   miss of 2.0 that stays listed within its 2.0 figures (-0.4 to 80.8 ps) in `scripts/clock_targets-2.1.tcl`.
@@ -199,9 +196,8 @@ RTL freeze: the released RTL is frozen as it stands at 4402c34. Every RTL change
 
 The test command is `make ci`, which CI calls through `.ci/run`. It runs its 36 steps in four lanes side by
 side (the released flows and benches, the patched tops of 1.1 and 1.2, those of 1.2.1 and 2.0, and the
-benches, unit benches, flows, placed checks and early sign-off of 2.1) and took 26 min 47 s on a fresh clone of
-2724cf9 with an empty HOME, beside a release run, where 35 of 36 passed; the one failure, the top's early
-check on its placed database, is mended in 5ac01ca (run record "Release 2.1 from a clean checkout"). `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and
+benches, unit benches, flows, placed checks and early sign-off of 2.1) and passed 36 of 36 in 26 min 3 s on a
+fresh clone of 3090fdf with an empty HOME (run record "Hand-off of release 2.1"). `make signoff` rebuilds the layouts of releases 1.0.1 to 2.0 and
 checks them against their sums, then signs off both levels of 2.1 and runs every own check of 2.1, the logic's
 power over the steady window among them; `make signoff-2.0` and `make signoff-1.2.1` sign off the older
 releases again. `make handoff` collects the files of release 2.1 for SoC integration, and `make handoff-2.0`

@@ -974,15 +974,16 @@ inputs and outputs alike, and the handed-off files do the same.
      - D - early arrival
 
 For example, the frame signals have 330 ps outside the block in each
-direction and 0 ps as their minimum. At SS in func mode the reference
-register of ``clk`` has its clock 310.5 ps early and 357.7 ps late, so
-``mocoa_fie.func.slow.sdc`` gives ``frame_start`` an input delay of 687.7 ps
-(``-max``) and 310.5 ps (``-min``), and ``frame_done`` an output delay of
--27.7 ps (``-max``) and -310.5 ps (``-min``). The output delays are negative
-because the SoC register that captures ``frame_done`` has its clock later
-than the macro's pin. For outputs this is the sign-off timer's way and not
-the most pessimistic one. A timer that took the early arrival for an
-output's ``-max`` delay would leave the macro 47 ps less at SS.
+direction and 0 ps as their minimum. In the set of release 2.1, at SS in
+func mode, the reference register of ``clk`` has its clock 341.0 ps early and
+392.9 ps late, so ``mocoa_fie.func.slow.sdc`` gives ``frame_start`` an input
+delay of 722.9 ps (``-max``) and 341.0 ps (``-min``), and ``frame_done`` an
+output delay of -62.9 ps (``-max``) and -341.0 ps (``-min``). The output
+delays are negative because the SoC register that captures ``frame_done`` has
+its clock later than the macro's pin. For outputs this is the sign-off
+timer's way and not the most pessimistic one. A timer that took the early
+arrival for an output's ``-max`` delay would leave the macro 51.8 ps less at
+SS.
 
 A path bound that ignores clock latency needs one more change. The timer
 leaves the reference register's arrival out of such a bound where a port
